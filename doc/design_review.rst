@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later by working further cases through it. Each finding below
+holds for the plan as first written. The table gives the failing case, its
+severity, the fix that the specification now carries, and the test or run
+that shows it. A run named as ``bench <test>`` is a run of the top-level
+testbench with ``+test=<test>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - 1 code detected and 15 remaining at 4 lanes: a 9-cycle substitution
+       loop with a reciprocal multiply gives 24,808 cycles against the bound
+       of 24,000
+     - serious
+     - ``L`` has a unit diagonal and ``D^-1`` is applied on write-back, so no
+       reciprocal lies in the loop
+     - ``bench workload`` prints ``field_cycles``, held to the bound by the
+       sign-off goal
+   * - R2
+     - field A's descriptors arrive after field B's chips have started and
+       are written into B's buffer
+     - moderate
+     - each input port keeps its own write pointer to the oldest claimed
+       buffer still missing its kind of data
+     - ``bench desc_order``
+   * - R3
+     - a flop drives an SRAM data input through one delay cell: +7 ps of hold
+       at the fast corner, -33 ps at the slow corner
+     - moderate
+     - hold is repaired and signed off at both the slow and the fast corner
+       with 50 ps
+     - hold repair with both corners loaded; sign-off slack at both corners
+   * - R4
+     - a reset of the sending domain clears a handshake's data register
+       inside the receiver's setup window, so the receiver takes a mix of bits
+     - moderate
+     - handshake data registers take no reset; after a one-sided reset the
+       sender starts a new transfer
+     - ``bench core_reset``, ``bench ctrl_reset``
+   * - R5
+     - ``rst_n`` pulses after beat 100 of 184 and every later field is offset
+       by 100 beats
+     - moderate
+     - after a core reset the next beat and descriptor word start a new
+       field; the estimator restarts at a field boundary
+     - ``bench core_reset``
+   * - R6
+     - 16 codes with a threshold above or below every SNR: no symbol leaves
+       the block
+     - minor
+     - when the second pass is skipped, all first pass symbols are sent
+       after decide
+     - ``bench workload`` fields ``wl_none`` and ``wl_all``
+   * - R7
+     - cancel with two or more detected codes: the single-port residual
+       memory allows one chip update a cycle, not two
+     - minor
+     - the unit is specified at one chip update a cycle
+     - cycle count of ``wl_15_1`` in ``bench workload``
+   * - R8
+     - matched filter lanes take whole codes, so ``ceil(K/LANES)`` rounds of
+       682 cycles; three lanes leave 4% against the bound
+     - note
+     - the budget uses rounds; ``LANES`` is set by cell count and bound
+       together
+     - trial synthesis cell count and ``bench workload``
+   * - R9
+     - one code, two equal taps at delays 0 and 15: reusing ``L10``
+       (computed with ``D0``) beside ``D1`` returns 0.47 instead of 1 for
+       alternating symbols without noise
+     - serious
+     - every coupling block is computed from the ``L`` and ``D`` of the row
+       above it (``C2 = R1 L1^-H D1^-1``), and ``C1`` is applied exactly
+       through ``R1`` and ``L0``; the model reports the error against exact
+       zero forcing
+     - model case ``two_tap``; model check of the -30 dB pass limit
+   * - R10
+     - a short core reset leaves the control side's old acknowledge high, the
+       core takes it as the answer to its new status request, and the status
+       transfer is lost
+     - moderate
+     - after a reset a sender keeps its request low for 16 cycles and then
+       waits for a synchronized low acknowledge
+     - ``bench core_reset``, periphery unit test of the handshake
+   * - R11
+     - a weak code's diagonal rounds to 0 while its cross-correlation is 40,
+       so the pivot is 0 and ``L = 40/0``
+     - moderate
+     - a pivot at or below zero excludes its code: reciprocal and ``L``
+       column 0, symbols sent as zeros, never detected, reported in
+       ``LAST_CODES``
+     - model and bench case ``excluded``
+   * - R12
+     - after a core reset alone the core's copy of the threshold is lost or
+       unknown while the register still reads the programmed value
+     - moderate
+     - the core copy is invalid after a core reset, the control side re-sends
+       ``CONFIG`` continuously, and no field starts without a valid copy
+     - ``bench core_reset``
+   * - R13
+     - after a core reset the demapper cannot tell the new field's first
+       symbols from the rest of the cut field
+     - moderate
+     - tag bit 38 marks the first symbol of every field
+     - ``bench core_reset``

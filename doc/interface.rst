@@ -1,0 +1,356 @@
+Interface
+=========
+
+HATCHETFISH-JD has two clock domains. The core (``clk``, 137 MHz) takes chips
+and descriptors from the channel estimator and sends symbols to the demapper.
+The register block (``ctrl_clk``, 61.44 MHz) serves the register port and the
+interrupt. The two clocks are asynchronous.
+
+Every output is driven by a register. No ready or acknowledge depends
+combinationally on a valid or request in the same cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 7.30 ns
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, synchronized inside
+   * - ``ctrl_clk``
+     - in
+     -
+     - control clock, 16.276 ns
+   * - ``ctrl_rst_n``
+     - in
+     - async
+     - control reset, active low, synchronized inside
+   * - ``chip_valid``
+     - in
+     - ``clk``
+     - chip beat valid
+   * - ``chip_ready``
+     - out
+     - ``clk``
+     - chip beat accepted when high together with ``chip_valid``
+   * - ``chip_data[47:0]``
+     - in
+     - ``clk``
+     - two chips, see `Chip beats`_
+   * - ``desc_valid``
+     - in
+     - ``clk``
+     - descriptor word valid
+   * - ``desc_ready``
+     - out
+     - ``clk``
+     - descriptor word accepted when high together with ``desc_valid``
+   * - ``desc_data[31:0]``
+     - in
+     - ``clk``
+     - descriptor word, see `Descriptor block`_
+   * - ``sym_valid``
+     - out
+     - ``clk``
+     - symbol valid
+   * - ``sym_ready``
+     - in
+     - ``clk``
+     - demapper ready
+   * - ``sym_data[39:0]``
+     - out
+     - ``clk``
+     - soft symbol and tag, see `Symbols`_
+   * - ``reg_req``
+     - in
+     - ``ctrl_clk``
+     - register access request
+   * - ``reg_ack``
+     - out
+     - ``ctrl_clk``
+     - register access acknowledge
+   * - ``reg_write``
+     - in
+     - ``ctrl_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[7:0]``
+     - in
+     - ``ctrl_clk``
+     - byte address
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``ctrl_clk``
+     - write data
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``ctrl_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``done_irq``
+     - out
+     - ``ctrl_clk``
+     - field done interrupt, active high level
+   * - ``scan_en``
+     - in
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - both
+     - test mode, 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - both
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - both
+     - scan chain outputs, 0 in the RTL
+
+Streams
+-------
+
+``chip``, ``desc`` and ``sym`` are valid/ready streams. A transfer takes
+place on a rising edge of ``clk`` where valid and ready are both high. The
+source holds its data stable and keeps valid high until the transfer. Ready
+may rise and fall at any time, and it is low on every port while ``rst_n`` is
+asserted and in the cycle in which the synchronized reset is released.
+
+Chip beats
+~~~~~~~~~~
+
+A field is 367 received chips: the 352 chips of the data field and the 15-chip
+tail. The channel estimator sends 184 beats of two chips, in chip order. The
+last beat carries chip 366 and one further chip, which is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[11:0]``
+     - I of chip ``2m``, two's complement
+   * - ``[23:12]``
+     - Q of chip ``2m``
+   * - ``[35:24]``
+     - I of chip ``2m+1``
+   * - ``[47:36]``
+     - Q of chip ``2m+1``
+
+Descriptor block
+~~~~~~~~~~~~~~~~
+
+Each field has a descriptor block of exactly 50 words. Words for inactive
+codes are sent and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - word
+     - content
+   * - 0
+     - ``[3:0]`` number of active codes minus one (``K - 1``); other bits ignored
+   * - 1 to 16
+     - spreading code of code ``k = word - 1``: chip ``c`` (0 to 15) in bits
+       ``[2c+1:2c]``, coded 0 for +1, 1 for +j, 2 for -1, 3 for -j
+   * - 17
+     - ``[15:0]`` cell of code ``k`` in bit ``k`` (0 serving, 1 neighbor);
+       ``[31:16]`` modulation of code ``k`` in bit ``16+k`` (0 QPSK, 1 16QAM)
+   * - 18 to 33
+     - serving cell channel tap ``w = word - 18``: ``[11:0]`` I, ``[23:12]`` Q,
+       two's complement; ``[31:24]`` ignored
+   * - 34 to 49
+     - neighbor cell channel tap ``w = word - 34``, as above
+
+Field buffers
+~~~~~~~~~~~~~
+
+The block holds two field buffers. A buffer is claimed by the first chip beat
+or the first descriptor word of a field, whichever comes first, and is freed
+once the last symbol of its field has been accepted by the demapper. The chip
+port and the descriptor port each keep their own write pointer. A pointer
+addresses the oldest claimed buffer that still lacks that kind of data, and
+otherwise the next free buffer. So the descriptor block of a field may arrive
+before, during or after its chips, also after the next field's chips have
+started, and the words are always stored with their own field.
+
+A port's ready is low while its pointer addresses no buffer, that is, while
+both buffers are claimed and both already hold that port's data. When both
+ports write into the same buffer in the same cycle, the chip beat is taken
+and the descriptor word waits: ``desc_ready`` is low in any cycle in which
+``chip_ready`` is high and both pointers address the same buffer.
+
+A field starts when its 184 beats and its 50 descriptor words have been
+accepted, the previous field has sent its last symbol, and the core holds a
+valid copy of the configuration (see `Configuration transfer`_). Fields are
+processed in the order in which their buffers were claimed.
+
+Symbols
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bits
+     - content
+   * - ``[15:0]``
+     - I, two's complement, 10 fractional bits (``x`` format)
+   * - ``[31:16]``
+     - Q
+   * - ``[35:32]``
+     - code number ``k``
+   * - ``[36]``
+     - pass that solved the symbol: 0 first pass, 1 second pass
+   * - ``[37]``
+     - last symbol of the field
+   * - ``[38]``
+     - first symbol of the field
+   * - ``[39]``
+     - 0
+
+Each active code sends its 22 symbols in time order. The codes whose first
+pass symbols are final (detected and excluded codes, or every code when the
+second pass is skipped) are sent first, in ascending code order; the codes
+solved again in the second pass follow, in ascending code order. A field
+therefore sends ``22 K`` symbols. An excluded code (see the specification,
+Pivots) sends zeros. The first symbol of a field has bit 38 set and the last
+has bit 37 set. After a core reset the demapper discards an unfinished field
+when it sees the next first-symbol mark.
+
+Register port
+-------------
+
+An access is a request/acknowledge exchange on ``ctrl_clk``. The master
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
+them until it samples ``reg_ack`` high. The block raises ``reg_ack`` for
+exactly one cycle, in the cycle after it first sees ``reg_req`` high with
+``reg_ack`` low, and performs the access at that edge. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is high and is 0 otherwise. The
+master lowers ``reg_req`` after the acknowledge or starts the next access at
+once by keeping it high, so each access takes two cycles.
+
+The port acknowledges every access while ``ctrl_rst_n`` is released,
+including an access that starts in the first cycle after the reset
+synchronizer releases. It never acknowledges while the control domain is in
+reset. A core reset does not affect the register port.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses. Addresses not listed read as 0 and ignore
+writes. ``reg_addr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - ro
+     - see text
+     - ``[7:0]`` ``LANES``, ``[15:8]`` revision (1), ``[31:16]`` 0x4A44
+   * - 0x04
+     - ``CONFIG``
+     - rw
+     - 0x00000040
+     - ``[15:0]`` SNR threshold ``THR`` in units of 1/16; other bits read 0
+   * - 0x08
+     - ``LAST_CODES``
+     - ro
+     - 0
+     - last completed field: ``[15:0]`` detected codes, ``[31:16]`` excluded codes
+   * - 0x0C
+     - ``LAST_FIELD``
+     - ro
+     - 0
+     - last completed field: ``[15:0]`` field cycles, saturating at 65535;
+       ``[31:16]`` fields completed since core reset, wrapping
+   * - 0x10
+     - ``IRQ_STATUS``
+     - rw1c
+     - 0
+     - ``[0]`` field done; writing 1 clears it
+   * - 0x14
+     - ``IRQ_ENABLE``
+     - rw
+     - 0
+     - ``[0]`` field done interrupt enable
+
+``done_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, from a register. When a
+field status arrives from the core in the same cycle as a write of 1 to
+``IRQ_STATUS[0]``, the bit stays set.
+
+Field cycles count core cycles from the first cycle of the first pass to the
+cycle in which the last symbol of the field is accepted, both included.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register block sends ``CONFIG`` to the core over a four-phase handshake
+and starts a new transfer as soon as the previous one completes, so the core
+copy follows every write within a few control cycles. The core samples its
+copy when a field starts, so a write during a field applies from the next
+field on. After a core reset, the core copy is invalid and no field starts
+until one complete transfer has arrived.
+
+Field status transfer
+~~~~~~~~~~~~~~~~~~~~~
+
+When a field completes, the core sends its status (detected and excluded
+codes, field cycles and field count) to the register block over a second
+four-phase handshake. Its arrival updates ``LAST_CODES`` and ``LAST_FIELD``
+and sets ``IRQ_STATUS[0]``. The core does not complete a further field while
+a status transfer is still in progress.
+
+Resets
+------
+
+Either domain may be reset alone. The handshake data registers take no reset,
+so a reset on one side never changes data that the other side is sampling.
+After a reset, a sender keeps its request low for 16 of its own cycles and
+then waits for a synchronized low acknowledge before it starts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The field in progress and both field buffers are dropped.
+       ``chip_ready``, ``desc_ready`` and ``sym_valid`` are low during reset.
+       The configuration copy becomes invalid and the field count returns to 0.
+       The next chip beat and the next descriptor word after the reset start a
+       new field, so the channel estimator must restart both streams at a field
+       boundary. Registers in the control domain keep their values.
+   * - ``ctrl_rst_n`` alone
+     - Registers return to their reset values and ``done_irq`` falls. The core
+       finishes its field; its next status transfer updates the registers as
+       usual. The core keeps its configuration copy until a transfer of the
+       reset ``CONFIG`` value arrives.
+
+Test ports
+----------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode both
+are 1 and both clocks run at 50 MHz from the tester. ``test_mode`` bypasses the
+reset synchronizers and forces every clock gate on. The scan chains are
+inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within one
+clock domain.

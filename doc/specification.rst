@@ -1,0 +1,313 @@
+HATCHETFISH-JD specification
+============================
+
+HATCHETFISH-JD is the joint detector of a TD-SCDMA handset modem. For each
+data field it solves the zero-forcing block linear equalizer for up to 16
+codes at spreading factor 16, takes hard decisions on the codes whose
+estimated SNR clears a programmed threshold, cancels those codes from the
+received field and solves the remaining codes again. It is hardened as one
+flat block, ``hatchetfish_jd``, on IHP SG13G2 with a 7.30 ns core clock. The
+ports and registers are specified in the interface document; this document
+specifies the function, the arithmetic, the memories, the schedule, the
+clocks and the floorplan.
+
+The reference model (``model/jd_model.py``) implements every formula below
+bit-exactly and is the arbiter where this text is unclear.
+
+System
+------
+
+A field holds ``N = 22`` symbols of each active code ``k < K`` (``1 <= K <=
+16``). The effective code ``c_k`` has 16 chips from {+1, +j, -1, -j}. Code
+``k`` is seen through the channel ``h`` of its cell (16 taps). Its response
+``b_k = c_k * h`` has 31 chips. Symbol ``n`` of code ``k`` occupies received
+chips ``16n`` to ``16n + 30``, so the 367 received chips are ``e = A s`` with
+a system matrix ``A`` of ``22 K`` columns.
+
+The zero-forcing solution solves ``T x = y`` with ``T = A^H A`` and the
+matched filter output ``y = A^H e``. Ordering the unknowns by symbol and then
+by code, ``T`` is block tridiagonal with ``K x K`` blocks: ``R0`` on the
+diagonal and ``R1`` below it, because a response overlaps only the next
+symbol.
+
+::
+
+    R0[i,j] = sum over t = 0..30 of conj(b_i[t]) b_j[t]
+    R1[i,j] = sum over t = 0..14 of conj(b_i[t]) b_j[t+16]
+    y_n[k]  = sum over t = 0..30 of conj(b_k[t]) e[16n + t]
+
+Block-Toeplitz factorization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``T = L D L^H`` with ``L`` block lower bidiagonal. Block row ``n`` has a unit
+lower triangular diagonal block ``L_n``, a diagonal ``D_n`` and, for ``n >=
+1``, a coupling block ``C_n = R1 L_(n-1)^-H D_(n-1)^-1`` below the diagonal.
+``L_n D_n L_n^H`` is the Schur complement ``S_n = R0 - C_n D_(n-1) C_n^H``,
+which converges along the field.
+
+The block computes the first ``P = 2`` block rows exactly and reuses the
+second for every later row:
+
+- ``L0, D0`` from ``S_0 = R0``;
+- ``C1`` and ``L1, D1`` from the ``LDL^H`` factorization of the ``2K x 2K``
+  leading submatrix of ``T``, which holds ``C1`` in its lower left block;
+- ``C2 = R1 L1^-H D1^-1``, used as ``C_n`` for every ``n >= 2``, with
+  ``L_n = L1`` and ``D_n = D1``.
+
+The coupling block of every row is thus computed from the ``L`` and ``D`` of
+the row above it, so every off-diagonal block of the approximate ``L D L^H``
+equals ``R1`` and the only error is ``S_1 - S_n`` on the diagonal of rows
+``n >= 2``. ``C1`` is not stored: the two substitutions apply it as
+``R1 L0^-H D0^-1`` (see Solve).
+
+The approximation error against the exact zero-forcing solution is reported
+by the model for every test case (``ERROR`` lines). The pass limit is -30 dB
+of normalized RMS error on the noiseless test channels of ``tests/cases``.
+
+Formats and rounding
+--------------------
+
+All values are two's complement integers. A complex value has I and Q of the
+stated width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - quantity
+     - bits
+     - scale
+   * - chips ``e``, taps ``h``
+     - 12
+     - as received
+   * - responses ``b``
+     - 12
+     - ``(c * h) / 4``
+   * - ``y``, ``R0``, ``R1``, ``V``, ``u``, ``r``, ``g``, ``q``
+     - 16
+     - accumulator divided by ``2^9`` (R scale)
+   * - ``L0``, ``L1``, ``C2``
+     - 16
+     - 13 fractional bits
+   * - ``w``, ``t``, ``x``, ``s``
+     - 16
+     - 10 fractional bits (x scale)
+   * - reciprocal ``(M, E)``
+     - 16 + 5
+     - ``1/d = M 2^(E-30)``, ``M`` unsigned
+   * - accumulators
+     - 36
+     - wrap on overflow
+
+``rnd(v, s)`` divides by ``2^s``, rounds to nearest with ties away from zero
+and saturates to 16 bits (to 12 bits where a 12-bit result is stated).
+``rnd(v, 0)`` only saturates. A shift written ``<< s`` is exact.
+
+Phases
+------
+
+Each field runs these phases in order. ``K'`` is the number of codes in the
+current pass and ``a`` indexes them in ascending code order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - phase
+     - unit
+     - work
+   * - build
+     - response builder
+     - ``b_k`` for every active code into the response memory
+   * - match 1
+     - lanes
+     - ``y`` over the received field into the symbol memory
+   * - correlate
+     - lanes
+     - ``R0`` (lower triangle) and ``R1`` into the factor memories
+   * - factor 1
+     - lanes, pivot
+     - ``L0, D0``, ``C1, L1, D1`` and ``C2``
+   * - solve 1
+     - lanes, pivot
+     - forward substitution with ``D^-1`` on write-back, back substitution
+   * - decide
+     - decision
+     - amplitude, SNR and threshold test per code, slicing
+   * - output 1
+     - symbol port
+     - first pass symbols of detected and excluded codes, or of all codes
+       when the second pass is skipped
+   * - cancel
+     - regenerate and cancel
+     - residual ``e - A_d s_d`` into the residual memory
+   * - match 2
+     - lanes
+     - ``y`` of the remaining codes over the residual
+   * - factor 2, solve 2
+     - lanes, pivot
+     - as in the first pass, on the remaining codes
+   * - output 2
+     - symbol port
+     - second pass symbols of the remaining codes
+
+The second pass runs when at least one code is detected and at least one
+code is remaining. A remaining code is active, not detected and not excluded.
+Correlations are not recomputed in the second pass: the remaining codes'
+``R0`` and ``R1`` are the principal submatrices of the stored ones.
+
+Build
+~~~~~
+
+::
+
+    b_k[t] = rnd(sum over w of c_k[t-w] h[w], 2) to 12 bits,  t = 0..30,  0 <= t-w <= 15
+
+``h`` is the channel of the code's cell. The products with {+1, +j, -1, -j}
+are exact, so only the final sum is rounded.
+
+Match and correlate
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+    y_n[a]  = rnd(sum over t of conj(b_a[t]) e[16n+t], 9)
+    R0[i,j] = rnd(sum over t = 0..30 of conj(b_i[t]) b_j[t], 9),   i >= j
+    R1[i,j] = rnd(sum over t = 0..14 of conj(b_i[t]) b_j[t+16], 9)
+
+In the second pass ``e`` is the residual and only remaining codes are
+matched. For ``i < j``, ``R0[i,j] = conj(R0[j,i])``.
+
+Pivots
+~~~~~~
+
+A pivot ``d`` is a 16-bit integer. Its reciprocal is computed by a linear
+CORDIC of 16 iterations with truncated shifts:
+
+::
+
+    if d <= 0: M = 0, E = 0, and the code is excluded
+    p  = leading zeros of d as a 16-bit number (1..15)
+    dn = d << p                        (2^15 <= dn < 2^16)
+    Y = 2^15, Z = 0
+    for i = 0..15:
+        if Y >= 0: Y = Y - (dn >> i), Z = Z + (2^15 >> i)
+        else:      Y = Y + (dn >> i), Z = Z - (2^15 >> i)
+    M = Z, E = p
+
+Scaling by a reciprocal is ``scale_L(v) = rnd(v M, 17 - E)`` into the L
+format and ``scale_x(v) = rnd(v M, 20 - E)`` into the x format, on I and Q
+alike.
+
+A code whose pivot is at or below zero in either block row of a pass is
+excluded in that pass. Its reciprocal is 0, so its ``L`` column and its
+``w`` are 0 and it adds nothing to the other codes. It is never detected, its
+symbols are sent as zeros, and its bit is set in ``LAST_CODES[31:16]``.
+
+Factor
+~~~~~~
+
+The factor phase runs the row-wise ``LDL^H`` of the ``2K' x 2K'`` matrix
+
+::
+
+    B[i,j]       = R0'[i,j]        for j <= i < K'
+    B[K'+m, j]   = R1'[m,j]        for j < K'
+    B[K'+m, K'+j] = R0'[m,j]       for j <= m
+
+where ``R0'`` and ``R1'`` are the current pass's submatrices. For each row
+``i`` in ascending order:
+
+::
+
+    for j = 0..i-1:
+        V[j]    = rnd((B[i,j] << 13) - sum over k < j of V[k] conj(Lb[j,k]), 13)
+        Lb[i,j] = scale_L(V[j]) with the reciprocal of pivot j
+    d_i = real part of rnd((B[i,i] << 13) - sum over k < i of V[k] conj(Lb[i,k]), 13)
+    (M_i, E_i) = reciprocal of d_i
+
+``L0`` is ``Lb`` rows and columns 0 to ``K'-1``, ``C1`` its rows ``K'`` to
+``2K'-1`` and columns 0 to ``K'-1``, ``L1`` the rest. Then, for each ``m``:
+
+::
+
+    for j = 0..K'-1:
+        V[j]     = rnd((R1'[m,j] << 13) - sum over k < j of V[k] conj(L1[j,k]), 13)
+        C2[m,j]  = scale_L(V[j]) with the reciprocal of L1's pivot j
+
+Solve
+~~~~~
+
+Forward substitution writes ``w_n = D_n^-1 u_n`` back over ``y_n``; back
+substitution writes ``x_n`` over ``w_n``. Indices ``j`` and ``k`` run over
+``0..K'-1``.
+
+::
+
+    u_0[j] = rnd((y_0[j] << 13) - sum k<j L0[j,k] u_0[k], 13)
+    w_0[j] = scale_x(u_0[j]) with reciprocal 0,j
+
+    t[j]   = rnd((w_0[j] << 13) - sum k>j conj(L0[k,j]) t[k], 13)      j descending
+    r[j]   = rnd((y_1[j] << 10) - sum k R1'[j,k] t[k], 10)
+    u_1[j] = rnd((r[j] << 13) - sum k<j L1[j,k] u_1[k], 13)
+    w_1[j] = scale_x(u_1[j]) with reciprocal 1,j
+
+    n = 2..21:
+    u_n[j] = rnd((y_n[j] << 13) - sum k C2[j,k] u_(n-1)[k] - sum k<j L1[j,k] u_n[k], 13)
+    w_n[j] = scale_x(u_n[j]) with reciprocal 1,j
+
+    x_21[j] = rnd((w_21[j] << 13) - sum k>j conj(L1[k,j]) x_21[k], 13)
+
+    n = 20..1:
+    x_n[j] = rnd((w_n[j] << 13) - sum k conj(C2[k,j]) x_(n+1)[k]
+                               - sum k>j conj(L1[k,j]) x_n[k], 13)
+
+    g[j]   = rnd(sum k conj(R1'[k,j]) x_1[k], 10)
+    q[j]   = rnd((g[j] << 13) - sum k<j L0[j,k] q[k], 13)
+    s[j]   = scale_x(q[j]) with reciprocal 0,j
+    r0[j]  = w_0[j] - s[j], saturated to 16 bits
+    x_0[j] = rnd((r0[j] << 13) - sum k>j conj(L0[k,j]) x_0[k], 13)
+
+``t = L0^-H w_0`` and ``R1' t`` apply ``C1 u_0``; ``s = D0^-1 L0^-1 R1'^H
+x_1`` applies ``C1^H x_1``.
+
+Decide
+~~~~~~
+
+For each active code that is not excluded, over its 22 first pass symbols
+``x = (xI, xQ)``:
+
+::
+
+    SA    = sum of |xI| + |xQ|
+    A     = rnd(SA * 1489, 16)                    (mean component magnitude)
+    QPSK:  sI = A if xI >= 0 else -A, Q alike
+    16QAM: a1 = (A + 1) >> 1, a3 = (3A + 1) >> 1, saturated to 16 bits
+           sI = a3 if |xI| >= A else a1, with the sign of xI, Q alike
+    Eerr  = sum of ((xI - sI)^2 + (xQ - sQ)^2) >> 6
+    Esig  = sum of (sI^2 + sQ^2) >> 6
+    detected = 16 Esig >= THR * Eerr
+
+``THR`` is the threshold copied from ``CONFIG`` at the start of the field.
+``>>`` is a floor shift of a non-negative value.
+
+Cancel
+~~~~~~
+
+The residual starts as the received field. For each detected code in
+ascending order, and for each chip ``t = 0..366``:
+
+::
+
+    g      = rnd(sum over n with 0 <= t-16n <= 30 of b[t-16n] s[n], 10)
+    e'[t]  = e'[t] - g, saturated to 12 bits
+
+where ``s`` are the code's sliced symbols. Chip 367 of the residual is 0.
+
+Output
+~~~~~~
+
+Symbols are sent in the order given in the interface document. A detected
+code sends its first pass ``x``, not its sliced symbols. A field's cycle
+count runs from the first cycle of build to the acceptance of its last
+symbol.
