@@ -1,0 +1,56 @@
+module jd_sram_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic        en_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic [63:0] wmask_q;
+  logic        read_q;
+  logic [63:0] dout;
+
+  // request stage
+  always_ff @(posedge clk) begin
+    en_q <= en;
+    we_q <= we;
+    addr_q <= addr;
+    wdata_q <= wdata;
+    wmask_q <= wmask;
+    read_q <= en_q & ~we_q;
+  end
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (en_q),
+    .A_WEN      (en_q & we_q),
+    .A_REN      (en_q & ~we_q),
+    .A_ADDR     (addr_q),
+    .A_DIN      (wdata_q),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       (wmask_q),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN ('0),
+    .A_BIST_BM  ('0)
+  );
+
+  // capture stage, holds until the next read returns
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
