@@ -1,0 +1,337 @@
+`timescale 1ns/1ps
+
+module tb_jd_solver;
+
+  parameter int LANES = 4;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        cmd_start = 1'b0;
+  logic [1:0]  cmd_op = 2'd0;
+  logic        cmd_pass = 1'b0;
+  logic [4:0]  cmd_count = 5'd1;
+  logic [63:0] cmd_codes = 64'd0;
+  logic        busy;
+  logic        done;
+  logic [15:0] excluded;
+  logic        lanes_enable;
+  logic        lanes_clk;
+  logic        gate_open;
+  logic        resp_en;
+  logic [7:0]  resp_addr;
+  logic [47:0] resp_rdata;
+  logic        chip_en;
+  logic [7:0]  chip_addr;
+  logic [47:0] chip_rdata;
+  logic        f0_en;
+  logic        f0_we;
+  logic [7:0]  f0_addr;
+  logic [63:0] f0_wdata;
+  logic [63:0] f0_wmask;
+  logic [63:0] f0_rdata;
+  logic        f1_en;
+  logic        f1_we;
+  logic [7:0]  f1_addr;
+  logic [63:0] f1_wdata;
+  logic [63:0] f1_wmask;
+  logic [63:0] f1_rdata;
+  logic        sym_en;
+  logic        sym_we;
+  logic [7:0]  sym_addr;
+  logic [63:0] sym_wdata;
+  logic [63:0] sym_wmask;
+  logic [63:0] sym_rdata;
+
+  always #3.65 clk = ~clk;
+
+  // latch-based clock gate, as the kit cell behaves
+  always_latch begin
+    if (!clk) begin
+      gate_open = lanes_enable;
+    end
+  end
+
+  assign lanes_clk = clk & gate_open;
+
+  jd_solver #(
+    .LANES (LANES)
+  ) dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cmd_start    (cmd_start),
+    .cmd_op       (cmd_op),
+    .cmd_pass     (cmd_pass),
+    .cmd_count    (cmd_count),
+    .cmd_codes    (cmd_codes),
+    .busy         (busy),
+    .done         (done),
+    .excluded     (excluded),
+    .lanes_enable (lanes_enable),
+    .lanes_clk    (lanes_clk),
+    .resp_en      (resp_en),
+    .resp_addr    (resp_addr),
+    .resp_rdata   (resp_rdata),
+    .chip_en      (chip_en),
+    .chip_addr    (chip_addr),
+    .chip_rdata   (chip_rdata),
+    .f0_en        (f0_en),
+    .f0_we        (f0_we),
+    .f0_addr      (f0_addr),
+    .f0_wdata     (f0_wdata),
+    .f0_wmask     (f0_wmask),
+    .f0_rdata     (f0_rdata),
+    .f1_en        (f1_en),
+    .f1_we        (f1_we),
+    .f1_addr      (f1_addr),
+    .f1_wdata     (f1_wdata),
+    .f1_wmask     (f1_wmask),
+    .f1_rdata     (f1_rdata),
+    .sym_en       (sym_en),
+    .sym_we       (sym_we),
+    .sym_addr     (sym_addr),
+    .sym_wdata    (sym_wdata),
+    .sym_wmask    (sym_wmask),
+    .sym_rdata    (sym_rdata)
+  );
+
+  // memories with the wrappers' read latency of three cycles
+  logic [47:0] response_mem [256];
+  logic [47:0] chip_mem0 [256];
+  logic [47:0] chip_mem1 [256];
+  logic [63:0] f0_mem [256];
+  logic [63:0] f1_mem [256];
+  logic [63:0] sym_mem [256];
+  int          chip_select = 0;
+
+  logic [2:0]  read_valid [5];
+  logic [7:0]  read_address [5][2];
+  logic [63:0] read_data [5];
+
+  always_ff @(posedge clk) begin
+    read_valid[0] <= {resp_en, chip_en, 1'b0};
+    read_address[0][0] <= resp_addr;
+    read_address[0][1] <= chip_addr;
+    read_valid[1] <= read_valid[0];
+    read_data[0] <= {16'd0, response_mem[read_address[0][0]]};
+    read_data[1] <= {16'd0, chip_select == 0 ? chip_mem0[read_address[0][1]] : chip_mem1[read_address[0][1]]};
+    if (read_valid[1][2]) begin
+      resp_rdata <= read_data[0][47:0];
+    end
+    if (read_valid[1][1]) begin
+      chip_rdata <= read_data[1][47:0];
+    end
+  end
+
+  logic        f0_read_q;
+  logic        f1_read_q;
+  logic        sym_read_q;
+  logic [7:0]  f0_address_q;
+  logic [7:0]  f1_address_q;
+  logic [7:0]  sym_address_q;
+  logic        f0_read_qq;
+  logic        f1_read_qq;
+  logic        sym_read_qq;
+  logic [63:0] f0_data_qq;
+  logic [63:0] f1_data_qq;
+  logic [63:0] sym_data_qq;
+
+  always_ff @(posedge clk) begin
+    if (f0_en && f0_we) begin
+      f0_mem[f0_addr] <= (f0_mem[f0_addr] & ~f0_wmask) | (f0_wdata & f0_wmask);
+    end
+    if (f1_en && f1_we) begin
+      f1_mem[f1_addr] <= (f1_mem[f1_addr] & ~f1_wmask) | (f1_wdata & f1_wmask);
+    end
+    if (sym_en && sym_we) begin
+      sym_mem[sym_addr] <= (sym_mem[sym_addr] & ~sym_wmask) | (sym_wdata & sym_wmask);
+    end
+    f0_read_q <= f0_en && !f0_we;
+    f1_read_q <= f1_en && !f1_we;
+    sym_read_q <= sym_en && !sym_we;
+    f0_address_q <= f0_addr;
+    f1_address_q <= f1_addr;
+    sym_address_q <= sym_addr;
+    f0_read_qq <= f0_read_q;
+    f1_read_qq <= f1_read_q;
+    sym_read_qq <= sym_read_q;
+    f0_data_qq <= f0_mem[f0_address_q];
+    f1_data_qq <= f1_mem[f1_address_q];
+    sym_data_qq <= sym_mem[sym_address_q];
+    if (f0_read_qq) begin
+      f0_rdata <= f0_data_qq;
+    end
+    if (f1_read_qq) begin
+      f1_rdata <= f1_data_qq;
+    end
+    if (sym_read_qq) begin
+      sym_rdata <= sym_data_qq;
+    end
+  end
+
+  // cycle count of each command, start and done cycles included
+  int now = 0;
+  int start_cycle = 0;
+  int done_cycle = 0;
+  int done_count = 0;
+
+  always_ff @(posedge clk) begin
+    now <= now + 1;
+    if (cmd_start) begin
+      start_cycle <= now;
+    end
+    if (done) begin
+      done_cycle <= now;
+      done_count <= done_count + 1;
+    end
+  end
+
+  // optional trace of results
+  bit trace = 0;
+
+  always_ff @(posedge clk) begin
+    if (trace && dut.stage9_valid) begin
+      $display("TRACE %0d result rf=%0d/%0d pivot=%0d value %h %h", now, dut.stage9_rf, dut.stage9_rf_address, dut.stage9_pivot, dut.stage9_q, dut.stage9_i);
+    end
+    if (trace && sym_en && sym_we) begin
+      $display("TRACE %0d symbol write %0d mask %h data %h", now, sym_addr, sym_wmask[32], sym_wdata[31:0]);
+    end
+  end
+
+  // port rules
+  int errors = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $isunknown({busy, done, excluded, lanes_enable, resp_en, chip_en, f0_en, f0_we, f1_en, f1_we, sym_en, sym_we, dut.issue})) begin
+      $display("ERROR unknown control value at %0t", $time);
+      errors <= errors + 1;
+    end
+    if (rst_n && ((resp_en && $isunknown(resp_addr)) || (chip_en && $isunknown(chip_addr)) || (f0_en && $isunknown(f0_addr)) || (f1_en && $isunknown(f1_addr)) || (sym_en && $isunknown(sym_addr)))) begin
+      $display("ERROR unknown memory address at %0t", $time);
+      errors <= errors + 1;
+    end
+    if (rst_n && !busy && (resp_en || chip_en || f0_en || f1_en || sym_en)) begin
+      $display("ERROR memory port used while idle at %0t", $time);
+      errors <= errors + 1;
+    end
+    if (rst_n && done && !busy) begin
+      $display("ERROR done while idle at %0t", $time);
+      errors <= errors + 1;
+    end
+  end
+
+  // expected images
+  logic [63:0] expect_f0 [256];
+  logic [63:0] expect_f1 [256];
+  logic [63:0] expect_sym [256];
+  logic [19:0] expect_recip [33];
+
+  task automatic compare(input int step, input int op, input int count);
+    int local_errors;
+    int slot;
+    local_errors = 0;
+    for (int a = 0; a < 256; a++) begin
+      if (f0_mem[a] !== expect_f0[a] || f1_mem[a] !== expect_f1[a]) begin
+        if (local_errors < 8) begin
+          $display("  factor word %0d: got %h %h expected %h %h", a, f1_mem[a], f0_mem[a], expect_f1[a], expect_f0[a]);
+        end
+        local_errors++;
+      end
+      if (sym_mem[a] !== expect_sym[a]) begin
+        if (local_errors < 8) begin
+          $display("  symbol word %0d: got %h expected %h", a, sym_mem[a], expect_sym[a]);
+        end
+        local_errors++;
+      end
+    end
+    if (op == 2) begin
+      for (int i = 0; i < 2 * count; i++) begin
+        slot = i < count ? i : 16 + i - count;
+        if (dut.u_pivot.table_entry[slot] !== expect_recip[slot]) begin
+          if (local_errors < 8) begin
+            $display("  reciprocal %0d: got %h expected %h", slot, dut.u_pivot.table_entry[slot], expect_recip[slot]);
+          end
+          local_errors++;
+        end
+      end
+      if (excluded !== expect_recip[32][15:0]) begin
+        $display("  excluded: got %h expected %h", excluded, expect_recip[32][15:0]);
+        local_errors++;
+      end
+    end
+    errors += local_errors;
+    $display("STEP %0d op %0d count %0d mismatches %0d", step, op, count, local_errors);
+  endtask
+
+  string case_dir;
+  int    file;
+  int    steps;
+  int    op;
+  int    pass_index;
+  int    count;
+  longint unsigned codes;
+  int    chip_index;
+  int    cycles;
+  int    scanned;
+
+  initial begin
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("BENCH FAIL no +case");
+      $finish;
+    end
+    $readmemh({case_dir, "/response.hex"}, response_mem);
+    $readmemh({case_dir, "/chip0.hex"}, chip_mem0);
+    $readmemh({case_dir, "/chip1.hex"}, chip_mem1);
+    $readmemh({case_dir, "/init.f0.hex"}, f0_mem);
+    $readmemh({case_dir, "/init.f1.hex"}, f1_mem);
+    $readmemh({case_dir, "/init.sym.hex"}, sym_mem);
+    file = $fopen({case_dir, "/commands.txt"}, "r");
+    if (file == 0) begin
+      $display("BENCH FAIL no commands");
+      $finish;
+    end
+    scanned = $fscanf(file, "%d\n", steps);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    for (int step = 0; step < steps; step++) begin
+      scanned = $fscanf(file, "%d %d %d %h %d\n", op, pass_index, count, codes, chip_index);
+      if (scanned != 5) begin
+        $display("BENCH FAIL bad command line %0d", step);
+        $finish;
+      end
+      chip_select = chip_index;
+      $readmemh($sformatf("%s/step%0d.f0.hex", case_dir, step), expect_f0);
+      $readmemh($sformatf("%s/step%0d.f1.hex", case_dir, step), expect_f1);
+      $readmemh($sformatf("%s/step%0d.sym.hex", case_dir, step), expect_sym);
+      $readmemh($sformatf("%s/step%0d.recip.hex", case_dir, step), expect_recip);
+      @(negedge clk);
+      cmd_start = 1'b1;
+      cmd_op = 2'(op);
+      cmd_pass = 1'(pass_index);
+      cmd_count = 5'(count);
+      cmd_codes = codes;
+      @(negedge clk);
+      cmd_start = 1'b0;
+      cmd_op = 2'd0;
+      while (done_count != step + 1) begin
+        @(negedge clk);
+        if (now - start_cycle > 200000) begin
+          $display("BENCH FAIL step %0d timed out", step);
+          $finish;
+        end
+      end
+      cycles = done_cycle - start_cycle + 1;
+      $display("CYCLES op %0d pass %0d count %0d lanes %0d cycles %0d", op, pass_index, count, LANES, cycles);
+      @(negedge clk);
+      compare(step, op, count);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
