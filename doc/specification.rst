@@ -101,7 +101,10 @@ stated width.
 
 ``rnd(v, s)`` divides by ``2^s``, rounds to nearest with ties away from zero
 and saturates to 16 bits (to 12 bits where a 12-bit result is stated).
-``rnd(v, 0)`` only saturates. A shift written ``<< s`` is exact.
+``rnd(v, 0)`` only saturates. A shift written ``<< s`` is exact. An
+accumulation such as ``(v << 13) - sum ...`` wraps to 36 bits as a whole, the
+shifted start value included, on I and Q separately, before ``rnd``. The
+reciprocal products ``v M`` and the decision sums never reach 36 bits.
 
 Phases
 ------
@@ -197,12 +200,21 @@ CORDIC of 16 iterations with truncated shifts:
 
 Scaling by a reciprocal is ``scale_L(v) = rnd(v M, 17 - E)`` into the L
 format and ``scale_x(v) = rnd(v M, 20 - E)`` into the x format, on I and Q
-alike.
+alike. Over every positive 16-bit pivot the relative error of ``M 2^(E-30)``
+against ``1/d`` is below ``2^-11`` (largest 3.05e-4, at ``d = 8189``). The
+CORDIC follows the linear mode of the vector arithmetic unit described in
+"A CMOS Floating-Point Vector-Arithmetic Unit" (Timmermann, Rix, Hahn and
+Hosticka), section II, with division as the function and one iteration per
+bit.
 
 A code whose pivot is at or below zero in either block row of a pass is
-excluded in that pass. Its reciprocal is 0, so its ``L`` column and its
-``w`` are 0 and it adds nothing to the other codes. It is never detected, its
-symbols are sent as zeros, and its bit is set in ``LAST_CODES[31:16]``.
+excluded in that pass. The reciprocal of that pivot is 0, so the code's ``L``
+column and ``w`` in that block row are 0 and it adds nothing to the other
+codes there; its pivot in the other block row keeps its reciprocal. An
+excluded code is never detected, takes no part in cancel or in the second
+pass, its symbols are sent as zeros, and its bit is set in
+``LAST_CODES[31:16]``. A code excluded only in the second pass is sent with
+the second pass group.
 
 Factor
 ~~~~~~
@@ -289,7 +301,9 @@ For each active code that is not excluded, over its 22 first pass symbols
     detected = 16 Esig >= THR * Eerr
 
 ``THR`` is the threshold copied from ``CONFIG`` at the start of the field.
-``>>`` is a floor shift of a non-negative value.
+``>>`` is a floor shift of a non-negative value, applied to each symbol's
+term before the sum. ``|x|`` of -32768 is 32768, and a component of exactly 0
+slices as positive. The comparison is exact (about 49 bits).
 
 Cancel
 ~~~~~~
@@ -302,7 +316,9 @@ ascending order, and for each chip ``t = 0..366``:
     g      = rnd(sum over n with 0 <= t-16n <= 30 of b[t-16n] s[n], 10)
     e'[t]  = e'[t] - g, saturated to 12 bits
 
-where ``s`` are the code's sliced symbols. Chip 367 of the residual is 0.
+where ``s`` are the code's sliced symbols. ``g`` saturates to 16 bits before
+the subtraction. Chip 367 of the received field is ignored and chip 367 of
+the residual is 0.
 
 Output
 ~~~~~~
@@ -311,3 +327,181 @@ Symbols are sent in the order given in the interface document. A detected
 code sends its first pass ``x``, not its sliced symbols. A field's cycle
 count runs from the first cycle of build to the acceptance of its last
 symbol.
+
+Memories
+--------
+
+All seven memories are single-port IHP macros of 256 words behind two
+wrappers. A wrapper registers the request, and a capture register at the
+macro's pin edge takes the read data in the next cycle, so a read requested
+in cycle ``c`` returns its data in cycle ``c + 3``. The slow-corner access time
+of 5.2 to 5.5 ns leaves no room for logic between the macro and a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - memory
+     - macro
+     - contents
+   * - data 0, data 1
+     - 256x48
+     - words 0 to 183 chip beats as received; words 184 to 233 descriptor
+       words 0 to 49 in bits ``[31:0]``
+   * - residual
+     - 256x48
+     - words 0 to 183 residual chips in the chip beat format; words 184 to
+       199 the amplitude ``A`` of codes 0 to 15 between decide and cancel
+   * - response
+     - 256x48
+     - word ``16k + p``: ``b_k[2p]`` in bits ``[23:0]`` and ``b_k[2p+1]`` in
+       bits ``[47:24]`` (I in the low 12 bits); ``b_k[31] = 0``
+   * - factor 0, factor 1
+     - 256x64
+     - row words, see below
+   * - symbol
+     - 256x64
+     - entry ``(n, a)`` at word ``8n + a/2``, bits ``[31:0]`` for even ``a``,
+       ``[63:32]`` for odd ``a``; ``y`` is overwritten by ``w`` and then ``x``;
+       words 240 to 255 are scratch of the solve phase
+
+A complex entry is ``{Q[15:0], I[15:0]}``. The two factor memories are read
+and written at the same address, so that word ``w`` of both forms a row
+word of four entries: factor 0 holds entries ``4c`` and ``4c+1``, factor 1
+holds ``4c+2`` and ``4c+3`` of column group ``c``. One read delivers four
+entries of a matrix row, one to each of lanes 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - region
+     - row words
+     - contents
+   * - ``R1``
+     - 0 to 63
+     - full 16 x 16, row ``r`` at ``4r + c``, by code number
+   * - ``C``
+     - 64 to 127
+     - ``C1`` during the factor phase, then ``C2``, compact indices
+   * - ``R0``
+     - 128 to 167
+     - lower triangle with diagonal, row ``r`` at ``128 + T(r) + c``, by code
+       number
+   * - ``L0``
+     - 168 to 207
+     - strictly lower triangle, compact indices, as ``R0``
+   * - ``L1``
+     - 208 to 247
+     - as ``L0``
+
+``T(r)`` is 0, 1, 2, 3, 4, 6, 8, 10, 12, 15, 18, 21, 24, 28, 32, 36 for
+``r = 0..15``. ``R0`` and ``R1`` keep their first pass values, so the second
+pass gathers its entries by code number. The 32 reciprocals of a pass stay in
+registers of the pivot unit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - input interfaces
+     - chip and descriptor ports, two field buffers with one write pointer
+       per port, hold register for a descriptor word that meets a chip beat
+   * - response builder
+     - tap registers of both cells, a 16-input adder tree for one response
+       chip a cycle, codes taken as sign and swap
+   * - lane array
+     - ``LANES`` lanes, each with a 32-entry register file, a 16 x 16
+       complex multiplier in two stages and a 36-bit complex accumulator
+   * - solver
+     - micro-operation sequencer of match, correlate, factor and solve; the
+       output stage (reduction of lanes 0 to 3, rounding, broadcast
+       register); memory scheduling
+   * - pivot unit
+     - pipelined linear CORDIC, two iterations a stage, the reciprocal
+       registers and the scaling multiplier
+   * - decision unit
+     - amplitude sweep, squarers for ``Eerr`` and ``Esig``, serial threshold
+       multiply, slicer
+   * - regenerate and cancel
+     - four 12 x 16 multipliers for one chip update a cycle, residual
+       read-modify-write on alternate cycles
+   * - field controller
+     - phase sequencing, second pass code list, field cycle counter, status
+   * - symbol port
+     - output order and tags, a two-entry skid buffer at the port
+   * - register block
+     - control-clock registers, register port, interrupt, both handshakes
+
+``LANES`` may be 4, 5 or 6. The matrix phases use lanes 0 to 3, one per entry
+of a row word, so lanes beyond four serve only match and correlate, and three
+lanes are not supported.
+
+The lanes run as one SIMD array. In a cycle every lane gets the same control
+word, a broadcast operand (a chip, a response chip or a solved value) or its
+own entry of a row word, and a register-file operand at a common address or
+at the common address plus its lane number. Every value that a later step
+of the same phase needs is written into the register files of all lanes.
+
+Matched filter and correlation give each lane whole codes: lane ``l`` holds
+``b`` of one code in entries 0 to 30 and the chips or the other code's
+response are broadcast. Factor and forward substitution read a matrix row
+four entries at a time (row access), each lane multiplying its entry by the
+vector element with its own index, and the reduction tree sums the four
+lanes. Back substitution reads row words of the transposed access (column
+access): the four lanes compute four outputs, and within a group of four the
+triangular terms are resolved one output after another.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.30 ns
+     - everything but the register block
+   * - ``ctrl_clk``
+     - 16.276 ns
+     - register block, asynchronous to ``clk``
+
+Each domain has an asynchronous active-low reset with a synchronizer of two
+flip-flops: assertion is immediate and release follows two edges of the
+domain's clock. The configuration crosses to the core and the field status
+crosses back over four-phase handshakes. Request and acknowledge pass through
+two-flip-flop synchronizers, and the data is held stable while the request
+is high and is taken under the synchronized request. The handshake data
+registers take no reset. What a reset of either domain alone does is given
+in the interface document.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, one for each of
+the builder, decision, cancel and lane enables, with ``test_mode`` on the
+scan enable of the cell.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 50 MHz. ``test_mode`` bypasses the
+reset synchronizers and forces the clock gates on. Every flip-flop is on one
+of eight scan chains, and each chain stays in one clock domain.
+
+Timing plan
+-----------
+
+Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
+uncertainty; hold at the slow and the fast corner with 50 ps, because SRAM
+input hold times grow faster than cell delays from the fast to the slow
+corner. The critical loops are fixed in the microarchitecture. Each lane's
+accumulation closes in one cycle behind the two multiplier stages. The
+substitution recurrence, from a lane's last product to the next unknown's
+value in the register files, is 6 cycles: accumulate, reduction with the
+start value, rounding into the broadcast register, and the register-file
+write. No reciprocal lies in the loop, because ``L`` has a unit diagonal and
+``D^-1`` is applied as each forward result is written back. SRAM read data
+goes straight into its capture register.
