@@ -2,9 +2,9 @@ include = "signoff/hatchetfish_jd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/hatchetfish_jd.v"
-def = "build/route/hatchetfish_jd.def"
-gds = "build/route/hatchetfish_jd.gds"
+synth = "build/flow/synth/hatchetfish_jd.v"
+def = "build/flow/route/hatchetfish_jd.def"
+gds = "build/flow/route/hatchetfish_jd.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +25,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg_send.req", "u_link.u_cfg_receive.ack", "u_link.u_status_send.req", "u_regs.u_status_receive.ack"]
+reason = "request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
+reason = "handshake data, held while the request is high and taken under the synchronized request"

@@ -1,0 +1,141 @@
+include tools/tools.mk
+
+TOP = hatchetfish_jd
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+EQUIV_BUDGET ?= 1200
+SIGNOFF_CORES ?= 8
+
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+endif
+
+BUILD ?= build/flow
+SYNTH_DIR = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+CHECK_DIR = $(BUILD)/checks
+EQUIV_DIR = $(BUILD)/equivalence
+STAMP_DIR = $(BUILD)/stamps
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
+
+.PHONY: ci test function model layout synth floorplan place checks equivalence early picture clean FORCE
+.DELETE_ON_ERROR:
+
+# the test command of CI
+ci: function model layout
+
+test: ci
+
+# testbench, mutants and the locked limits, by the sign-off command
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/function
+
+# reference model checks and the generated cases
+model:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --check
+
+layout: synth floorplan place checks equivalence early
+
+synth: $(SYNTH_DIR)/$(TOP).v
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+place: $(PLACE_DIR)/placed.odb
+equivalence: $(EQUIV_DIR)/passed
+
+# a stamp holds the hash of a stage's inputs and changes only with them, so a
+# stage runs again when the content of an input changes, not its date
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.inputs
+	@{ cat $@.inputs; echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(RTL_FILES))
+
+# the sources are copied first, so that equivalence reads what synthesis read
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(synth_run)
+
+# floorplan, power grid, scan flip-flops and lane columns
+$(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/slices.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	env $(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/$(TOP).v STAGE_DIR=$(FLOORPLAN_DIR) \
+	    $(pnr_run) flow/floorplan.tcl > $(FLOORPLAN_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(FLOORPLAN_DIR)/log.txt; exit 1; }
+	cat $(FLOORPLAN_DIR)/outline.txt
+
+# global placement, scan chains, repair and detailed placement
+$(STAMP_DIR)/place: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/timed.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+
+$(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	env $(LAYOUT_ENV) FLOORPLAN=$(FLOORPLAN_DIR)/floorplan.odb STAGE_DIR=$(PLACE_DIR) \
+	    $(pnr_run) flow/place.tcl > $(PLACE_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/log.txt; exit 1; }
+	head -3 $(PLACE_DIR)/timing.txt
+
+# floorplan and scan targets, on the floorplan and on the placed design
+checks: $(FLOORPLAN_DIR)/floorplan.odb $(PLACE_DIR)/placed.odb
+	mkdir -p $(CHECK_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(FLOORPLAN_DIR)/floorplan.odb STAGE=floorplan REPORT=$(CHECK_DIR)/floorplan_floorplan.txt \
+	    $(pnr_run) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_floorplan.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/floorplan_floorplan.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb STAGE=placed REPORT=$(CHECK_DIR)/floorplan_placed.txt \
+	    $(pnr_run) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_placed.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/floorplan_placed.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb REPORT=$(CHECK_DIR)/scan.txt \
+	    $(pnr_run) scripts/check_scan.tcl > $(CHECK_DIR)/scan.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/scan.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb REPORT=$(CHECK_DIR)/slices.txt \
+	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/slices.log; exit 1; }
+	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*.log
+
+# placed netlist against the RTL
+$(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/placed.v $(SYNTH_RTL) $(EQUIV_JOB) scripts/remove_ports.py,$(tool_versions) $(EQUIV_BUDGET))
+
+$(EQUIV_DIR)/passed: $(STAMP_DIR)/equivalence
+	$(equiv_run)
+	touch $@
+
+# sign-off's early checks on the placed DEF
+early: $(PLACE_DIR)/placed.odb
+	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing"; exit 1; }
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/placed.def -j $(SIGNOFF_CORES)
+
+picture: runs/placed.png
+
+runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \
+	    openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

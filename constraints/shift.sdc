@@ -1,0 +1,59 @@
+set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# both clocks come from the tester
+create_clock -name clk -period 20.0 [get_ports clk]
+create_clock -name ctrl_clk -period 20.0 [get_ports ctrl_clk]
+
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# every flip-flop takes its scan input while shifting
+set_case_analysis 1 [get_ports scan_en]
+# test mode bypasses the reset synchronizers and holds every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core clock ports and chains 0 to 6
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {chip_valid chip_data[*] desc_valid desc_data[*] sym_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
+set core_outputs [get_ports {chip_ready desc_ready sym_valid sym_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 8.0 $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max 8.0 $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# control clock ports and chain 7
+set outside [at_mean_arrival ctrl_clk]
+set control_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]
+set control_outputs [get_ports {reg_ack reg_rdata[*] done_irq scan_out[7]}]
+set_input_delay {*}$outside -max 8.0 $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max 8.0 $control_outputs
+set_output_delay {*}$outside -min 0.0 $control_outputs
+
+# with test_mode high the resets reach every flip-flop directly, and they stay
+# asynchronous, so they are bounded to one core period and take no hold check
+set resets [get_ports {rst_n ctrl_rst_n}]
+set_max_delay 7.30 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# chains never cross between the clocks, but the functional crossings stay in
+# the netlist, so they are bounded as in functional mode without hold checks
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]

@@ -1,0 +1,244 @@
+Floorplan and clocking
+======================
+
+HATCHETFISH-JD is laid out as one flat block with a die of four to one, long
+edges north and south. The seven SRAMs stand in two rows along those edges
+with their pin edges facing a middle band of logic, in which the lanes are
+placed side by side under the memories that feed them. The channel estimator
+lies to the north, the demapper to the south, and the register port, clocks
+and test ports enter on the west edge.
+
+The layout scripts are ``flow/floorplan.tcl``, ``flow/pdn.tcl``,
+``flow/slices.tcl``, ``flow/scan.tcl`` and ``flow/place.tcl``. They find the
+SRAMs and lane registers by master and name pattern, so the figures below
+follow from the netlist on every run. The run that made each figure is named
+in the runs table (``runs/runs.csv``).
+
+Outline
+-------
+
+The core is sized so that the cells and the SRAMs with their halos fill 53%
+of it. Cells are counted as synthesized, with each flip-flop counted as the
+scan flip-flop that replaces it. Each SRAM counts with a halo of 10.08 um on
+every side. With ``A`` the sum of both, the die height ``h`` solves
+
+::
+
+    (4 h - 2 x) (h - 2 y) = A / 0.53
+
+where ``x = 10.08`` um and ``y = 11.34`` um are the margins between core and
+die (whole sites and whole rows). The core is then rounded to whole rows of
+3.78 um and whole sites of 0.48 um, and the die width to four times the die
+height.
+
+.. list-table:: Outline of run r08
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - cells, flip-flops as scan flip-flops
+     - 1,545,500 um2
+   * - SRAMs with halos
+     - 678,094 um2
+   * - core
+     - 4,138.08 x 1,016.82 um
+   * - die
+     - 4,158.24 x 1,039.50 um
+   * - utilization counting SRAM halos
+     - 52.85%
+
+The cell area is about 2.2 times the 0.70 mm2 that the plan assumed, so the
+core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
+the netlist until RTL freeze and then fixed.
+
+SRAM rows
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 56
+
+   * - row
+     - orientation
+     - edge
+     - instances, west to east
+   * - north
+     - R0
+     - east
+     - ``u_data0``, ``u_data1``, ``u_response``, ``u_residual``
+   * - south
+     - MX
+     - east less 150 um
+     - ``u_symbol``, ``u_factor0``, ``u_factor1``
+
+Both macros have every signal pin on one long edge. R0 in the north row and
+MX in the south row turn that edge towards the middle band, where the read
+data capture registers are placed. The north row ends one halo from the east
+edge of the core. The south row leaves 150 um at the east end for the symbol
+output interface and its pins. Each SRAM stands one halo (rounded to whole
+rows) from its core edge.
+
+Rows are cut within the 10.08 um halo around every SRAM. Neighbours in a row
+stand two halos apart, and a placement blockage covers each such channel over
+the full height of the row and its halos, so no cell is placed between two
+SRAMs. The west end of the core, about 1,670 um wide in run r08, takes the
+input interfaces, the register block and the rest of the control logic.
+
+Middle band and lanes
+---------------------
+
+The middle band lies between the two SRAM rows and their halos. The lanes
+stand side by side in it, on the span of ``u_factor0`` and ``u_factor1``,
+centred between that span and ``u_response``. Each lane gets an equal share
+of the span.
+
+The registers of each lane are placed by ``flow/slices.tcl`` before global
+placement and stay fixed. Each register word is one column: the two
+accumulator words (``acc_i`` and ``acc_q``, 72 bits each) and the 32 words of
+the operand register file (``rf``), 1,168 registers in 34 columns a lane in
+run r08. Within a column the bits rise from south to north with I and Q
+interleaved, so bit ``b`` of I is at row ``2b`` and bit ``b`` of Q at row
+``2b + 1``. Columns stand at a pitch of the widest flip-flop plus 12 sites,
+which leaves room for the multiplexers around them, and fill shelves from the
+south, one eighth of the band above its lower edge, with four rows between
+shelves. The name patterns are a table at the top of the script, and the
+script stops if a pattern matches no register.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - ports
+     - edge
+     - stretch
+   * - ``chip_*``, ``desc_*``
+     - north
+     - above the west end, clear of the north SRAM row
+   * - ``sym_*``
+     - south
+     - east of ``u_factor1``
+   * - ``clk``, ``ctrl_clk``
+     - west
+     - middle of the edge, ``ctrl_clk`` 20 um below ``clk``
+   * - ``rst_n``, ``ctrl_rst_n``, ``reg_*``, ``done_irq``, ``scan_*``,
+       ``test_mode``
+     - west
+     - anywhere on the edge
+
+Signal pins are on Metal2 on the north and south edges and on Metal3 on the
+west edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - Metal1
+     - 0.44 um
+     - row
+     - rails along the cell rows
+   * - Metal5
+     - 1.6 um
+     - 25.2 um
+     - straps over each SRAM, across its Metal4 supply pins
+   * - TopMetal1
+     - 3.0 um
+     - 50.4 um
+     - straps over the whole core, and the block's supply pins
+
+The rails join the TopMetal1 straps through via stacks. The Metal5 straps
+over an SRAM join its Metal4 pins below and the TopMetal1 straps above.
+``VDDARRAY!`` and ``VDD!`` of the SRAMs are both on ``VDD``. The ``VDD!`` pin
+covers only the lower 38.8 um of the macro, so the Metal5 pitch of 25.2 um
+is chosen to put at least one ``VDD`` strap across it. Nothing is drawn on
+TopMetal2, which belongs to the chip grid. The floorplan step stops if a
+shape or supply pin of ``VDD`` or ``VSS`` is left unconnected. The static
+drop has not been analysed at this stage.
+
+Clocks
+------
+
+``clk`` enters at the middle of the west edge, level with the centre line of
+the middle band, and ``ctrl_clk`` 20 um below it. The core clock tree is to
+start from a buffered trunk that runs east along the band to the centre of
+the lane array. ``ctrl_clk`` serves only the register block at the west end.
+The clock tree is not part of this flow yet, so placement is timed with
+ideal clocks.
+
+Scan
+----
+
+After the floorplan every flip-flop is replaced by its scan flip-flop (for
+example ``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``) and its scan enable is
+tied to ``scan_en``. After a first global placement the flip-flops are
+stitched into eight chains by location:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - order
+   * - 0 to 6
+     - ``clk``
+     - one horizontal band each, east along its lower half and back west
+       along its upper half
+   * - 7
+     - ``ctrl_clk``
+     - the same within the control flip-flops
+
+Both ends of every chain therefore lie near the west edge, where the scan
+ports are. A chain never ends on the first stage of a synchronizer: such a
+flip-flop is moved ahead of the last one. ``scan_out`` is tied low in the
+RTL, and the tie is replaced by the last flip-flop of each chain.
+``scan_en`` gets a buffer tree of ``sg13g2_buf_4`` with at most eight loads
+on each net, built by clusters of nearby loads. The design is then placed
+again with the chains in.
+
+Routing layers
+--------------
+
+Signals and clocks route on Metal2 to TopMetal1. Metal1 carries the rails
+and pin access. TopMetal2 is not used.
+
+Checks
+------
+
+``make checks`` runs three scripts on the floorplan and on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - holds the layout to
+   * - ``check_floorplan.tcl``
+     - utilization counting SRAM halos of 53 +- 0.5% at the floorplan; die
+       aspect 4 +- 0.01; SRAM rows, order and orientation; SRAMs inside the
+       core, on the manufacturing grid, fixed and apart; no cell in a halo
+       or channel; pins on their edges; VDD and VSS pins present and on
+       TopMetal1 only; routing layers up to TopMetal1; no supply shape above
+       TopMetal1
+   * - ``check_scan.tcl``
+     - every flip-flop a scan flip-flop on exactly one chain; each chain
+       from ``scan_in`` to ``scan_out`` in one clock domain, not ending on
+       a first synchronizer stage; every scan enable from ``scan_en``
+   * - ``check_slices.tcl``
+     - every pattern of the slice table matches; every lane register in its
+       column and each column in bit order; the same columns and registers
+       in every lane
+
+The flow itself stops on a constraint that names nothing, on an endpoint
+that no constraint times, on an unconnected supply and on an illegal
+placement.

@@ -1,0 +1,13 @@
+set platform $env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_def $env(DEF)
+
+# cells and SRAMs, without the grid and rows over them
+set hidden {}
+foreach layer {Metal1 Metal4 Metal5 TopMetal1 TopMetal2} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 2 {*}$hidden $env(PICTURE)

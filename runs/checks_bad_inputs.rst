@@ -1,0 +1,112 @@
+Checks on bad inputs
+====================
+
+Each check of ``make checks``, and each stop that the flow makes by itself,
+was run once on a database or constraint file spoiled on purpose and seen to
+fail. The spoiled inputs were made from the placed and floorplan databases of
+r03, and for the rows marked r07 from those of r07, by
+scratch scripts in the build folder, which are not kept. Every check passed on
+the unspoiled databases of the same runs.
+
+Floorplan check
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - ``u_factor0`` turned to R0, moved 40 um north and unfixed
+     - ``FAILED u_factor0.u_macro orientation R0 on the south row, needs MX``;
+       ``stands 51.34 um from the south core edge``; ``placement status
+       PLACED``; ``cells in SRAM halos or channels: 656``
+   * - ``chip_data[0]`` moved to the west edge
+     - ``FAILED pins off their side: 1 of 224``, with ``chip_data[0] lies off
+       the north edge`` in the report
+   * - a clock gate cell moved 5 um into the halo of ``u_data0``
+     - ``FAILED cells in SRAM halos or channels: 1``
+   * - top routing layer set to TopMetal2
+     - ``FAILED routing layers Metal2 to TopMetal2, top TopMetal1``
+   * - every fifth cell removed from the floorplan
+     - ``FAILED utilization counting SRAM halos 45.58% ... target 53 +- 0.5``
+   * - (r07) ``u_data0`` moved 300.003 um east onto ``u_data1``,
+       ``u_residual`` moved 50 um east past the core
+     - ``FAILED u_data0.u_macro on the manufacturing grid``; ``FAILED
+       u_data0.u_macro overlaps u_data1.u_macro``; ``FAILED
+       u_residual.u_macro inside the core``
+   * - (r07) die 100 um taller, ``u_symbol`` removed, a VDD strap on
+       TopMetal2 and a VDD pin on Metal5
+     - ``FAILED seven SRAMs found (6)``; ``FAILED die ... aspect 3.650``;
+       ``FAILED supply shapes above TopMetal1: 1``; ``FAILED pins off their
+       side: 85 of 224``, with ``supply pin VDD on Metal5`` in the report
+   * - (r07) every pin of VSS removed
+     - ``FAILED supply pin shapes of VSS on TopMetal1: 0``
+
+Each of these ended with ``FAIL check_floorplan`` and exit status 1.
+
+Scan check
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - scan input of one register file flip-flop disconnected
+     - ``FAILED chain 1 runs from scan_in to scan_out through 1594
+       flip-flops``; ``FAILED flip-flops on no chain: 379``
+   * - a control flip-flop (``u_regs.reg_rdata[5]``) moved to the end of
+       chain 0
+     - ``FAILED chain 0 stays in one clock domain: clk ctrl_clk``
+   * - the first stage of the core reset synchronizer moved to the end of
+       chain 0
+     - ``FAILED chain 0 ends on u_core_reset.stage1$_DFF_PN0_, not on a first
+       synchronizer stage``
+   * - (r07) scan enable of one flip-flop taken from a neighbour's output
+     - ``FAILED scan enables not driven by scan_en: 1``
+   * - (r07) one register file flip-flop replaced by a plain flip-flop
+     - ``FAILED flip-flops without a scan input: 1``
+   * - (r07) a scan input tied to the net of another flip-flop's scan input
+     - ``FAILED chain 1 branches after 431 flip-flops``
+
+Slice check
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - ``rf[7][4]`` of lane 2 moved 10 um west
+     - ``FAIL check_slices: 1 registers out of their column or bit order``,
+       with the register marked ``no`` under ``in_column``
+   * - ``acc_i[4]`` and ``acc_i[5]`` of lane 1 swapped
+     - ``FAIL check_slices: 2 registers out of their column or bit order``
+
+Stops in the flow
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - a constraint naming a port that does not exist
+     - ``get_ports nosuchport matches nothing`` from ``flow/setup.tcl``
+   * - ``func.sdc`` without the output delays of the symbol stream
+     - ``place: 41 untimed endpoints or constraint faults, such as
+       {sym_data[0]} ...`` from ``flow/timed.tcl``
+   * - the Metal4 to Metal5 vias over ``u_data0`` removed
+     - ``PSM-0039 Unconnected instance u_data0.u_macro/VDD!`` and
+       ``PSM-0069 Check connectivity failed on VDD``
+   * - (r07) ``rf[3][4]`` of lane 0 fixed on top of ``rf[3][3]`` in the
+       floorplan
+     - ``[ERROR DPL-0033] detailed placement checks failed during check
+       placement`` at the end of ``flow/place.tcl``
+
+Every item of the three checks, and each stop of the flow, failed at least
+once above.

@@ -1,0 +1,110 @@
+Runs
+====
+
+Each run went from synthesis as far as the stage named. WNS, TNS and hold are
+the setup and hold slack of the placed design at the slow corner, with ideal
+clocks, 5% derates and the constraints' uncertainty. Hold is not repaired
+before the clock tree. Overflow is that of the last global placement. Area is
+the placed cells and SRAMs, cells counts the placed instances, and
+utilization counts the SRAM halos at the floorplan. No run is routed, so
+there is no DRC count. Every run used the RTL of the working tree at the
+time, which held changes not yet committed, so no run names a commit. An
+empty field was not recorded.
+
+The checks of ``make checks`` were shown to fail on bad inputs in
+``checks_bad_inputs.rst``. ``placed.png`` is the placed design of r08, drawn
+by ``make picture`` (``flow/picture.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - area (um2)
+     - cells
+     - utilization (%)
+     - record
+   * - r01
+     - place
+     - +0.332
+     - 0.000
+     - -0.752
+     - 0.0998
+     -
+     -
+     - 53.15
+     - ``r01_first_floorplan.rst``
+   * - r02
+     - early
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r02_scan_ports_and_sources.rst``
+   * - r03
+     - equivalence
+     - +0.468
+     - 0.000
+     - -0.747
+     - 0.0991
+     - 2,261,229
+     - 103,067
+     - 53.10
+     -
+   * - r04
+     - place
+     - +0.237
+     - 0.000
+     - -0.734
+     -
+     -
+     -
+     - 53.14
+     - ``r04_lane_accumulators.rst``
+   * - r05
+     - equivalence
+     - +0.232
+     - 0.000
+     - -0.734
+     -
+     -
+     - 105,281
+     - 53.14
+     - ``r05_skip_pin_swap.rst``
+   * - r06
+     - equivalence
+     - +0.404
+     - 0.000
+     - -0.743
+     - 0.0986
+     - 2,236,322
+     - 104,127
+     - 53.12
+     -
+   * - r07
+     - place
+     - +0.282
+     - 0.000
+     - -0.732
+     - 0.1000
+     - 2,210,235
+     - 100,604
+     - 53.00
+     -
+   * - r08
+     - equivalence
+     - +0.329
+     - 0.000
+     - -0.745
+     - 0.0994
+     - 2,190,378
+     - 100,224
+     - 52.85
+     - ``r08_current.rst``
