@@ -68,7 +68,10 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=registers",
-      "+test=codes"
+      "+test=codes",
+      "+test=thresholds",
+      "+test=test_mode",
+      "+test=config_tear"
     ],
     "timescale": "1ns/1ps"
   },

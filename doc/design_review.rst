@@ -91,7 +91,9 @@ testbench with ``+test=<test>``.
      - moderate
      - after a reset a sender keeps its request low for 16 cycles and then
        waits for a synchronized low acknowledge
-     - ``bench core_reset``, periphery unit test of the handshake
+     - periphery unit bench ``tb_jd_handshake +test=stale`` (a 0.5 ns core
+       reset just after the acknowledge); no port-level run can show it,
+       because a new status needs a whole field after the reset
    * - R11
      - a weak code's diagonal rounds to 0 while its cross-correlation is 40,
        so the pivot is 0 and ``L = 40/0``
@@ -106,7 +108,7 @@ testbench with ``+test=<test>``.
      - moderate
      - the core copy is invalid after a core reset, the control side re-sends
        ``CONFIG`` continuously, and no field starts without a valid copy
-     - ``bench core_reset``
+     - ``bench core_reset``, ``bench config_tear``
    * - R13
      - after a core reset the demapper cannot tell the new field's first
        symbols from the rest of the cut field

@@ -354,6 +354,9 @@ Test ports
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode both
 are 1 and both clocks run at 50 MHz from the tester. ``test_mode`` bypasses the
-reset synchronizers and forces every clock gate on. The scan chains are
+reset synchronizers and forces every clock gate on. The registers and both
+resets work as in functional mode, but fields are not processed exactly in
+test mode, because the response builder's tap register then shifts in every
+cycle. The scan chains are
 inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within one
 clock domain.

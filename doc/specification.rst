@@ -483,8 +483,9 @@ registers take no reset. What a reset of either domain alone does is given
 in the interface document.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, one for each of
-the builder, decision, cancel and lane enables, with ``test_mode`` on the
-scan enable of the cell.
+the builder, decision, cancel and lane enables and one for the builder's tap
+register, which shifts the taps in while its gate is open. ``test_mode`` drives
+the scan enable pin of every gate.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 50 MHz. ``test_mode`` bypasses the

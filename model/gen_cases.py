@@ -8,6 +8,7 @@ import os
 import random
 import sys
 import tempfile
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import jd_model as model  # noqa: E402
@@ -238,6 +239,15 @@ CASE_LIST = [
               "code 1 is excluded and no code remains for the second pass"),
 ]
 
+# one field at many thresholds
+# The seed gives ratios 16 Esig / Eerr of 8140.8, exactly 432 and 43.9. The thresholds sit at and around
+# them, so that each bit of THR, set or clear, changes the detected codes of some case.
+THR_FIELD = dict(seed=498, K=3, cells=[0, 1, 0], qam=[0, 1, 0], profiles=("short", "echo"),
+                 amplitude=[1400, 300, 60], noise=60, expect=None)
+THR_VALUES = [0, 43, 44, 64, 414, 432, 433, 434, 8140, 8141, 8192, 16384, 32768, 65535]
+
+CASE_LIST += [dict(THR_FIELD, name=f"thr_{value}", thr=value, family="thr") for value in THR_VALUES]
+
 
 def case_by_name(name):
     for case in CASE_LIST:
@@ -280,6 +290,36 @@ def expectation_errors(result):
     return errors
 
 
+def threshold_ratios(results):
+    members = [r for r in results if r["case"].get("family") == "thr"]
+    decisions = members[0]["inter"]["decisions"]
+    return {k: (16 * d["Esig"], d["Eerr"]) for k, d in sorted(decisions.items())}
+
+
+def threshold_errors(results):
+    members = [r for r in results if r["case"].get("family") == "thr"]
+    errors = []
+    for r in members[1:]:
+        if r["field"]["beats"] != members[0]["field"]["beats"] or r["field"]["desc"] != members[0]["field"]["desc"]:
+            errors.append(f"{r['case']['name']}: field differs from {members[0]['case']['name']}")
+    ratios = threshold_ratios(results)
+
+    def detected(thr):
+        return {k for k, (signal, error) in ratios.items() if signal >= thr * error}
+
+    for r in members:
+        if sum(1 << k for k in detected(r["thr"])) != r["detected"]:
+            errors.append(f"{r['case']['name']}: detected codes disagree with the ratios")
+
+    # a bit stuck at 0 or 1 anywhere on the threshold path must change some member's codes
+    for bit in range(16):
+        for level in (0, 1):
+            if not any((r["thr"] >> bit) & 1 != level and detected(r["thr"]) != detected(r["thr"] ^ (1 << bit))
+                       for r in members):
+                errors.append(f"thr family: THR bit {bit} stuck at {level} changes no detected codes")
+    return errors
+
+
 def write_case(result, folder):
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, "chips.hex"), result["field"]["beats"], 12)
@@ -315,8 +355,7 @@ def readme(results):
         "seeds and must not be edited. ``python3 model/gen_cases.py`` writes them again",
         "and ``python3 model/gen_cases.py --check`` compares a fresh run with them.",
         "",
-        "Every case folder holds four files that the testbench reads with",
-        "``$readmemh``.",
+        "Every case folder holds four files that the testbench reads.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -352,9 +391,23 @@ def readme(results):
         "",
     ]
     for r in results:
+        if r["case"].get("family"):
+            continue
         lines.append(f"``{r['case']['name']}``")
         lines.append(f"   {r['case']['text'][0].upper()}{r['case']['text'][1:]}.")
         lines.append("")
+    ratios = threshold_ratios(results)
+    values = [r["thr"] for r in results if r["case"].get("family") == "thr"]
+    ties = [(k, thr) for thr in values for k, (signal, error) in ratios.items() if signal == thr * error]
+    text = (f"One field of three codes (QPSK serving, 16QAM neighbor, QPSK serving) at the thresholds "
+            f"{', '.join(str(v) for v in values[:-1])} and {values[-1]}, named after THR. The codes' ratios "
+            f"16 Esig / Eerr are {', '.join(f'{signal / error:.2f}' for signal, error in ratios.values())}, "
+            f"so that every bit of THR, set or clear, changes the detected codes in at least one case when "
+            f"it is inverted.")
+    text += "".join(f" At THR {thr} code {k} is detected with 16 Esig equal to THR Eerr." for k, thr in ties)
+    lines.append("``thr_*``")
+    lines += textwrap.wrap(text, 79, initial_indent="   ", subsequent_indent="   ")
+    lines.append("")
     lines += [
         "Results",
         "-------",
@@ -417,7 +470,7 @@ def main(argv=None):
 
     results = [generate(case) for case in CASE_LIST]
     print_table(results)
-    errors = [e for r in results for e in expectation_errors(r)]
+    errors = [e for r in results for e in expectation_errors(r)] + threshold_errors(results)
     for error in errors:
         print(f"FAIL {error}")
     if errors:

@@ -5,7 +5,7 @@ module jd_tb;
   localparam int BEATS = 184;
   localparam int WORDS = 50;
   localparam int SYMBOLS = 352;
-  localparam int MAX_CASES = 16;
+  localparam int MAX_CASES = 24;
   localparam int MAX_FIELDS = 32;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -34,6 +34,7 @@ module jd_tb;
   real ctrl_phase_ns = 2.7182818;
   string test_name = "";
   int seed = 1;
+  bit test_fields = 1'b0;
 
   logic clk = 1'b0;
   logic ctrl_clk = 1'b0;
@@ -56,6 +57,9 @@ module jd_tb;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
   logic done_irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
   hatchetfish_jd dut (
@@ -79,9 +83,9 @@ module jd_tb;
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
     .done_irq   (done_irq),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (8'h00),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
@@ -290,6 +294,12 @@ module jd_tb;
   int symbols_checked = 0;
   int fields_checked = 0;
   int stall_left = 0;
+  int hold_beat_field = -1;
+
+  // edges from a reset release to the first edge that the domain serves, 1 when test_mode bypasses the synchronizers
+  int core_release_edges = 3;
+  int ctrl_release_edges = 3;
+  int core_settled = 0;
 
   initial begin
     for (int i = 0; i < MAX_FIELDS; i++) begin
@@ -311,6 +321,11 @@ module jd_tb;
 
   always @(posedge clk) begin
     cycle++;
+
+    // ready stays low up to the cycle in which the synchronized reset is released
+    if (checks_armed && rst_n && core_settled < core_release_edges && (chip_ready || desc_ready))
+      fail($sformatf("ready high at edge %0d after the rst_n release", core_settled + 1));
+    core_settled = rst_n ? core_settled + 1 : 0;
 
     // a descriptor word that met a chip beat of its field is written in the next cycle
     if (checks_armed && rst_n && collide_field >= 0) begin
@@ -397,6 +412,7 @@ module jd_tb;
   logic previous_req = 1'b0;
   logic previous_ack = 1'b0;
   int ctrl_settled = 0;
+  longint ctrl_edge = 0;
   int access_count = 0;
   bit irq_masked = 1'b0;
 
@@ -408,13 +424,17 @@ module jd_tb;
       end
       assert (!reg_ack || (previous_req && !previous_ack))
         else fail("reg_ack without a pending request");
-      assert (!ctrl_rst_n || ctrl_settled < 6 || !previous_req || previous_ack || reg_ack)
+      assert (!ctrl_rst_n || ctrl_settled < ctrl_release_edges || !previous_req || previous_ack || reg_ack)
         else fail("reg_ack missing in the cycle after the request");
+      assert (!ctrl_rst_n || ctrl_settled >= ctrl_release_edges || !reg_ack)
+        else fail($sformatf("reg_ack at edge %0d after the ctrl_rst_n release, before the synchronized release",
+                            ctrl_settled + 1));
       assert (reg_ack || reg_rdata == '0)
         else fail($sformatf("reg_rdata %08h outside an acknowledge", reg_rdata));
       assert (!irq_masked || !done_irq)
         else fail("done_irq high with IRQ_ENABLE clear");
     end
+    ctrl_edge++;
     if (reg_ack)
       access_count++;
     previous_req = reg_req;
@@ -621,6 +641,10 @@ module jd_tb;
             chip_data = 48'({random_word(), random_word()});
             repeat (1 + random_below(gap_length)) @(negedge clk);
           end
+          while (field == hold_beat_field && beat == BEATS - 1 && !abort_inputs) begin
+            chip_valid = 1'b0;
+            @(negedge clk);
+          end
           chip_valid = 1'b1;
           chip_data = case_chips[field_case[field]][beat];
           while (!chip_ready && !abort_inputs)
@@ -756,6 +780,27 @@ module jd_tb;
     $display("control reset pulsed");
   endtask
 
+  // a read posted during a control reset, which the port assertions hold to the first edge that the released
+  // port serves
+  task automatic posted_read();
+    longint release_edge;
+    random_phase();
+    ctrl_rst_n = 1'b0;
+    ctrl_cycles(2);
+    fork
+      read_id();
+      begin
+        ctrl_cycles(3);
+        random_phase();
+        ctrl_rst_n = 1'b1;
+        release_edge = ctrl_edge;
+        config_value = CONFIG_RESET;
+      end
+    join
+    $display("read posted during the control reset acknowledged by edge %0d after the release",
+             ctrl_edge - release_edge);
+  endtask
+
   task automatic expect_reset_registers(input string what);
     expect_register(ADDRESS_CONFIG, CONFIG_RESET, what);
     expect_register(ADDRESS_LAST_CODES, 32'h0, what);
@@ -779,6 +824,11 @@ module jd_tb;
   int tear_first [3];
   int tear_second [3];
   int ctrl_tear [4];
+  string threshold_cases [18] = '{"thr_432", "thr_433", "thr_8141", "thr_43", "thr_44", "thr_8140", "thr_414",
+                                  "thr_434", "thr_0", "thr_8192", "thr_64", "thr_16384", "thr_432", "thr_32768",
+                                  "thr_65535", "thr_433", "thr_8141", "thr_43"};
+  localparam int TEAR_EDGES = 3;
+  localparam int TEAR_STEPS = 4;
 
   task automatic plan_run();
     int ignored;
@@ -821,6 +871,23 @@ module jd_tb;
         for (int i = 0; i < 4; i++)
           ctrl_tear[i] = add_field((i % 2 == 1) ? "excluded" : "one_code");
         ignored = add_field("two_codes");
+      end
+      "thresholds":
+        foreach (threshold_cases[i])
+          ignored = add_field(threshold_cases[i]);
+      "test_mode":
+        if (test_fields) begin
+          ignored = add_field("thr_433");
+          ignored = add_field("excluded");
+          ignored = add_field("thr_64", ORDER_FREE, 1'b1);
+          ignored = add_field("two_codes");
+          ignored = add_field("two_codes");
+          ignored = add_field("thr_8140");
+        end
+      "config_tear": begin
+        ignored = add_field("thr_433");
+        for (int i = 0; i < TEAR_EDGES * TEAR_STEPS; i++)
+          field_test_config[add_field("thr_433")] = 1'b1;
       end
       "registers": begin
         ignored = add_field("full_serving");
@@ -968,19 +1035,7 @@ module jd_tb;
       fail("field 1 sent symbols before the control reset was due");
     register_write(ADDRESS_CONFIG, 32'h0000_1234);
 
-    // a read posted during the reset is held until the port acknowledges it after the release
-    random_phase();
-    ctrl_rst_n = 1'b0;
-    ctrl_cycles(2);
-    fork
-      read_id();
-      begin
-        ctrl_cycles(3);
-        random_phase();
-        ctrl_rst_n = 1'b1;
-        config_value = CONFIG_RESET;
-      end
-    join
+    posted_read();
     expect_reset_registers("after the control reset");
     ctrl_reset_pulse();
     read_id();
@@ -1015,6 +1070,91 @@ module jd_tb;
 
     // the status path still works
     stream(ctrl_tear[3] + 1, ctrl_tear[3] + 2);
+  endtask
+
+  task automatic run_thresholds();
+    stream(0, field_total);
+  endtask
+
+  // test_mode with scan_en low: both resets skip their synchronizers
+  task automatic run_test_mode();
+    expect_reset_registers("after power-on reset in test mode");
+    register_write(ADDRESS_CONFIG, 32'h0000_1234);
+    register_write(ADDRESS_IRQ_ENABLE, 32'h1);
+    expect_register(ADDRESS_CONFIG, 32'h0000_1234, "CONFIG in test mode");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h1, "IRQ_ENABLE in test mode");
+    posted_read();
+    expect_reset_registers("after a control reset in test mode");
+
+    // a core reset leaves the register port alone
+    random_phase();
+    core_reset_assert(0);
+    clk_cycles(3);
+    random_phase();
+    core_reset_release();
+    expect_register(ADDRESS_ID, id_value, "access in the first cycle after a core reset in test mode");
+    clk_cycles(20);
+    if (!test_fields)
+      return;
+
+    // +fields=1 adds fields, which come out wrong because test_mode also holds on the clock gate that shifts
+    // the builder's tap registers
+    stream(0, 2);
+    posted_read();
+    expect_reset_registers("after a control reset in test mode");
+    stream(2, 4);
+
+    // during the chips of field 4, restart with field 5
+    start_inputs(4, 6);
+    while (chip_count[4] < 100)
+      @(posedge clk);
+    random_phase();
+    core_reset_assert(5);
+    clk_cycles(3);
+    stop_inputs();
+    clk_cycles(4);
+    random_phase();
+    core_reset_release();
+    expect_register(ADDRESS_CONFIG, config_value, "access in the first cycle after a core reset in test mode");
+    register_write(ADDRESS_IRQ_STATUS, 32'h1);
+    stream(5, 6);
+  endtask
+
+  // control resets around the first configuration transfer after an earlier control reset, with a field
+  // starting during each. CONFIG is written again after every release, before the sender's hold-off ends, so no
+  // transfer carries the reset value and every field must run at the threshold written.
+  task automatic run_config_tear();
+    int field;
+    longint release_edge;
+    stream(0, 1);
+    field = 1;
+    for (int offset = 0; offset < TEAR_EDGES; offset++) begin
+      for (int step = 0; step < TEAR_STEPS; step++) begin
+        hold_beat_field = field;
+        start_inputs(field, field + 1);
+        wait (chip_count[field] == BEATS - 1 && desc_count[field] == WORDS && sink_field == field);
+        ctrl_reset_pulse();
+        release_edge = ctrl_edge;
+        config_value = case_meta[field_case[field]][0];
+        register_write(ADDRESS_CONFIG, config_value);
+
+        // the first transfer starts after two synchronizer edges and the 16-cycle hold-off
+        wait (ctrl_edge == release_edge + 18 + offset);
+        #(2.0 + 4.0 * step);
+        ctrl_rst_n = 1'b0;
+        ctrl_cycles(2);
+        hold_beat_field = -1;
+        ctrl_cycles(6);
+        if (sink_field != field || chip_count[field] != BEATS)
+          fail($sformatf("last chip beat of %s not accepted while ctrl_rst_n was asserted", field_text(field)));
+        random_phase();
+        ctrl_rst_n = 1'b1;
+        register_write(ADDRESS_CONFIG, config_value);
+        supervise(field, field + 1);
+        wait (!chip_busy && !desc_busy);
+        field++;
+      end
+    end
   endtask
 
   logic [7:0] unmapped [8] = '{8'h18, 8'h1C, 8'h20, 8'h3C, 8'h40, 8'h80, 8'hC4, 8'hFC};
@@ -1122,6 +1262,8 @@ module jd_tb;
       $display("clk period %0.3f ns", period_ns);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if ($value$plusargs("fields=%d", test_fields))
+      $display("fields in test mode: %0d", test_fields);
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
@@ -1129,6 +1271,11 @@ module jd_tb;
 
     plan_run();
     load_plan();
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      core_release_edges = 1;
+      ctrl_release_edges = 1;
+    end
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -1148,6 +1295,9 @@ module jd_tb;
       "ctrl_reset": run_ctrl_reset();
       "registers": run_registers();
       "codes": run_codes();
+      "thresholds": run_thresholds();
+      "test_mode": run_test_mode();
+      "config_tear": run_config_tear();
       default: fail({"unknown test ", test_name});
     endcase
 
