@@ -12,11 +12,14 @@ module jd_lane #(
   input  logic        write_high,
   input  logic [31:0] write_data_low,
   input  logic [31:0] write_data_high,
+  input  logic        operand_conj_x,
+  input  logic        operand_conj_y,
   input  logic        conj_x,
   input  logic        conj_y,
   input  logic        negate,
   input  logic        acc_enable,
   input  logic        acc_first,
+  input  logic        acc_select,
   input  logic        acc_finish,
   output logic [35:0] result_i,
   output logic [35:0] result_q
@@ -26,20 +29,23 @@ module jd_lane #(
   logic [4:0]  read_address;
   logic [31:0] read_data;
   logic        bypass;
-  logic [31:0] x_operand;
-  logic [31:0] y_operand;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
-  logic        sign_qq;
-  logic        sign_ii;
-  logic        sign_iq;
-  logic        sign_qi;
+  logic [31:0] x_data;
+  logic signed [15:0] x_i;
+  logic signed [15:0] x_q;
+  logic signed [16:0] x_sum;
+  logic signed [15:0] y_i;
+  logic signed [16:0] y_sum;
+  logic signed [16:0] y_difference;
+  logic signed [32:0] product_real;
+  logic signed [32:0] product_cross_x;
+  logic signed [32:0] product_cross_y;
+  logic        sign_real;
+  logic        sign_cross_x;
+  logic        sign_cross_y;
   logic signed [32:0] term_i;
   logic signed [32:0] term_q;
-  logic signed [35:0] acc_i;
-  logic signed [35:0] acc_q;
+  logic signed [35:0] acc_i [2];
+  logic signed [35:0] acc_q [2];
   logic signed [35:0] sum_i;
   logic signed [35:0] sum_q;
 
@@ -66,37 +72,44 @@ module jd_lane #(
     end
   end
 
+  // operands and pre-added sums
+  assign x_data = x_select ? x_matrix : x_broadcast;
+
   always_ff @(posedge clk) begin
-    x_operand <= x_select ? x_matrix : x_broadcast;
-    y_operand <= read_data;
+    x_i <= $signed(x_data[15:0]);
+    x_q <= $signed(x_data[31:16]);
+    x_sum <= operand_conj_x ? 17'($signed(x_data[15:0])) - 17'($signed(x_data[31:16])) : 17'($signed(x_data[15:0])) + 17'($signed(x_data[31:16]));
+    y_i <= $signed(read_data[15:0]);
+    y_sum <= operand_conj_y ? 17'($signed(read_data[15:0])) - 17'($signed(read_data[31:16])) : 17'($signed(read_data[15:0])) + 17'($signed(read_data[31:16]));
+    y_difference <= operand_conj_y ? 17'($signed(read_data[15:0])) + 17'($signed(read_data[31:16])) : 17'($signed(read_data[31:16])) - 17'($signed(read_data[15:0]));
   end
 
-  // real products
+  // products
   always_ff @(posedge clk) begin
-    product_ii <= $signed(x_operand[15:0]) * $signed(y_operand[15:0]);
-    product_qq <= $signed(x_operand[31:16]) * $signed(y_operand[31:16]);
-    product_iq <= $signed(x_operand[15:0]) * $signed(y_operand[31:16]);
-    product_qi <= $signed(x_operand[31:16]) * $signed(y_operand[15:0]);
+    product_real <= 33'(x_sum * y_i);
+    product_cross_x <= 33'(x_q * y_sum);
+    product_cross_y <= 33'(x_i * y_difference);
   end
 
   // complex sum with conjugation and sign
-  assign sign_ii = negate;
-  assign sign_qq = negate ^ ~(conj_x ^ conj_y);
-  assign sign_iq = negate ^ conj_y;
-  assign sign_qi = negate ^ conj_x;
+  assign sign_real = negate;
+  assign sign_cross_x = negate ^ ~conj_x;
+  assign sign_cross_y = negate ^ conj_y;
 
   always_ff @(posedge clk) begin
-    term_i <= (sign_ii ? -33'(product_ii) : 33'(product_ii)) + (sign_qq ? -33'(product_qq) : 33'(product_qq));
-    term_q <= (sign_iq ? -33'(product_iq) : 33'(product_iq)) + (sign_qi ? -33'(product_qi) : 33'(product_qi));
+    term_i <= 33'((sign_real ? -34'(product_real) : 34'(product_real)) + (sign_cross_x ? -34'(product_cross_x) : 34'(product_cross_x)));
+    term_q <= 33'((sign_real ? -34'(product_real) : 34'(product_real)) + (sign_cross_y ? -34'(product_cross_y) : 34'(product_cross_y)));
   end
 
   // accumulate
-  assign sum_i = (acc_first ? 36'sd0 : acc_i) + (acc_enable ? 36'(term_i) : 36'sd0);
-  assign sum_q = (acc_first ? 36'sd0 : acc_q) + (acc_enable ? 36'(term_q) : 36'sd0);
+  assign sum_i = (acc_first ? 36'sd0 : acc_i[acc_select]) + (acc_enable ? 36'(term_i) : 36'sd0);
+  assign sum_q = (acc_first ? 36'sd0 : acc_q[acc_select]) + (acc_enable ? 36'(term_q) : 36'sd0);
 
   always_ff @(posedge clk) begin
-    acc_i <= sum_i;
-    acc_q <= sum_q;
+    if (acc_enable || acc_first) begin
+      acc_i[acc_select] <= sum_i;
+      acc_q[acc_select] <= sum_q;
+    end
     if (acc_finish) begin
       result_i <= sum_i;
       result_q <= sum_q;

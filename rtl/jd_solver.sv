@@ -42,6 +42,10 @@ module jd_solver #(
   localparam int CONTROL_STAGES = 8;
   localparam int RESERVE = 11 + LANES;
   localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int INIT_DEPTH = 8;
+  localparam int INIT_BITS = $clog2(INIT_DEPTH);
+  localparam int AUX_DEPTH = 2;
 
   localparam logic [1:0] ROUND_9 = 2'd0;
   localparam logic [1:0] ROUND_10 = 2'd1;
@@ -49,6 +53,7 @@ module jd_solver #(
   localparam logic [1:0] DATA_VALUE = 2'd0;
   localparam logic [1:0] DATA_SCALED = 2'd1;
   localparam logic [1:0] DATA_INIT = 2'd2;
+  localparam logic [1:0] DATA_DIFFERENCE = 2'd3;
   localparam logic [1:0] MEMORY_SYMBOL = 2'd1;
   localparam logic [1:0] MEMORY_FACTOR = 2'd2;
   localparam logic [1:0] WALK_FIXED = 2'd0;
@@ -63,6 +68,8 @@ module jd_solver #(
     logic       real_only;
     logic       rf;
     logic [4:0] rf_address;
+    logic       rf_single;
+    logic [1:0] rf_lane;
     logic       pivot;
     logic [4:0] index;
     logic [1:0] scale;
@@ -78,6 +85,7 @@ module jd_solver #(
     logic             valid;
     logic             init_push;
     logic             init_factor;
+    logic             init_aux;
     logic [1:0]       init_select;
     logic             load;
     logic [2:0]       load_lane;
@@ -93,6 +101,7 @@ module jd_solver #(
     logic [4:0]       y_address;
     logic [LANES-1:0] lanes;
     logic             first;
+    logic             acc_select;
     logic             finish;
     logic             finish_walk;
     logic             finish_single;
@@ -118,6 +127,8 @@ module jd_solver #(
   control_t         op_control;
   record_t          op_record;
   logic             issue;
+  logic [4:0]       primary_y_address;
+  logic             primary_blocked;
 
   jd_solver_sequencer #(
     .LANES (LANES)
@@ -143,6 +154,7 @@ module jd_solver #(
     .op_chip_address       (op_chip_address),
     .op_init_push          (op_control.init_push),
     .op_init_factor        (op_control.init_factor),
+    .op_init_aux           (op_control.init_aux),
     .op_init_select        (op_control.init_select),
     .op_load               (op_control.load),
     .op_load_lane          (op_control.load_lane),
@@ -166,12 +178,17 @@ module jd_solver #(
     .op_wait_symbol        (op_wait_symbol),
     .op_wait_pivot         (op_wait_pivot),
     .op_wait_rf            (op_wait_rf),
+    .op_acc_select         (op_control.acc_select),
+    .primary_y_address     (primary_y_address),
+    .primary_blocked       (primary_blocked),
     .res_init              (op_record.init),
     .res_init_short        (op_record.init_short),
     .res_round             (op_record.round),
     .res_real              (op_record.real_only),
     .res_rf                (op_record.rf),
     .res_rf_address        (op_record.rf_address),
+    .res_rf_single         (op_record.rf_single),
+    .res_rf_lane           (op_record.rf_lane),
     .res_pivot             (op_record.pivot),
     .res_index             (op_record.index),
     .res_scale             (op_record.scale),
@@ -197,6 +214,9 @@ module jd_solver #(
   logic               rf_conflict;
   logic               stall;
   logic [RESERVE-1:0] reserve_new;
+  logic [3:0]         init_outstanding;
+  logic [1:0]         aux_outstanding;
+  logic [3:0]         queue_count;
 
   always_comb begin
     rf_conflict = 1'b0;
@@ -209,12 +229,25 @@ module jd_solver #(
     end
   end
 
+  always_comb begin
+    primary_blocked = 1'b0;
+    for (int a = 0; a < 5; a++) begin
+      if (rf_pending_valid[a] && rf_pending_address[a] == primary_y_address) begin
+        primary_blocked = 1'b1;
+      end
+    end
+  end
+
   assign stall = rf_conflict ||
                  (op_factor_read && factor_reserve[0]) ||
                  (op_symbol_read && symbol_reserve[0]) ||
                  (op_wait_factor && factor_reserve != '0) ||
                  (op_wait_symbol && symbol_reserve != '0) ||
-                 (op_wait_pivot && (pivot_pending != '0 || pivot_busy)) ||
+                 (op_wait_pivot && pivot_pending != '0) ||
+                 (op_control.finish && op_record.pivot && (pivot_pending != '0 || pivot_busy)) ||
+                 (op_control.init_push && init_outstanding >= 4'(INIT_DEPTH)) ||
+                 (op_control.init_aux && aux_outstanding >= 2'(AUX_DEPTH)) ||
+                 (op_control.finish && queue_count >= 4'(QUEUE_DEPTH)) ||
                  (op_wait_rf && rf_pending_valid != '0) ||
                  (op_control.finish && walk_hold != 3'd0);
 
@@ -275,9 +308,8 @@ module jd_solver #(
 
   // finish queue
   record_t          queue [QUEUE_DEPTH];
-  logic [2:0]       queue_write;
-  logic [2:0]       queue_read;
-  logic [3:0]       queue_count;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
   logic             queue_pop;
   record_t          queue_head;
 
@@ -285,15 +317,15 @@ module jd_solver #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
+      queue_write <= '0;
+      queue_read <= '0;
       queue_count <= 4'd0;
     end else begin
       if (issue && op_control.finish) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count + 4'(issue && op_control.finish) - 4'(queue_pop);
     end
@@ -306,10 +338,14 @@ module jd_solver #(
   end
 
   // initial values
-  logic [31:0]      init_value [QUEUE_DEPTH];
-  logic [31:0]      init_aux [QUEUE_DEPTH];
-  logic [2:0]       init_write;
-  logic [2:0]       init_read;
+  logic [31:0]      init_value [INIT_DEPTH];
+  logic [31:0]      aux_value [AUX_DEPTH];
+  logic             aux_write;
+  logic             aux_read;
+  logic [1:0]       aux_count;
+  logic             aux_pop;
+  logic [INIT_BITS-1:0] init_write;
+  logic [INIT_BITS-1:0] init_read;
   logic [3:0]       init_count;
   logic             init_pop;
   logic [31:0]      init_entry;
@@ -332,24 +368,50 @@ module jd_solver #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_write <= 3'd0;
-      init_read <= 3'd0;
+      init_write <= '0;
+      init_read <= '0;
       init_count <= 4'd0;
     end else begin
       if (control[3].init_push) begin
-        init_write <= init_write + 3'd1;
+        init_write <= init_write + 1'b1;
       end
       if (init_pop) begin
-        init_read <= init_read + 3'd1;
+        init_read <= init_read + 1'b1;
       end
       init_count <= init_count + 4'(control[3].init_push) - 4'(init_pop);
+    end
+  end
+
+  // reads still in flight count against the queue, so that it never overflows
+  assign init_outstanding = init_count + 4'(control[0].init_push) + 4'(control[1].init_push) + 4'(control[2].init_push);
+  assign aux_outstanding = aux_count + 2'(control[0].init_aux) + 2'(control[1].init_aux) + 2'(control[2].init_aux);
+
+  // w_0 half for the Q difference
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aux_write <= 1'b0;
+      aux_read <= 1'b0;
+      aux_count <= 2'd0;
+    end else begin
+      if (control[3].init_aux) begin
+        aux_write <= !aux_write;
+      end
+      if (aux_pop) begin
+        aux_read <= !aux_read;
+      end
+      aux_count <= aux_count + 2'(control[3].init_aux) - 2'(aux_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control[3].init_aux) begin
+      aux_value[aux_write] <= init_other;
     end
   end
 
   always_ff @(posedge clk) begin
     if (control[3].init_push) begin
       init_value[init_write] <= init_entry;
-      init_aux[init_write] <= init_other;
     end
   end
 
@@ -390,6 +452,7 @@ module jd_solver #(
   logic             stage9_valid;
   logic             stage9_rf;
   logic [4:0]       stage9_rf_address;
+  logic [LANES-1:0] stage9_rf_lanes;
   logic             stage9_pivot;
   logic [4:0]       stage9_index;
   logic [1:0]       stage9_scale;
@@ -414,8 +477,8 @@ module jd_solver #(
       end
     end else if (stage9_valid && stage9_rf) begin
       write_pair = stage9_rf_address[4:1];
-      write_low = {LANES{~stage9_rf_address[0]}};
-      write_high = {LANES{stage9_rf_address[0]}};
+      write_low = {LANES{~stage9_rf_address[0]}} & stage9_rf_lanes;
+      write_high = {LANES{stage9_rf_address[0]}} & stage9_rf_lanes;
       write_data_low = {stage9_q, stage9_i};
       write_data_high = {stage9_q, stage9_i};
     end
@@ -436,11 +499,14 @@ module jd_solver #(
       .write_high      (write_high[l]),
       .write_data_low  (write_data_low),
       .write_data_high (write_data_high),
+      .operand_conj_x  (control[3].conj_x),
+      .operand_conj_y  (control[3].conj_y),
       .conj_x          (control[5].conj_x),
       .conj_y          (control[5].conj_y),
       .negate          (control[5].negate),
       .acc_enable      (control[6].mac && control[6].lanes[l]),
       .acc_first       (control[6].first),
+      .acc_select      (control[6].acc_select),
       .acc_finish      (control[6].finish && (!control[6].finish_single || control[6].finish_lane == 3'(l))),
       .result_i        (result_i[l]),
       .result_q        (result_q[l])
@@ -449,7 +515,6 @@ module jd_solver #(
 
   // result selection and walk over lanes
   logic [LANES-1:0] walk_mask;
-  record_t          walk_record;
   logic             emit;
   logic             emit_reduce;
   logic [2:0]       emit_lane;
@@ -467,12 +532,9 @@ module jd_solver #(
   always_comb begin
     emit = 1'b0;
     emit_reduce = 1'b0;
-    emit_record = walk_record;
+    emit_record = queue_head;
     emit_candidates = walk_mask;
-    queue_pop = 1'b0;
     if (walk_mask == '0 && control[7].finish) begin
-      queue_pop = 1'b1;
-      emit_record = queue_head;
       if (control[7].finish_walk) begin
         emit_candidates = control[7].lanes;
       end else begin
@@ -498,17 +560,17 @@ module jd_solver #(
     end
   end
 
+  // a walk pops its record after its last lane, so that no copy is needed
+  assign queue_pop = (walk_mask != '0 || control[7].finish) && emit_rest == '0;
+
   assign init_pop = emit && emit_record.init;
+  assign aux_pop = init_pop && emit_record.data == DATA_DIFFERENCE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_mask <= '0;
-      walk_record <= '0;
     end else begin
       walk_mask <= emit_rest;
-      if (queue_pop) begin
-        walk_record <= queue_head;
-      end
     end
   end
 
@@ -603,7 +665,6 @@ module jd_solver #(
   logic [35:0]      stage8_i;
   logic [35:0]      stage8_q;
   logic [31:0]      stage8_init;
-  logic [31:0]      stage8_aux;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -620,8 +681,7 @@ module jd_solver #(
   always_ff @(posedge clk) begin
     stage8_i <= total_i;
     stage8_q <= total_q;
-    stage8_init <= init_value[init_read];
-    stage8_aux <= init_aux[init_read];
+    stage8_init <= emit_record.data == DATA_DIFFERENCE ? aux_value[aux_read] : init_value[init_read];
   end
 
   // stage 9: rounded value, broadcast to the lanes
@@ -630,13 +690,13 @@ module jd_solver #(
   logic [15:0]      stage9_mantissa;
   logic [3:0]       stage9_exponent;
   logic [31:0]      stage9_init;
-  logic [31:0]      stage9_aux;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage9_valid <= 1'b0;
       stage9_rf <= 1'b0;
       stage9_rf_address <= 5'd0;
+      stage9_rf_lanes <= '0;
       stage9_pivot <= 1'b0;
       stage9_index <= 5'd0;
       stage9_scale <= 2'd0;
@@ -648,6 +708,9 @@ module jd_solver #(
       stage9_valid <= stage8_valid;
       stage9_rf <= stage8_record.rf;
       stage9_rf_address <= stage8_record.rf_address;
+      for (int l = 0; l < LANES; l++) begin
+        stage9_rf_lanes[l] <= !stage8_record.rf_single || stage8_record.rf_lane == 2'(l);
+      end
       stage9_pivot <= stage8_record.pivot;
       stage9_index <= stage8_record.index;
       stage9_scale <= stage8_record.scale;
@@ -664,7 +727,6 @@ module jd_solver #(
     stage9_mantissa <= mantissa;
     stage9_exponent <= exponent;
     stage9_init <= stage8_init;
-    stage9_aux <= stage8_aux;
   end
 
   // stage 10: reciprocal products
@@ -679,7 +741,6 @@ module jd_solver #(
   logic [15:0]      stage10_q;
   logic [4:0]       stage10_shift;
   logic [31:0]      stage10_init;
-  logic [31:0]      stage10_aux;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -704,7 +765,6 @@ module jd_solver #(
     stage10_i <= stage9_i;
     stage10_q <= stage9_q;
     stage10_init <= stage9_init;
-    stage10_aux <= stage9_aux;
   end
 
   // stage 11: scaled value
@@ -718,7 +778,6 @@ module jd_solver #(
   logic [15:0]      stage11_scaled_i;
   logic [15:0]      stage11_scaled_q;
   logic [31:0]      stage11_init;
-  logic [31:0]      stage11_aux;
   logic [31:0]      write_value;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
@@ -745,7 +804,6 @@ module jd_solver #(
     stage11_i <= stage10_i;
     stage11_q <= stage10_q;
     stage11_init <= stage10_init;
-    stage11_aux <= stage10_aux;
   end
 
   function automatic logic [15:0] saturate(input logic signed [16:0] value);
@@ -758,8 +816,8 @@ module jd_solver #(
     end
   endfunction
 
-  assign difference_i = $signed({stage11_aux[15], stage11_aux[15:0]}) - $signed({stage11_scaled_i[15], stage11_scaled_i});
-  assign difference_q = $signed({stage11_aux[31], stage11_aux[31:16]}) - $signed({stage11_scaled_q[15], stage11_scaled_q});
+  assign difference_i = $signed({stage11_init[15], stage11_init[15:0]}) - $signed({stage11_scaled_i[15], stage11_scaled_i});
+  assign difference_q = $signed({stage11_init[31], stage11_init[31:16]}) - $signed({stage11_scaled_q[15], stage11_scaled_q});
 
   always_comb begin
     case (stage11_data)
@@ -799,8 +857,11 @@ module jd_solver #(
   end
 
   // memory ports
-  logic write_factor;
-  logic write_symbol;
+  logic        write_factor;
+  logic        write_symbol;
+  logic [31:0] write_data;
+  logic        write_upper;
+  logic [7:0]  factor_addr;
 
   assign write_factor = stage11_valid && stage11_memory == MEMORY_FACTOR;
   assign write_symbol = stage11_valid && stage11_memory == MEMORY_SYMBOL;
@@ -813,19 +874,14 @@ module jd_solver #(
       chip_addr <= 8'd0;
       f0_en <= 1'b0;
       f0_we <= 1'b0;
-      f0_addr <= 8'd0;
-      f0_wdata <= 64'd0;
-      f0_wmask <= 64'd0;
       f1_en <= 1'b0;
       f1_we <= 1'b0;
-      f1_addr <= 8'd0;
-      f1_wdata <= 64'd0;
-      f1_wmask <= 64'd0;
+      factor_addr <= 8'd0;
+      write_data <= 32'd0;
+      write_upper <= 1'b0;
       sym_en <= 1'b0;
       sym_we <= 1'b0;
       sym_addr <= 8'd0;
-      sym_wdata <= 64'd0;
-      sym_wmask <= 64'd0;
     end else begin
       resp_en <= issue && op_response_read;
       resp_addr <= op_response_address;
@@ -836,20 +892,24 @@ module jd_solver #(
       f0_we <= write_factor && !stage11_select[1];
       f1_en <= (issue && op_factor_read) || (write_factor && stage11_select[1]);
       f1_we <= write_factor && stage11_select[1];
-      f0_addr <= write_factor ? stage11_address : op_factor_address;
-      f1_addr <= write_factor ? stage11_address : op_factor_address;
-      f0_wdata <= {write_value, write_value};
-      f1_wdata <= {write_value, write_value};
-      f0_wmask <= stage11_select[0] ? {32'hffffffff, 32'd0} : {32'd0, 32'hffffffff};
-      f1_wmask <= stage11_select[0] ? {32'hffffffff, 32'd0} : {32'd0, 32'hffffffff};
+      factor_addr <= write_factor ? stage11_address : op_factor_address;
+      write_data <= write_value;
+      write_upper <= stage11_select[0];
 
       sym_en <= (issue && op_symbol_read) || write_symbol;
       sym_we <= write_symbol;
       sym_addr <= write_symbol ? stage11_address : op_symbol_address;
-      sym_wdata <= {write_value, write_value};
-      sym_wmask <= stage11_select[0] ? {32'hffffffff, 32'd0} : {32'd0, 32'hffffffff};
     end
   end
+
+  assign f0_addr = factor_addr;
+  assign f1_addr = factor_addr;
+  assign f0_wdata = {write_data, write_data};
+  assign f1_wdata = {write_data, write_data};
+  assign sym_wdata = {write_data, write_data};
+  assign f0_wmask = {{32{write_upper}}, {32{~write_upper}}};
+  assign f1_wmask = f0_wmask;
+  assign sym_wmask = f0_wmask;
 
   // command state
   logic pipeline_empty;

@@ -23,6 +23,7 @@ module jd_solver_sequencer #(
   output logic [7:0]       op_chip_address,
   output logic             op_init_push,
   output logic             op_init_factor,
+  output logic             op_init_aux,
   output logic [1:0]       op_init_select,
   output logic             op_load,
   output logic [2:0]       op_load_lane,
@@ -46,6 +47,9 @@ module jd_solver_sequencer #(
   output logic             op_wait_symbol,
   output logic             op_wait_pivot,
   output logic             op_wait_rf,
+  output logic             op_acc_select,
+  output logic [4:0]       primary_y_address,
+  input  logic             primary_blocked,
 
   output logic             res_init,
   output logic             res_init_short,
@@ -53,6 +57,8 @@ module jd_solver_sequencer #(
   output logic             res_real,
   output logic             res_rf,
   output logic [4:0]       res_rf_address,
+  output logic             res_rf_single,
+  output logic [1:0]       res_rf_lane,
   output logic             res_pivot,
   output logic [4:0]       res_index,
   output logic [1:0]       res_scale,
@@ -119,6 +125,12 @@ module jd_solver_sequencer #(
   logic [15:0] code_set;
   logic [4:0]  count;
   logic [4:0]  block;
+  logic [1:0]  member;
+  logic [4:0]  filler;
+  logic [4:0]  filler_row;
+  logic        fill;
+  logic        fill_across;
+  logic        acc_phase;
   logic [4:0]  unknown;
   logic [5:0]  position;
   logic [4:0]  round_base;
@@ -208,7 +220,22 @@ module jd_solver_sequencer #(
   logic        parity;
   logic [4:0]  lanes_in_round;
 
+  logic [5:0]  group_end;
+  logic [5:0]  rows_left;
+  logic [2:0]  group_size;
+  logic [4:0]  next_column;
+  logic [3:0]  part_column;
+  logic        part_lower;
+
   assign k_last = count - 5'd1;
+
+  // factor row groups of up to four, never across K'
+  assign group_end = step == FACTOR_ROW && block >= count ? {count, 1'b0} : 6'(count);
+  assign rows_left = group_end - 6'(block);
+  assign group_size = rows_left > 6'd4 ? 3'd4 : 3'(rows_left);
+  assign next_column = unknown + 5'd1;
+  assign part_lower = step == FACTOR_ROW && unknown >= count;
+  assign part_column = 4'(part_lower ? unknown - count : unknown);
   assign group_top = 4'(k_last[4:2]);
   assign parity = block[0];
   assign lanes_in_round = (count - round_base) > 5'(LANES) ? 5'(LANES) : count - round_base;
@@ -223,7 +250,7 @@ module jd_solver_sequencer #(
     lower_limit = 5'd0;
     full_by_set = 1'b0;
     factor_init = 1'b0;
-    big_row = block;
+    big_row = (step == FACTOR_ROW || step == FACTOR_C2) ? block + 5'(member) : block;
     big_unknown = unknown;
     unknown_low = unknown[3:0];
     case (step)
@@ -232,15 +259,15 @@ module jd_solver_sequencer #(
         if (big_unknown < count) begin
           rows_lower = (big_unknown + 5'd3) >> 2;
           lower_base = L0_BASE + 8'(triangle(big_unknown[3:0]));
-          lower_register = 5'd0;
+          lower_register = {member, 3'd0};
           lower_limit = big_unknown;
         end else begin
           rows_full = (count + 5'd3) >> 2;
           full_base = C_BASE + {2'b00, 4'(big_unknown - count), 2'b00};
-          full_register = 5'd0;
+          full_register = {member, 3'd0};
           rows_lower = (big_unknown - count + 5'd3) >> 2;
           lower_base = L1_BASE + 8'(triangle(4'(big_unknown - count)));
-          lower_register = 5'd16;
+          lower_register = {member, 3'd4};
           lower_limit = big_unknown - count;
         end
       end
@@ -248,7 +275,7 @@ module jd_solver_sequencer #(
         factor_init = 1'b1;
         rows_lower = (unknown + 5'd3) >> 2;
         lower_base = L1_BASE + 8'(triangle(unknown_low));
-        lower_register = 5'd0;
+        lower_register = {member, 3'd0};
         lower_limit = unknown;
       end
       SOLVE_FORWARD: begin
@@ -300,7 +327,7 @@ module jd_solver_sequencer #(
     if (5'(position) >= 5'(has_start) + rows_c2) begin
       row_k = k_last - (5'(position) - 5'(has_start) - rows_c2);
     end else if (5'(position) >= 5'(has_start)) begin
-      row_k = 5'(position) - 5'(has_start);
+      row_k = k_last - (5'(position) - 5'(has_start));
     end
   end
 
@@ -317,6 +344,7 @@ module jd_solver_sequencer #(
     op_chip_address = 8'd0;
     op_init_push = 1'b0;
     op_init_factor = 1'b0;
+    op_init_aux = 1'b0;
     op_init_select = 2'd0;
     op_load = 1'b0;
     op_load_lane = 3'd0;
@@ -340,12 +368,15 @@ module jd_solver_sequencer #(
     op_wait_symbol = 1'b0;
     op_wait_pivot = 1'b0;
     op_wait_rf = 1'b0;
+    op_acc_select = 1'b0;
     res_init = 1'b0;
     res_init_short = 1'b0;
     res_round = ROUND_13;
     res_real = 1'b0;
     res_rf = 1'b0;
     res_rf_address = 5'd0;
+    res_rf_single = 1'b0;
+    res_rf_lane = 2'd0;
     res_pivot = 1'b0;
     res_index = 5'd0;
     res_scale = SCALE_NONE;
@@ -436,7 +467,7 @@ module jd_solver_sequencer #(
           op_init_push = 1'b1;
           op_init_factor = 1'b1;
           if (step == FACTOR_C2) begin
-            code_row = code_of(code_table, block[3:0]);
+            code_row = code_of(code_table, big_row[3:0]);
             code_column = code_of(code_table, unknown[3:0]);
             op_factor_address = R1_BASE + {2'b00, code_row, 2'b00} + 8'(code_column[3:2]);
           end else if (big_row < count) begin
@@ -459,10 +490,10 @@ module jd_solver_sequencer #(
           op_x_matrix = 1'b1;
           op_conj_x = step == FACTOR_ROW || step == FACTOR_C2;
           op_negate = 1'b1;
-          op_y_split = 1'b1;
+          op_y_split = !factor_init;
           if (word_full) begin
             op_factor_address = full_base + 8'(word);
-            op_y_address = full_register + {word[2:0], 2'b00};
+            op_y_address = factor_init ? full_register + 5'(word[1:0]) : full_register + {word[2:0], 2'b00};
             for (int l = 0; l < LANES; l++) begin
               if (l < 4) begin
                 column = {word[2:0], 2'(l)};
@@ -471,7 +502,7 @@ module jd_solver_sequencer #(
             end
           end else begin
             op_factor_address = lower_base + 8'(word - rows_full);
-            op_y_address = lower_register + {3'(word - rows_full), 2'b00};
+            op_y_address = factor_init ? lower_register + 5'(2'(word - rows_full)) : lower_register + {3'(word - rows_full), 2'b00};
             for (int l = 0; l < LANES; l++) begin
               if (l < 4) begin
                 column = {3'(word - rows_full), 2'(l)};
@@ -488,6 +519,7 @@ module jd_solver_sequencer #(
             op_symbol_read = 1'b1;
             op_init_push = 1'b1;
             op_init_select = step == SOLVE_Q ? 2'd1 : {1'b0, unknown[0]};
+            op_init_aux = step == SOLVE_Q;
             op_wait_symbol = unknown == 5'd0 && (step == SOLVE_Q || (step == SOLVE_FORWARD && block == 5'd1));
           end
         end
@@ -495,15 +527,19 @@ module jd_solver_sequencer #(
         case (step)
           FACTOR_ROW: begin
             if (big_unknown == big_row) begin
-              op_wait_factor = position != 6'd0;
+              // a later d-step of the group waits only on its last word, because the previous d-step waited for every older write to the row
+              op_wait_factor = position != 6'd0 && (member == 2'd0 || op_finish);
               res_real = 1'b1;
               res_pivot = 1'b1;
               res_index = big_row < count ? big_row : big_row - count + 5'd16;
             end else begin
-              op_wait_pivot = big_unknown + 5'd1 == big_row && op_finish;
+              op_wait_pivot = big_unknown + 5'd1 >= block && op_finish;
+              // V of a row is kept only in lane (column mod 4), so four rows fit in the register file
               res_rf = 1'b1;
-              res_rf_address = big_unknown < count ? big_unknown : big_unknown - count + 5'd16;
-              res_index = res_rf_address;
+              res_rf_address = {member, part_lower, part_column[3:2]};
+              res_rf_single = 1'b1;
+              res_rf_lane = part_column[1:0];
+              res_index = big_unknown < count ? big_unknown : big_unknown - count + 5'd16;
               res_scale = SCALE_L;
               res_data = DATA_SCALED;
               res_memory = MEMORY_FACTOR;
@@ -521,14 +557,16 @@ module jd_solver_sequencer #(
             end
           end
           FACTOR_C2: begin
-            op_wait_pivot = block == 5'd0 && unknown == 5'd0 && position == 6'd0;
+            op_wait_pivot = block == 5'd0 && member == 2'd0 && unknown == 5'd0 && position == 6'd0;
             res_rf = 1'b1;
-            res_rf_address = unknown;
+            res_rf_address = {member, 1'b0, unknown[3:2]};
+            res_rf_single = 1'b1;
+            res_rf_lane = unknown[1:0];
             res_index = unknown + 5'd16;
             res_scale = SCALE_L;
             res_data = DATA_SCALED;
             res_memory = MEMORY_FACTOR;
-            res_address = C_BASE + {2'b00, block[3:0], 2'b00} + 8'(unknown[3:2]);
+            res_address = C_BASE + {2'b00, big_row[3:0], 2'b00} + 8'(unknown[3:2]);
             res_select = unknown[1:0];
           end
           SOLVE_FORWARD: begin
@@ -658,17 +696,41 @@ module jd_solver_sequencer #(
       default: begin
       end
     endcase
+
+    op_acc_select = step == SOLVE_BACK && acc_phase;
+    if (fill) begin
+      op_factor_read = 1'b1;
+      op_factor_address = C_BASE + {1'b0, filler_row, 2'b00} + 8'(fill_across ? 2'(group_top) : 2'(unknown[1:0] - 2'd1));
+      op_y_address = {fill_across ? parity : ~parity, filler_row[3:0]};
+      op_symbol_read = 1'b0;
+      op_init_push = 1'b0;
+      op_first = filler == 5'd0;
+      op_finish = 1'b0;
+      op_wait_symbol = 1'b0;
+      op_acc_select = !acc_phase;
+      for (int l = 0; l < LANES; l++) begin
+        op_lanes[l] = l < 4 && (!fill_across || {group_top[2:0], 2'(l)} < count);
+      end
+    end
   end
+
+  // back substitution fills chain waits with the next group's C2 terms in the other accumulator
+  // group 0 takes the next block's top group as filler but leaves it its last C2 term, which finishes column K'-1
+  assign fill_across = unknown == 5'd0;
+  assign filler_row = k_last - filler;
+  assign fill = step == SOLVE_BACK && 5'(position) >= 5'(has_start) + rows_c2 && primary_blocked &&
+                (fill_across ? block >= 5'd2 && filler < k_last : block <= 5'd20 && filler < count);
+
+  assign primary_y_address = {parity, row_k[3:0]};
 
   // loop ends
   assign unknown_last = (step == MATCH_LOAD || step == CORRELATE_LOAD) ? unknown + 5'd1 == lanes_in_round :
                         step == MATCH_MAC ? unknown == 5'd21 :
-                        step == FACTOR_ROW ? unknown == block :
+                        (step == FACTOR_ROW || step == FACTOR_C2) ? 6'(unknown) == (step == FACTOR_ROW ? 6'(block) + 6'(group_size) - 6'd1 : 6'(k_last)) :
                         step == SOLVE_G ? unknown == 5'd3 :
                         (step == SOLVE_T || step == SOLVE_BACK || step == SOLVE_X0) ? unknown == 5'd0 :
                         unknown == k_last;
-  assign block_last = step == FACTOR_ROW ? block == {k_last[3:0], 1'b1} :
-                      step == FACTOR_C2 ? block == k_last :
+  assign block_last = (step == FACTOR_ROW || step == FACTOR_C2) ? rows_left <= 6'd4 && (step == FACTOR_C2 || block >= count) :
                       step == SOLVE_FORWARD ? block == 5'd21 :
                       step == SOLVE_BACK ? block == 5'd1 :
                       1'b1;
@@ -695,6 +757,9 @@ module jd_solver_sequencer #(
     if (!rst_n) begin
       step <= IDLE;
       block <= 5'd0;
+      member <= 2'd0;
+      filler <= 5'd0;
+      acc_phase <= 1'b0;
       unknown <= 5'd0;
       position <= 6'd0;
       round_base <= 5'd0;
@@ -702,6 +767,8 @@ module jd_solver_sequencer #(
       position <= 6'd0;
       unknown <= 5'd0;
       block <= 5'd0;
+      member <= 2'd0;
+      filler <= 5'd0;
       round_base <= 5'd0;
       case (start_op)
         OP_MATCH: step <= MATCH_LOAD;
@@ -709,14 +776,30 @@ module jd_solver_sequencer #(
         OP_FACTOR: step <= FACTOR_ROW;
         default: step <= SOLVE_FORWARD;
       endcase
+    end else if (issue && fill) begin
+      filler <= filler + 5'd1;
     end else if (issue) begin
       if (position != position_last) begin
         position <= position + 6'd1;
       end else begin
         position <= 6'd0;
-        if (!unknown_last) begin
+        if ((step == FACTOR_ROW || step == FACTOR_C2) && 3'(member) + 3'd1 != group_size) begin
+          member <= member + 2'd1;
+        end else if (step == FACTOR_ROW && !unknown_last) begin
+          unknown <= next_column;
+          member <= next_column > block ? 2'(next_column - block) : 2'd0;
+        end else if (step == FACTOR_C2 && !unknown_last) begin
+          unknown <= next_column;
+          member <= 2'd0;
+        end else if (!unknown_last) begin
           case (step)
-            SOLVE_T, SOLVE_BACK, SOLVE_X0: unknown <= unknown - 5'd1;
+            SOLVE_T, SOLVE_X0: unknown <= unknown - 5'd1;
+            SOLVE_BACK: begin
+              unknown <= unknown - 5'd1;
+              position <= 6'(filler);
+              filler <= 5'd0;
+              acc_phase <= !acc_phase;
+            end
             default: unknown <= unknown + 5'd1;
           endcase
         end else begin
@@ -750,6 +833,9 @@ module jd_solver_sequencer #(
               end else begin
                 block <= block - 5'd1;
                 unknown <= {3'd0, k_last[3:2]};
+                position <= 6'(filler);
+                filler <= 5'd0;
+                acc_phase <= !acc_phase;
               end
             end
             SOLVE_Q: begin
@@ -759,11 +845,14 @@ module jd_solver_sequencer #(
             end
             FACTOR_ROW, FACTOR_C2: begin
               unknown <= 5'd0;
+              member <= 2'd0;
               if (block_last) begin
                 step <= step_next;
                 block <= 5'd0;
+              end else if (step == FACTOR_ROW && block < count && block + 5'd4 >= count) begin
+                block <= count;
               end else begin
-                block <= block + 5'd1;
+                block <= block + 5'd4;
               end
             end
             MATCH_MAC, CORRELATE_R1: begin

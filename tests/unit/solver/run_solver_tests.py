@@ -50,6 +50,9 @@ def main():
             print(f"lanes {lanes} case {index} K {count} remaining {remaining} seed {seed}: {'PASS' if passed else 'FAIL'}")
             for op, pass_index, k, _, number in cycles:
                 print(f"    op {op} pass {pass_index} K' {k} cycles {number}")
+            for line in lines:
+                if line.startswith("QUEUE"):
+                    print(f"    {line}")
             if not passed:
                 failures += 1
                 print(text[-3000:])

@@ -199,7 +199,8 @@ def main():
             passed = passed and write_errors == 0
             cycles = re.findall(r"CYCLES op (\d) pass (\d) count (\d+) lanes \d cycles (\d+)", result.stdout)
             summary = " ".join(f"{op}/{p}/{k}:{c}" for op, p, k, c in cycles)
-            print(f"lanes {lanes} {name} passes {len(codes)} K {len(codes[1])}: {'PASS' if passed else 'FAIL'} [{summary}]")
+            queue = " ".join(line for line in lines if line.startswith("QUEUE"))
+            print(f"lanes {lanes} {name} passes {len(codes)} K {len(codes[1])}: {'PASS' if passed else 'FAIL'} [{summary}] {queue}")
             if not passed:
                 failures += 1
                 print("\n".join(line for line in lines if not line.startswith("TRACE"))[-3000:])

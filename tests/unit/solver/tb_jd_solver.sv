@@ -197,8 +197,68 @@ module tb_jd_solver;
     end
   end
 
+  // queue occupancy
+  int finish_peak = 0;
+  int init_peak = 0;
+
+  always_ff @(posedge clk) begin
+    if (int'(dut.queue_count) > finish_peak) begin
+      finish_peak <= int'(dut.queue_count);
+    end
+    if (int'(dut.init_count) > init_peak) begin
+      init_peak <= int'(dut.init_count);
+    end
+  end
+
+  // optional step profile
+  bit profile = 0;
+  int step_cycles = 0;
+  int step_issues = 0;
+  int step_stalls = 0;
+  int step_previous = 0;
+
+  always_ff @(posedge clk) begin
+    if (profile) begin
+      step_previous <= int'(dut.u_sequencer.step);
+      if (int'(dut.u_sequencer.step) != step_previous) begin
+        $display("PROFILE step %0d cycles %0d issues %0d stalls %0d", step_previous, step_cycles, step_issues, step_stalls);
+        step_cycles <= 1;
+        step_issues <= int'(dut.issue);
+        step_stalls <= int'(dut.op_valid && !dut.issue);
+      end else begin
+        step_cycles <= step_cycles + 1;
+        step_issues <= step_issues + int'(dut.issue);
+        step_stalls <= step_stalls + int'(dut.op_valid && !dut.issue);
+      end
+    end
+  end
+
   // port rules
   int errors = 0;
+  int factor_pending [256];
+  logic       factor_issue;
+  logic       factor_write;
+
+  assign factor_issue = dut.issue && dut.op_control.finish && dut.op_record.memory == 2'd2 && !dut.op_control.finish_walk;
+  assign factor_write = (f0_en && f0_we) || (f1_en && f1_we);
+
+  initial begin
+    for (int a = 0; a < 256; a++) begin
+      factor_pending[a] = 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_issue && factor_write && dut.op_record.address == f0_addr) begin
+    end else begin
+      if (factor_issue) begin
+        factor_pending[dut.op_record.address] <= factor_pending[dut.op_record.address] + 1;
+      end
+      if (factor_write && factor_pending[f0_addr] != 0) begin
+        factor_pending[f0_addr] <= factor_pending[f0_addr] - 1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && $isunknown({busy, done, excluded, lanes_enable, resp_en, chip_en, f0_en, f0_we, f1_en, f1_we, sym_en, sym_we, dut.issue})) begin
@@ -216,6 +276,34 @@ module tb_jd_solver;
     if (rst_n && done && !busy) begin
       $display("ERROR done while idle at %0t", $time);
       errors <= errors + 1;
+    end
+
+    // a factor read never overtakes a write that was issued before it
+    if (rst_n && ((f0_en && !f0_we) || (f1_en && !f1_we)) && factor_pending[f0_addr] != 0) begin
+      $display("ERROR factor word %0d read ahead of its write at %0t", f0_addr, $time);
+      errors <= errors + 1;
+    end
+
+    // queue depth and reciprocal unit
+    if (rst_n && (int'(dut.queue_count) > dut.QUEUE_DEPTH || int'(dut.init_count) > dut.INIT_DEPTH || int'(dut.aux_count) > dut.AUX_DEPTH)) begin
+      $display("ERROR queue overflow at %0t", $time);
+      errors <= errors + 1;
+    end
+    if (rst_n && dut.u_pivot.pivot_valid && (dut.u_pivot.u_recip.running || dut.u_pivot.u_recip.out_valid)) begin
+      $display("ERROR pivot while the reciprocal unit is busy at %0t", $time);
+      errors <= errors + 1;
+    end
+
+    // a scaled result reads a reciprocal that is already in the table
+    if (rst_n && dut.stage8_valid && dut.stage8_record.scale != 2'd0) begin
+      if ((dut.u_pivot.u_recip.running || dut.u_pivot.u_recip.out_valid) && dut.u_pivot.u_recip.index == dut.stage8_record.index) begin
+        $display("ERROR reciprocal %0d read while in flight at %0t", dut.stage8_record.index, $time);
+        errors <= errors + 1;
+      end
+      if (dut.stage9_valid && dut.stage9_pivot && dut.stage9_index == dut.stage8_record.index) begin
+        $display("ERROR reciprocal %0d read before its pivot at %0t", dut.stage8_record.index, $time);
+        errors <= errors + 1;
+      end
     end
   end
 
@@ -275,6 +363,7 @@ module tb_jd_solver;
 
   initial begin
     trace = $test$plusargs("trace");
+    profile = $test$plusargs("profile");
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("BENCH FAIL no +case");
       $finish;
@@ -326,6 +415,7 @@ module tb_jd_solver;
       @(negedge clk);
       compare(step, op, count);
     end
+    $display("QUEUE finish peak %0d init peak %0d", finish_peak, init_peak);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
