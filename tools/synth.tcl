@@ -22,6 +22,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# per-unit counts keep the main modules apart
+if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
+    set_keep_hierarchy {*}$env(KEEP_UNITS)
+}
+
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
 
