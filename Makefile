@@ -31,7 +31,7 @@ STAMP_DIR = $(BUILD)/stamps
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
 
-.PHONY: ci test function model layout synth floorplan place checks equivalence early picture clean FORCE
+.PHONY: ci test function model layout unit-counts synth floorplan place checks equivalence early picture clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -127,6 +127,14 @@ $(EQUIV_DIR)/passed: $(STAMP_DIR)/equivalence
 early: $(PLACE_DIR)/placed.odb
 	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing"; exit 1; }
 	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/placed.def -j $(SIGNOFF_CORES)
+
+# cells of each unit, from a synthesis that keeps the main modules apart
+UNITS = jd_solver jd_lane jd_pivot jd_recip jd_solver_sequencer jd_builder jd_decision jd_cancel \
+        jd_out_engine jd_field_ctrl jd_input jd_output jd_regs jd_link jd_sram_256x48 jd_sram_256x64
+
+unit-counts:
+	$(MAKE) synth BUILD=$(BUILD)/units KEEP_UNITS="$(UNITS)"
+	python3 scripts/unit_cells.py $(BUILD)/units/synth/$(TOP).v $(TOP)
 
 picture: runs/placed.png
 

@@ -10,4 +10,4 @@ set hidden {}
 foreach layer {Metal1 Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 2 {*}$hidden $env(PICTURE)
+save_image -resolution 3 {*}$hidden $env(PICTURE)

@@ -108,3 +108,23 @@ by ``make picture`` (``flow/picture.tcl``).
      - 100,224
      - 52.85
      - ``r08_current.rst``
+   * - r09
+     - early
+     - +0.342
+     - 0.000
+     - -0.736
+     - 0.0988
+     - 2,185,233
+     - 99,236
+     - 52.94
+     - ``r09_committed_rtl.rst``
+   * - r10
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 90,074
+     -
+     - ``r10_unit_counts.rst``
