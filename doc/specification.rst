@@ -457,6 +457,508 @@ lanes. Back substitution reads row words of the transposed access (column
 access): the four lanes compute four outputs, and within a group of four the
 triangular terms are resolved one output after another.
 
+Schedule
+--------
+
+The field controller runs one phase at a time and starts the next in the
+cycle after the current one ends. Only output 1 runs alongside another phase,
+the cancel. A field's cycle count runs from the cycle of ``field_take`` to
+the cycle in which its last symbol is accepted at the symbol port, both
+included, and saturates at 65535. With the demapper always ready the count
+depends only on ``K``, ``LANES``, whether codes of both cells are active, the
+codes excluded in the first pass and the numbers of detected and remaining
+codes. The modulations, the threshold and the data matter only through the
+decisions. In the formulas below ``L`` is ``LANES``, ``d`` is the number of
+detected codes, ``e`` the number of codes excluded in the first pass and
+``K' = K - d - e`` the number of remaining codes.
+
+The reference model's ``estimate_cycles`` computes the count from these
+rules. On all 28 cases in ``tests/cases`` it equals ``LAST_FIELD`` in the
+testbench runs workload, codes and thresholds, which keep ``sym_ready`` high.
+Backpressure at the symbol port can only lengthen a field.
+
+Phases
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - phase
+     - cycles
+   * - descriptor header (words 0 and 17)
+     - 6
+   * - build
+     - ``32 K + 28``, or ``32 K + 50`` when codes of both cells are active
+   * - match 1
+     - ``M(K)``
+   * - correlate
+     - ``C(K)``
+   * - factor 1
+     - ``F(K)``
+   * - solve 1
+     - ``S(K)``
+   * - decide
+     - ``32 ceil(K / 2) + 22 (K - e) + 28``, or ``+ 6`` instead of ``+ 28``
+       when neither code of the last pair is eligible
+   * - output 1 launch
+     - 1
+   * - output 1, no second pass
+     - ``22 K + 6``
+   * - cancel, with output 1 alongside
+     - ``387 d + 3``
+   * - match 2
+     - ``M(K')``
+   * - factor 2
+     - ``F(K')``
+   * - solve 2
+     - ``S(K')``
+   * - output 2
+     - ``22 K' + 8``
+
+Without the second pass a field takes the first eight rows and then output
+1. With it, output 1 runs alongside the cancel, and the field takes every
+row except output 1 without the second pass.
+
+Build, decide and cancel are counted as the field controller sees them. A
+phase includes its launch cycle and the cycle in which the controller finds
+the unit idle, so the unit itself is busy for two cycles less. The solver
+commands are counted from ``cmd_start`` to ``done`` and follow each other
+without an idle cycle.
+
+The builder spends 32 cycles on each code and reads the next code's word
+while the current one runs. Loading a cell's 16 taps and its first code word
+takes 22 cycles, once for each cell in use. The remaining 6 cycles are the
+launch, the flush of the adder pipeline and the handover.
+
+The decision unit works on pairs of codes (``2p`` and ``2p + 1``). A pair
+takes 32 cycles for its amplitude sweep of 22 symbol words, the drain of the
+3-cycle read, the two amplitudes and the level setup. Each eligible code
+(active and not excluded) then takes a 22-cycle error sweep. The serial
+threshold test of 17 cycles overlaps the next code, so only the last one
+shows. The 28 cycles at the end are the launch, the drain of the last
+code's reads and squarers, its threshold test and the handover. When the
+last pair holds no eligible code no test is pending at the end, and 6 cycles
+remain instead. With no exclusions decide takes these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``K``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - decide
+     - 82
+     - 104
+     - 158
+     - 180
+     - 234
+     - 256
+     - 310
+     - 332
+     - 386
+     - 408
+     - 462
+     - 484
+     - 538
+     - 560
+     - 614
+     - 636
+
+Each excluded code takes 22 cycles off, and a last pair without an eligible
+code takes a further 22 off. For example ``K = 16`` with codes 14 and 15
+excluded takes 570 cycles.
+
+The cancel takes 387 cycles for each detected code. The residual stream is
+368 of them (184 words, each read and then written), and 19 select the code,
+read its amplitude and first symbols and drain the multiplier pipeline. The
+extra 3 cycles are the launch, the final code selection and the handover.
+
+Output 1 sends ``22 (d + e)`` symbols while the cancel runs and gives up the
+symbol memory in the 22 cycles per cancelled code in which the cancel reads
+symbols. Because it sends at most 330 symbols and the cancel takes at least
+390 cycles, it always ends first, so match 2 never waits for it.
+
+The out engine issues one symbol read a cycle, and a symbol is accepted at
+the port 6 cycles after its read is issued (the memory request register, the
+3-cycle read, the engine's queue and the port register). Output 1 issues its
+first read in the cycle after its launch. Output 2 issues its first read in
+the third cycle after solve 2, because the controller first checks that
+output 1 has drained and then launches the engine. The last symbol's
+acceptance is the field's last cycle.
+
+Solver commands
+~~~~~~~~~~~~~~~
+
+Match and correlate give each lane whole codes, so match runs
+``ceil(K / L)`` rounds of 682 cycles.
+
+::
+
+    M(K) = 16 K + 682 ceil(K / L) + 14 + L
+    C(K) = 16 K + sum over r = 0 .. ceil(K / L) - 1 of (46 K - 31 r L) + 14 + L
+
+Factor and solve use lanes 0 to 3 only, so factor does not depend on
+``LANES`` and solve depends on it by at most 8 cycles. Their counts were
+measured on the RTL by the solver's unit test sweep over ``K' = 1`` to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``K'``
+     - ``F``
+     - ``S``, ``L = 4``
+     - ``S``, ``L = 5``
+     - ``S``, ``L = 6``
+   * - 1
+     - 51
+     - 371
+     - 375
+     - 379
+   * - 2
+     - 111
+     - 673
+     - 677
+     - 681
+   * - 3
+     - 182
+     - 968
+     - 972
+     - 976
+   * - 4
+     - 276
+     - 1261
+     - 1265
+     - 1269
+   * - 5
+     - 431
+     - 1540
+     - 1541
+     - 1545
+   * - 6
+     - 555
+     - 1835
+     - 1836
+     - 1837
+   * - 7
+     - 718
+     - 2131
+     - 2132
+     - 2133
+   * - 8
+     - 915
+     - 2426
+     - 2427
+     - 2428
+   * - 9
+     - 1241
+     - 2791
+     - 2792
+     - 2793
+   * - 10
+     - 1467
+     - 3017
+     - 3018
+     - 3019
+   * - 11
+     - 1769
+     - 3324
+     - 3325
+     - 3326
+   * - 12
+     - 2110
+     - 3631
+     - 3632
+     - 3633
+   * - 13
+     - 2649
+     - 4181
+     - 4182
+     - 4183
+   * - 14
+     - 3033
+     - 4468
+     - 4469
+     - 4470
+   * - 15
+     - 3509
+     - 4778
+     - 4779
+     - 4780
+   * - 16
+     - 4034
+     - 5151
+     - 5152
+     - 5153
+
+Factor takes the rows of each block row in groups of up to four (rows 0 to
+3, 4 to 7 and so on, never across ``K'``). Inside a group it goes column by
+column, and for column ``j`` it takes the group's rows from ``j`` or the
+group's first row upward. Columns left of the group's first row are four
+independent chains, which hide the 6-cycle recurrence. The triangle inside
+the group stays serial, because each d-step needs the pivot and reciprocal
+of the one before. The first d-step of a group waits for every pending
+factor write on its reads, and the later ones only for the write of their
+last word. The rows of ``C2`` follow in groups of four, and the first of
+their micro-operations waits for every pivot.
+
+Back substitution runs the ``C2`` terms of a group over rows ``K' - 1`` down
+to 0. When an ``L1`` micro-operation of the current group would stall on the
+register-file scoreboard, the sequencer issues the next ``C2`` micro-operation
+of the following group into the other accumulator instead. The following
+group is the next lower group of the same block, or for group 0 the top group
+of the next block, whose fill starts at row ``K' - 1``. The last ``C2`` term
+of a top group is never used as fill, because it completes column ``K' - 1``.
+
+Substitution loop
+~~~~~~~~~~~~~~~~~
+
+An unknown's final micro-operation, issued in cycle ``I``, puts its value in
+the broadcast register at ``I + 9`` and in the register files at ``I + 10``.
+The register-file scoreboard holds the entry for the five cycles after the
+issue, so the micro-operation that reads it issues at ``I + 6`` and takes the
+value through the write-through in its operand cycle. The loop is therefore
+6 cycles from one unknown's value in the broadcast register to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - unknown ``j``
+     - unknown ``j + 1``
+   * - ``I``
+     - final micro-operation issued
+     -
+   * - ``I + 1``
+     - memory request
+     -
+   * - ``I + 4``
+     - read data, register-file operand and pre-added sums registered
+     -
+   * - ``I + 5``
+     - three 16 x 17 products
+     -
+   * - ``I + 6``
+     - complex sum
+     - final micro-operation issued
+   * - ``I + 7``
+     - accumulate
+     - memory request
+   * - ``I + 8``
+     - lane reduction and initial value
+     -
+   * - ``I + 9``
+     - rounded value in the broadcast register
+     -
+   * - ``I + 10``
+     - register-file write with write-through, reciprocal product
+     - read data, operand ``j`` through the write-through
+   * - ``I + 11``
+     - scaled value rounded
+     - products
+   * - ``I + 12``
+     - result selected for the memory
+     - complex sum
+   * - ``I + 13``
+     - memory write
+     - accumulate
+   * - ``I + 14``
+     -
+     - lane reduction and initial value
+   * - ``I + 15``
+     -
+     - rounded value in the broadcast register
+
+No reciprocal lies in the loop, because ``L`` has a unit diagonal and
+``D^-1`` is applied on the way to the memory (``I + 10`` to ``I + 12``).
+
+Pivot timing
+~~~~~~~~~~~~
+
+The reciprocal unit takes one pivot at a time. A pivot enters it in stage 9
+of the micro-operation that finishes the pivot, issued in cycle ``P``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - event
+   * - ``P``
+     - final micro-operation of the pivot issued
+   * - ``P + 9``
+     - rounded pivot enters the reciprocal unit and is normalized
+   * - ``P + 10`` to ``P + 17``
+     - two CORDIC iterations a cycle
+   * - ``P + 11``
+     - earliest issue of a micro-operation whose result is scaled by the
+       new reciprocal
+   * - ``P + 18``
+     - ``M`` and ``E`` written to the reciprocal registers, and the code's
+       excluded bit set if the pivot is at or below 0
+   * - ``P + 19``
+     - that micro-operation reads the reciprocal in stage 8
+
+The lead of 11 cycles has no slack, because a lead of 10 reads the
+reciprocal in the cycle of its write. A micro-operation that finishes a new
+pivot waits until no pivot is pending or in the reciprocal unit. The factor
+order never makes it wait (the counts are the same without the rule), but
+the rule protects the iterative unit.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+The bound is ``12000 + 48000 / LANES`` cycles a field, 24,000 at four lanes.
+The table gives the counts of the workload fields at ``LANES = 4``, with the
+descriptor header and build included. The totals equal ``LAST_FIELD`` in the
+testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``wl_1_15``
+     - ``wl_8_8``
+     - ``wl_15_1``
+     - ``wl_none``
+     - ``wl_all``
+   * - ``K``, cells, ``d``, ``K'``
+     - 16, both, 1, 15
+     - 16, both, 8, 8
+     - 16, both, 15, 1
+     - 16, both, 0, none
+     - 16, one, 16, none
+   * - header and build
+     - 568
+     - 568
+     - 568
+     - 568
+     - 546
+   * - match 1
+     - 3,002
+     - 3,002
+     - 3,002
+     - 3,002
+     - 3,002
+   * - correlate
+     - 2,474
+     - 2,474
+     - 2,474
+     - 2,474
+     - 2,474
+   * - factor 1
+     - 4,034
+     - 4,034
+     - 4,034
+     - 4,034
+     - 4,034
+   * - solve 1
+     - 5,151
+     - 5,151
+     - 5,151
+     - 5,151
+     - 5,151
+   * - decide and output 1 launch
+     - 637
+     - 637
+     - 637
+     - 637
+     - 637
+   * - cancel
+     - 390
+     - 3,099
+     - 5,808
+     -
+     -
+   * - match 2
+     - 2,986
+     - 1,510
+     - 716
+     -
+     -
+   * - factor 2
+     - 3,509
+     - 915
+     - 51
+     -
+     -
+   * - solve 2
+     - 4,778
+     - 2,426
+     - 371
+     -
+     -
+   * - output
+     - 338
+     - 184
+     - 30
+     - 358
+     - 358
+   * - total
+     - 27,867
+     - 24,000
+     - 22,842
+     - 16,224
+     - 16,202
+   * - margin to 24,000
+     - -3,867
+     - 0
+     - 1,158
+     - 7,776
+     - 7,798
+
+``wl_1_15`` is the longest field that the schedule allows at every lane
+count, because one detected code leaves the largest second pass for the
+least cancel time. It exceeds the bound by 3,867 cycles, and the solver
+takes 25,934 of its 27,867 cycles. ``wl_8_8`` meets the bound with no
+margin. At the other lane counts
+the totals are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - bound
+     - ``wl_1_15``
+     - ``wl_8_8``
+     - ``wl_15_1``
+     - ``wl_none``
+     - ``wl_all``
+   * - 5
+     - 21,600
+     - 27,004
+     - 23,819
+     - 22,664
+     - 16,041
+     - 16,019
+   * - 6
+     - 20,000
+     - 25,963
+     - 22,778
+     - 21,626
+     - 14,998
+     - 14,976
+
+These are the model's counts. A copy of the testbench with the block's
+``LANES`` set to 5 and 6, which is not kept in the repository, measured the
+same values. Extra lanes shorten only match and correlate, so the bound falls
+faster than the worst field.
+
 Clocks, resets and modes
 ------------------------
 

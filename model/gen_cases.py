@@ -338,12 +338,13 @@ def table_rows(results):
                      f"{bin(r['detected']).count('1')} ({r['detected']:04x})",
                      f"{bin(r['excluded']).count('1')} ({r['excluded']:04x})",
                      "yes" if inter["second_pass"] else "no", db, largest,
-                     f"{r['field']['rms']:.0f}", str(r["field"]["saturated"])))
+                     f"{r['field']['rms']:.0f}", str(r["field"]["saturated"]),
+                     str(model.estimate_cycles(inter, 4))))
     return rows
 
 
 HEADER = ("case", "K", "THR", "detected", "excluded", "pass 2", "error dB",
-          "max error", "chip RMS", "saturated")
+          "max error", "chip RMS", "saturated", "cycles")
 
 
 def readme(results):
@@ -418,7 +419,9 @@ def readme(results):
         "noise and leaving out excluded codes. The maximum error is the largest I or",
         "Q error in LSB of the symbol format. Chip RMS is per component, and",
         "saturated counts the received chip components at -2048 or +2047. The",
-        "specification's pass limit for the error is -30 dB.",
+        "specification's pass limit for the error is -30 dB. Cycles is the model's",
+        "count of the field's cycles at ``LANES`` = 4 with the demapper always",
+        "ready, the count that ``LAST_FIELD`` reports for the field.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

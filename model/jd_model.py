@@ -439,9 +439,57 @@ def run_field(chips, desc_words, thr):
     return words, detected_mask, excluded_mask, intermediates
 
 
-def estimate_cycles(field):
-    # cycle schedule
-    return None
+# cycle schedule
+
+# solver command lengths, cmd_start to done, from the solver's unit test sweep
+FACTOR_CYCLES = (51, 111, 182, 276, 431, 555, 718, 915, 1241, 1467, 1769, 2110, 2649, 3033, 3509, 4034)
+SOLVE_CYCLES = {
+    4: (371, 673, 968, 1261, 1540, 1835, 2131, 2426, 2791, 3017, 3324, 3631, 4181, 4468, 4778, 5151),
+    5: (375, 677, 972, 1265, 1541, 1836, 2132, 2427, 2792, 3018, 3325, 3632, 4182, 4469, 4779, 5152),
+    6: (379, 681, 976, 1269, 1545, 1837, 2133, 2428, 2793, 3019, 3326, 3633, 4183, 4470, 4780, 5153),
+}
+
+
+def match_cycles(count, lanes):
+    rounds = -(-count // lanes)
+    return 16 * count + 682 * rounds + 14 + lanes
+
+
+def correlate_cycles(count, lanes):
+    rounds = -(-count // lanes)
+    return 16 * count + sum(46 * count - 31 * r * lanes for r in range(rounds)) + 14 + lanes
+
+
+def decide_cycles(count, excluded):
+    pairs = (count + 1) // 2
+    eligible = [k for k in range(count) if k not in excluded]
+    # the threshold test of a code in the last pair outlasts the sweep
+    tail = 28 if any(k // 2 == pairs - 1 for k in eligible) else 6
+    return 32 * pairs + 22 * len(eligible) + tail
+
+
+def estimate_cycles(field, lanes=4):
+    """Field cycles from field_take to the last symbol's acceptance, with
+    the demapper always ready. field: the intermediates of run_field."""
+    count = field["descriptor"]["K"]
+    both_cells = len(set(field["descriptor"]["cells"])) == 2
+    excluded = field["passes"][0]["excluded"]
+
+    cycles = 6
+    cycles += 32 * count + 28 + 22 * both_cells
+    cycles += match_cycles(count, lanes) + correlate_cycles(count, lanes)
+    cycles += FACTOR_CYCLES[count - 1] + SOLVE_CYCLES[lanes][count - 1]
+    cycles += decide_cycles(count, excluded) + 1
+
+    if field["second_pass"]:
+        remaining = len(field["remaining"])
+        cycles += 387 * len(field["detected"]) + 3
+        cycles += match_cycles(remaining, lanes)
+        cycles += FACTOR_CYCLES[remaining - 1] + SOLVE_CYCLES[lanes][remaining - 1]
+        cycles += 22 * remaining + 8
+    else:
+        cycles += 22 * count + 6
+    return min(cycles, 0xFFFF)
 
 
 # exact zero forcing

@@ -1,3 +1,4 @@
+import functools
 import math
 import os
 
@@ -18,6 +19,24 @@ ABOVE_LIMIT = {
     "two_tap": -12.1,
     "saturate": -10.4,
 }
+
+# LAST_FIELD in the testbench runs workload, codes and thresholds, where the demapper is always
+# ready, at LANES 4 and with the testbench's hatchetfish_jd instance set to LANES 5 and 6
+MEASURED_CYCLES = [
+    (4, "wl_1_15", 27867),
+    (4, "wl_8_8", 24000),
+    (4, "wl_15_1", 22842),
+    (4, "wl_none", 16224),
+    (4, "wl_all", 16202),
+    (4, "one_code", 1395),
+    (4, "full_both", 25127),
+    (4, "excluded", 4855),
+    (4, "thr_433", 4371),
+    (5, "wl_1_15", 27004),
+    (5, "threshold", 8028),
+    (6, "wl_1_15", 25963),
+    (6, "threshold", 7233),
+]
 
 
 def test_rounding():
@@ -117,6 +136,17 @@ def test_case_files(name):
         assert all((w >> 32 & 0xF, w >> 36 & 1) == (code, solved_again) for w in block)
         if excluded >> code & 1:
             assert all(w & 0xFFFFFFFF == 0 for w in block)
+
+
+@functools.lru_cache(maxsize=None)
+def committed_field(name):
+    return jd_model.run_case(os.path.join(gen_cases.CASES, name))[3]
+
+
+@pytest.mark.parametrize("lanes, name, cycles", MEASURED_CYCLES)
+def test_cycle_estimate(lanes, name, cycles):
+    estimate = jd_model.estimate_cycles(committed_field(name), lanes)
+    assert estimate == cycles
 
 
 def test_generator_check():
