@@ -552,7 +552,8 @@ def run_case(folder, thr=None):
 
 def meta_words(words, detected, excluded, intermediates):
     return [intermediates["thr"], len(words), detected, excluded,
-            intermediates["descriptor"]["K"], int(intermediates["second_pass"])]
+            intermediates["descriptor"]["K"], int(intermediates["second_pass"])] + \
+        [estimate_cycles(intermediates, lanes) for lanes in (4, 5, 6)]
 
 
 # dump

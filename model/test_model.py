@@ -117,11 +117,11 @@ def test_case_files(name):
             lines[file] = handle.read().splitlines()
         assert all(len(line) == digits for line in lines[file]), file
     meta = [int(line, 16) for line in lines["meta.hex"]]
-    thr, total, detected, excluded, count, second = meta
+    thr, total, detected, excluded, count, second = meta[:6]
     words = [int(line, 16) for line in lines["symbols.hex"]]
     assert len(lines["chips.hex"]) == 184
     assert len(lines["desc.hex"]) == 50
-    assert len(meta) == 6
+    assert len(meta) == 9
     assert total == len(words) == 22 * count
     assert (int(lines["desc.hex"][0], 16) & 0xF) + 1 == count
 

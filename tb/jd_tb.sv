@@ -119,7 +119,7 @@ module jd_tb;
   logic [47:0] case_chips [MAX_CASES][BEATS];
   logic [31:0] case_desc [MAX_CASES][WORDS];
   logic [39:0] case_symbols [MAX_CASES][SYMBOLS];
-  logic [31:0] case_meta [MAX_CASES][6];
+  logic [31:0] case_meta [MAX_CASES][9];
   int case_codes [MAX_CASES];
 
   logic [63:0] hex_values [$];
@@ -181,8 +181,8 @@ module jd_tb;
     case_name[index] = name;
     directory = {"tests/cases/", name, "/"};
 
-    read_hex({directory, "meta.hex"}, 8, 6);
-    for (int i = 0; i < 6; i++)
+    read_hex({directory, "meta.hex"}, 8, 9);
+    for (int i = 0; i < 9; i++)
       case_meta[index][i] = hex_values[i][31:0];
     codes = int'(case_meta[index][4]);
     if (codes < 1 || codes > 16)
@@ -545,6 +545,13 @@ module jd_tb;
     if (!field_exempt[field] && window < 65535 && longint'(counted) + START_SLACK < window)
       fail($sformatf("%s: LAST_FIELD counts %0d cycles, but %0d from its last input to its last symbol",
                      field_text(field), counted, window));
+    // with the demapper always ready the count is the schedule's
+    if (!field_exempt[field] && stall_percent == 0 && ready_percent == 100 &&
+        id_value[7:0] >= 8'd4 && id_value[7:0] <= 8'd6 &&
+        32'(counted) != case_meta[field_case[field]][6 + int'(id_value[7:0]) - 4])
+      fail($sformatf("%s: LAST_FIELD counts %0d cycles, the schedule gives %0d at %0d lanes",
+                     field_text(field), counted, case_meta[field_case[field]][6 + int'(id_value[7:0]) - 4],
+                     id_value[7:0]));
     if (counted > largest_field_cycles)
       largest_field_cycles = counted;
   endfunction
