@@ -1,6 +1,7 @@
 SYNTH = gatesyn
 PNR = laypnr
 EQUIV = eqcheck
+SIM = poppy
 EQUIV_JOB = tools/eqcheck.yaml
 
 tool_versions = $(shell $(SYNTH) --version | head -1) / $(shell $(PNR) -version | head -1) / $(shell $(EQUIV) --version | head -1)
@@ -32,3 +33,6 @@ define equiv_run
 	    || { tail -20 run.log; exit 1; }
 	tail -1 $(EQUIV_DIR)/run.log
 endef
+
+# unit benches of the core, run by the simulator: {files} is a file list, {top} the bench
+SIM_UNIT = $(SIM) sim -f {files} --top {top}
