@@ -31,7 +31,7 @@ STAMP_DIR = $(BUILD)/stamps
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
 
-.PHONY: ci test function model layout unit-counts synth floorplan place checks equivalence early picture clean FORCE
+.PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -49,6 +49,13 @@ model:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --check
 
 layout: synth floorplan place checks equivalence early
+
+# unit benches of the periphery, the core and the solver
+unit:
+	bash tests/unit/periphery/run.sh 1
+	SIM_UNIT='$(SIM_UNIT)' PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/core/run_tests.py
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/run_solver_tests.py --lanes 4 5 6 --cases 4
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/solver_model_check.py
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
