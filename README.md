@@ -19,7 +19,10 @@ them.
 
 ## Targets and results
 
-Figures come from commit `d2a9a5f`. Runs are listed in `runs/runs.rst`.
+Synthesis and layout figures come from commit `d2a9a5f`, the last change of
+the RTL. Testbench and mutant figures come from commit `04d0a2b`, which
+changes only the testbench, the model and the cases. Runs are listed in
+`runs/runs.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
