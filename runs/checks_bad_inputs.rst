@@ -110,3 +110,22 @@ Stops in the flow
 
 Every item of the three checks, and each stop of the flow, failed at least
 once above.
+
+Testbench, model and reports
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - ``wl_8_8/meta.hex`` with the field cycles at 4 lanes set one higher
+       (24001), ``+test=workload``
+     - ``BENCH FAIL workload: field 1 (wl_8_8): LAST_FIELD counts 24000
+       cycles, the schedule gives 24001 at 4 lanes``
+   * - the model's SOLVE table entry for 4 lanes and ``K' = 15`` set one
+       higher
+     - ``test_cycle_estimate`` fails with ``assert 27868 == 27867``
+   * - ``scripts/unit_cells.py`` given a top that is not in the netlist
+     - ``unit_cells: top jd_nothing is not in the netlist``, exit 1
