@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the test vectors in tests/cases from fixed seeds."""
-
 import argparse
 import filecmp
 import math

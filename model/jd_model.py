@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of the HATCHETFISH-JD joint detector.
-
-Complex values are (I, Q) tuples of Python ints, so every step is exact.
-"""
-
 import argparse
 import os
 import sys
@@ -24,6 +19,8 @@ CHIP_VALUES = ((1, 0), (0, 1), (-1, 0), (0, -1))
 
 
 # integer formats
+
+# complex values are (I, Q) tuples of Python ints, so every step is exact
 
 def signed(value, bits):
     value &= (1 << bits) - 1

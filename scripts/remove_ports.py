@@ -1,15 +1,11 @@
 #!/usr/bin/env python3
-"""Turn output ports of a flat gate netlist into plain wires.
-
-Usage: remove_ports.py NETLIST OUTPUT PORT...
-"""
 import re
 import sys
 
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit(__doc__)
+        sys.exit("usage: remove_ports.py NETLIST OUTPUT PORT...")
     source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
     text = open(source).read()
     header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the library cells and registers of each module of a hierarchical netlist."""
 import re
 import sys
 from collections import Counter

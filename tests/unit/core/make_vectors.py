@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the core unit test vectors.
-
-The builder, decision and cancel vectors come from reference.py and are
-checked against the reference model where both compute the same value. The
-core vectors are the model's results for the fields in tests/cases.
-"""
-
 import argparse
 import os
 import random

@@ -1,5 +1,3 @@
-"""Build, decide and cancel formulas of the specification, for the core unit tests."""
-
 SYMBOLS = 22
 CHIPS = 367
 SPAN = 31

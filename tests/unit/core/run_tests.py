@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Runs the core unit tests.
-
-The simulator command comes from the SIM_UNIT environment variable, a
-template with {files} (a file list) and {top}, for example as the make
-include in tools/ sets it. Every run must print a RESULT line with no errors
-and exit with 0. Each testbench is also run once on a corrupted vector and
-must then fail.
-"""
-
 import argparse
 import os
 import re

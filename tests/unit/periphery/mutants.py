@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Plants one fault at a time in a copy of the periphery RTL and runs the bench
-that should catch it. Every mutant must make its bench fail.
-Usage: tests/unit/periphery/mutants.py [numbers]   (from the repository root)"""
-
 import os
 import shutil
 import subprocess

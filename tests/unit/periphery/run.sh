@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Lints the periphery RTL and runs its unit benches in Verilator.
-# Usage: tests/unit/periphery/run.sh [seeds]   (from the repository root)
 set -u
 
 seeds=${1:-3}
