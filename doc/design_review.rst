@@ -115,3 +115,19 @@ testbench with ``+test=<test>``.
      - moderate
      - tag bit 38 marks the first symbol of every field
      - ``bench core_reset``
+   * - R14
+     - 16 codes from two cells with delay spread: two exact block rows leave
+       the Schur complement far from convergence, and the first pass misses
+       zero forcing by -7 to 0 dB on such fields
+     - serious
+     - none yet; more exact rows do not fit the two factor memories or the
+       cycle budget, so the -30 dB limit stays open for these fields
+     - model cases ``full_both``, ``wl_none``, ``wl_1_15``, ``wl_8_8``
+       (expected failures of the approximation check)
+   * - R15
+     - a 16QAM code that carries only noise: the amplitude estimate follows
+       the noise, the slicer error stays small, and the code is detected at
+       the reset threshold in most trials
+     - moderate
+     - none yet
+     - not covered by a test
