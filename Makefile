@@ -41,7 +41,7 @@ test: ci
 
 # testbench, mutants and the locked limits, by the sign-off command
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/function
 
 # reference model checks and the generated cases
 model:

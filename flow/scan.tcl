@@ -284,7 +284,7 @@ proc scan::buffer_tree {net_name} {
                     incr sum_y [lindex $entry 2]
                 }
                 set buffer [odb::dbInst_create [block] $master "${net_name}_tree_${level}_$index"]
-                set branch [odb::dbNet_create [block] "${net_name}_tree_${level}_$index"]
+                set branch [odb::dbNet_create [block] "${net_name}_branch_${level}_$index"]
                 foreach entry $group {
                     [lindex $entry 0] disconnect
                     [lindex $entry 0] connect $branch

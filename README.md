@@ -36,6 +36,7 @@ changes only the testbench, the model and the cases. Runs are listed in
 | slice columns | every lane register in its column, in bit order | all in place after placement | r09 | met at placement |
 | testbench | every run passes, field cycles equal to the schedule | 11 of 11 runs | `signoff --only bench` | met |
 | mutants | 85% overall, 70% in control | 28 of 30, 20 of 20 | `signoff --only mutants` | met |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | `signoff --only coverage` | met |
 | approximation error against exact zero forcing | -30 dB on the test channels | 6 of 28 cases miss, down to 0 dB | `pytest model` | open |
 | layers | Metal1 to TopMetal1 | settings checked, nothing routed | r09 | open |
 | static IR drop | 3% per rail | not run | | open |
@@ -75,8 +76,8 @@ judges it:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: testbench and mutants, model checks, and the flow through placement with checks, equivalence and the early sign-off |
-| `make function` | `signoff run signoff/hatchetfish_jd.toml --only lock,design,bench,mutants` |
+| `make ci` | the test command of CI: testbench, coverage and mutants, model checks, and the flow through placement with checks, equivalence and the early sign-off |
+| `make function` | `signoff run signoff/hatchetfish_jd.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | model self-checks and the comparison of regenerated cases with `tests/cases` |
 | `make layout` | synthesis, floorplan, placement, the floorplan, scan and slice checks, equivalence, early sign-off |
 | `make unit` | unit benches of the periphery, the core and the solver |
