@@ -27,7 +27,9 @@ if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
     set_keep_hierarchy {*}$env(KEEP_UNITS)
 }
 
-read_rtl -top $env(TOP) {*}$env(RTL_FILES)
+# unpacked arrays are named by bit, as the sign-off's RTL reader names them,
+# so that its register-by-register comparison finds the partners
+read_rtl -arrays bits -top $env(TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 synthesize -stages $out/stages
