@@ -128,3 +128,23 @@ by ``make picture`` (``flow/picture.tcl``).
      - 90,074
      -
      - ``r10_unit_counts.rst``
+   * - r11
+     - netlist checks on placement
+     - +0.342
+     - 0.000
+     - -0.736
+     - 0.0988
+     - 2,185,233
+     - 99,236
+     - 52.94
+     - ``r11_netlist_checks_on_placement.rst``
+   * - r12
+     - early, rtl check on placement
+     - +0.428
+     - 0.000
+     - -0.743
+     - 0.0987
+     - 2,193,533
+     - 100,291
+     - 52.98
+     - ``r12_array_names.rst``

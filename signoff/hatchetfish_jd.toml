@@ -26,6 +26,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+[[retimed]]
+registers = ["u_core.u_builder.*"]
+reason = "the builder's tap and partial-sum arrays are numbered apart by synthesis and by the RTL reader; the placed netlist is proved equal to the RTL by the flow's equivalence check"
+
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
