@@ -12,33 +12,34 @@ routed, and it is not signed off.
 
 ![placed layout](runs/placed.png)
 
-The placed design of run r09 (commit `d2a9a5f`): the data, response and
+The placed design of run r12 (commit `7076406`): the data, response and
 residual SRAMs along the north edge, the symbol and factor SRAMs along the
 south edge, and the four lanes' register columns in the middle band under
 them.
 
 ## Targets and results
 
-Synthesis and layout figures come from commit `d2a9a5f`, the last change of
-the RTL. Testbench and mutant figures come from commit `04d0a2b`, which
-changes only the testbench, the model and the cases. Runs are listed in
-`runs/runs.rst`.
+Synthesis and layout figures come from commit `7076406`, whose RTL is that
+of commit `d2a9a5f`, the last change of the RTL. Testbench, coverage and
+mutant figures come from commit `04d0a2b`, which changes only the testbench,
+the model and the cases. Runs are listed in `runs/runs.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 0.22 ns uncertainty | 7.30 ns | WNS +0.342 ns, TNS 0, placed, ideal clocks | r09 | met at placement; sign-off timing not run |
-| hold at the slow and fast corners | 50 ps | -0.736 ns at placement, before any hold repair | r09 | open |
+| setup at the slow corner, 5% OCV, 0.22 ns uncertainty | 7.30 ns | WNS +0.428 ns, TNS 0, placed, ideal clocks | r12 | met at placement; sign-off timing not run |
+| hold at the slow and fast corners | 50 ps | -0.743 ns at placement, before any hold repair | r12 | open |
 | field cycles at 4 lanes | 12000 + 48000/LANES = 24,000 | 27,867 (`wl_1_15`) | bench `workload` | open |
 | lanes | 3 to 6 | 4 | bench `workload` | met |
-| cells | about 31,000; the sign-off's size bar is 1.5 times the locked 62,000 | 89,281 synthesized | r09, `signoff --only size` | size check passes; far above the estimate |
-| utilization counting SRAM halos | 53% | 52.94% at the floorplan | r09 | met |
-| outline | 4:1, long edges north and south | die 4,158.24 x 1,039.50 um | r09 | met; fixed at RTL freeze |
-| slice columns | every lane register in its column, in bit order | all in place after placement | r09 | met at placement |
+| cells | about 31,000; the sign-off's size bar is 1.5 times the locked 62,000 | 89,594 synthesized | r12, `signoff --only size` | size check passes; far above the estimate |
+| utilization counting SRAM halos | 53% | 52.98% at the floorplan | r12 | met |
+| outline | 4:1, long edges north and south | die 4,158.24 x 1,039.50 um | r12 | met; fixed at RTL freeze |
+| slice columns | every lane register in its column, in bit order | all in place after placement | r12 | met at placement |
 | testbench | every run passes, field cycles equal to the schedule | 11 of 11 runs | `signoff --only bench` | met |
 | mutants | 85% overall, 70% in control | 28 of 30, 20 of 20 | `signoff --only mutants` | met |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | `signoff --only coverage` | met |
 | approximation error against exact zero forcing | -30 dB on the test channels | 6 of 28 cases miss, down to 0 dB | `pytest model` | open |
-| layers | Metal1 to TopMetal1 | settings checked, nothing routed | r09 | open |
+| netlist checks (crossings, structure, equivalence, gate simulation, RTL) | pass | all pass on the placed design | r11, r12 | met at placement |
+| layers | Metal1 to TopMetal1 | settings checked, nothing routed | r12 | open |
 | static IR drop | 3% per rail | not run | | open |
 | sign-off | SIGNOFF PASS | not run on a routed design | | open |
 
@@ -58,7 +59,7 @@ judges it:
   solve read four factor entries a cycle whatever `LANES` is, and the
   operations that the worst field issues add up to 23,640 cycles even without
   a stall, so the bound needs a change of architecture, not scheduling.
-- Size. The design synthesizes to 89,281 cells, about 2.9 times the
+- Size. The design synthesizes to 89,594 cells, about 2.9 times the
   estimate. `LANES` is 4, the smallest count that the matrix engine supports,
   so no lane count comes nearer to 31,000. The lanes' register files, the
   decision unit and the cancel unit's own multipliers are the largest parts.
