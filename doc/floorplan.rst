@@ -31,14 +31,14 @@ die (whole sites and whole rows). The core is then rounded to whole rows of
 3.78 um and whole sites of 0.48 um, and the die width to four times the die
 height.
 
-.. list-table:: Outline of run r08
+.. list-table:: Outline of run r12
    :header-rows: 1
    :widths: 50 50
 
    * - quantity
      - value
    * - cells, flip-flops as scan flip-flops
-     - 1,545,500 um2
+     - 1,550,982 um2
    * - SRAMs with halos
      - 678,094 um2
    * - core
@@ -46,7 +46,7 @@ height.
    * - die
      - 4,158.24 x 1,039.50 um
    * - utilization counting SRAM halos
-     - 52.85%
+     - 52.98%
 
 The cell area is about 2.2 times the 0.70 mm2 that the plan assumed, so the
 core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
@@ -82,7 +82,7 @@ rows) from its core edge.
 Rows are cut within the 10.08 um halo around every SRAM. Neighbours in a row
 stand two halos apart, and a placement blockage covers each such channel over
 the full height of the row and its halos, so no cell is placed between two
-SRAMs. The west end of the core, about 1,670 um wide in run r08, takes the
+SRAMs. The west end of the core, about 1,670 um wide in run r12, takes the
 input interfaces, the register block and the rest of the control logic.
 
 Middle band and lanes
@@ -97,7 +97,7 @@ The registers of each lane are placed by ``flow/slices.tcl`` before global
 placement and stay fixed. Each register word is one column: the two
 accumulator words (``acc_i`` and ``acc_q``, 72 bits each) and the 32 words of
 the operand register file (``rf``), 1,168 registers in 34 columns a lane in
-run r08. Within a column the bits rise from south to north with I and Q
+run r12. Within a column the bits rise from south to north with I and Q
 interleaved, so bit ``b`` of I is at row ``2b`` and bit ``b`` of Q at row
 ``2b + 1``. Columns stand at a pitch of the widest flip-flop plus 12 sites,
 which leaves room for the multiplexers around them, and fill shelves from the
