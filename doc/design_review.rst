@@ -130,4 +130,5 @@ testbench with ``+test=<test>``.
        the reset threshold in most trials
      - moderate
      - none yet
-     - not covered by a test
+     - model check ``test_noise_16qam_not_detected``, a listed expected
+       failure (about 80% of 500 noise-only blocks detected)

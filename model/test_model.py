@@ -1,6 +1,7 @@
 import functools
 import math
 import os
+import random
 
 import pytest
 
@@ -151,3 +152,26 @@ def test_cycle_estimate(lanes, name, cycles):
 
 def test_generator_check():
     assert gen_cases.main(["--check"]) == 0
+
+
+# decision on codes that carry only noise
+
+def noise_detection_rate(qam, trials=500):
+    rng = random.Random(7)
+    detected = 0
+    for _ in range(trials):
+        symbols = [(jd_model.saturate(round(rng.gauss(0, 1000))), jd_model.saturate(round(rng.gauss(0, 1000))))
+                   for _ in range(jd_model.SYMBOLS)]
+        detected += jd_model.decide(symbols, qam, 64)["detected"]
+    return detected / trials
+
+
+def test_noise_qpsk_not_detected():
+    assert noise_detection_rate(qam=0) < 0.01
+
+
+# the 16QAM amplitude estimate follows the noise, so noise passes the reset
+# threshold in about 80% of trials; kept as a known miss until the decision changes
+@pytest.mark.xfail(strict=True, reason="16QAM noise-only codes pass the reset threshold in about 80% of trials")
+def test_noise_16qam_not_detected():
+    assert noise_detection_rate(qam=1) < 0.05

@@ -129,3 +129,6 @@ Testbench, model and reports
      - ``test_cycle_estimate`` fails with ``assert 27868 == 27867``
    * - ``scripts/unit_cells.py`` given a top that is not in the netlist
      - ``unit_cells: top jd_nothing is not in the netlist``, exit 1
+   * - the model's decision called with a threshold of 0 in
+       ``test_noise_qpsk_not_detected``
+     - ``AssertionError`` (every noise-only QPSK code detected)

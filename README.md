@@ -69,8 +69,9 @@ judges it:
   alone limits an exact solve to about -24 to -29 dB.
 - Decision. At the reset threshold a 16QAM code that carries only noise is
   taken as detected in most trials, because the amplitude estimate follows
-  the noise. This was seen with the model on noise-only blocks in a study
-  that is not part of the repository; no test holds it yet.
+  the noise. The model check `test_noise_16qam_not_detected` shows it
+  (about 80% of 500 noise-only blocks detected) and stays in as an expected
+  failure.
 - Clock tree, routing, GDS and the full sign-off are not done yet.
 
 ## Use
@@ -86,7 +87,7 @@ judges it:
 | `make picture` | `runs/placed.png` from the placed design |
 
 `.ci/run` installs the Python packages that the model needs and runs
-`make ci` (9 min 18 s from a clean clone on this machine).
+`make ci` (8 min 9 s from a clean clone on this machine).
 
 ## Tools
 
