@@ -63,6 +63,10 @@ equals ``R1`` and the only error is ``S_1 - S_n`` on the diagonal of rows
 The approximation error against the exact zero-forcing solution is reported
 by the model for every test case (``ERROR`` lines). The pass limit is -30 dB
 of normalized RMS error on the noiseless test channels of ``tests/cases``.
+Six of the 28 cases miss it: the fields with 16 codes from two cells, whose
+Schur complements converge slowly, the two-tap stress channel and a field
+whose chips saturate. ``P = 2`` is what the two factor memories hold, so
+these misses stay open.
 
 Formats and rounding
 --------------------
