@@ -72,7 +72,14 @@ judges it:
   the noise. The model check `test_noise_16qam_not_detected` shows it
   (about 80% of 500 noise-only blocks detected) and stays in as an expected
   failure.
-- Clock tree, routing, GDS and the full sign-off are not done yet.
+- Test mode. With `test_mode` at 1 the builder's tap register shifts in
+  every cycle, so fields are not processed exactly; resets and registers
+  work. The interface document states it.
+- Mutants. Two survive: a shortened status hold-off after a core reset,
+  which only the periphery's unit bench shows, and a clock gate enable
+  stuck at 1, which changes only power.
+- Clock tree, hold repair, routing, GDS and the full sign-off are not done
+  yet.
 
 ## Use
 
