@@ -48,8 +48,8 @@ height.
    * - utilization counting SRAM halos
      - 52.98%
 
-The cell area is about 2.2 times the 0.70 mm2 that the plan assumed, so the
-core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
+The cell area is about 2.2 times the first estimate of 0.70 mm2 for about
+31,000 cells, so the core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
 the netlist until RTL freeze and then fixed.
 
 SRAM rows

@@ -1,8 +1,8 @@
 r01: first floorplan of the RTL
 ===============================
 
-The first synthesis of the complete RTL gave three times the cells that the
-plan expected, and the outline that the flow derives from 53% utilization
+The first synthesis of the complete RTL gave three times the estimated
+cells, and the outline that the flow derives from 53% utilization
 grew with it.
 
 Synthesis reported 93,407 cells, 13,722 of them registers, and 1,979,766 um2
@@ -14,7 +14,8 @@ wrote::
     core_um 4183.20 x 1028.16
     die_um 4203.36 x 1050.84
 
-The plan assumed about 0.70 mm2 of cells and a core of about 3,290 x 820 um.
+The first estimate was about 0.70 mm2 of cells and a core of about 3,290 x
+820 um.
 Synthesis gave 1.42 mm2 of cells without the SRAMs, and 1.61 mm2 once every
 flip-flop is counted as its scan flip-flop. The register file of 32 words in
 each of the four lanes holds 4,096 of the 13,722 registers. The specification
@@ -25,7 +26,7 @@ cell count is a matter for the RTL and is reported, not changed by the flow.
    :header-rows: 1
 
    * - figure
-     - plan
+     - estimate
      - r01
    * - cell area
      - about 0.70 mm2
