@@ -7,13 +7,13 @@ clocks, 5% derates and the constraints' uncertainty. Hold is not repaired
 before the clock tree. Overflow is that of the last global placement. Area is
 the placed cells and SRAMs, cells counts the placed instances, and
 utilization counts the SRAM halos at the floorplan. No run is routed, so
-there is no DRC count. Every run used the RTL of the working tree at the
-time, which held changes not yet committed, so no run names a commit. An
-empty field was not recorded.
+there is no DRC count. Runs r01 to r08 used the RTL of the working tree at
+the time, which held changes not yet committed, so they name no commit; r09
+and later name theirs in their records. An empty field was not recorded.
 
-The checks of ``make checks`` were shown to fail on bad inputs in
-``checks_bad_inputs.rst``. ``placed.png`` is the placed design of r08, drawn
-by ``make picture`` (``flow/picture.tcl``).
+The checks of ``make checks`` were shown to fail on bad inputs, as the record
+"Checks on bad inputs" lists. ``placed.png`` is the placed design of r12,
+drawn by ``make picture`` (``flow/picture.tcl``).
 
 .. list-table::
    :header-rows: 1

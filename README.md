@@ -22,7 +22,7 @@ them.
 Synthesis and layout figures come from commit `7076406`, whose RTL is that
 of commit `d2a9a5f`, the last change of the RTL. Testbench, coverage and
 mutant figures come from commit `04d0a2b`, which changes only the testbench,
-the model and the cases. Runs are listed in `runs/runs.rst`.
+the model and the cases. The runs table and the run records are in `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -100,7 +100,8 @@ judges it:
 
 The project needs the sign-off command `signoff`, which judges every target,
 and the team's synthesis, layout, simulation and equivalence tools, whose
-versions and steps are listed in `tools/README.rst`. Everything that names
+versions and steps are listed in the Tools document in `tools/` (sections
+Versions and Steps). Everything that names
 those tools stands in `tools/`. The open tools used besides them are
 OpenROAD (pictures), Verilator (unit benches) and Python 3 with NumPy and
 pytest (model).
