@@ -132,3 +132,42 @@ Testbench, model and reports
    * - the model's decision called with a threshold of 0 in
        ``test_noise_qpsk_not_detected``
      - ``AssertionError`` (every noise-only QPSK code detected)
+
+Scan flush
+----------
+
+``make scan-flush`` (``scripts/scan_flush.py``) was run on the placed netlist
+of r12 and passed all eight chains (``scan flush: 8 passed, 0 failed``). With
+``--break-chain 3`` it cuts one flip-flop out of chain 3 in a copy of the
+netlist and keeps the expected lengths of the uncut one, so the simulation
+itself has to find the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - chain 3 cut at position 932 (``--break-chain 3``)
+     - ``chain 3 cycle 1866: scan_out is 1, expected 0``; ``chain 3: length
+       1865 (clk), compared 513, mismatches 259, failed``; ``scan flush: 7
+       passed, 1 failed``, exit status 1
+
+Reset check
+-----------
+
+``make reset-x`` (``scripts/reset_x.py``) was run on the RTL and on the
+placed netlist of r12 and passed all six runs (``reset x: 6 passed, 0
+failed``). With ``--cut-reset`` it ties the reset pin high on the named
+registers in a copy of the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - reset pin of ``u_regs.done_irq`` tied high (``--cut-reset
+       'u_regs\.done_irq'``)
+     - ``done_irq is x at 0.600 ns during the control reset, must be 0``;
+       ``reset x: 0 passed, 3 failed``, exit status 1
