@@ -24,14 +24,18 @@ BUILD ?= build/flow
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
 CHECK_DIR = $(BUILD)/checks
 EQUIV_DIR = $(BUILD)/equivalence
 STAMP_DIR = $(BUILD)/stamps
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
+TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC)
 
-.PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture clean FORCE
+.PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
+        cts route gds routed-checks scan-flush reset-x signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -105,6 +109,39 @@ $(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
 	    || { tail -20 $(PLACE_DIR)/log.txt; exit 1; }
 	head -3 $(PLACE_DIR)/timing.txt
 
+# clock trees, then repair with propagated clocks
+cts: $(CTS_DIR)/cts.odb
+
+$(STAMP_DIR)/cts: $(PLACE_DIR)/placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/placed.odb flow/cts.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+$(CTS_DIR)/cts.odb: $(STAMP_DIR)/cts
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb STAGE_DIR=$(CTS_DIR) \
+	    $(pnr_run) flow/cts.tcl > $(CTS_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(CTS_DIR)/log.txt; exit 1; }
+	head -3 $(CTS_DIR)/timing.txt
+
+# global and detailed routing, antennas and fill
+route: $(ROUTE_DIR)/routed.odb
+
+$(STAMP_DIR)/route: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/cts.odb flow/route.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+$(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(CTS_DIR)/cts.odb STAGE_DIR=$(ROUTE_DIR) \
+	    $(pnr_run) flow/route.tcl > $(ROUTE_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/log.txt; exit 1; }
+	head -3 $(ROUTE_DIR)/timing.txt
+
+# GDS from the routed DEF and the kit's cell layouts
+gds: $(ROUTE_DIR)/$(TOP).gds
+
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/routed.odb scripts/stream_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ROUTE_DIR)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
+
 # floorplan and scan targets, on the floorplan and on the placed design
 checks: $(FLOORPLAN_DIR)/floorplan.odb $(PLACE_DIR)/placed.odb
 	mkdir -p $(CHECK_DIR)
@@ -121,6 +158,41 @@ checks: $(FLOORPLAN_DIR)/floorplan.odb $(PLACE_DIR)/placed.odb
 	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/slices.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*.log
+
+# floorplan, scan and lane columns on the routed design
+routed-checks: $(ROUTE_DIR)/routed.odb
+	mkdir -p $(CHECK_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb DEF=$(ROUTE_DIR)/$(TOP).def STAGE=routed \
+	    REPORT=$(CHECK_DIR)/floorplan_routed.txt \
+	    $(pnr_run) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_routed.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/floorplan_routed.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb REPORT=$(CHECK_DIR)/scan_routed.txt \
+	    $(pnr_run) scripts/check_scan.tcl > $(CHECK_DIR)/scan_routed.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/scan_routed.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb REPORT=$(CHECK_DIR)/slices_routed.txt \
+	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices_routed.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/slices_routed.log; exit 1; }
+	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*_routed.log
+
+# scan shift through every chain, and the control outputs after reset, on the
+# routed netlist by default
+NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+
+scan-flush:
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(NETLIST)
+
+reset-x:
+	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(NETLIST)
+
+# everything from the RTL to GDS, the sign-off command and the project's own
+# layout and simulation checks; every part runs, and any failure fails the target
+signoff: $(ROUTE_DIR)/$(TOP).gds
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
 
 # placed netlist against the RTL
 $(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE
@@ -143,7 +215,13 @@ unit-counts:
 	$(MAKE) synth BUILD=$(BUILD)/units KEEP_UNITS="$(UNITS)"
 	python3 scripts/unit_cells.py $(BUILD)/units/synth/$(TOP).v $(TOP)
 
-picture: runs/placed.png
+picture: runs/placed.png runs/routed.png
+
+# the routed design with its signal layers, without the supply straps
+runs/routed.png: $(ROUTE_DIR)/routed.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTE_DIR)/$(TOP).def PICTURE=$@ HIDE="TopMetal1 TopMetal2" \
+	    openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 
 runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \

@@ -25,6 +25,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# SRAM read data
+# the SRAM views limit each read data pin to 6.4e-14 pF, which no wire meets,
+# so the pins are held to 0.064 pF, where the views' delay tables end
+set_max_capacitance 0.064 [get_pins {u_*.u_macro/A_DOUT[*]}]
+
 source /opt/signoff/sdc.tcl
 
 # core clock ports and chains 0 to 6

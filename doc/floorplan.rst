@@ -169,11 +169,41 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the west edge, level with the centre line of
-the middle band, and ``ctrl_clk`` 20 um below it. The core clock tree is to
-start from a buffered trunk that runs east along the band to the centre of
-the lane array. ``ctrl_clk`` serves only the register block at the west end.
-The clock tree is not part of this flow yet, so placement is timed with
-ideal clocks.
+the middle band, and ``ctrl_clk`` 20 um below it. The clock tree step
+(``flow/cts.tcl``) first buffers ``clk`` along a trunk of ``sg13g2_buf_16``
+cells, at most 300 um apart, from the port to the centre of the lane array;
+the trunk is kept as built. The tree of ``clk`` starts at the end of the
+trunk, and the branches behind the five clock gates are balanced against it.
+``ctrl_clk`` gets its own small tree from its port in the register block.
+The clock gates stay in the tree with ``test_mode`` on their test enable.
+Sink clusters hold at most 8 loads, because the kit's fanout limit of 8
+binds clock nets too.
+
+The tree may spend up to 0.4 ns of skew where it gains setup slack, within
+a total skew of 0.5 ns. The SRAM reads take about 5.3 ns from the clock edge
+at the slow corner, so they gain most from it.
+
+Once the tree is built the constraints are read again, so that port budgets
+count from the mean clock arrival. From then on both modes and both corners
+are loaded together, and setup and hold are repaired in all four; hold is
+repaired with a margin of 50 ps. Every port that switches meets a buffer,
+which later repairs keep.
+
+Routing
+-------
+
+``flow/route.tcl`` routes signals on Metal2 to TopMetal1, with Metal1 for
+pin access only. Global routing keeps back 65% of the Metal2 capacity, 50%
+of Metal3 and 15% above, because detailed routing is slow where Metal2 is
+crowded. Timing is repaired once more on the global routes, antenna
+violations are repaired with ``sg13g2_antennanp`` diodes at a 20% margin
+before detailed routing, and the rows are filled with the plain fill cells
+``sg13g2_fill_1`` to ``sg13g2_fill_8``. The kit's decap cells are not used,
+because they break the kit's rule M1.b. The DEF and the netlist are written
+before extraction, which would drop the router's patches.
+
+The GDS is written by KLayout from the routed DEF and the kit's cell and
+SRAM layouts (``scripts/stream_gds.py``).
 
 Scan
 ----

@@ -226,6 +226,38 @@ foreach net [$block getNets] {
 }
 result [expr {$top_shapes == 0}] "supply shapes above TopMetal1: $top_shapes"
 
+# routed design: signal wiring and fill
+if {$stage eq "routed"} {
+    set allowed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    set layers {}
+    set def [open $env(DEF)]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            set in_nets 0
+        } elseif {$in_nets} {
+            foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+                dict incr layers $layer
+            }
+        }
+    }
+    close $def
+    set outside [lmap layer [dict keys $layers] {expr {$layer in $allowed ? [continue] : $layer}}]
+    result [expr {[dict size $layers] > 0 && ![llength $outside]}] \
+        "signal wiring on [lsort [dict keys $layers]], outside Metal1 to TopMetal1: [llength $outside]"
+
+    set fills 0
+    set decaps 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        incr fills [string match sg13g2_fill_* $name]
+        incr decaps [string match sg13g2_decap_* $name]
+    }
+    result [expr {$fills > 0 && $decaps == 0}] "fill cells $fills, decap cells $decaps"
+}
+
 close $report
 if {$failures} {
     puts "FAIL check_floorplan $stage: $failures failed"

@@ -1,10 +1,13 @@
 include = "signoff/hatchetfish_jd.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hatchetfish_jd.v"
-def = "build/flow/route/hatchetfish_jd.def"
-gds = "build/flow/route/hatchetfish_jd.gds"
+synth = "$flow/synth/hatchetfish_jd.v"
+def = "$flow/route/hatchetfish_jd.def"
+gds = "$flow/route/hatchetfish_jd.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +22,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_data0.u_macro/A_DOUT[*]", "u_data1.u_macro/A_DOUT[*]", "u_response.u_macro/A_DOUT[*]", "u_residual.u_macro/A_DOUT[*]", "u_symbol.u_macro/A_DOUT[*]", "u_factor0.u_macro/A_DOUT[*]", "u_factor1.u_macro/A_DOUT[*]"]
+reason = "the SRAM views give read data a capacitance limit of 6.4e-14 pF, below any wire; the SDC holds these pins to 0.064 pF, the end of the views' load tables"
 
 [[inserted]]
 hold = { scan_en = 0 }
