@@ -10,6 +10,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 EQUIV_BUDGET ?= 1200
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 ifeq ($(origin RTL_FILES),undefined)
 ifneq ($(wildcard design.json),)
@@ -188,7 +189,7 @@ reset-x:
 # layout and simulation checks; every part runs, and any failure fails the target
 signoff: $(ROUTE_DIR)/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
@@ -217,9 +218,9 @@ unit-counts:
 
 picture: runs/placed.png runs/routed.png
 
-# the routed design with its signal layers, without the supply straps
+# the routed design with its Metal2 and Metal3 wiring, without the supply grid
 runs/routed.png: $(ROUTE_DIR)/routed.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTE_DIR)/$(TOP).def PICTURE=$@ HIDE="TopMetal1 TopMetal2" \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTE_DIR)/$(TOP).def PICTURE=$@ HIDE="Metal1 Metal4 Metal5 TopMetal1 TopMetal2" \
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 

@@ -45,6 +45,14 @@ Floorplan check
 
 Each of these ended with ``FAIL check_floorplan`` and exit status 1.
 
+The checks that only the routed design gets (``STAGE=routed``) were run on
+the routed database and DEF of r14, spoiled by a scratch script: one
+``sg13g2_decap_4`` added to the database, and the first ``ROUTED Metal2`` of
+the DEF turned into ``ROUTED TopMetal2``. The output was ``FAILED signal
+wiring on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2, outside
+Metal1 to TopMetal1: 1`` and ``FAILED fill cells 170613, decap cells 1``,
+then ``FAIL check_floorplan routed: 2 failed`` and exit status 1.
+
 Scan check
 ----------
 

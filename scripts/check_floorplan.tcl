@@ -70,7 +70,7 @@ set text [format "utilization counting SRAM halos %.2f%% (cells %.0f um2, SRAMs 
 if {$stage eq "floorplan"} {
     result [expr {abs($utilization - 53.0) <= 0.5}] "$text, target 53 +- 0.5"
 } else {
-    result 1 "$text, after placement"
+    result 1 "$text, on the $stage design"
 }
 
 # outline four to one, long edges north and south
