@@ -39,7 +39,9 @@ testbench with ``+test=<test>``.
      - moderate
      - hold is repaired and signed off at both the slow and the fast corner
        with 50 ps
-     - hold repair with both corners loaded; sign-off slack at both corners
+     - hold repair with both corners and both modes loaded; sign-off hold
+       slack in run r15 of +0.061 ns at the fast corner and +0.222 ns at the
+       slow corner
    * - R4
      - a reset of the sending domain clears a handshake's data register
        inside the receiver's setup window, so the receiver takes a mix of bits

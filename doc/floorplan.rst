@@ -48,6 +48,12 @@ height.
    * - utilization counting SRAM halos
      - 52.98%
 
+The clock trees, the port and hold buffers, the antenna diodes and the
+repairs add cells, so the same count on the routed design of run r15 gives
+1,745,242 um2 of cells and 57.59%. At 53% those cells would need a core of
+4,319.04 x 1,062.18 um and a die of 4,339.20 x 1,084.86 um (4.71 mm2), by
+the rounding above.
+
 The cell area is about 2.2 times the first estimate of 0.70 mm2 for about
 31,000 cells, so the core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
 the netlist until RTL freeze and then fixed.
@@ -181,7 +187,9 @@ binds clock nets too.
 
 The tree may spend up to 0.4 ns of skew where it gains setup slack, within
 a total skew of 0.5 ns. The SRAM reads take about 5.3 ns from the clock edge
-at the slow corner, so they gain most from it.
+at the slow corner, and the tree clocks the SRAMs early for them: in run r14
+the SRAM clock pins were reached at about 2.5 ns, the latest registers at
+3.0 ns.
 
 Once the tree is built the constraints are read again, so that port budgets
 count from the mean clock arrival. From then on both modes and both corners
