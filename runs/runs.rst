@@ -1,19 +1,26 @@
 Runs
 ====
 
-Each run went from synthesis as far as the stage named. WNS, TNS and hold are
-the setup and hold slack of the placed design at the slow corner, with ideal
-clocks, 5% derates and the constraints' uncertainty. Hold is not repaired
-before the clock tree. Overflow is that of the last global placement. Area is
-the placed cells and SRAMs, cells counts the placed instances, and
-utilization counts the SRAM halos at the floorplan. No run is routed, so
-there is no DRC count. Runs r01 to r08 used the RTL of the working tree at
-the time, which held changes not yet committed, so they name no commit; r09
-and later name theirs in their records. An empty field was not recorded.
+Each run went from synthesis as far as the stage named. For runs up to r12,
+WNS, TNS and hold are the setup and hold slack of the placed design at the
+slow corner, with ideal clocks, 5% derates and the constraints' uncertainty;
+hold is not repaired before the clock tree, and overflow is that of the last
+global placement. From r13 on they are the sign-off's figures on the routed
+design, the worst over both modes and all corners, and overflow counts the
+tracks over the adjusted capacity at the last global route (every such edge
+still had free tracks). DRC counts the router's violations at the end of
+detailed routing, and the sign-off's DRC where it ran. Area is the cells and
+SRAMs, cells counts the instances without fill, and utilization counts the
+SRAM halos, at the floorplan up to r12 and on the routed design from r15.
+Runs r01 to r08 used the RTL of the working tree at the time, which held
+changes not yet committed, so they name no commit; r09 and later name theirs
+in their records. An empty field was not recorded.
 
-The checks of ``make checks`` were shown to fail on bad inputs, as the record
-"Checks on bad inputs" lists. ``placed.png`` is the placed design of r12,
-drawn by ``make picture`` (``flow/picture.tcl``).
+The checks of ``make checks`` and ``make routed-checks``, the scan flush and
+the reset check were shown to fail on bad inputs, as the record "Checks on
+bad inputs" lists. ``placed.png`` is the placed design of r12 and
+``routed.png`` the routed design of r15, drawn by ``make picture``
+(``flow/picture.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +31,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - TNS (ns)
      - hold (ns)
      - overflow
+     - DRC
      - area (um2)
      - cells
      - utilization (%)
@@ -36,10 +44,12 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.0998
      -
      -
+     -
      - 53.15
      - ``r01_first_floorplan.rst``
    * - r02
      - early
+     -
      -
      -
      -
@@ -54,6 +64,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.747
      - 0.0991
+     -
      - 2,261,229
      - 103,067
      - 53.10
@@ -66,6 +77,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      -
      -
      -
+     -
      - 53.14
      - ``r04_lane_accumulators.rst``
    * - r05
@@ -73,6 +85,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - +0.232
      - 0.000
      - -0.734
+     -
      -
      -
      - 105,281
@@ -84,6 +97,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.743
      - 0.0986
+     -
      - 2,236,322
      - 104,127
      - 53.12
@@ -94,6 +108,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.732
      - 0.1000
+     -
      - 2,210,235
      - 100,604
      - 53.00
@@ -104,6 +119,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.745
      - 0.0994
+     -
      - 2,190,378
      - 100,224
      - 52.85
@@ -114,12 +130,14 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.736
      - 0.0988
+     -
      - 2,185,233
      - 99,236
      - 52.94
      - ``r09_committed_rtl.rst``
    * - r10
      - synthesis
+     -
      -
      -
      -
@@ -134,6 +152,7 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.736
      - 0.0988
+     -
      - 2,185,233
      - 99,236
      - 52.94
@@ -144,7 +163,41 @@ drawn by ``make picture`` (``flow/picture.tcl``).
      - 0.000
      - -0.743
      - 0.0987
+     -
      - 2,193,533
      - 100,291
      - 52.98
      - ``r12_array_names.rst``
+   * - r13
+     - route, sign-off timing
+     - -3.287
+     - -464.1
+     - +0.083
+     - 806
+     - 0
+     - 2,352,725
+     - 112,752
+     -
+     - ``r13_shift_clocks_ideal.rst``
+   * - r14
+     - route, sign-off to LVS
+     - +0.763
+     - 0.000
+     - +0.080
+     - 741
+     - 0
+     - 2,324,270
+     - 111,333
+     -
+     - ``r14_first_signoff.rst``
+   * - r15
+     - full sign-off
+     - +0.693
+     - 0.000
+     - +0.061
+     - 776
+     - 0
+     - 2,308,184
+     - 110,025
+     - 57.59
+     - ``r15_signoff.rst``
