@@ -8,7 +8,9 @@ cancels those codes from the received field and solves the remaining codes
 again. It is hardened as one flat block, `hatchetfish_jd`, on IHP SG13G2
 with a 137 MHz core clock, a 61.44 MHz control clock and seven single-port
 SRAMs. The block is routed to GDS and has been through the whole sign-off
-once. It is not signed off: the sign-off command gives SIGNOFF OPEN on the routed design of run r15, with every check passed but the throughput goal, which `signoff/pending` lists.
+once. It is not signed off: the sign-off command gives SIGNOFF OPEN on the
+routed design of run r15, with every check passed but the throughput goal,
+which `signoff/pending` lists.
 
 ![routed layout](runs/routed.png)
 
