@@ -124,8 +124,8 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 
 `make signoff` took 3 h 7 min on this machine for r15, whose stages
 had been built already. `.ci/run` installs the Python packages that the
-model needs and runs `make ci` (8 min 3 s from a clean clone on this
-machine).
+model needs and runs `make ci` (9 min 8 s from a clean clone on this
+machine, at commit `0b83ca2`).
 
 ## Tools
 
