@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the specification's estimate of 31,000 cells
-cells = 62000
+# planned size: twice the specification's estimate, corrected at RTL freeze to
+# 90,000 cells at four lanes, the smallest lane count of the matrix engine
+cells = 180000
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +100,17 @@ max = 6
 figure = "field_cycles_over_bound"
 value = "bench_field_cycles - (12000 + 48000 / bench_lanes)"
 max = 0
+
+# outline, fixed at RTL freeze: 53% utilization counting SRAM halos on the
+# routed design, die 4,339.20 x 1,084.86 um
+[[goal]]
+figure = "die_area_um2"
+min = 4700000
+max = 4710000
+
+# four to one, long edges north and south
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.99
+max = 4.01
