@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline at 53% utilization, counting flip-flops as scan flip-flops and
-# each SRAM with its halo
-set utilization 0.53
+# the outline is fixed: die 4,339.20 x 1,084.86 um, the 4:1 outline that 53%
+# utilization counting SRAM halos gave on the first routed design. Changes
+# since move the utilization, not the outline, which is reported here with
+# flip-flops counted as scan flip-flops and each SRAM with its halo.
+set die_width 4339.20
+set die_height 1084.86
 set halo 10.08
 set margin_x 10.08
 set margin_y 11.34
@@ -34,18 +37,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# die of four to one, (4h - 2x)(h - 2y) = core area, on whole rows and sites
-set b [expr {8 * $margin_y + 2 * $margin_x}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 16 * $c)) / 8}]
+# the core on whole rows and sites inside the margins
 set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {round((4 * $die_height - 2 * $margin_x) / $site_width)}]
+set sites [expr {round(($die_width - 2 * $margin_x) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 1e-6 || abs($core_height + 2 * $margin_y - $die_height) > 1e-6} {
+    error "floorplan: the fixed outline is not whole sites and rows inside the margins"
+}
 
 set report [open $out/outline.txt w]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
@@ -105,15 +105,14 @@ foreach pattern $north {
     set x [snap [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + 2 * $halo + $site_width - 1e-6}] $site_width $core_lx]
 }
 
-# south row, west to east, leaving the east end to the symbol output
-set output_width 150.0
+# south row, west to east, ending at the east edge
 set south {*u_symbol.* *u_factor0.* *u_factor1.*}
 set south_width [expr {-2 * $halo}]
 foreach pattern $south {
     set inst [find_macro $pattern]
     set south_width [expr {$south_width + [[$inst getMaster] getWidth] / double($dbu) + 2 * $halo}]
 }
-set x [snap [expr {$core_ux - $halo - $output_width - $south_width}] $site_width $core_lx]
+set x [snap [expr {$core_ux - $halo - $south_width}] $site_width $core_lx]
 set south_west [expr {$x - $halo}]
 foreach pattern $south {
     set inst [find_macro $pattern]
@@ -163,7 +162,9 @@ place_pin -pin_name ctrl_clk -layer Metal3 -location [list 0 [expr {$middle - 20
 set west_pins [lsearch -all -inline -not -regexp $west_pins {^(clk|ctrl_clk)$}]
 
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" [expr {$core_lx + 20}] [expr {$north_west - 20}]]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" [expr {$south_east + 10}] [expr {$core_ux - 10}]]
+# the symbol port stands west of the symbol SRAM, where the out engine that
+# reads it sends the symbols
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" [expr {$south_west - 160}] [expr {$south_west - 10}]]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 

@@ -67,15 +67,18 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100 * ($cell_area + $sram_area) / $core_area}]
 set text [format "utilization counting SRAM halos %.2f%% (cells %.0f um2, SRAMs with halos %.0f um2, core %.0f um2)" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$sram_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-if {$stage eq "floorplan"} {
-    result [expr {abs($utilization - 53.0) <= 0.5}] "$text, target 53 +- 0.5"
-} else {
-    result 1 "$text, on the $stage design"
-}
+result 1 "$text, on the $stage design"
 
-# outline four to one, long edges north and south
-set ratio [expr {double([$die dx]) / [$die dy]}]
-result [expr {abs($ratio - 4.0) <= 0.01}] [format "die %s x %s um, aspect %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+# the fixed outline: die 4,339.20 x 1,084.86 um, four to one, long edges
+# north and south
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set ratio [expr {$die_width / $die_height}]
+result [expr {[$die dx] == round(4339.20 * $dbu) && [$die dy] == round(1084.86 * $dbu)}] \
+    [format "die %.2f x %.2f um, fixed at 4339.20 x 1084.86" $die_width $die_height]
+result [expr {$ratio >= 3.99 && $ratio <= 4.01}] [format "die aspect %.4f, 3.99 to 4.01" $ratio]
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area >= 4.70e6 && $die_area <= 4.71e6}] [format "die area %.0f um2, 4,700,000 to 4,710,000" $die_area]
 
 # SRAM rows, orientation and order from west to east
 set rows {
@@ -203,6 +206,31 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$misplaced == 0 && $pins > 0}] "pins off their side: $misplaced of $pins"
+
+# the symbol port within 200 um west of the symbol SRAM, whose reader sends
+# the symbols
+set symbol_x {}
+foreach inst $srams {
+    if {[string match "*u_symbol.*" [$inst getName]]} {
+        set symbol_x [[$inst getBBox] xMin]
+    }
+}
+set far 0
+set sym_pins 0
+foreach bterm [$block getBTerms] {
+    if {![string match sym_* [$bterm getName]]} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        incr sym_pins
+        set x [[$bpin getBBox] xMax]
+        if {$symbol_x eq "" || $x > $symbol_x || $x < $symbol_x - round(200 * $dbu)} {
+            incr far
+            puts $report "  [$bterm getName] at x [microns $x] um, not within 200 um west of the symbol SRAM"
+        }
+    }
+}
+result [expr {$sym_pins > 0 && $far == 0}] "symbol port pins away from the symbol SRAM's west side: $far of $sym_pins"
 foreach net {VDD VSS} {
     set count [expr {[dict exists $supply_pins $net] ? [dict get $supply_pins $net] : 0}]
     result [expr {$count > 0}] "supply pin shapes of $net on TopMetal1: $count"
