@@ -28,7 +28,8 @@ Floorplan check
      - ``FAILED cells in SRAM halos or channels: 1``
    * - top routing layer set to TopMetal2
      - ``FAILED routing layers Metal2 to TopMetal2, top TopMetal1``
-   * - every fifth cell removed from the floorplan
+   * - every fifth cell removed from the floorplan (while the outline
+       followed the netlist, before it was fixed)
      - ``FAILED utilization counting SRAM halos 45.58% ... target 53 +- 0.5``
    * - (r07) ``u_data0`` moved 300.003 um east onto ``u_data1``,
        ``u_residual`` moved 50 um east past the core
@@ -44,6 +45,15 @@ Floorplan check
      - ``FAILED supply pin shapes of VSS on TopMetal1: 0``
 
 Each of these ended with ``FAIL check_floorplan`` and exit status 1.
+
+Once the outline was fixed and the symbol port moved west of the symbol SRAM,
+the floorplan check was run on the tree stage's database of r15 (the outline
+and pins of before), unchanged. It gave ``FAILED die 4158.24 x 1039.50 um,
+fixed at 4339.20 x 1084.86``, ``FAILED die area 4322490 um2, 4,700,000 to
+4,710,000`` and ``FAILED symbol port pins away from the symbol SRAM's west
+side: 42 of 42``, then ``FAIL check_floorplan placed: 3 failed`` and exit
+status 1. The aspect of that outline was 4.000, so the aspect item was not
+seen to fail there; it failed on the r07 input above (3.650).
 
 The checks that only the routed design gets (``STAGE=routed``) were run on
 the routed database and DEF of r14, spoiled by a scratch script: one
