@@ -12,51 +12,41 @@ The layout scripts are ``flow/floorplan.tcl``, ``flow/pdn.tcl``,
 ``flow/slices.tcl``, ``flow/scan.tcl`` and ``flow/place.tcl``. They find the
 SRAMs and lane registers by master and name pattern, so the figures below
 follow from the netlist on every run. The run that made each figure is named
-in the runs table (``runs/runs.csv``).
+in the runs table.
 
 Outline
 -------
 
-The core is sized so that the cells and the SRAMs with their halos fill 53%
-of it. Cells are counted as synthesized, with each flip-flop counted as the
-scan flip-flop that replaces it. Each SRAM counts with a halo of 10.08 um on
-every side. With ``A`` the sum of both, the die height ``h`` solves
+The outline was fixed at RTL freeze: a die of 4,339.20 x 1,084.86 um
+(4,707,425 um2, aspect 4.000) and a core of 4,319.04 x 1,062.18 um, inset by
+margins of 10.08 um (21 sites) east and west and 11.34 um (three rows) north
+and south. It is the outline at which the cells of the routed design of run
+r15 (1,745,242 um2, clock trees, port and hold buffers, antenna diodes and
+repairs included) and the SRAMs with halos of 10.08 um on every side
+(678,049 um2) fill 53% of the core, rounded to whole rows of 3.78 um and
+whole sites of 0.48 um. The outline is an input of the floorplan from then
+on, and design changes move the utilization, not the outline.
 
-::
+The utilization counts the cells and each SRAM with its halo against the
+core. The floorplan check reports it at the floorplan, with each flip-flop
+counted as the scan flip-flop that replaces it, after placement and on the
+routed design.
 
-    (4 h - 2 x) (h - 2 y) = A / 0.53
-
-where ``x = 10.08`` um and ``y = 11.34`` um are the margins between core and
-die (whole sites and whole rows). The core is then rounded to whole rows of
-3.78 um and whole sites of 0.48 um, and the die width to four times the die
-height.
-
-.. list-table:: Outline of run r12
+.. list-table:: Utilization counting SRAM halos, run r16
    :header-rows: 1
    :widths: 50 50
 
-   * - quantity
-     - value
-   * - cells, flip-flops as scan flip-flops
-     - 1,550,982 um2
-   * - SRAMs with halos
-     - 678,094 um2
-   * - core
-     - 4,138.08 x 1,016.82 um
-   * - die
-     - 4,158.24 x 1,039.50 um
-   * - utilization counting SRAM halos
-     - 52.98%
+   * - stage
+     - utilization
+   * - floorplan
+     - 48.59%
+   * - placed
+     - 50.34%
+   * - routed
+     - see the runs table
 
-The clock trees, the port and hold buffers, the antenna diodes and the
-repairs add cells, so the same count on the routed design of run r15 gives
-1,745,242 um2 of cells and 57.59%. At 53% those cells would need a core of
-4,319.04 x 1,062.18 um and a die of 4,339.20 x 1,084.86 um (4.71 mm2), by
-the rounding above.
-
-The cell area is about 2.2 times the first estimate of 0.70 mm2 for about
-31,000 cells, so the core is about 4.2 mm2 instead of 2.7 mm2. The outline is recomputed from
-the netlist until RTL freeze and then fixed.
+The cell area is about 2.5 times the first estimate of 0.70 mm2 for about
+31,000 cells, so the core is about 4.6 mm2 instead of 2.7 mm2.
 
 SRAM rows
 ---------
@@ -75,21 +65,20 @@ SRAM rows
      - ``u_data0``, ``u_data1``, ``u_response``, ``u_residual``
    * - south
      - MX
-     - east less 150 um
+     - east
      - ``u_symbol``, ``u_factor0``, ``u_factor1``
 
 Both macros have every signal pin on one long edge. R0 in the north row and
 MX in the south row turn that edge towards the middle band, where the read
-data capture registers are placed. The north row ends one halo from the east
-edge of the core. The south row leaves 150 um at the east end for the symbol
-output interface and its pins. Each SRAM stands one halo (rounded to whole
-rows) from its core edge.
+data capture registers are placed. Both rows end one halo from the east edge
+of the core. Each SRAM stands one halo (rounded to whole rows) from its core
+edge.
 
 Rows are cut within the 10.08 um halo around every SRAM. Neighbours in a row
 stand two halos apart, and a placement blockage covers each such channel over
 the full height of the row and its halos, so no cell is placed between two
-SRAMs. The west end of the core, about 1,670 um wide in run r12, takes the
-input interfaces, the register block and the rest of the control logic.
+SRAMs. The west end of the core takes the input interfaces, the register
+block, the out engine and the rest of the control logic.
 
 Middle band and lanes
 ---------------------
@@ -126,7 +115,7 @@ Pins
      - above the west end, clear of the north SRAM row
    * - ``sym_*``
      - south
-     - east of ``u_factor1``
+     - within 160 um west of ``u_symbol``
    * - ``clk``, ``ctrl_clk``
      - west
      - middle of the edge, ``ctrl_clk`` 20 um below ``clk``
@@ -136,7 +125,10 @@ Pins
      - anywhere on the edge
 
 Signal pins are on Metal2 on the north and south edges and on Metal3 on the
-west edge.
+west edge. The symbol port stands just west of the symbol SRAM because the
+out engine, which reads that memory and drives the port register, is placed
+beside it. In the first layouts the port stood at the east end of the south
+edge, so the symbol data crossed the factor memories' span to reach it.
 
 Power grid
 ----------
