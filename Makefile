@@ -36,7 +36,7 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC)
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
-        cts route gds routed-checks scan-flush reset-x signoff clean FORCE
+        cts route gds routed-checks scan-flush reset-x signoff handoff check-views check-slices clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -175,6 +175,15 @@ routed-checks: $(ROUTE_DIR)/routed.odb
 	    || { tail -20 $(CHECK_DIR)/slices_routed.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*_routed.log
 
+# lane columns of any saved layout database: make check-slices DATABASE=FILE
+check-slices:
+	@test -f "$(DATABASE)" || { echo "check-slices: give DATABASE, a layout database"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(DATABASE) REPORT=$(CHECK_DIR)/slices_given.txt \
+	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices_given.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/slices_given.log; exit 1; }
+	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/slices_given.log
+
 # scan shift through every chain, and the control outputs after reset, on the
 # routed netlist by default
 NETLIST ?= $(ROUTE_DIR)/$(TOP).v
@@ -194,6 +203,54 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	exit $$status
+
+# hand-off views of the routed block, built from the DEF and GDS in
+# HANDOFF_SOURCE; with SIGNOFF_RUN (a sign-off output folder) the netlists and
+# parasitics are those of that run, otherwise the flow writes and extracts its own
+HANDOFF ?= build/handoff
+HANDOFF_SOURCE ?= $(ROUTE_DIR)
+SIGNOFF_RUN ?=
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+VIEW_ENV = $(LAYOUT_ENV) DEF=$(HANDOFF_SOURCE)/$(TOP).def HANDOFF=$(HANDOFF)
+
+handoff:
+	@test -f $(HANDOFF_SOURCE)/$(TOP).def -a -f $(HANDOFF_SOURCE)/$(TOP).gds \
+	    || { echo "handoff: $(HANDOFF_SOURCE) lacks $(TOP).def or $(TOP).gds"; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports logs work)
+	cp $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF)/gds/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	sha256sum $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds constraints/func.sdc constraints/shift.sdc \
+	    > $(HANDOFF)/sources.txt
+ifeq ($(SIGNOFF_RUN),)
+	env $(VIEW_ENV) NETLISTS=1 EXTRACT=1 $(pnr_run) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do ln -f $(HANDOFF)/spef/$(TOP).spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; done
+	rm $(HANDOFF)/spef/$(TOP).spef
+	echo "netlists and parasitics: the flow's own, one nominal extraction for every corner" >> $(HANDOFF)/sources.txt
+else
+	python3 -c 'import hashlib, json, sys; digest = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest(); \
+	    sys.exit(0 if digest in json.load(open(sys.argv[2]))["inputs"].values() else "handoff: the sign-off run did not read " + sys.argv[1])' \
+	    $(HANDOFF_SOURCE)/$(TOP).def $(SIGNOFF_RUN)/report.json
+	env $(VIEW_ENV) NETLISTS=0 EXTRACT=0 $(pnr_run) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	cp $(SIGNOFF_RUN)/layout/final.v $(HANDOFF)/netlist/$(TOP).v
+	cp $(SIGNOFF_RUN)/layout/final.pg.v $(HANDOFF)/netlist/$(TOP).pg.v
+	for corner in $(VIEW_CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/spef/$(TOP)_$$corner.spef || exit 1; done
+	sha256sum $(SIGNOFF_RUN)/layout/final.v $(SIGNOFF_RUN)/layout/final.pg.v $(SIGNOFF_RUN)/parasitics/*.spef >> $(HANDOFF)/sources.txt
+	echo "netlists and parasitics: the sign-off run in $(SIGNOFF_RUN)" >> $(HANDOFF)/sources.txt
+endif
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do for view in model sdc; do \
+	    log=$(HANDOFF)/logs/$${view}_$${mode}_$$corner.log; \
+	    env $(VIEW_ENV) SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef CORNER=$$corner MODE=$$mode VIEW=$$view \
+	        $(pnr_run) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done; done
+	rm -r $(HANDOFF)/work
+	$(MAKE) --no-print-directory check-views
+
+# the views read back against the RTL, the floorplan and the port budgets
+check-views:
+	python3 scripts/check_views.py --views $(HANDOFF) --report $(HANDOFF)/reports/check_views.txt
 
 # placed netlist against the RTL
 $(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE

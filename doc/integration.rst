@@ -1,55 +1,537 @@
 Integration notes
 =================
 
-HATCHETFISH-JD is delivered as a hard block with its GDS, LEF abstract,
-Liberty views, sign-off netlist, SPEF and SDC. This document lists what the
-modem top must provide around it. Ports and registers are specified in the
-interface document.
+HATCHETFISH-JD is delivered as one hard block, ``hatchetfish_jd``, with its
+GDS, LEF abstract, Liberty timing models, netlists, SPEF and SDC. The modem
+top places it as a macro between the channel estimator to the north and the
+demapper to the south, drives its two clocks and two resets, and runs its
+supply grid over it on TopMetal2. Ports and registers are specified in the
+interface document, and the block's clocking in the specification (sections
+Clocks, resets and modes, and Timing plan).
 
-Placement and pins
-------------------
+Figures marked "release" are filled in from the release run. Every other
+figure names the run that made it. Run r15 was laid out on an earlier outline
+(4,158.24 x 1,039.50 um) than the fixed one below, so its clock and port
+figures show the order of magnitude to expect, not the release values.
 
-The block is four times as wide as it is high. The chip and descriptor ports
-are on the north edge, facing the channel estimator, and the symbol port is on
-the south edge, facing the demapper. The register port, the interrupt, both
-clocks, both resets and the test ports are on the west edge. Signal routing
-inside the block uses Metal1 to TopMetal1. TopMetal2 is left free for the
-chip grid, and the block's supply pins are TopMetal1 straps, which the chip
-grid joins from TopMetal2.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The die is 4,339.20 x 1,084.86 um and is fixed. The core stands 10.08 um
+inside the east and west edges and 11.34 um inside the north and south edges.
+The origin is the south-west corner. The block must be placed in R0, the
+only orientation that keeps each interface on the edge that faces its
+neighbour.
 
-``clk`` (137 MHz) and ``ctrl_clk`` (61.44 MHz) are asynchronous to each other
-and each needs its own tree at the top. Both resets are asynchronous and are
-synchronized inside the block; each may be asserted alone. In scan shift mode
-both clocks run at 50 MHz from the tester with ``scan_en`` and ``test_mode``
-held at 1. In functional mode both must be 0.
+Every signal pin is a rectangle that abuts the die edge. The exact positions
+are those of the LEF abstract.
 
-Channel estimator
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
 
-The channel estimator must start both its streams at a field boundary after
-``rst_n`` is released: the first chip beat and the first descriptor word
-after a core reset are taken as the start of a new field. A field's
-descriptor block may be sent before, during or after its chips, also after
-the next field's chips have started. The block holds two fields. A third
-field is accepted once the oldest has sent its last symbol.
+   * - edge
+     - layer
+     - ports
+     - stretch
+   * - north
+     - Metal2
+     - ``chip_valid``, ``chip_ready``, ``chip_data[47:0]``, ``desc_valid``,
+       ``desc_ready``, ``desc_data[31:0]`` (84 pins)
+     - above the west end, clear of the north SRAM row
+   * - south
+     - Metal2
+     - ``sym_valid``, ``sym_ready``, ``sym_data[39:0]`` (42 pins)
+     - west of the symbol SRAM (``u_symbol``)
+   * - west
+     - Metal3
+     - ``clk`` at the middle of the edge, ``ctrl_clk`` 20 um below it
+     -
+   * - west
+     - Metal3
+     - ``rst_n``, ``ctrl_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
+       ``done_irq``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]`` (96 pins)
+     - along the edge
 
-Demapper
---------
+The east edge has no pins.
 
-The demapper must use the first-symbol mark (tag bit 38) to start a field and
-discard any unfinished field when it sees a new mark, because a core reset
-can cut a field short without a last-symbol mark. Excluded codes (see
-``LAST_CODES``) send zeros. The demapper may apply backpressure at any time.
+Supplies and the chip grid
+--------------------------
 
-Software
---------
+``VDD`` and ``VSS`` are pins on TopMetal1. They are straps 3.0 um wide at a
+pitch of 50.4 um that run north to south over the whole core, alternating
+between the two nets. In run r15 each net had 82 straps. Inside the block the
+straps feed Metal5 straps over the SRAMs and the Metal1 rails of the cell
+rows. Nothing of the block is drawn on TopMetal2.
 
-After reset, software writes ``CONFIG`` once and enables the interrupt. The
-threshold reaches the core within a few control cycles and applies from the
-next field that starts. ``done_irq`` is a level; it is cleared by writing 1 to
-``IRQ_STATUS[0]``. A control reset during a status transfer can deliver that
-field's status a second time after the reset, which sets ``IRQ_STATUS[0]``
-again.
+The chip grid joins the block only from TopMetal2, with TopVia2 cuts on the
+TopMetal1 straps. Its TopMetal2 straps over the block must run east to west,
+so that each of them crosses every TopMetal1 strap of its net. The drop
+inside the block was measured with every strap fed at its pin shapes, which
+assumes this arrangement.
+
+The requirements allow a static drop of 3% per rail for the chip, shared
+between the levels because their drops add. The block uses the following
+part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r15
+     - release
+   * - power on the sustained workload
+     - 94.9 mW
+     - (release run)
+   * - drop on VDD inside the block
+     - 0.588 mV (0.05%)
+     - (release run)
+   * - drop on VSS inside the block
+     - 0.579 mV (0.05%)
+     - (release run)
+
+The rest of the 3%, that is 2.95% per rail in run r15, is left for the chip
+grid and the package down to the TopMetal1 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - serves
+   * - ``clk``
+     - 7.30 ns (137 MHz)
+     - 20 ns (50 MHz)
+     - everything but the register block
+   * - ``ctrl_clk``
+     - 16.276 ns (61.44 MHz)
+     - 20 ns (50 MHz)
+     - register block
+
+The two clocks are asynchronous to each other, and the top must give each
+its own tree. The setup uncertainty is 0.22 ns and the hold uncertainty
+50 ps in both modes. Inside the block ``clk`` runs from its pin along a
+trunk of ``sg13g2_buf_16`` cells to the centre of the lane array, where its
+tree starts. The SRAMs are clocked earlier than the registers on purpose,
+because their reads bind.
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the top must clock its registers on these paths about one
+block insertion delay after the edge reaches the block's clock pin. The
+Liberty models give the insertion as clock tree arcs on ``clk`` and
+``ctrl_clk``. The views check reports the arrivals below, measured from the
+clock pin with no driving cell, midway between the early and the late
+arrival. The port registers are those that take or drive a port with a
+budget.
+
+.. list-table:: Clock insertion delay in ns, run r15, ``func``
+   :header-rows: 1
+   :widths: 14 18 14 24 12 18
+
+   * - clock
+     - corner
+     - mean
+     - port registers
+     - skew
+     - SRAMs
+   * - ``clk``
+     - slow
+     - 2.803
+     - 2.783 to 2.881
+     - 0.097
+     - 2.363 to 2.465
+   * - ``clk``
+     - typical
+     - 1.829
+     - 1.805 to 1.877
+     - 0.072
+     - 1.520 to 1.622
+   * - ``clk``
+     - fast
+     - 1.281
+     - 1.258 to 1.312
+     - 0.054
+     - 1.057 to 1.148
+   * - ``ctrl_clk``
+     - slow
+     - 0.366
+     - 0.365 to 0.370
+     - 0.005
+     -
+   * - ``ctrl_clk``
+     - typical
+     - 0.241
+     - 0.240 to 0.244
+     - 0.004
+     -
+   * - ``ctrl_clk``
+     - fast
+     - 0.172
+     - 0.171 to 0.174
+     - 0.003
+     -
+
+In run r15, 263 registers took or drove a budgeted port on ``clk`` and 52 on
+``ctrl_clk``. The same figures for the release are in
+``reports/check_views.txt`` of its views (release run). The sign-off reports
+a mean arrival of 2.906 ns for ``clk`` at the slow corner in run r15. That
+figure includes the ``sg13g2_buf_4`` driving cell that the SDC puts on the
+clock pin, which adds 0.103 ns there, and is not the insertion from the pin.
+
+The clock pins load the top's tree with 44 fF (``clk``) and 55 fF
+(``ctrl_clk``) at the slow corner.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ctrl_rst_n`` the ``ctrl_clk``
+domain. Both are asynchronous and active low. Assertion takes effect at once,
+and release passes through a two-flip-flop synchronizer, so it takes effect
+after two edges of the domain's clock. Either reset may be asserted alone, in
+any order and in mid-traffic. The resets have no budget. Inside the block
+they are bounded to one core period from the pin, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset alone
+     - seen at the ports
+   * - ``rst_n``
+     - ``chip_ready``, ``desc_ready`` and ``sym_valid`` are low while the
+       reset is asserted and in the cycle in which the synchronized reset is
+       released. The field in progress and both field buffers are dropped,
+       so ``sym_data`` can stop without a last-symbol mark. The register port
+       keeps working, and ``done_irq`` and the registers keep their values.
+       No field starts until a configuration transfer has arrived, and the
+       field count in ``LAST_FIELD`` starts again from 0.
+   * - ``ctrl_rst_n``
+     - ``reg_ack`` stays low and ``done_irq`` falls while the reset is
+       asserted. The registers return to their reset values. The streams
+       keep running, and the field in progress completes. The core keeps its
+       configuration until the reset value of ``CONFIG`` has crossed, and
+       fields that start after that use the reset threshold. A status
+       transfer that the reset cut short can set ``IRQ_STATUS[0]`` once more
+       after the reset.
+
+In ``shift`` the tester holds both resets released, and ``test_mode``
+bypasses the synchronizers.
+
+Crossings
+---------
+
+Every port belongs to one clock, given in the interface document, and the
+top must time it against that clock only. The block has two crossings inside
+it, both four-phase handshakes with two-flip-flop synchronizers on request
+and acknowledge and data held while the request is high: the configuration
+from ``ctrl_clk`` to ``clk`` and the field status back. Each is bounded to
+7.30 ns in the block's SDC, without clock latency and without hold checks.
+They do not appear in the timing models. No path may be added at the top
+between a port on ``clk`` and a port on ``ctrl_clk``.
+
+Port budgets
+------------
+
+The top owns the part of each period outside the block, and the block the
+rest. Budgets count from the mean clock arrival at the block's registers.
+Inputs are driven by an ``sg13g2_buf_4`` and outputs see 15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 14 22
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - mode
+   * - ``chip_*``, ``desc_*``, ``sym_*``
+     - ``clk``
+     - 0 to 2.92 ns
+     - 0 to 3.29 ns
+     - ``func``
+   * - ``reg_*``, ``done_irq``
+     - ``ctrl_clk``
+     - 0 to 8.1 ns
+     - 0 to 8.1 ns
+     - ``func``
+   * - every port with a clock
+     - both
+     - 0 to 8.0 ns
+     - 0 to 8.0 ns
+     - ``shift``
+
+The views check reads the Liberty models at each corner and holds every
+budgeted port to them. For an input, the setup arc plus the late mean
+arrival must not exceed the period less the setup uncertainty and the input
+budget, and the hold arc must not exceed the early mean arrival less the hold
+uncertainty. For an output, the late clock-to-output arc, derated by the
+SDC's 1.05, less the early mean arrival must not exceed the period less the
+setup uncertainty and the output budget, and the early arc, derated by 0.95,
+must exceed the late mean arrival by the hold uncertainty. The tables are
+read at 0.1 ns transition on data and clock pins and at the 15 fF load. No
+credit is taken for clock reconvergence. In run r15 the check gave
+``chip_ready`` 0.18 ns less setup margin than the block's own timing at the
+slow corner, 0.15 ns of it that credit, and ``chip_valid`` 6 ps less.
+
+.. list-table:: Worst port margins in ns, run r15, ``func``
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - ports
+     - clock
+     - setup (slow)
+     - hold (fast)
+     - release
+   * - ``chip_valid``, ``chip_data``
+     - ``clk``
+     - 0.974
+     - 0.180
+     - (release run)
+   * - ``chip_ready``
+     - ``clk``
+     - 2.531
+     - 0.154
+     - (release run)
+   * - ``desc_valid``, ``desc_data``
+     - ``clk``
+     - 1.008
+     - 0.195
+     - (release run)
+   * - ``desc_ready``
+     - ``clk``
+     - 2.667
+     - 0.123
+     - (release run)
+   * - ``sym_ready``
+     - ``clk``
+     - 1.268
+     - 0.412
+     - (release run)
+   * - ``sym_valid``, ``sym_data``
+     - ``clk``
+     - 1.353
+     - 0.413
+     - (release run)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``ctrl_clk``
+     - 5.881
+     - 0.111
+     - (release run)
+   * - ``reg_ack``, ``reg_rdata``, ``done_irq``
+     - ``ctrl_clk``
+     - 7.142
+     - 0.171
+     - (release run)
+
+Every budgeted port met its budget at every corner in both modes in run r15.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, and each chain
+stays in one clock domain. ``scan_out`` is tied low in the RTL, and the
+layout connects each chain's last flip-flop in its place. Both ends of every
+chain lie near the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chains
+     - clock
+     - flip-flops, r15
+     - flip-flops, release
+   * - 0 to 6
+     - ``clk``
+     - 1,864 to 1,865 each
+     - (release run)
+   * - 7
+     - ``ctrl_clk``
+     - 145
+     - (release run)
+
+In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
+at 50 MHz from the tester. In ``func`` both must be held at 0. ``test_mode``
+bypasses the reset synchronizers and forces every clock gate on, and fields
+are not processed exactly while it is 1 (see the interface document).
+``scan_en`` drives a buffer tree of ``sg13g2_buf_4`` cells inside the block,
+with at most eight loads a net. Because both modes hold ``scan_en`` and
+``test_mode`` by case analysis, neither has an arc in the Liberty models, and
+the top must treat them as static pins. ``make scan-flush`` shifts a pattern
+through every chain of a netlist (``NETLIST``, by default the routed one).
+
+Channel estimator and demapper
+------------------------------
+
+After ``rst_n`` is released, the channel estimator must start both of its
+streams at a field boundary, because the block takes the next chip beat and
+the next descriptor word as the start of a new field.
+
+The demapper must start a field at the first-symbol mark (``sym_data[38]``)
+and discard any unfinished field when it sees a new mark, because a core
+reset can end a field without the last-symbol mark (``sym_data[37]``).
+Excluded codes send zeros. The demapper may hold ``sym_ready`` low at any
+time.
+
+Keep-outs
+---------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline. The top may
+cross the block on TopMetal2 only and must place no cell inside the outline.
+Wires reach the pins from outside the outline on the pin's own layer. A
+channel along the north, south and west edges must be left for the top's
+buffers and pin access. The LEF gives each pin its antenna areas, so the
+top's router can account for the gates and diodes behind it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed DEF and GDS of one layout
+folder into ``build/handoff``. Nothing that it writes is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - variable
+     - default
+     - use
+   * - ``HANDOFF_SOURCE``
+     - ``build/flow/route``
+     - folder of the last layout stage, for example ``build/flow/eco``
+   * - ``SIGNOFF_RUN``
+     - empty
+     - a sign-off output folder, such as ``build/signoff/hatchetfish_jd``,
+       whose netlists and parasitics are delivered
+   * - ``HANDOFF``
+     - ``build/handoff``
+     - output folder
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - view
+     - file
+     - source
+   * - GDS
+     - ``gds/hatchetfish_jd.gds``
+     - the GDS of the layout folder, merged with the kit's cell and SRAM
+       layouts
+   * - LEF
+     - ``lef/hatchetfish_jd.lef``
+     - written from the DEF
+   * - Liberty
+     - ``lib/hatchetfish_jd_MODE_CORNER.lib``
+     - one session for each mode and corner, with the SPEF of that corner
+   * - netlist
+     - ``netlist/hatchetfish_jd.v``, ``netlist/hatchetfish_jd.pg.v``
+     - the sign-off run's, or written from the DEF without fill cells
+   * - SPEF
+     - ``spef/hatchetfish_jd_CORNER.spef``
+     - the sign-off run's, or the flow's own extraction
+   * - SDC
+     - ``sdc/hatchetfish_jd_MODE_CORNER.sdc``, ``sdc/func.sdc``,
+       ``sdc/shift.sdc``
+     - the constraints as read at each corner, and their sources
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` and the modes ``func`` and ``shift``. ``sources.txt``
+holds the checksums of the inputs and says where the netlists and parasitics
+came from. With ``SIGNOFF_RUN`` the target stops unless that run read the
+DEF of ``HANDOFF_SOURCE``. The sign-off's parasitics are extracted once and
+scaled to each corner. The flow's own extraction has one nominal set of
+rules, so without ``SIGNOFF_RUN`` the three SPEF files are the same nominal
+extraction and the slow and fast models carry nominal wires. The release
+views must therefore be built with ``SIGNOFF_RUN``.
+
+Each Liberty model is written in a session that has loaded one corner only.
+With several corners loaded, the fast model takes the slow clock-to-output
+delays and hides hold misses at the top. The models are written from a copy
+of the mode's SDC without its ``set_driving_cell`` line, which would
+otherwise be counted into every arc, clock pins included. Each output has a
+late clock-to-output arc and an early one, which carries ``sdf_cond :
+"1'b1"``. The delay arcs leave out the block's 5% OCV derates, which the top
+applies to the block as to any cell, while the setup and hold arcs include
+them. The unread inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``) and the
+static ``scan_en`` and ``test_mode`` have no arcs. The resets and, in
+``func``, the scan inputs have setup arcs only.
+
+The written SDC files name the reference register of each port budget at
+their corner and need nothing else. The source files need the sign-off
+helper that they source, at the same path. The reference register is the
+one nearest the mean arrival, and among registers that lie a fraction of a
+picosecond apart the choice can differ from the sign-off's. At the slow
+corner of run r15 the written SDC names ``u_core.u_cancel.todo[14]`` and
+``u_regs.u_cfg_send.xfer_data[14]``, where the sign-off took
+``u_symbol.wdata_q[7]`` and ``u_regs.last_field[29]``. Their arrivals differ
+by 0.3 ps and 0.1 ps. At the typical and fast corners the two agree.
+
+``make check-views`` reads the views back, and ``make handoff`` ends with it.
+It fails on any of these:
+
+- The LEF size differs from the fixed die, or a signal pin differs from the
+  RTL ports in name or direction, lies off the edge and layer that the
+  floorplan gives it, or has no shape.
+- ``VDD`` or ``VSS`` is missing or has a shape off TopMetal1, a layer from
+  Metal1 to TopMetal1 is not obstructed over the whole block, or anything
+  lies on TopMetal2.
+- A Liberty model is not at its corner's voltage and temperature, its pins
+  differ from the LEF's, or a port lacks its arcs or has arcs from another
+  clock than the interface document gives.
+- A clock-to-output delay does not grow from the fast to the typical and the
+  slow model.
+- A budgeted port misses its budget as set out under Port budgets.
+- A file is missing or cannot be read.
+
+It writes ``reports/check_views.txt`` with the clock arrivals and the port
+margins. For run r15 the whole target took about three minutes with three
+threads, and the check failed only on the outline, because r15 has the
+earlier one.
+
+Slice placement
+---------------
+
+``flow/slices.tcl`` places the registers of each lane in bit columns. The
+floorplan step sources it after the SRAMs, rows, pins, scan flip-flops and
+grid are in place, and calls ``slices::place`` with the SRAM halo
+(10.08 um). It finds the registers by the name patterns in the table at the
+top of the script and the lane span from ``u_factor0``, ``u_factor1`` and
+``u_response``, and it stops if a pattern matches nothing or no row spans the
+lanes. The registers are fixed, so later steps move the logic around them.
+A new placement therefore takes the script by running ``make floorplan``
+again, or by sourcing it at the same point of another flow.
+
+``scripts/check_slices.tcl`` checks that every lane register lies in its
+column in bit order and that every lane has the same columns. ``make
+checks`` runs it on the floorplan and the placed design, ``make
+routed-checks`` on the routed design, and ``make check-slices
+DATABASE=FILE`` on any saved layout database. It passed on the routed
+database of run r15.
+
+Not signed off or not checked
+-----------------------------
+
+The block is not signed off. Run r15 gave SIGNOFF OPEN, with every check
+passed but the throughput goal, on the earlier outline. Besides that:
+
+- Metal density was not checked. The chip's fill decides it.
+- LVS compares the SRAMs as the kit's black boxes.
+- The kit's stricter antenna deck was not run on the block's GDS, and no
+  antenna check has been run on a top with the block in it.
+- The LEF abstract has not been routed to by a top, and no top has been
+  timed flat with the block's netlist and SPEF against the Liberty models.
+- The port check uses the mean register arrival in place of the SDC's
+  reference register, which differ by the port skew above.
+- The sign-off's SPEF at the slow and fast corners scales the nominal
+  extraction, and the flow's own extraction is nominal only.
+- Crossings inside the block are checked by the sign-off, not at the top.

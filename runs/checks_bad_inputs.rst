@@ -179,3 +179,61 @@ registers in a copy of the netlist.
        'u_regs\.done_irq'``)
      - ``done_irq is x at 0.600 ns during the control reset, must be 0``;
        ``reset x: 0 passed, 3 failed``, exit status 1
+
+Views check
+-----------
+
+``make check-views`` (``scripts/check_views.py``) was run on the views that
+``make handoff`` built from the routed DEF and GDS of r15 and the netlists
+and parasitics of its sign-off run. It passed every item but the outline,
+because r15 was laid out on the earlier outline: ``FAILED outline 4158.24 x
+1039.50 um, the floorplan fixes 4339.20 x 1084.86``, ``FAIL check_views: 51
+passed, 1 failed``, exit status 1. Copies of those views were then spoiled
+by scratch scripts in the build folder, which are not kept, and each copy
+failed with the outline item and the lines below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - LEF with ``sym_valid`` moved from the south edge to the west edge
+     - ``FAILED signal pins on their floorplan edge and layer: 1 faults``,
+       with ``sym_valid on the west edge, not south``
+   * - LEF with ``reg_wdata[31]`` removed, the first ``VDD`` strap on Metal5
+       and an obstruction on TopMetal2
+     - ``FAILED LEF signal pins are the RTL ports: 223 pins, 224 ports,
+       missing ['reg_wdata[31]']``; ``FAILED VDD a power pin with 82
+       shapes, all on TopMetal1, also on ['Metal5']``; ``FAILED nothing on
+       TopMetal2``; and for each of the six Liberty models ``Liberty pins
+       are the LEF pins (224), extra ['reg_wdata[31]']``
+   * - ``func`` slow model without the setup arc of ``chip_valid``
+     - ``FAILED hatchetfish_jd_func_slow_1p08V_125C.lib: port arcs, 1
+       faults``, with ``chip_valid lacks a setup or a hold arc
+       (['hold_rising'])``; ``FAILED func slow_1p08V_125C: port timing
+       within the budgets, 1 faults``
+   * - ``func`` typical model with one arc of ``chip_ready`` related to
+       ``ctrl_clk``
+     - ``chip_ready has arcs from ['clk', 'ctrl_clk'], the interface gives
+       clk`` under ``FAILED ... port arcs, 1 faults``
+   * - ``func`` fast model replaced by the slow one
+     - ``FAILED hatchetfish_jd_func_fast_1p32V_m40C.lib: library at 1.08 V
+       and 125.0 C, the corner fast_1p32V_m40C``; ``FAILED func
+       fast_1p32V_m40C: port timing within the budgets, 85 faults``, such as
+       ``chip_data[0] misses its budget, setup margin 3.862 ns, hold margin
+       -0.547 ns``; ``FAILED func: every clock-to-output grows from fast to
+       slow, 85 do not``
+   * - ``shift`` typical model cut off halfway
+     - ``FAILED cannot read the views: ... hatchetfish_jd_shift_typ_1p20V_25C.lib:
+       cannot read the library (')' is not in list)``
+
+Each ended with ``FAIL check_views`` and exit status 1. An arc on an unread
+or static input, a clock pin without clock tree arcs and a garbled line in a
+clock report were not tried.
+
+With ``SIGNOFF_RUN``, ``make handoff`` first checks that the sign-off run
+read the DEF of ``HANDOFF_SOURCE``, by its checksum among the run's inputs.
+Given a copy of the r15 sign-off report with that checksum changed, it
+stopped with ``handoff: the sign-off run did not read
+build/r15/flow/route/hatchetfish_jd.def`` and exit status 1.

@@ -121,6 +121,9 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | `make unit` | unit benches of the periphery, the core and the solver |
 | `make unit-counts` | cells of each unit, from a synthesis that keeps the main modules apart |
 | `make picture` | `runs/placed.png` and `runs/routed.png` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the routed block in `build/handoff`, read back by `make check-views` (see the integration notes) |
+| `make check-views` | the views against the RTL ports, the floorplan's pin sides and the port budgets |
+| `make check-slices DATABASE=FILE` | the slice column check on any saved layout database |
 
 `make signoff` took 3 h 7 min on this machine for r15, whose stages
 had been built already. `.ci/run` installs the Python packages that the
