@@ -131,6 +131,11 @@ testbench with ``+test=<test>``.
        the noise, the slicer error stays small, and the code is detected at
        the reset threshold in most trials
      - moderate
-     - none yet
-     - model check ``test_noise_16qam_not_detected``, a listed expected
-       failure (about 80% of 500 noise-only blocks detected)
+     - a 16QAM code is tested against ``max(THR, 168)``, which noise-only
+       codes pass in fewer than 5% of fields, and QPSK codes keep ``THR``.
+       Codes 5 and 14 of ``full_serving`` and the six 16QAM codes of
+       ``full_both`` that were detected are no longer detected
+     - model check ``test_noise_16qam_not_detected`` (fewer than 5% of 500
+       noise-only codes), decision unit vectors ``floor*`` (16QAM codes at,
+       just below and just above 168, QPSK codes below it, at ``THR`` 0, 64,
+       167, 168 and 169)

@@ -273,7 +273,8 @@ writes. ``reg_addr[1:0]`` is ignored.
      - ``CONFIG``
      - rw
      - 0x00000040
-     - ``[15:0]`` SNR threshold ``THR`` in units of 1/16; other bits read 0
+     - ``[15:0]`` SNR threshold ``THR`` in units of 1/16, applied to
+       16QAM codes as no less than 168 (10.5); other bits read 0
    * - 0x08
      - ``LAST_CODES``
      - ro

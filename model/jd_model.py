@@ -16,6 +16,7 @@ ACC_BITS = 36
 L_FRAC = 13
 X_FRAC = 10
 CHIP_VALUES = ((1, 0), (0, 1), (-1, 0), (0, -1))
+QAM_THR_FLOOR = 168
 
 
 # integer formats
@@ -336,7 +337,8 @@ def decide(symbols, qam, thr):
     for (xi, xq), (si, sq) in zip(symbols, sliced):
         e_err += ((xi - si) ** 2 + (xq - sq) ** 2) >> 6
         e_sig += (si ** 2 + sq ** 2) >> 6
-    detected = 16 * e_sig >= thr * e_err
+    limit = max(thr, QAM_THR_FLOOR) if qam else thr
+    detected = 16 * e_sig >= limit * e_err
     return {"SA": total, "A": amplitude, "Esig": e_sig, "Eerr": e_err,
             "detected": detected, "sliced": sliced}
 

@@ -30,7 +30,7 @@ MEASURED_CYCLES = [
     (4, "wl_none", 16224),
     (4, "wl_all", 16202),
     (4, "one_code", 1395),
-    (4, "full_both", 25127),
+    (4, "full_both", 16224),
     (4, "excluded", 4855),
     (4, "thr_433", 4371),
     (5, "wl_1_15", 27004),
@@ -170,8 +170,5 @@ def test_noise_qpsk_not_detected():
     assert noise_detection_rate(qam=0) < 0.01
 
 
-# the 16QAM amplitude estimate follows the noise, so noise passes the reset
-# threshold in about 80% of trials; kept as a known miss until the decision changes
-@pytest.mark.xfail(strict=True, reason="16QAM noise-only codes pass the reset threshold in about 80% of trials")
 def test_noise_16qam_not_detected():
     assert noise_detection_rate(qam=1) < 0.05

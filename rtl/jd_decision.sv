@@ -16,7 +16,8 @@ module jd_decision (
   output logic [15:0] residual_wdata
 );
 
-  localparam logic [7:0] AMPLITUDE_BASE = 8'd184;
+  localparam logic [7:0]  AMPLITUDE_BASE = 8'd184;
+  localparam logic [15:0] QAM_THRESHOLD_FLOOR = 16'd168;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -86,6 +87,8 @@ module jd_decision (
   logic        compare_busy;
   logic [4:0]  compare_step;
   logic [3:0]  compare_code;
+  logic        compare_floor;
+  logic [15:0] compare_threshold;
   logic [31:0] compare_error;
   logic [31:0] compare_signal;
   logic [47:0] compare_product;
@@ -104,6 +107,7 @@ module jd_decision (
   assign eligible = active & ~excluded;
   assign last_pair = pair == 3'd7 || !active[{pair + 3'd1, 1'b0}];
   assign busy = state != IDLE || finish;
+  assign compare_threshold = compare_floor ? QAM_THRESHOLD_FLOOR : threshold;
 
   // sequencing, with the next pair read while the last symbols of this one
   // are still in the error pipeline
@@ -378,11 +382,14 @@ module jd_decision (
 
   // threshold test, one multiplier bit a cycle
   // codes reach it at least 22 cycles apart, more than the 17 that a test takes
+  // a 16QAM code is tested against at least the floor, because noise alone
+  // passes a lower threshold in most fields
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_busy <= 1'b0;
       compare_step <= 5'd0;
       compare_code <= 4'd0;
+      compare_floor <= 1'b0;
       compare_error <= 32'd0;
       compare_signal <= 32'd0;
       compare_product <= 48'd0;
@@ -395,6 +402,7 @@ module jd_decision (
         compare_busy <= 1'b1;
         compare_step <= 5'd0;
         compare_code <= {final_pair, final_half};
+        compare_floor <= qam[{final_pair, final_half}] && threshold < QAM_THRESHOLD_FLOOR;
         compare_error <= error_sum[final_half];
         compare_signal <= signal_sum[final_half];
         compare_product <= 48'd0;
@@ -403,7 +411,7 @@ module jd_decision (
         if (compare_step == 5'd16) begin
           compare_busy <= 1'b0;
           detected[compare_code] <= 48'({compare_signal, 4'd0}) >= compare_product;
-        end else if (threshold[4'd15 - compare_step[3:0]]) begin
+        end else if (compare_threshold[4'd15 - compare_step[3:0]]) begin
           compare_product <= {compare_product[46:0], 1'b0} + 48'(compare_error);
         end else begin
           compare_product <= {compare_product[46:0], 1'b0};

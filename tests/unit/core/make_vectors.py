@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
@@ -139,6 +140,73 @@ def decision_vectors(folder, rng, count, style):
     write(folder, "meta.hex", [count, qam, excluded, threshold, detected], 8)
 
 
+def tuned_symbols(rng, qam, error_for):
+    """22 symbols whose error energy is error_for(Esig), built around exact levels"""
+    for _ in range(10000):
+        amplitude = rng.randrange(400, 1600, 2)
+        if qam:
+            levels = [(amplitude // 2, 3 * amplitude // 2) for _ in range(22)]
+            levels = [pair if rng.random() < 0.5 else pair[::-1] for pair in levels]
+        else:
+            levels = [(amplitude, amplitude)] * 22
+        signal = sum((i * i + q * q) >> 6 for i, q in levels)
+        target = error_for(signal)
+        if target is None:
+            continue
+
+        # each symbol moves I out and Q in by the same step, so SA and A stay put
+        typical = math.sqrt(32 * target / 22)
+        steps = [max(1, round(typical * rng.uniform(0.7, 1.3))) for _ in range(21)]
+        rest = target - sum(p * p // 32 for p in steps)
+        last = [p for p in range(amplitude // 2) if p * p // 32 == rest]
+        if rest < 0 or not last:
+            continue
+        steps.append(last[0])
+        symbols = []
+        for (level_i, level_q), step in zip(levels, steps):
+            if step >= amplitude // 2:
+                break
+            pair = [level_i + step, level_q - step] if rng.random() < 0.5 else [level_i - step, level_q + step]
+            symbols.append(tuple(v if rng.random() < 0.5 else -v for v in pair))
+        else:
+            check = model.decide(symbols, qam, 0)
+            if (check["A"], check["Esig"], check["Eerr"]) == (amplitude, signal, target):
+                return symbols
+    raise SystemExit("no symbols found for a tuned ratio")
+
+
+def floor_vectors(folder, rng, threshold):
+    # 16QAM codes on both sides of the threshold floor and exactly on it, and QPSK codes below it
+    kinds = ["tie", "below", "above", "qpsk", "below", "tie", "qpsk", "noise"] * 2
+    errors = {
+        "tie": lambda signal: 2 * signal // 21 if signal % 21 == 0 else None,
+        "below": lambda signal: 16 * signal // 167,
+        "above": lambda signal: 16 * signal // 169 + 1,
+        "qpsk": lambda signal: 16 * signal // 120,
+    }
+    qam = 0
+    columns = {}
+    detected = 0
+    amplitudes = [0] * 16
+    for k, kind in enumerate(kinds):
+        code_qam = int(kind != "qpsk")
+        qam |= code_qam << k
+        if kind == "noise":
+            columns[k] = [(round(rng.gauss(0, 1000)), round(rng.gauss(0, 1000))) for _ in range(22)]
+        else:
+            columns[k] = tuned_symbols(rng, code_qam, errors[kind])
+        amplitude, sliced, hit = ref.decide(columns[k], code_qam, threshold)
+        check = model.decide(columns[k], code_qam, threshold)
+        if (amplitude, sliced, hit) != (check["A"], check["sliced"], check["detected"]):
+            raise SystemExit(f"{folder}: reference and model disagree on code {k}")
+        amplitudes[k] = amplitude
+        detected |= int(hit) << k
+    os.makedirs(folder, exist_ok=True)
+    write(folder, "symbol.hex", symbol_image(columns, rng), 16)
+    write(folder, "amplitude.hex", amplitudes, 4)
+    write(folder, "meta.hex", [16, qam, 0, threshold, detected], 8)
+
+
 # cancel
 
 def cancel_vectors(folder, rng, style):
@@ -240,6 +308,10 @@ def main():
         decision_vectors(os.path.join(args.out, "decision", f"d{index}"), rng, count, style)
     for index, style in enumerate(["random", "single", "all", "edge", "random", "edge"]):
         cancel_vectors(os.path.join(args.out, "cancel", f"c{index}"), rng, style)
+    # separate stream, so that the vectors above stay as they were
+    tuning = random.Random(args.seed + 1000)
+    for threshold in (0, 64, 167, 168, 169):
+        floor_vectors(os.path.join(args.out, "decision", f"floor{threshold}"), tuning, threshold)
     cases = os.path.join(ROOT, "tests", "cases")
     for name in sorted(os.listdir(cases)):
         if os.path.isdir(os.path.join(cases, name)):

@@ -53,6 +53,8 @@ def decide(symbols, qam, threshold):
     sliced = [(level(i, amplitude, qam), level(q, amplitude, qam)) for i, q in symbols]
     error = sum(((x[0] - s[0]) ** 2 + (x[1] - s[1]) ** 2) >> 6 for x, s in zip(symbols, sliced))
     signal = sum((s[0] ** 2 + s[1] ** 2) >> 6 for s in sliced)
+    if qam:
+        threshold = max(threshold, 168)
     return amplitude, sliced, 16 * signal >= threshold * error
 
 
