@@ -14,8 +14,9 @@ define synth_run
 	    || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
 endef
 
-# layout
+# layout, with the hooks that hold the layout tool's own commands
 pnr_run = $(PNR) -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # equivalence of the placed netlist with the RTL, with scan_en held at 0 and
 # the scan outputs taken off both sides
