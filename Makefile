@@ -27,16 +27,18 @@ FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
+ECO_DIR = $(BUILD)/eco
 CHECK_DIR = $(BUILD)/checks
 EQUIV_DIR = $(BUILD)/equivalence
 STAMP_DIR = $(BUILD)/stamps
 
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
-TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC)
+TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
+ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
-        cts route gds routed-checks scan-flush reset-x signoff clean FORCE
+        cts route eco gds routed-checks scan-flush reset-x signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -123,24 +125,50 @@ $(CTS_DIR)/cts.odb: $(STAMP_DIR)/cts
 	    || { tail -20 $(CTS_DIR)/log.txt; exit 1; }
 	head -3 $(CTS_DIR)/timing.txt
 
+# extraction of a stage's DEF by OpenROAD, then timing on those wires in the
+# stage's database: $(1) is the stage folder, $(2) its database
+define routed_timing
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1)/$(TOP).def PARASITICS=$(1)/parasitics \
+	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(1)/extract.log 2>&1 \
+	    || { tail -20 $(1)/extract.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(1)/$(2) PARASITICS=$(1)/parasitics STAGE_DIR=$(1) \
+	    $(pnr_run) flow/report.tcl > $(1)/report.log 2>&1 \
+	    || { tail -20 $(1)/report.log; exit 1; }
+	cat $(1)/scenes.txt
+endef
+
 # global and detailed routing, antennas and fill
 route: $(ROUTE_DIR)/routed.odb
 
 $(STAMP_DIR)/route: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb flow/route.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(CTS_DIR)/cts.odb flow/route.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
 
 $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
 	env $(LAYOUT_ENV) DATABASE=$(CTS_DIR)/cts.odb STAGE_DIR=$(ROUTE_DIR) \
 	    $(pnr_run) flow/route.tcl > $(ROUTE_DIR)/log.txt 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/log.txt; exit 1; }
-	head -3 $(ROUTE_DIR)/timing.txt
+	$(call routed_timing,$(ROUTE_DIR),routed.odb)
 
-# GDS from the routed DEF and the kit's cell layouts
-gds: $(ROUTE_DIR)/$(TOP).gds
+# last setup, hold and limit fixes on the extracted routed design, with
+# routing again of the nets that they touch
+eco: $(ECO_DIR)/eco.odb
 
-$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/routed.odb scripts/stream_gds.py
-	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ROUTE_DIR)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+$(STAMP_DIR)/eco: $(ROUTE_DIR)/routed.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/routed.odb $(ROUTE_DIR)/parasitics/nominal.spef flow/eco.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+$(ECO_DIR)/eco.odb: $(STAMP_DIR)/eco
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb PARASITICS=$(ROUTE_DIR)/parasitics STAGE_DIR=$(ECO_DIR) \
+	    $(pnr_run) flow/eco.tcl > $(ECO_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(ECO_DIR)/log.txt; exit 1; }
+	$(call routed_timing,$(ECO_DIR),eco.odb)
+
+# GDS from the DEF of the ECO stage and the kit's cell layouts
+gds: $(ECO_DIR)/$(TOP).gds
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/eco.odb scripts/stream_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO_DIR)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
 	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
 
 # floorplan and scan targets, on the floorplan and on the placed design
@@ -160,24 +188,24 @@ checks: $(FLOORPLAN_DIR)/floorplan.odb $(PLACE_DIR)/placed.odb
 	    || { tail -20 $(CHECK_DIR)/slices.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*.log
 
-# floorplan, scan and lane columns on the routed design
-routed-checks: $(ROUTE_DIR)/routed.odb
+# floorplan, scan and lane columns on the routed design after the ECO stage
+routed-checks: $(ECO_DIR)/eco.odb
 	mkdir -p $(CHECK_DIR)
-	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb DEF=$(ROUTE_DIR)/$(TOP).def STAGE=routed \
+	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb DEF=$(ECO_DIR)/$(TOP).def STAGE=routed \
 	    REPORT=$(CHECK_DIR)/floorplan_routed.txt \
 	    $(pnr_run) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_routed.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/floorplan_routed.log; exit 1; }
-	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb REPORT=$(CHECK_DIR)/scan_routed.txt \
+	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb REPORT=$(CHECK_DIR)/scan_routed.txt \
 	    $(pnr_run) scripts/check_scan.tcl > $(CHECK_DIR)/scan_routed.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/scan_routed.log; exit 1; }
-	env $(LAYOUT_ENV) DATABASE=$(ROUTE_DIR)/routed.odb REPORT=$(CHECK_DIR)/slices_routed.txt \
+	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb REPORT=$(CHECK_DIR)/slices_routed.txt \
 	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices_routed.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/slices_routed.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*_routed.log
 
 # scan shift through every chain, and the control outputs after reset, on the
-# routed netlist by default
-NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+# routed netlist of the ECO stage by default
+NETLIST ?= $(ECO_DIR)/$(TOP).v
 
 scan-flush:
 	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(NETLIST)
@@ -187,7 +215,7 @@ reset-x:
 
 # everything from the RTL to GDS, the sign-off command and the project's own
 # layout and simulation checks; every part runs, and any failure fails the target
-signoff: $(ROUTE_DIR)/$(TOP).gds
+signoff: $(ECO_DIR)/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \

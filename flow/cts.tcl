@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # every port that switches meets a buffer, which later repairs keep; the
 # clock ports get theirs from the trees, and test_mode, constant in each mode,
 # gets one by hand
-set_opt_config -keep_port_buffers 1
+pnr_keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
@@ -66,17 +66,15 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 # balanced against it; the kit's fanout limit of 8 binds the clock nets too
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.5 -useful_skew 0.4
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}[pnr_tree_options]
 
 # port budgets count from the mean arrival once the tree stands
 set ::clock_tree_built 1
 read_modes
-set_signoff_aim
+pnr_plain_timing
 
 # repair with propagated clocks, hold with 50 ps at every corner and mode
-# the repair goes on past a clock it takes to be out of reach, since the worst
-# ends are SRAM reads on slow cells that sizing alone can mend
-set_opt_config -close_reachable 1
+pnr_close_reachable
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -39,19 +39,4 @@ write_db $out/routed.odb
 write_def $out/hatchetfish_jd.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/hatchetfish_jd.v
 
-# timing on extracted wires
-extract_parasitics -for_timing
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-    set_scene $scene
-    puts "route: $scene"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-}
-set_scene func_slow
-report_worst_slack -max -digits 3 > $out/timing.txt
-report_tns -digits 3 >> $out/timing.txt
-report_worst_slack -min -digits 3 >> $out/timing.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/timing.txt
 report_design_area > $out/area.txt

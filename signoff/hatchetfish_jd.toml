@@ -6,8 +6,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/hatchetfish_jd.v"
-def = "$flow/route/hatchetfish_jd.def"
-gds = "$flow/route/hatchetfish_jd.gds"
+def = "$flow/eco/hatchetfish_jd.def"
+gds = "$flow/eco/hatchetfish_jd.gds"
 
 [[mode]]
 name = "func"
