@@ -134,3 +134,105 @@ testbench with ``+test=<test>``.
      - none yet
      - model check ``test_noise_16qam_not_detected``, a listed expected
        failure (about 80% of 500 noise-only blocks detected)
+
+Schedule for the throughput bound
+---------------------------------
+
+The schedule was changed after RTL freeze because the worst field took
+27,867 cycles against 24,000 at four lanes: each lane gained a second complex
+multiplier for match and correlate, match 1 and correlate became one
+command, and factor 2 moved alongside the cancel. The changed specification
+was then worked through against the requirements alone, which gave the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R16
+     - ``wl_15_1``: output 1 reads the symbol memory from the cancel's launch
+       and the cancel reads code 0's symbols in its first 19 cycles, while
+       the text said overlapped phases share no memory
+     - moderate
+     - the cancel has priority on the symbol memory and the out engine
+       issues no read in its 22 read cycles a code
+     - simulation assertion that at most one unit requests each SRAM port
+       in a cycle, in every bench test
+   * - R17
+     - ``K = 16``, codes 0 to 13 detected, code 15 excluded only by factor 2,
+       which ends while output 1 still sends: a merged excluded set sends
+       code 15 twice
+     - moderate
+     - two excluded sets by code number, the second taken at factor 2's
+       done; the solver clears its own at every factor launch;
+       ``LAST_CODES[31:16]`` is their OR
+     - bench ``workload`` and ``codes`` against the model's symbol stream
+       and ``LAST_CODES``
+   * - R18
+     - ``LANES = 5``, ``K = 16``: in round 3 lanes 1 to 4 keep codes 11 to 14
+       and write ``y`` and ``R1`` as codes 16 to 19 over other entries
+     - moderate
+     - lanes at or beyond ``K`` in a round's last pass write nothing; the
+       walk still takes ``L`` cycles
+     - solver unit tests at ``LANES = 5``, ``K = 16`` and ``LANES = 6``,
+       ``K'`` = 13 to 15
+   * - R19
+     - an ``R1`` entry formed as the conjugate of the transposed sum: an
+       imaginary sum of -18,150,000 reads -32767 instead of -32768
+     - moderate
+     - the conjugate is taken on the operand that carries the row code's
+       response, before the products
+     - solver unit test with saturating responses against the model
+   * - R20
+     - ``F(K')`` was measured on contiguous code lists only, while the second
+       pass gathers by code number with gaps (``wl_1_15``, code 0 detected)
+     - moderate
+     - factor counts measured with gapped lists
+     - solver unit test sweep over contiguous, first-removed and
+       every-other lists
+   * - R21
+     - factor 2's launch stated as the 16th cycle after the cancel's launch
+       in one place and as the cycle after the code list in another (one
+       cycle apart)
+     - minor
+     - launched in cycle ``C + 16``, stated once
+     - bench ``LAST_FIELD`` equal to the model's ``estimate_cycles`` on every
+       case
+   * - R22
+     - the field count started at build in one section and at
+       ``field_take`` in another (6 cycles apart)
+     - minor
+     - counted from ``field_take`` throughout
+     - as R21
+   * - R23
+     - a lane clock gate decoded from the controller's phase stops the lanes
+       for all of factor 2 during the cancel
+     - minor
+     - the lanes' gate follows the solver's busy signal
+     - bench ``workload`` (second pass fields) with the clock gates in the
+       simulation
+   * - R24
+     - a solve that reads register-file entries left by factor passes the
+       first pass and fails in the second, where match 2 runs in between
+     - minor
+     - the register-file scoreboard is cleared at every command, and solve
+       reads only entries written in the same command
+     - solver unit test in the second pass order (factor, match, solve)
+   * - R25
+     - three to six lanes are allowed, but five and six miss their bounds
+       and no fallback is stated if four lanes do not fit or close timing
+     - minor
+     - stated that only ``LANES = 4`` meets the bound; the size estimate
+       includes the second multipliers
+     - synthesis cell count against the size limit
+   * - R26
+     - the register file's write width was not stated, while a round's load
+       writes an entry pair a cycle
+     - minor
+     - both write forms stated
+     - solver unit tests at ``K = 16``

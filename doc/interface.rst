@@ -300,8 +300,9 @@ writes. ``reg_addr[1:0]`` is ignored.
 field status arrives from the core in the same cycle as a write of 1 to
 ``IRQ_STATUS[0]``, the bit stays set.
 
-Field cycles count core cycles from the first cycle of the first pass to the
-cycle in which the last symbol of the field is accepted, both included.
+Field cycles count core cycles from the cycle in which the core takes the
+field (its chip beats and its descriptor block are both in) to the cycle in
+which the last symbol of the field is accepted, both included.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

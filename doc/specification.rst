@@ -113,8 +113,10 @@ reciprocal products ``v M`` and the decision sums never reach 36 bits.
 Phases
 ------
 
-Each field runs these phases in order. ``K'`` is the number of codes in the
-current pass and ``a`` indexes them in ascending code order.
+A field runs these phases. ``K'`` is the number of codes in the current pass
+and ``a`` indexes them in ascending code order. The table gives the order of
+the data flow. Match 1 and correlate run as one solver command, and factor 2
+runs alongside the cancel (see Schedule).
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +150,13 @@ current pass and ``a`` indexes them in ascending code order.
    * - cancel
      - regenerate and cancel
      - residual ``e - A_d s_d`` into the residual memory
+   * - factor 2
+     - lanes, pivot
+     - as in the first pass, on the remaining codes
    * - match 2
      - lanes
      - ``y`` of the remaining codes over the residual
-   * - factor 2, solve 2
+   * - solve 2
      - lanes, pivot
      - as in the first pass, on the remaining codes
    * - output 2
@@ -329,7 +334,7 @@ Output
 
 Symbols are sent in the order given in the interface document. A detected
 code sends its first pass ``x``, not its sliced symbols. A field's cycle
-count runs from the first cycle of build to the acceptance of its last
+count runs from the cycle of ``field_take`` to the acceptance of its last
 symbol.
 
 Memories
@@ -420,8 +425,9 @@ Units
      - tap registers of both cells, a 16-input adder tree for one response
        chip a cycle, codes taken as sign and swap
    * - lane array
-     - ``LANES`` lanes, each with a 32-entry register file, a 16 x 16
-       complex multiplier in two stages and a 36-bit complex accumulator
+     - ``LANES`` lanes, each with a 32-entry register file read as one entry
+       or as an entry pair, two 16 x 16 complex multipliers in two stages
+       and a 36-bit complex accumulator
    * - solver
      - micro-operation sequencer of match, correlate, factor and solve; the
        output stage (reduction of lanes 0 to 3, rounding, broadcast
@@ -436,7 +442,8 @@ Units
      - four 12 x 16 multipliers for one chip update a cycle, residual
        read-modify-write on alternate cycles
    * - field controller
-     - phase sequencing, second pass code list, field cycle counter, status
+     - phase sequencing with factor 2 launched during the cancel, second
+       pass code list, field cycle counter, status
    * - symbol port
      - output order and tags, a two-entry skid buffer at the port
    * - register block
@@ -447,28 +454,65 @@ of a row word, so lanes beyond four serve only match and correlate, and three
 lanes are not supported.
 
 The lanes run as one SIMD array. In a cycle every lane gets the same control
-word, a broadcast operand (a chip, a response chip or a solved value) or its
-own entry of a row word, and a register-file operand at a common address or
+word, a broadcast operand (a word of two chips or two response chips, or a
+solved value) or its own entry of a row word, and a register-file operand at a common address or
 at the common address plus its lane number. Every value that a later step
 of the same phase needs is written into the register files of all lanes.
 
-Matched filter and correlation give each lane whole codes: lane ``l`` holds
-``b`` of one code in entries 0 to 30 and the chips or the other code's
-response are broadcast. Factor and forward substitution read a matrix row
-four entries at a time (row access), each lane multiplying its entry by the
-vector element with its own index, and the reduction tree sums the four
-lanes. Back substitution reads row words of the transposed access (column
+Matched filter and correlation give each lane whole codes. Lane ``l`` holds
+``b`` of one code in entries 0 to 31 (entry 31 is ``b[31] = 0``), and a whole
+data, residual or response word is broadcast, so that both of its chips are
+used in one cycle. A lane reads the entry pair ``2p`` and ``2p + 1`` in that
+cycle and multiplies each entry by the chip of the same parity, one product
+in each multiplier. The two complex products are added in the complex-sum
+stage ahead of the accumulator, so the pipeline depth and the one-cycle
+accumulation loop are those of a single product. The second multiplier is
+idle in factor and solve, whose row words carry one entry a lane.
+
+A symbol of the matched filter takes 16 cycles (field words ``8n`` to ``8n +
+15`` against entry pairs 0 to 15), an ``R0`` entry 16 and an ``R1`` entry 8. In ``R1`` the chip pair ``2p`` and ``2p + 1`` of the
+broadcast code meets the entry pair ``2p + 16`` and ``2p + 17``, and the last
+pair meets ``b[31] = 0``. Chip 367 of the field meets entry 31 in the last
+symbol and adds nothing, for the same reason.
+
+A register file is written in two forms. A round's load writes one
+response word, an entry pair, into the lane that takes the code, one word a
+cycle. Factor and solve write one entry into every lane at once. In a
+round's last pass the lanes at or beyond ``K`` (or ``K'``) hold no code of the
+round and write nothing to memory, while the walk of results still takes
+``L`` cycles.
+
+Every entry is formed as its definition gives it. The conjugate is taken on
+the operand that carries ``b_i``, the row code's response, whether that is
+the lane's entry or the broadcast word, before the products. An entry is
+never formed as the conjugate of the transposed sum, because rounding and
+saturation of the imaginary part would then differ (an imaginary sum that
+saturates at -32768 would read -32767). Where a round forms an ``R0`` entry
+twice, both results are equal and the later write stands.
+
+Factor and forward substitution read a matrix row four entries at a time
+(row access), each lane multiplying its entry by the vector element with its
+own index, and the reduction tree sums the four lanes. Back substitution reads row words of the transposed access (column
 access): the four lanes compute four outputs, and within a group of four the
 triangular terms are resolved one output after another.
 
 Schedule
 --------
 
-The field controller runs one phase at a time and starts the next in the
-cycle after the current one ends. Only output 1 runs alongside another phase,
-the cancel. A field's cycle count runs from the cycle of ``field_take`` to
-the cycle in which its last symbol is accepted at the symbol port, both
-included, and saturates at 65535. With the demapper always ready the count
+The field controller starts each phase in the cycle after the one before it
+ends. Three phases share time with others.
+
+- Match 1 and correlate are one solver command. For each round of ``LANES``
+  codes the lanes are loaded once from the response memory, the round's
+  matched filter runs over the whole field and the round's ``R0`` and ``R1``
+  entries follow, before the next round is loaded.
+- Output 1 runs alongside the cancel.
+- Factor 2 runs alongside the cancel. The controller launches it in the
+  cycle after the second pass code list is complete. Match 2 is launched
+  when the cancel, output 1 and factor 2 have all ended.
+
+A field's cycle count runs from the cycle of ``field_take`` to the cycle in
+which its last symbol is accepted at the symbol port, both included, and saturates at 65535. With the demapper always ready the count
 depends only on ``K``, ``LANES``, whether codes of both cells are active, the
 codes excluded in the first pass and the numbers of detected and remaining
 codes. The modulations, the threshold and the data matter only through the
@@ -477,9 +521,9 @@ detected codes, ``e`` the number of codes excluded in the first pass and
 ``K' = K - d - e`` the number of remaining codes.
 
 The reference model's ``estimate_cycles`` computes the count from these
-rules. On all 28 cases in ``tests/cases`` it equals ``LAST_FIELD`` in the
-testbench runs workload, codes and thresholds, which keep ``sym_ready`` high.
-Backpressure at the symbol port can only lengthen a field.
+rules, and on all 29 cases in ``tests/cases`` it equals ``LAST_FIELD`` in
+the testbench runs workload, codes and thresholds, which keep ``sym_ready``
+high. Backpressure at the symbol port can only lengthen a field.
 
 Phases
 ~~~~~~
@@ -494,10 +538,8 @@ Phases
      - 6
    * - build
      - ``32 K + 28``, or ``32 K + 50`` when codes of both cells are active
-   * - match 1
-     - ``M(K)``
-   * - correlate
-     - ``C(K)``
+   * - match 1 and correlate
+     - ``MC(K)``
    * - factor 1
      - ``F(K)``
    * - solve 1
@@ -509,20 +551,18 @@ Phases
      - 1
    * - output 1, no second pass
      - ``22 K + 6``
-   * - cancel, with output 1 alongside
-     - ``387 d + 3``
+   * - cancel, with output 1 and factor 2 alongside
+     - ``max(387 d + 3, F(K') + 16)``
    * - match 2
      - ``M(K')``
-   * - factor 2
-     - ``F(K')``
    * - solve 2
      - ``S(K')``
    * - output 2
      - ``22 K' + 8``
 
-Without the second pass a field takes the first eight rows and then output
-1. With it, output 1 runs alongside the cancel, and the field takes every
-row except output 1 without the second pass.
+Without the second pass a field takes the first seven rows and then output
+1. With it, the field takes every row except output 1 without the second
+pass.
 
 Build, decide and cancel are counted as the field controller sees them. A
 phase includes its launch cycle and the cycle in which the controller finds
@@ -592,6 +632,14 @@ The cancel takes 387 cycles for each detected code. The residual stream is
 read its amplitude and first symbols and drain the multiplier pipeline. The
 extra 3 cycles are the launch, the final code selection and the handover.
 
+Factor 2 is launched in cycle ``C + 16``, where ``C`` is the cycle of the
+cancel's launch, because
+the second pass code list is built one code a cycle in the 16 cycles that
+follow decide. Its command then takes ``F(K')`` cycles. The count
+``F(K') + 16`` therefore runs from the cancel's launch to the solver's done,
+both included, and match 2 is launched in the cycle after the later of the
+two ends.
+
 Output 1 sends ``22 (d + e)`` symbols while the cancel runs and gives up the
 symbol memory in the 22 cycles per cancelled code in which the cancel reads
 symbols. Because it sends at most 330 symbols and the cancel takes at least
@@ -605,20 +653,97 @@ the third cycle after solve 2, because the controller first checks that
 output 1 has drained and then launches the engine. The last symbol's
 acceptance is the field's last cycle.
 
+Overlapped phases
+~~~~~~~~~~~~~~~~~
+
+Phases that share time use the memories and units that the table shows.
+The memory ports are shared without arbitration except the symbol memory's,
+which the cancel and output 1 share as described under Schedule: the cancel
+has priority, and the out engine issues no read in the 22 cycles of each
+cancelled code in which the cancel reads symbols, so at most one unit
+requests the port in any cycle. Read data returns to the unit that issued the
+request, three cycles later, by that unit's own pipeline. Any other shared
+use is a design error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - phase
+     - memories
+     - units
+   * - cancel
+     - data and response (read), residual (read and write), symbol (read)
+     - regenerate and cancel
+   * - output 1
+     - symbol (read)
+     - out engine, symbol port
+   * - factor 2
+     - factor 0 and factor 1 (read and write)
+     - lanes, solver, pivot unit
+
+The rules below keep the overlap safe.
+
+- The builder owns the response memory until it is idle. Match 1 is
+  launched only then, so the solver never reads a response word that is
+  still to be written. Build does not overlap match 1.
+- Factor 2 overwrites ``L0``, ``L1``, ``C``, the reciprocal registers and the
+  solver's excluded set, which the solver clears at the launch of every
+  factor command. Nothing after solve 1 reads the first pass factors. The
+  field controller keeps two excluded sets by code number: the first pass
+  set, taken at the end of factor 1 and held to the end of the field, and the
+  second pass set, taken when factor 2 is done. Decide, output 1 and the
+  cancel use only the first pass set and the detected set, and address the
+  symbol memory by code number, never through the solver's code list.
+  ``LAST_CODES[31:16]`` is the OR of both sets, written at the end of the
+  field. A code excluded only in the second pass is therefore sent with the
+  second pass group, also when factor 2 ends while output 1 is still
+  sending.
+- The solver must not request the symbol memory during factor, because the
+  cancel and the out engine read it in that time.
+- The solver's pass, code count and code list must hold their second pass
+  values from the launch of factor 2 on, although the field controller is
+  still in the cancel.
+- Match 2 writes ``y`` over the first pass ``x``, which the cancel and output
+  1 still read. It is launched only after both have ended, as without the
+  overlap.
+- Match 2 now runs between factor 2 and solve 2 and overwrites the lanes'
+  register files. Solve must therefore read no register-file entry that it
+  has not written in the same command, and the register-file scoreboard is
+  cleared at the start of every command.
+- The lanes' clock gate follows the solver's busy signal, not the field
+  controller's phase, so the lanes are clocked while factor 2 runs in the
+  cancel.
+- In the first pass command, match results are written to the symbol memory
+  and ``R0`` and ``R1`` to the factor memories. Neither is read within the
+  command.
+
 Solver commands
 ~~~~~~~~~~~~~~~
 
-Match and correlate give each lane whole codes, so match runs
-``ceil(K / L)`` rounds of 682 cycles.
+Match and correlate give each lane whole codes and run in ``ceil(K / L)``
+rounds. A round loads 16 words for each of its codes and then takes 352
+cycles of matched filter (22 symbols of 16 word pairs). In the first pass the
+same round then takes ``16 (K - r L)`` cycles of ``R0`` for the broadcast codes
+``j >= r L`` and ``8 K`` cycles of ``R1``. The further ``14 + L`` cycles are
+the launch, the pipeline drain and the walk of the last result.
 
 ::
 
-    M(K) = 16 K + 682 ceil(K / L) + 14 + L
-    C(K) = 16 K + sum over r = 0 .. ceil(K / L) - 1 of (46 K - 31 r L) + 14 + L
+    M(K)  = 16 K + 352 ceil(K / L) + 14 + L
+    MC(K) = 16 K + sum over r = 0 .. ceil(K / L) - 1 of (352 + 24 K - 16 r L) + 14 + L
+
+``MC`` is the first pass command and ``M`` the second pass match. The
+micro-operations issue without a gap. The lanes' results of one
+micro-operation leave on consecutive cycles in the walk, which takes ``L``
+cycles, and results finish at least 8 cycles apart, so the walk never holds
+the issue.
 
 Factor and solve use lanes 0 to 3 only, so factor does not depend on
 ``LANES`` and solve depends on it by at most 8 cycles. Their counts were
-measured on the RTL by the solver's unit test sweep over ``K' = 1`` to 16.
+measured on the RTL by the solver's unit test sweep over ``K' = 1`` to 16,
+with second pass code lists that are contiguous, that lack the first code and
+that hold every other code. The list does not change the count.
 
 .. list-table::
    :header-rows: 1
@@ -828,9 +953,9 @@ Throughput budget
 ~~~~~~~~~~~~~~~~~
 
 The bound is ``12000 + 48000 / LANES`` cycles a field, 24,000 at four lanes.
-The table gives the counts of the workload fields at ``LANES = 4``, with the
-descriptor header and build included. The totals equal ``LAST_FIELD`` in the
-testbench's workload run.
+The table gives the counts of the workload fields at ``LANES = 4`` from the
+formulas above, with the descriptor header and build included. The totals
+equal ``LAST_FIELD`` in the testbench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -853,18 +978,12 @@ testbench's workload run.
      - 568
      - 568
      - 546
-   * - match 1
-     - 3,002
-     - 3,002
-     - 3,002
-     - 3,002
-     - 3,002
-   * - correlate
-     - 2,474
-     - 2,474
-     - 2,474
-     - 2,474
-     - 2,474
+   * - match 1 and correlate
+     - 2,834
+     - 2,834
+     - 2,834
+     - 2,834
+     - 2,834
    * - factor 1
      - 4,034
      - 4,034
@@ -883,22 +1002,16 @@ testbench's workload run.
      - 637
      - 637
      - 637
-   * - cancel
-     - 390
+   * - cancel, with factor 2 alongside
+     - 3,525
      - 3,099
      - 5,808
      -
      -
    * - match 2
-     - 2,986
-     - 1,510
-     - 716
-     -
-     -
-   * - factor 2
-     - 3,509
-     - 915
-     - 51
+     - 1,666
+     - 850
+     - 386
      -
      -
    * - solve 2
@@ -914,24 +1027,24 @@ testbench's workload run.
      - 358
      - 358
    * - total
-     - 27,867
-     - 24,000
-     - 22,842
-     - 16,224
-     - 16,202
+     - 23,531
+     - 19,783
+     - 19,819
+     - 13,582
+     - 13,560
    * - margin to 24,000
-     - -3,867
-     - 0
-     - 1,158
-     - 7,776
-     - 7,798
+     - 469
+     - 4,217
+     - 4,181
+     - 10,418
+     - 10,440
 
-``wl_1_15`` is the longest field that the schedule allows at every lane
-count, because one detected code leaves the largest second pass for the
-least cancel time. It exceeds the bound by 3,867 cycles, and the solver
-takes 25,934 of its 27,867 cycles. ``wl_8_8`` meets the bound with no
-margin. At the other lane counts
-the totals are as follows.
+``wl_1_15`` is the longest field that the schedule allows, because one
+detected code leaves the largest second pass for the least cancel time.
+Other splits of 16 codes and exclusions give shorter fields. It meets the
+bound by 2.0%, short of the aim of 5% below the bound (22,800). Factor and
+solve take 17,472 of its cycles. At the other
+lane counts the totals are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -945,23 +1058,75 @@ the totals are as follows.
      - ``wl_all``
    * - 5
      - 21,600
-     - 27,004
-     - 23,819
-     - 22,664
-     - 16,041
-     - 16,019
+     - 23,087
+     - 19,691
+     - 19,730
+     - 13,488
+     - 13,466
    * - 6
      - 20,000
-     - 25,963
-     - 22,778
-     - 21,626
-     - 14,998
-     - 14,976
+     - 22,547
+     - 19,151
+     - 19,193
+     - 12,946
+     - 12,924
 
-These are the model's counts. A copy of the testbench with the block's
-``LANES`` set to 5 and 6, which is not kept in the repository, measured the
-same values. Extra lanes shorten only match and correlate, so the bound falls
-faster than the worst field.
+
+These are the model's counts. Copies of the testbench with ``LANES`` set to 5
+and 6, which are not kept in the repository, measured the same values.
+Extra lanes shorten only match and correlate, so the bound falls faster than
+the worst field, and only ``LANES = 4`` meets it.
+
+Phase bounds
+~~~~~~~~~~~~
+
+The table compares each solver phase at ``K = 16`` and ``LANES = 4`` with
+two lower bounds. The product bound is the number of complex products over
+the products that the lanes can take in a cycle, eight in match and correlate
+and four in factor and solve, where a row word carries one entry a lane. The
+recurrence bound is the serial chain. In solve it is the 6-cycle substitution
+loop for each of the ``46 K`` unknowns that depend on the one before (``u``
+and ``x`` of every block row, ``t``, ``q`` and ``x_0``). In factor it is 24
+cycles for each of the ``2 K`` pivots. The first micro-operation scaled by a
+pivot's reciprocal issues 11 cycles after the pivot's final micro-operation,
+and its entry is written to the factor memory 13 cycles later, where the next
+pivot's final micro-operation reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - complex products
+     - product bound
+     - recurrence bound
+     - cycles
+   * - match 1 (without loads)
+     - 10,912
+     - 1,364
+     -
+     - 1,408
+   * - correlate (without loads)
+     - 8,056
+     - 1,007
+     -
+     - 1,152
+   * - factor
+     - 7,376
+     - 1,844
+     - 768
+     - 4,034
+   * - solve
+     - 16,272
+     - 4,068
+     - 4,416
+     - 5,151
+
+Match and correlate are within 15% of their product bound, and the rest of
+their time is the 256 cycles of register-file loads. Factor takes 2.2 times
+its product bound. Its groups of four rows leave lane slots empty on short
+row words and run the triangle inside each group serially, one pivot after
+the other. Solve is 17% above its recurrence bound. These two commands hold
+the remaining margin.
 
 Clocks, resets and modes
 ------------------------
@@ -1005,7 +1170,10 @@ Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
 uncertainty; hold at the slow and the fast corner with 50 ps, because SRAM
 input hold times grow faster than cell delays from the fast to the slow
 corner. The critical loops are fixed in the microarchitecture. Each lane's
-accumulation closes in one cycle behind the two multiplier stages. The
+accumulation closes in one cycle behind the two multiplier stages. In match
+and correlate the complex-sum stage adds the four real products of both
+multipliers in a carry-save step ahead of its adder, so the accumulator and
+its loop are unchanged. The
 substitution recurrence, from a lane's last product to the next unknown's
 value in the register files, is 6 cycles: accumulate, reduction with the
 start value, rounding into the broadcast register, and the register-file
