@@ -4,7 +4,9 @@ module jd_lane #(
   input  logic        clk,
   input  logic [31:0] x_matrix,
   input  logic [31:0] x_broadcast,
+  input  logic [31:0] x_broadcast_odd,
   input  logic        x_select,
+  input  logic        pair,
   input  logic        y_split,
   input  logic [4:0]  y_address,
   input  logic [3:0]  write_pair,
@@ -29,21 +31,34 @@ module jd_lane #(
   logic [4:0]  read_address;
   logic [31:0] read_data;
   logic        bypass;
+  logic [31:0] read_data_odd;
+  logic        bypass_odd;
   logic [31:0] x_data;
+  logic [31:0] x_data_odd;
+  logic [31:0] y_data_odd;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
   logic signed [16:0] x_sum;
   logic signed [15:0] y_i;
   logic signed [16:0] y_sum;
   logic signed [16:0] y_difference;
+  logic signed [15:0] x_odd_i;
+  logic signed [15:0] x_odd_q;
+  logic signed [16:0] x_odd_sum;
+  logic signed [15:0] y_odd_i;
+  logic signed [16:0] y_odd_sum;
+  logic signed [16:0] y_odd_difference;
   logic signed [32:0] product_real;
   logic signed [32:0] product_cross_x;
   logic signed [32:0] product_cross_y;
+  logic signed [32:0] product_odd_real;
+  logic signed [32:0] product_odd_cross_x;
+  logic signed [32:0] product_odd_cross_y;
   logic        sign_real;
   logic        sign_cross_x;
   logic        sign_cross_y;
-  logic signed [32:0] term_i;
-  logic signed [32:0] term_q;
+  logic signed [34:0] term_i;
+  logic signed [34:0] term_q;
   logic signed [35:0] acc_i [2];
   logic signed [35:0] acc_q [2];
   logic signed [35:0] sum_i;
@@ -72,6 +87,10 @@ module jd_lane #(
     end
   end
 
+  // odd entry of the pair, read only in pair mode
+  assign bypass_odd = y_address[4:1] == write_pair && write_high;
+  assign read_data_odd = bypass_odd ? write_data_high : rf[{y_address[4:1], 1'b1}];
+
   // operands and pre-added sums
   assign x_data = x_select ? x_matrix : x_broadcast;
 
@@ -84,21 +103,43 @@ module jd_lane #(
     y_difference <= operand_conj_y ? 17'($signed(read_data[15:0])) + 17'($signed(read_data[31:16])) : 17'($signed(read_data[31:16])) - 17'($signed(read_data[15:0]));
   end
 
+  // in single mode the odd operands are zero, so the odd product adds nothing
+  assign x_data_odd = pair ? x_broadcast_odd : 32'd0;
+  assign y_data_odd = pair ? read_data_odd : 32'd0;
+
+  always_ff @(posedge clk) begin
+    x_odd_i <= $signed(x_data_odd[15:0]);
+    x_odd_q <= $signed(x_data_odd[31:16]);
+    x_odd_sum <= operand_conj_x ? 17'($signed(x_data_odd[15:0])) - 17'($signed(x_data_odd[31:16])) : 17'($signed(x_data_odd[15:0])) + 17'($signed(x_data_odd[31:16]));
+    y_odd_i <= $signed(y_data_odd[15:0]);
+    y_odd_sum <= operand_conj_y ? 17'($signed(y_data_odd[15:0])) - 17'($signed(y_data_odd[31:16])) : 17'($signed(y_data_odd[15:0])) + 17'($signed(y_data_odd[31:16]));
+    y_odd_difference <= operand_conj_y ? 17'($signed(y_data_odd[15:0])) + 17'($signed(y_data_odd[31:16])) : 17'($signed(y_data_odd[31:16])) - 17'($signed(y_data_odd[15:0]));
+  end
+
   // products
   always_ff @(posedge clk) begin
     product_real <= 33'(x_sum * y_i);
     product_cross_x <= 33'(x_q * y_sum);
     product_cross_y <= 33'(x_i * y_difference);
+    product_odd_real <= 33'(x_odd_sum * y_odd_i);
+    product_odd_cross_x <= 33'(x_odd_q * y_odd_sum);
+    product_odd_cross_y <= 33'(x_odd_i * y_odd_difference);
   end
 
-  // complex sum with conjugation and sign
+  // complex sum of both products with conjugation and sign
   assign sign_real = negate;
   assign sign_cross_x = negate ^ ~conj_x;
   assign sign_cross_y = negate ^ conj_y;
 
+  function automatic logic signed [34:0] signed_term(input logic sign, input logic signed [32:0] value);
+    return sign ? -35'(value) : 35'(value);
+  endfunction
+
   always_ff @(posedge clk) begin
-    term_i <= 33'((sign_real ? -34'(product_real) : 34'(product_real)) + (sign_cross_x ? -34'(product_cross_x) : 34'(product_cross_x)));
-    term_q <= 33'((sign_real ? -34'(product_real) : 34'(product_real)) + (sign_cross_y ? -34'(product_cross_y) : 34'(product_cross_y)));
+    term_i <= signed_term(sign_real, product_real) + signed_term(sign_cross_x, product_cross_x) +
+              signed_term(sign_real, product_odd_real) + signed_term(sign_cross_x, product_odd_cross_x);
+    term_q <= signed_term(sign_real, product_real) + signed_term(sign_cross_y, product_cross_y) +
+              signed_term(sign_real, product_odd_real) + signed_term(sign_cross_y, product_odd_cross_y);
   end
 
   // accumulate

@@ -93,7 +93,7 @@ module jd_solver #(
     logic             mac;
     logic             x_matrix;
     logic             broadcast_response;
-    logic             broadcast_half;
+    logic             pair;
     logic             conj_x;
     logic             conj_y;
     logic             negate;
@@ -137,6 +137,7 @@ module jd_solver #(
     .rst_n                 (rst_n),
     .start                 (cmd_start),
     .start_op              (cmd_op),
+    .start_pass            (cmd_pass),
     .start_count           (cmd_count),
     .start_codes           (cmd_codes),
     .issue                 (issue),
@@ -162,7 +163,7 @@ module jd_solver #(
     .op_mac                (op_control.mac),
     .op_x_matrix           (op_control.x_matrix),
     .op_broadcast_response (op_control.broadcast_response),
-    .op_broadcast_half     (op_control.broadcast_half),
+    .op_pair               (op_control.pair),
     .op_conj_x             (op_control.conj_x),
     .op_conj_y             (op_control.conj_y),
     .op_negate             (op_control.negate),
@@ -222,7 +223,9 @@ module jd_solver #(
     rf_conflict = 1'b0;
     for (int a = 0; a < 5; a++) begin
       if (rf_pending_valid[a] && op_control.mac) begin
-        if (op_control.y_split ? rf_pending_address[a][4:2] == op_control.y_address[4:2] : rf_pending_address[a] == op_control.y_address) begin
+        if (op_control.y_split ? rf_pending_address[a][4:2] == op_control.y_address[4:2] :
+            op_control.pair ? rf_pending_address[a][4:1] == op_control.y_address[4:1] :
+            rf_pending_address[a] == op_control.y_address) begin
           rf_conflict = 1'b1;
         end
       end
@@ -274,7 +277,8 @@ module jd_solver #(
       pivot_pending <= '0;
       walk_hold <= 3'd0;
     end else begin
-      rf_pending_valid <= {rf_pending_valid[3:0], issue && op_control.finish && op_record.rf};
+      // cleared at each start, as a command reads only entries that it writes
+      rf_pending_valid <= cmd_start ? '0 : {rf_pending_valid[3:0], issue && op_control.finish && op_record.rf};
       rf_pending_address[0] <= op_record.rf_address;
       for (int a = 1; a < 5; a++) begin
         rf_pending_address[a] <= rf_pending_address[a-1];
@@ -417,7 +421,8 @@ module jd_solver #(
 
   // lane operands
   logic [31:0]      broadcast;
-  logic [23:0]      broadcast_word;
+  logic [31:0]      broadcast_odd;
+  logic [47:0]      broadcast_word;
   logic [31:0]      matrix [4];
   logic [47:0]      load_word;
   logic [31:0]      load_low;
@@ -434,8 +439,9 @@ module jd_solver #(
     return {{4{chip[23]}}, chip[23:12], {4{chip[11]}}, chip[11:0]};
   endfunction
 
-  assign broadcast_word = control[3].broadcast_response ? resp_rdata[24 * control[3].broadcast_half +: 24] : chip_rdata[24 * control[3].broadcast_half +: 24];
-  assign broadcast = widen(broadcast_word);
+  assign broadcast_word = control[3].broadcast_response ? resp_rdata : chip_rdata;
+  assign broadcast = widen(broadcast_word[23:0]);
+  assign broadcast_odd = widen(broadcast_word[47:24]);
   assign matrix[0] = f0_rdata[31:0];
   assign matrix[1] = f0_rdata[63:32];
   assign matrix[2] = f1_rdata[31:0];
@@ -491,7 +497,9 @@ module jd_solver #(
       .clk             (lanes_clk),
       .x_matrix        (l < 4 ? matrix[l % 4] : 32'd0),
       .x_broadcast     (broadcast),
+      .x_broadcast_odd (broadcast_odd),
       .x_select        (control[3].x_matrix),
+      .pair            (control[3].pair),
       .y_split         (control[3].y_split),
       .y_address       (control[3].y_address),
       .write_pair      (write_pair),
@@ -941,8 +949,7 @@ module jd_solver #(
 
   assign lanes_enable = busy;
 
-  // the pass is implied by the code list
   logic unused;
-  assign unused = ^{cmd_pass, excluded_index[4], stage8_record.init, stage8_record.init_short, stage8_record.walk, stage8_record.walk_base};
+  assign unused = ^{excluded_index[4], stage8_record.init, stage8_record.init_short, stage8_record.walk, stage8_record.walk_base};
 
 endmodule

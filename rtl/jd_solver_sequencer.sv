@@ -5,6 +5,7 @@ module jd_solver_sequencer #(
   input  logic             rst_n,
   input  logic             start,
   input  logic [1:0]       start_op,
+  input  logic             start_pass,
   input  logic [4:0]       start_count,
   input  logic [63:0]      start_codes,
   input  logic             issue,
@@ -31,7 +32,7 @@ module jd_solver_sequencer #(
   output logic             op_mac,
   output logic             op_x_matrix,
   output logic             op_broadcast_response,
-  output logic             op_broadcast_half,
+  output logic             op_pair,
   output logic             op_conj_x,
   output logic             op_conj_y,
   output logic             op_negate,
@@ -122,6 +123,7 @@ module jd_solver_sequencer #(
   } step_t;
 
   step_t       step;
+  logic        fused;
   logic [15:0] code_set;
   logic [4:0]  count;
   logic [4:0]  block;
@@ -352,7 +354,7 @@ module jd_solver_sequencer #(
     op_mac = 1'b0;
     op_x_matrix = 1'b0;
     op_broadcast_response = 1'b0;
-    op_broadcast_half = 1'b0;
+    op_pair = 1'b0;
     op_conj_x = 1'b0;
     op_conj_y = 1'b0;
     op_negate = 1'b0;
@@ -406,34 +408,35 @@ module jd_solver_sequencer #(
       MATCH_MAC: begin
         op_valid = 1'b1;
         op_chip_read = 1'b1;
-        op_chip_address = {unknown, 3'd0} + 8'(position[4:1]);
-        op_broadcast_half = position[0];
+        op_chip_address = {unknown, 3'd0} + 8'(position[3:0]);
+        op_pair = 1'b1;
         op_mac = 1'b1;
         op_conj_y = 1'b1;
-        op_y_address = position[4:0];
+        op_y_address = {position[3:0], 1'b0};
         for (int l = 0; l < LANES; l++) begin
           op_lanes[l] = 5'(l) < lanes_in_round;
         end
         op_first = position == 6'd0;
-        op_finish = position == 6'd30;
+        op_finish = position == 6'd15;
         op_finish_walk = 1'b1;
         res_round = ROUND_9;
         res_memory = MEMORY_SYMBOL;
         res_address = {unknown, 3'd0};
         res_walk = WALK_PAIR;
         res_walk_base = round_base;
-        position_last = 6'd30;
+        position_last = 6'd15;
       end
 
       CORRELATE_R0, CORRELATE_R1: begin
         op_valid = 1'b1;
         op_response_read = 1'b1;
-        op_response_address = {unknown[3:0], position[4:1]};
+        // R1 pairs chips 2p and 2p + 1 with entries 2p + 16 and 2p + 17
+        op_response_address = step == CORRELATE_R0 ? {unknown[3:0], position[3:0]} : {unknown[3:0], 1'b0, position[2:0]};
         op_broadcast_response = 1'b1;
-        op_broadcast_half = position[0];
+        op_pair = 1'b1;
         op_mac = 1'b1;
         op_conj_x = 1'b1;
-        op_y_address = step == CORRELATE_R0 ? position[4:0] : position[4:0] + 5'd16;
+        op_y_address = step == CORRELATE_R0 ? {position[3:0], 1'b0} : {1'b1, position[2:0], 1'b0};
         for (int l = 0; l < LANES; l++) begin
           op_lanes[l] = 5'(l) < lanes_in_round && (step == CORRELATE_R1 || round_base + 5'(l) <= unknown);
         end
@@ -444,13 +447,13 @@ module jd_solver_sequencer #(
         res_walk = WALK_QUAD;
         res_walk_base = round_base;
         if (step == CORRELATE_R0) begin
-          op_finish = position == 6'd30;
+          op_finish = position == 6'd15;
           res_address = R0_BASE + 8'(triangle(unknown[3:0]));
-          position_last = 6'd30;
+          position_last = 6'd15;
         end else begin
-          op_finish = position == 6'd14;
+          op_finish = position == 6'd7;
           res_address = R1_BASE + {2'b00, unknown[3:0], 2'b00};
-          position_last = 6'd14;
+          position_last = 6'd7;
         end
       end
 
@@ -739,10 +742,10 @@ module jd_solver_sequencer #(
     step_next = IDLE;
     case (step)
       MATCH_LOAD: step_next = MATCH_MAC;
-      MATCH_MAC: step_next = round_base + 5'(LANES) < count ? MATCH_LOAD : IDLE;
+      MATCH_MAC: step_next = fused ? CORRELATE_R0 : round_base + 5'(LANES) < count ? MATCH_LOAD : IDLE;
       CORRELATE_LOAD: step_next = CORRELATE_R0;
       CORRELATE_R0: step_next = CORRELATE_R1;
-      CORRELATE_R1: step_next = round_base + 5'(LANES) < count ? CORRELATE_LOAD : IDLE;
+      CORRELATE_R1: step_next = round_base + 5'(LANES) >= count ? IDLE : fused ? MATCH_LOAD : CORRELATE_LOAD;
       FACTOR_ROW: step_next = FACTOR_C2;
       SOLVE_FORWARD: step_next = SOLVE_BACK;
       SOLVE_BACK: step_next = SOLVE_G;
@@ -756,6 +759,7 @@ module jd_solver_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
+      fused <= 1'b0;
       block <= 5'd0;
       member <= 2'd0;
       filler <= 5'd0;
@@ -770,6 +774,8 @@ module jd_solver_sequencer #(
       member <= 2'd0;
       filler <= 5'd0;
       round_base <= 5'd0;
+      // the first pass match goes on to correlate in every round
+      fused <= start_op == OP_MATCH && !start_pass;
       case (start_op)
         OP_MATCH: step <= MATCH_LOAD;
         OP_CORRELATE: step <= CORRELATE_LOAD;
@@ -855,7 +861,16 @@ module jd_solver_sequencer #(
                 block <= block + 5'd4;
               end
             end
-            MATCH_MAC, CORRELATE_R1: begin
+            MATCH_MAC: begin
+              step <= step_next;
+              if (fused) begin
+                unknown <= round_base;
+              end else begin
+                unknown <= 5'd0;
+                round_base <= round_base + 5'(LANES);
+              end
+            end
+            CORRELATE_R1: begin
               unknown <= 5'd0;
               step <= step_next;
               round_base <= round_base + 5'(LANES);

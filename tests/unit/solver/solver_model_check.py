@@ -84,20 +84,14 @@ def build_case(directory, dump, seed):
         table = [(e << 16) | m for m, e in recips]
         sv.write_hex(os.path.join(directory, f"step{step}.recip.hex"), table + [excluded], 5)
 
-    for number in passes:
-        k = len(codes[number])
-        pass_index = number - 1
+    def put_y(number):
         for n in range(22):
-            for a in range(k):
+            for a in range(len(codes[number])):
                 symbol.put(8 * n + (a >> 1), a & 1, dump["y"][number, n, a])
-        record("match", pass_index, pass_index)
-        if number == 1:
-            for i in range(count):
-                for j in range(count):
-                    if i >= j:
-                        factor.put(sv.R0_BASE + sv.TRIANGLE[i] + (j >> 2), j & 3, dump["R0"][i, j])
-                    factor.put(sv.R1_BASE + 4 * i + (j >> 2), j & 3, dump["R1"][i, j])
-            record("correlate", pass_index, pass_index)
+
+    def run_factor(number):
+        nonlocal recips, excluded
+        k = len(codes[number])
         for i in range(k):
             for j in range(i):
                 factor.put(sv.L0_BASE + sv.TRIANGLE[i] + (j >> 2), j & 3, dump["L0"][number, i, j])
@@ -111,7 +105,10 @@ def build_case(directory, dump, seed):
                 recips[j if row == 0 else 16 + j] = (m, e)
                 if d <= 0:
                     excluded |= 1 << codes[number][j]
-        record("factor", pass_index, pass_index)
+        record("factor", number - 1, number - 1)
+
+    def run_solve(number):
+        k = len(codes[number])
         for n in range(22):
             for a in range(k):
                 symbol.put(8 * n + (a >> 1), a & 1, dump["x"][number, n, a])
@@ -119,7 +116,25 @@ def build_case(directory, dump, seed):
         for a in range(k):
             symbol.put(sv.SCRATCH_BASE + a, 0, dump["w"][number, 0, a])
             symbol.put(sv.SCRATCH_BASE + a, 1, dump["g"][number, a])
-        record("solve", pass_index, pass_index)
+        record("solve", number - 1, number - 1)
+
+    # first pass: match and correlate in one command, factor, solve
+    put_y(1)
+    for i in range(count):
+        for j in range(count):
+            if i >= j:
+                factor.put(sv.R0_BASE + sv.TRIANGLE[i] + (j >> 2), j & 3, dump["R0"][i, j])
+            factor.put(sv.R1_BASE + 4 * i + (j >> 2), j & 3, dump["R1"][i, j])
+    record("match", 0, 0)
+    run_factor(1)
+    run_solve(1)
+
+    # second pass: factor, match over the residual, solve
+    if 2 in passes:
+        run_factor(2)
+        put_y(2)
+        record("match", 1, 1)
+        run_solve(2)
     with open(os.path.join(directory, "commands.txt"), "w") as handle:
         handle.write(f"{len(commands)}\n")
         for line in commands:
@@ -172,6 +187,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "solver", "model"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[4])
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--rtl", default=None, help="folder of the solver RTL, for checks on a changed copy")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, name)))
@@ -180,7 +196,7 @@ def main():
         return 1
     failures = 0
     for lanes in args.lanes:
-        binary = run_solver_tests.build(args.work, lanes)
+        binary = run_solver_tests.build(args.work, lanes, args.rtl)
         for index, name in enumerate(names):
             dump_dir = os.path.join(args.work, "dump", name)
             model = subprocess.run([sys.executable, os.path.join(ROOT, "model", "jd_model.py"), os.path.join(args.cases, name), "--dump", dump_dir],

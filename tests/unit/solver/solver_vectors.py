@@ -51,10 +51,12 @@ def write_hex(path, words, digits):
 
 
 def random_case(rng, count, style):
-    """Responses and chips. 'channel' builds responses from codes and a channel
-    like the builder does; 'random' draws every value freely."""
+    """Responses. 'channel' builds them from codes and a channel as the
+    builder does, 'random' draws every value freely, and 'saturate' gives
+    even codes 1100 and odd codes -1100j on every chip, so that the
+    imaginary parts of R0 and R1 saturate with both signs."""
     responses = []
-    for _ in range(16):
+    for code in range(16):
         if style == "channel":
             taps = [(int(rng.gauss(0, 260)), int(rng.gauss(0, 260))) for _ in range(16)]
             chips = [rng.choice([(1, 0), (0, 1), (-1, 0), (0, -1)]) for _ in range(16)]
@@ -65,6 +67,8 @@ def random_case(rng, count, style):
                     if 0 <= t - w <= 15:
                         acc = ref.cadd(acc, ref.cmul(chips[t - w], taps[w]))
                 response.append((ref.saturate(ref.rnd(acc[0], 2), 12), ref.saturate(ref.rnd(acc[1], 2), 12)))
+        elif style == "saturate":
+            response = [(0, -1100) if code & 1 else (1100, 0)] * 31
         else:
             response = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(31)]
         responses.append(response)
@@ -72,7 +76,7 @@ def random_case(rng, count, style):
 
 
 def random_chips(rng, responses, count, style):
-    if style == "random":
+    if style != "channel":
         return [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(368)]
     chips = [(0, 0)] * 368
     level = 60
@@ -89,7 +93,12 @@ def random_chips(rng, responses, count, style):
     return result
 
 
-def build(directory, seed, count, subset, style):
+def build(directory, seed, count, subset, style, order="fused"):
+    """Commands of both passes in the field's order. The first pass runs the
+    fused match and correlate (or, with order 'separate', a match-only
+    command and the correlate command), then factor and solve. The second
+    pass runs factor, match and solve, so that match overwrites the register
+    files between factor and solve."""
     rng = random.Random(seed)
     responses = random_case(rng, count, style)
     chips = [random_chips(rng, responses, count, style), random_chips(rng, responses, count, style)]
@@ -119,7 +128,6 @@ def build(directory, seed, count, subset, style):
     excluded = 0
 
     def record(op, pass_index, codes, chip_index):
-        nonlocal factor, symbol
         step = len(commands)
         code_word = 0
         for a, code in enumerate(codes):
@@ -131,20 +139,22 @@ def build(directory, seed, count, subset, style):
         table = [(recip[1] << 16) | recip[0] for recip in recips]
         write_hex(os.path.join(directory, f"step{step}.recip.hex"), table + [excluded], 5)
 
-    def run_pass(pass_index, codes, chip_index, r0, r1):
-        nonlocal recips, excluded
-        k = len(codes)
+    def put_y(codes, chip_index):
         y = ref.match(responses, chips[chip_index], codes)
         for n in range(22):
-            for a in range(k):
+            for a in range(len(codes)):
                 symbol.put(8 * n + (a >> 1), a & 1, y[n][a])
-        record("match", pass_index, codes, chip_index)
-        if pass_index == 0:
-            for (i, j), value in r0.items():
-                factor.put(R0_BASE + TRIANGLE[i] + (j >> 2), j & 3, value)
-            for (i, j), value in r1.items():
-                factor.put(R1_BASE + 4 * i + (j >> 2), j & 3, value)
-            record("correlate", pass_index, codes, chip_index)
+        return y
+
+    def put_correlations(r0, r1):
+        for (i, j), value in r0.items():
+            factor.put(R0_BASE + TRIANGLE[i] + (j >> 2), j & 3, value)
+        for (i, j), value in r1.items():
+            factor.put(R1_BASE + 4 * i + (j >> 2), j & 3, value)
+
+    def run_factor(pass_index, codes, chip_index, r0, r1):
+        nonlocal recips, excluded
+        k = len(codes)
         l0, l1, c2, table, excluded = ref.factor(r0, r1, codes)
         for (i, j), value in l0.items():
             factor.put(L0_BASE + TRIANGLE[i] + (j >> 2), j & 3, value)
@@ -157,7 +167,11 @@ def build(directory, seed, count, subset, style):
             slot = index if index < k else 16 + index - k
             recips[slot] = recip
         record("factor", pass_index, codes, chip_index)
-        result = ref.solve(y, r1, codes, l0, l1, c2, table)
+        return l0, l1, c2, table
+
+    def run_solve(pass_index, codes, chip_index, y, r1, factors):
+        k = len(codes)
+        result = ref.solve(y, r1, codes, *factors)
         for n in range(22):
             for a in range(k):
                 symbol.put(8 * n + (a >> 1), a & 1, result["x"][n][a])
@@ -165,14 +179,28 @@ def build(directory, seed, count, subset, style):
             symbol.put(SCRATCH_BASE + j, 0, result["w"][0][j])
             symbol.put(SCRATCH_BASE + j, 1, result["g"][j])
         record("solve", pass_index, codes, chip_index)
-        return excluded
 
+    codes = list(range(count))
     r0, r1 = ref.correlate(responses, count)
-    first = run_pass(0, list(range(count)), 0, r0, r1)
+    y = put_y(codes, 0)
+    if order == "fused":
+        put_correlations(r0, r1)
+        record("match", 0, codes, 0)
+    else:
+        record("match", 1, codes, 0)
+        put_correlations(r0, r1)
+        record("correlate", 0, codes, 0)
+    factors = run_factor(0, codes, 0, r0, r1)
+    run_solve(0, codes, 0, y, r1, factors)
+
     if subset:
-        run_pass(1, subset, 1, r0, r1)
+        factors = run_factor(1, subset, 1, r0, r1)
+        y = put_y(subset, 1)
+        record("match", 1, subset, 1)
+        run_solve(1, subset, 1, y, r1, factors)
+
     with open(os.path.join(directory, "commands.txt"), "w") as handle:
         handle.write(f"{len(commands)}\n")
         for line in commands:
             handle.write(line + "\n")
-    return first
+    return commands

@@ -307,6 +307,46 @@ module tb_jd_solver;
     end
   end
 
+  // a command reads only register-file entries that it has written itself
+  logic [31:0] rf_written [LANES];
+  logic [4:0]  rf_read_address;
+  int          rf_errors = 0;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (cmd_start) begin
+        rf_written[l] <= '0;
+      end else begin
+        if (dut.write_low[l]) begin
+          rf_written[l][2 * dut.write_pair] <= 1'b1;
+        end
+        if (dut.write_high[l]) begin
+          rf_written[l][2 * dut.write_pair + 1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic logic entry_ready(input int lane, input logic [4:0] address);
+    logic through;
+    through = address[4:1] == dut.write_pair && (address[0] ? dut.write_high[lane] : dut.write_low[lane]);
+    return rf_written[lane][address] || through;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n && dut.control[3].mac) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dut.control[3].lanes[l]) begin
+          rf_read_address = dut.control[3].y_split ? {dut.control[3].y_address[4:2], 2'(l % 4)} : dut.control[3].y_address;
+          if (!entry_ready(l, rf_read_address) || (dut.control[3].pair && !entry_ready(l, {rf_read_address[4:1], 1'b1}))) begin
+            $display("ERROR lane %0d reads register-file entry %0d before the command wrote it at %0t", l, rf_read_address, $time);
+            rf_errors <= rf_errors + 1;
+          end
+        end
+      end
+    end
+  end
+
   // expected images
   logic [63:0] expect_f0 [256];
   logic [63:0] expect_f1 [256];
@@ -416,6 +456,7 @@ module tb_jd_solver;
       compare(step, op, count);
     end
     $display("QUEUE finish peak %0d init peak %0d", finish_peak, init_peak);
+    errors += rf_errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
