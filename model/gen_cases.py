@@ -235,6 +235,11 @@ CASE_LIST = [
          amplitude=[900, 700, 1200, 900], noise=0, expect=(3, 1, False),
          text="large taps and symbols that saturate chips, responses, y and R0, so that "
               "code 1 is excluded and no code remains for the second pass"),
+    dict(name="excluded_gap", seed=4001, K=16, cells=[0] * 16, qam=[0] * 16, profiles=("short", "echo"),
+         twins={3: 2}, amplitude=[1600] + [70] * 15, noise=60, expect=(1, 1, True),
+         text="one strong code against fifteen weak serving cell codes, with code 3 equal to code 2, so "
+              "that code 3 is excluded in the first pass and the second pass list of fourteen codes "
+              "skips it"),
 ]
 
 # one field at many thresholds

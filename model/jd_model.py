@@ -449,12 +449,13 @@ SOLVE_CYCLES = {
 
 def match_cycles(count, lanes):
     rounds = -(-count // lanes)
-    return 16 * count + 682 * rounds + 14 + lanes
+    return 16 * count + 352 * rounds + 14 + lanes
 
 
-def correlate_cycles(count, lanes):
+# match 1 and correlate as one command, with one load a round
+def first_pass_cycles(count, lanes):
     rounds = -(-count // lanes)
-    return 16 * count + sum(46 * count - 31 * r * lanes for r in range(rounds)) + 14 + lanes
+    return 16 * count + sum(352 + 24 * count - 16 * r * lanes for r in range(rounds)) + 14 + lanes
 
 
 def decide_cycles(count, excluded):
@@ -474,15 +475,16 @@ def estimate_cycles(field, lanes=4):
 
     cycles = 6
     cycles += 32 * count + 28 + 22 * both_cells
-    cycles += match_cycles(count, lanes) + correlate_cycles(count, lanes)
+    cycles += first_pass_cycles(count, lanes)
     cycles += FACTOR_CYCLES[count - 1] + SOLVE_CYCLES[lanes][count - 1]
     cycles += decide_cycles(count, excluded) + 1
 
     if field["second_pass"]:
         remaining = len(field["remaining"])
-        cycles += 387 * len(field["detected"]) + 3
+        # factor 2 is launched 16 cycles into the cancel and may end after it
+        cycles += max(387 * len(field["detected"]) + 3, FACTOR_CYCLES[remaining - 1] + 16)
         cycles += match_cycles(remaining, lanes)
-        cycles += FACTOR_CYCLES[remaining - 1] + SOLVE_CYCLES[lanes][remaining - 1]
+        cycles += SOLVE_CYCLES[lanes][remaining - 1]
         cycles += 22 * remaining + 8
     else:
         cycles += 22 * count + 6

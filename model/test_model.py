@@ -24,19 +24,19 @@ ABOVE_LIMIT = {
 # LAST_FIELD in the testbench runs workload, codes and thresholds, where the demapper is always
 # ready, at LANES 4 and with the testbench's hatchetfish_jd instance set to LANES 5 and 6
 MEASURED_CYCLES = [
-    (4, "wl_1_15", 27867),
-    (4, "wl_8_8", 24000),
-    (4, "wl_15_1", 22842),
-    (4, "wl_none", 16224),
-    (4, "wl_all", 16202),
-    (4, "one_code", 1395),
-    (4, "full_both", 25127),
-    (4, "excluded", 4855),
-    (4, "thr_433", 4371),
-    (5, "wl_1_15", 27004),
-    (5, "threshold", 8028),
-    (6, "wl_1_15", 25963),
-    (6, "threshold", 7233),
+    (4, "wl_1_15", 23531),
+    (4, "wl_8_8", 19783),
+    (4, "wl_15_1", 19819),
+    (4, "wl_none", 13582),
+    (4, "wl_all", 13560),
+    (4, "one_code", 1009),
+    (4, "full_both", 20028),
+    (4, "excluded", 3974),
+    (4, "thr_433", 3468),
+    (5, "wl_1_15", 23087),
+    (5, "threshold", 6552),
+    (6, "wl_1_15", 22547),
+    (6, "threshold", 6143),
 ]
 
 

@@ -366,4 +366,32 @@ module jd_core #(
   assign symbol_wdata = solver_symbol_wdata;
   assign symbol_wmask = solver_symbol_wmask;
 
+`ifndef SYNTHESIS
+  // port sharing checks
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert ($onehot0({control_data_en, builder_data_en, cancel_data_en, solver_chip_request && !solver_pass}))
+        else $error("data memory requested by two units");
+      assert ($onehot0({builder_response_en, cancel_response_en, solver_response_request}))
+        else $error("response memory requested by two units");
+      assert ($onehot0({decision_residual_en, cancel_residual_en, solver_chip_request && solver_pass}))
+        else $error("residual memory requested by two units");
+      assert ($onehot0({solver_symbol_request, decision_symbol_en, cancel_symbol_en, out_symbol_en}))
+        else $error("symbol memory requested by two units");
+      assert (!((cancel_busy || out_reading) && (solver_symbol_request || solver_chip_request || solver_response_request)))
+        else $error("solver used a shared memory while the cancel or output 1 ran");
+    end
+  end
+`endif
+
 endmodule

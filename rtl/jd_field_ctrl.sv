@@ -43,7 +43,6 @@ module jd_field_ctrl (
 );
 
   localparam logic [1:0] MATCH = 2'd0;
-  localparam logic [1:0] CORRELATE = 2'd1;
   localparam logic [1:0] FACTOR = 2'd2;
   localparam logic [1:0] SOLVE = 2'd3;
   localparam logic [63:0] ALL_CODES = 64'hfedcba9876543210;
@@ -53,14 +52,12 @@ module jd_field_ctrl (
     HEADER,
     BUILD,
     MATCH_FIRST,
-    CORRELATE_FIRST,
     FACTOR_FIRST,
     SOLVE_FIRST,
     DECIDE,
     OUTPUT_FIRST,
     CANCEL,
     MATCH_SECOND,
-    FACTOR_SECOND,
     SOLVE_SECOND,
     OUTPUT_WAIT,
     OUTPUT_SECOND,
@@ -73,6 +70,9 @@ module jd_field_ctrl (
   logic [15:0] active;
   logic [15:0] remaining;
   logic [15:0] excluded_second;
+  logic        factor_launch;
+  logic        factor_started;
+  logic        factor_done;
   logic        second_pass;
   logic [4:0]  list_step;
   logic [63:0] list_codes;
@@ -86,8 +86,8 @@ module jd_field_ctrl (
   assign remaining = active & ~detected & ~excluded_first;
   assign second_pass = detected != 16'd0 && remaining != 16'd0;
 
-  assign solver_start = launch && state inside {MATCH_FIRST, CORRELATE_FIRST, FACTOR_FIRST, SOLVE_FIRST,
-                                                MATCH_SECOND, FACTOR_SECOND, SOLVE_SECOND};
+  assign solver_start = factor_launch ||
+                        (launch && state inside {MATCH_FIRST, FACTOR_FIRST, SOLVE_FIRST, MATCH_SECOND, SOLVE_SECOND});
   assign builder_start = launch && state == BUILD;
   assign decision_start = launch && state == DECIDE;
   assign cancel_start = launch && state == CANCEL;
@@ -95,8 +95,7 @@ module jd_field_ctrl (
 
   always_comb begin
     case (state)
-      CORRELATE_FIRST: solver_op = CORRELATE;
-      FACTOR_FIRST, FACTOR_SECOND: solver_op = FACTOR;
+      FACTOR_FIRST, CANCEL: solver_op = FACTOR;
       SOLVE_FIRST, SOLVE_SECOND: solver_op = SOLVE;
       default: solver_op = MATCH;
     endcase
@@ -105,7 +104,8 @@ module jd_field_ctrl (
   // valid in the cycle of status_valid, when the link loads it
   assign status_data = {field_count + 16'd1, field_cycles, excluded_first | excluded_second, detected};
 
-  assign solver_pass = state inside {MATCH_SECOND, FACTOR_SECOND, SOLVE_SECOND};
+  // factor 2 starts in the cancel, so the second pass parameters hold from there on
+  assign solver_pass = state inside {CANCEL, MATCH_SECOND, SOLVE_SECOND};
   assign solver_count = solver_pass ? list_count : code_count;
   assign solver_codes = solver_pass ? list_codes : ALL_CODES;
 
@@ -126,6 +126,9 @@ module jd_field_ctrl (
       threshold <= 16'd0;
       excluded_first <= 16'd0;
       excluded_second <= 16'd0;
+      factor_launch <= 1'b0;
+      factor_started <= 1'b0;
+      factor_done <= 1'b0;
       out_send <= 16'd0;
       out_zero <= 16'd0;
       out_second <= 1'b0;
@@ -133,6 +136,7 @@ module jd_field_ctrl (
       out_last <= 1'b0;
     end else begin
       launch <= 1'b0;
+      factor_launch <= 1'b0;
       field_take <= 1'b0;
       field_release <= 1'b0;
       status_valid <= 1'b0;
@@ -173,14 +177,8 @@ module jd_field_ctrl (
           end
         end
 
+        // match 1 and correlate in one command
         MATCH_FIRST: begin
-          if (solver_done) begin
-            state <= CORRELATE_FIRST;
-            launch <= 1'b1;
-          end
-        end
-
-        CORRELATE_FIRST: begin
           if (solver_done) begin
             state <= FACTOR_FIRST;
             launch <= 1'b1;
@@ -224,25 +222,28 @@ module jd_field_ctrl (
           end
         end
 
+        // factor 2 alongside the cancel and output 1
         CANCEL: begin
-          if (!launch && !cancel_busy && !out_reading && list_step == 5'd0) begin
+          if (list_step == 5'd0 && !factor_started) begin
+            factor_launch <= 1'b1;
+            factor_started <= 1'b1;
+          end
+          if (solver_done) begin
+            factor_done <= 1'b1;
+            excluded_second <= solver_excluded & remaining;
+          end
+          if (!launch && !cancel_busy && !out_reading && (factor_done || solver_done)) begin
             state <= MATCH_SECOND;
             launch <= 1'b1;
+            factor_started <= 1'b0;
+            factor_done <= 1'b0;
           end
         end
 
         MATCH_SECOND: begin
           if (solver_done) begin
-            state <= FACTOR_SECOND;
-            launch <= 1'b1;
-          end
-        end
-
-        FACTOR_SECOND: begin
-          if (solver_done) begin
             state <= SOLVE_SECOND;
             launch <= 1'b1;
-            excluded_second <= solver_excluded & remaining;
           end
         end
 

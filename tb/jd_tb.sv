@@ -825,8 +825,8 @@ module jd_tb;
 
   // plans
   string workload_cases [5] = '{"wl_1_15", "wl_8_8", "wl_15_1", "wl_none", "wl_all"};
-  string code_cases [9] = '{"one_code", "full_serving", "full_both", "two_tap", "excluded", "qam_edge", "two_codes",
-                            "threshold", "saturate"};
+  string code_cases [10] = '{"one_code", "full_serving", "full_both", "two_tap", "excluded", "qam_edge", "two_codes",
+                             "threshold", "saturate", "excluded_gap"};
   string backpressure_cases [4] = '{"full_both", "one_code", "qam_edge", "saturate"};
   int tear_first [3];
   int tear_second [3];

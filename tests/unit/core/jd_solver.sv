@@ -49,6 +49,10 @@ module jd_solver #(
   int          errors = 0;
   int          ops = 0;
   logic [1:0]  expected_op = 2'd0;
+  logic        expected_pass = 1'b0;
+  int          factor_cycles [16] = '{51, 111, 182, 276, 431, 555, 718, 915, 1241, 1467, 1769, 2110, 2649, 3033,
+                                     3509, 4034};
+  logic [15:0] active;
   logic [15:0] remaining;
   logic [63:0] list;
   int          list_count;
@@ -76,7 +80,8 @@ module jd_solver #(
     $readmemh({dir, "/response.hex"}, response);
     $readmemh({dir, "/residual.hex"}, residual);
     $readmemh({dir, "/meta.hex"}, meta);
-    remaining = (16'hffff >> (16 - meta[4])) & ~meta[2][15:0] & ~meta[6][15:0];
+    active = 16'hffff >> (16 - meta[4]);
+    remaining = active & ~meta[2][15:0] & ~meta[6][15:0];
     list = 64'd0;
     list_count = 0;
     for (int k = 0; k < 16; k++) begin
@@ -86,6 +91,7 @@ module jd_solver #(
       end
     end
     expected_op = 2'd0;
+    expected_pass = 1'b0;
   endtask
 
   task automatic check(input logic condition, input string text);
@@ -178,9 +184,11 @@ module jd_solver #(
       if (!rst_n) begin
         busy <= 1'b0;
         expected_op = 2'd0;
+        expected_pass = 1'b0;
       end else if (cmd_start) begin
         check(!busy, "start while busy");
-        check(cmd_op == expected_op, $sformatf("op %0d, expected %0d", cmd_op, expected_op));
+        check(cmd_op == expected_op && cmd_pass == expected_pass,
+              $sformatf("op %0d pass %0d, expected op %0d pass %0d", cmd_op, cmd_pass, expected_op, expected_pass));
         if (cmd_pass) begin
           check(cmd_count == 5'(list_count), $sformatf("pass 2 count %0d, expected %0d", cmd_count, list_count));
           for (int a = 0; a < list_count; a++) begin
@@ -196,26 +204,30 @@ module jd_solver #(
         fork
           begin
             case (cmd_op)
+              // fused command in the first pass, match alone in the second
               2'd0: begin
                 if (!cmd_pass) begin
                   read_responses();
                 end
                 read_chips(cmd_pass);
                 write_symbols(cmd_pass, 1'b1);
-                expected_op = cmd_pass ? 2'd2 : 2'd1;
+                expected_op = cmd_pass ? 2'd3 : 2'd2;
               end
-              2'd1: begin
-                repeat (20) @(posedge clk);
-                expected_op = 2'd2;
-              end
+              // codes outside the pass are marked excluded early in the command. A controller that reads
+              // the set unmasked, or before done, then fails the symbol or status checks.
               2'd2: begin
-                repeat (20) @(posedge clk);
-                excluded <= cmd_pass ? meta[7][15:0] : meta[6][15:0];
-                expected_op = 2'd3;
+                excluded <= 16'd0;
+                repeat (8) @(posedge clk);
+                excluded <= cmd_pass ? ~remaining : ~active;
+                repeat (factor_cycles[cmd_count - 1] - 3 - 8 - 1) @(posedge clk);
+                excluded <= cmd_pass ? meta[7][15:0] | ~remaining : meta[6][15:0] | ~active;
+                @(posedge clk);
+                expected_op = cmd_pass ? 2'd0 : 2'd3;
               end
               default: begin
                 write_symbols(cmd_pass, 1'b0);
-                expected_op = 2'd0;
+                expected_op = !cmd_pass && meta[5] != 0 ? 2'd2 : 2'd0;
+                expected_pass = !cmd_pass && meta[5] != 0;
               end
             endcase
           end
@@ -231,6 +243,7 @@ module jd_solver #(
         if (!rst_n) begin
           busy <= 1'b0;
           expected_op = 2'd0;
+          expected_pass = 1'b0;
           continue;
         end
         busy <= 1'b0;

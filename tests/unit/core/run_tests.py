@@ -28,7 +28,7 @@ CORRUPT = {
     "core": ("symbols.hex", 30),
 }
 
-RESET_POINTS = (3, 40, 700, 1500, 2700, 3500, 4200, 5200)
+RESET_POINTS = (3, 40, 700, 1500, 2700, 3500, 4200, 5200, 5900, 6100, 6150, 6200, 6250, 6300, 6700, 7600, 9000)
 
 
 def file_list(build, unit):
@@ -55,7 +55,7 @@ def run(template, build, unit, plusargs, timeout=120):
               and not re.search(r"%Error|Assertion failed|\$error|BENCH FAIL", text))
     summary = results[0] if results else "no RESULT line"
     return passed, summary + "".join("\n  " + line for line in text.splitlines()
-                                     if line.startswith(("FIELD", "PHASE")))
+                                     if line.startswith(("FIELD", "PHASE", "core reset")))
 
 
 def corrupted_copy(source, target, name, index):

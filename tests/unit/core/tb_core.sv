@@ -62,6 +62,7 @@ module tb_core;
   int          phase_cycles [string];
   logic        in_field = 1'b0;
   logic [63:0] status_loaded;
+  string       reset_state;
 
   always #5 clk = !clk;
 
@@ -205,13 +206,15 @@ module tb_core;
     field_ready <= 1'b0;
     if (cut > 0) begin
       repeat (cut) @(posedge clk);
+      reset_state = $sformatf("%s, solver busy %0d, cancel busy %0d, out reading %0d",
+                              dut.u_field_ctrl.state.name(), dut.solver_busy, dut.cancel_busy, dut.out_reading);
       rst_n <= 1'b0;
       cfg_valid <= 1'b0;
       repeat (5) @(posedge clk);
       rst_n <= 1'b1;
       in_field = 1'b0;
       fields = 0;
-      $display("core reset %0d cycles into %s", cut, dir);
+      $display("core reset %0d cycles into %s, in %s", cut, dir, reset_state);
       return;
     end
     wait_cycles = 0;
