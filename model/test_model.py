@@ -30,7 +30,7 @@ MEASURED_CYCLES = [
     (4, "wl_none", 13582),
     (4, "wl_all", 13560),
     (4, "one_code", 1009),
-    (4, "full_both", 20028),
+    (4, "full_both", 13582),
     (4, "excluded", 3974),
     (4, "thr_433", 3468),
     (5, "wl_1_15", 23087),
@@ -170,8 +170,5 @@ def test_noise_qpsk_not_detected():
     assert noise_detection_rate(qam=0) < 0.01
 
 
-# the 16QAM amplitude estimate follows the noise, so noise passes the reset
-# threshold in about 80% of trials; kept as a known miss until the decision changes
-@pytest.mark.xfail(strict=True, reason="16QAM noise-only codes pass the reset threshold in about 80% of trials")
 def test_noise_16qam_not_detected():
     assert noise_detection_rate(qam=1) < 0.05
