@@ -63,10 +63,38 @@ equals ``R1`` and the only error is ``S_1 - S_n`` on the diagonal of rows
 The approximation error against the exact zero-forcing solution is reported
 by the model for every test case (``ERROR`` lines). The pass limit is -30 dB
 of normalized RMS error on the noiseless test channels of ``tests/cases``.
-Six of the 28 cases miss it: the fields with 16 codes from two cells, whose
-Schur complements converge slowly, the two-tap stress channel and a field
-whose chips saturate. ``P = 2`` is what the two factor memories hold, so
-these misses stay open.
+Six of the 29 cases miss it, as the table gives. The four fields with 16
+codes from two cells have Schur complements that converge slowly along the
+field, so reusing the second block row leaves a large diagonal error. The
+two-tap channel is a stress case whose correlations are nearly singular, and
+in ``saturate`` 75 received chips clip at 12 bits, so no solver recovers
+them. ``P = 2`` is what the two factor memories hold, and the cycle budget has
+no room for a third exact block row, so these misses stay open.
+
+.. list-table:: Cases above the -30 dB limit (model, ``model/gen_cases.py``)
+   :header-rows: 1
+
+   * - case
+     - codes
+     - error (dB)
+   * - ``wl_1_15``
+     - 16, both cells
+     - -21.0
+   * - ``wl_8_8``
+     - 16, both cells
+     - -26.7
+   * - ``wl_none``
+     - 16, both cells
+     - -7.2
+   * - ``full_both``
+     - 16, both cells
+     - 0.0
+   * - ``two_tap``
+     - 1
+     - -12.1
+   * - ``saturate``
+     - 4
+     - -10.4
 
 Formats and rounding
 --------------------
