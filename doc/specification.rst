@@ -66,9 +66,11 @@ of normalized RMS error on the noiseless test channels of ``tests/cases``.
 Six of the 29 cases miss it, as the table gives. The four fields with 16
 codes from two cells have Schur complements that converge slowly along the
 field, so reusing the second block row leaves a large diagonal error. The
-two-tap channel is a stress case whose correlations are nearly singular, and
-in ``saturate`` 75 received chips clip at 12 bits, so no solver recovers
-them. ``P = 2`` is what the two factor memories hold, and the cycle budget has
+other two are stress cases: ``two_tap`` sends one code through two equal
+taps 15 chips apart, so each symbol overlaps the next one as strongly as
+itself, and in ``saturate`` 75 received chip components clip at 12 bits and
+the responses, ``y`` and ``R0`` saturate, which exact zero forcing in floating
+point does not. ``P = 2`` is what the two factor memories hold, and the cycle budget has
 no room for a third exact block row, so these misses stay open.
 
 .. list-table:: Cases above the -30 dB limit (model, ``model/gen_cases.py``)
