@@ -201,3 +201,36 @@ bad inputs" lists. ``placed.png`` is the placed design of r12 and
      - 110,025
      - 57.59
      - ``r15_signoff.rst``
+   * - r16
+     - fixed outline, sign-off without bench, DRC and LVS
+     - +0.665
+     - 0.000
+     - +0.006
+     -
+     -
+     - 2,322,779
+     -
+     - 53.14
+     - ``r16_fixed_outline.rst``
+   * - r17
+     - timing of r15 compared with the sign-off's
+     - +0.692
+     -
+     - +0.061
+     -
+     -
+     -
+     -
+     -
+     - ``r17_correlation.rst``
+   * - r18
+     - ECO stage on r15
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - ``r18_eco.rst``
