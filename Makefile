@@ -38,7 +38,7 @@ TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.s
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
-        cts route eco gds routed-checks scan-flush reset-x signoff handoff check-views check-slices clean FORCE
+        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -231,6 +231,12 @@ signoff: $(ECO_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	exit $$status
+
+# the kit's extra DRC rules, which the sign-off configuration leaves out as a
+# release does, once on the closed layout
+drc-extra: $(ECO_DIR)/$(TOP).gds
+	sed '/^\[decks\]/,$$d' signoff/$(TOP).toml > $(BUILD)/$(TOP)_extra_drc.toml
+	signoff run $(BUILD)/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/drc_extra
 
 # hand-off views of the routed block, built from the DEF and GDS in
 # HANDOFF_SOURCE; with SIGNOFF_RUN (a sign-off output folder) the netlists and

@@ -63,3 +63,8 @@ reason = "request and acknowledge of the configuration and status handshakes"
 scheme = "qualified"
 from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
+
+# the kit's extra DRC rules are left out, as at a release of this size; they
+# run once on the closed layout by a sign-off run of its own (runs/)
+[decks]
+extra_rules = false
