@@ -40,7 +40,7 @@ testbench with ``+test=<test>``.
      - hold is repaired and signed off at both the slow and the fast corner
        with 50 ps
      - hold repair with both corners and both modes loaded; sign-off hold
-       slack in run r15 of +0.061 ns at the fast corner and +0.222 ns at the
+       slack in run r20 of +0.030 ns at the fast corner and +0.139 ns at the
        slow corner
    * - R4
      - a reset of the sending domain clears a handshake's data register

@@ -32,21 +32,28 @@ core. The floorplan check reports it at the floorplan, with each flip-flop
 counted as the scan flip-flop that replaces it, after placement and on the
 routed design.
 
-.. list-table:: Utilization counting SRAM halos, run r16
+.. list-table:: Utilization counting SRAM halos
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - stage
-     - utilization
+     - r16, RTL of ``d2a9a5f``
+     - r19 and r20, RTL of ``b933b0c``
    * - floorplan
      - 48.59%
+     - 53.87%
    * - placed
      - 50.34%
+     - 55.78%
    * - routed
-     - see the runs table
+     - 53.14%
+     - 56.55%
 
-The cell area is about 2.5 times the first estimate of 0.70 mm2 for about
-31,000 cells, so the core is about 4.6 mm2 instead of 2.7 mm2.
+The cell area of r20, 1.92 mm2 for 110,069 synthesized cells, is about 2.7
+times the first estimate of 0.70 mm2 for about 31,000 cells, so the core is
+about 4.6 mm2 instead of 2.7 mm2. The second multiplier of each lane, added
+after the outline was fixed, moved the routed utilization from 53.14% to
+56.55%.
 
 SRAM rows
 ---------

@@ -19,7 +19,7 @@ in their records. An empty field was not recorded.
 The checks of ``make checks`` and ``make routed-checks``, the scan flush and
 the reset check were shown to fail on bad inputs, as the record "Checks on
 bad inputs" lists. ``placed.png`` is the placed design of r12 and
-``routed.png`` the routed design of r15, drawn by ``make picture``
+``routed.png`` the routed design of r20, drawn by ``make picture``
 (``flow/picture.tcl``).
 
 .. list-table::
@@ -234,3 +234,25 @@ bad inputs" lists. ``placed.png`` is the placed design of r12 and
      -
      -
      - ``r18_eco.rst``
+   * - r19
+     - new schedule, sign-off without coverage, mutants, DRC and LVS
+     - +0.055
+     - 0.000
+     - +0.030
+     - 2,581 on 1,851 edges
+     - 0
+     - 2,479,113
+     - 125,114
+     - 56.55
+     - ``r19_new_schedule_layout.rst``
+   * - r20
+     - full sign-off from a clean checkout, SIGNOFF PASS
+     - +0.055
+     - 0.000
+     - +0.030
+     - 2,581 on 1,851 edges
+     - 0
+     - 2,479,113
+     - 125,114
+     - 56.55
+     - ``r20_signoff.rst``
