@@ -256,3 +256,14 @@ bad inputs" lists. ``placed.png`` is the placed design of r12 and
      - 125,114
      - 56.55
      - ``r20_signoff.rst``
+   * - r21
+     - release 1.0, SIGNOFF PASS with the release bars, views
+     - +0.055
+     - 0.000
+     - +0.030
+     - 2,581 on 1,851 edges
+     - 0
+     - 2,479,113
+     - 125,114
+     - 56.55
+     - ``r21_release.rst``
