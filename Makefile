@@ -233,9 +233,11 @@ signoff: $(ECO_DIR)/$(TOP).gds
 	exit $$status
 
 # the kit's extra DRC rules, which the sign-off configuration leaves out as a
-# release does, once on the closed layout
+# release does, once on the closed layout; they run on one core and took over
+# three hours at this size, so the time-outs are stretched
+DRC_EXTRA_PATIENCE ?= 8
 drc-extra: $(ECO_DIR)/$(TOP).gds
-	sed '/^\[decks\]/,$$d' signoff/$(TOP).toml > $(BUILD)/$(TOP)_extra_drc.toml
+	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP).toml; } > $(BUILD)/$(TOP)_extra_drc.toml
 	signoff run $(BUILD)/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/drc_extra
 
 # hand-off views of the routed block, built from the DEF and GDS in
