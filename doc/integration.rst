@@ -9,10 +9,8 @@ supply grid over it on TopMetal2. Ports and registers are specified in the
 interface document, and the block's clocking in the specification (sections
 Clocks, resets and modes, and Timing plan).
 
-Figures marked "release" are filled in from the release run. Every other
-figure names the run that made it. Run r15 was laid out on an earlier outline
-(4,158.24 x 1,039.50 um) than the fixed one below, so its clock and port
-figures show the order of magnitude to expect, not the release values.
+The figures come from run r21, the release run, and from the views made of
+its layout, unless they name another run.
 
 Outline and pins
 ----------------
@@ -62,7 +60,7 @@ Supplies and the chip grid
 
 ``VDD`` and ``VSS`` are pins on TopMetal1. They are straps 3.0 um wide at a
 pitch of 50.4 um that run north to south over the whole core, alternating
-between the two nets. In run r15 each net had 82 straps. Inside the block the
+between the two nets. In run r21 ``VDD`` had 86 straps and ``VSS`` 85. Inside the block the
 straps feed Metal5 straps over the SRAMs and the Metal1 rails of the cell
 rows. Nothing of the block is drawn on TopMetal2.
 
@@ -78,22 +76,18 @@ part of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - figure
-     - r15
-     - release
+     - r21
    * - power on the sustained workload
-     - 94.9 mW
-     - (release run)
+     - 106.0 mW
    * - drop on VDD inside the block
-     - 0.588 mV (0.05%)
-     - (release run)
+     - 0.459 mV (0.04%)
    * - drop on VSS inside the block
-     - 0.579 mV (0.05%)
-     - (release run)
+     - 0.733 mV (0.06%)
 
-The rest of the 3%, that is 2.95% per rail in run r15, is left for the chip
+The rest of the 3%, that is 2.94% per rail in run r21, is left for the chip
 grid and the package down to the TopMetal1 straps.
 
 Clocks
@@ -132,7 +126,7 @@ clock pin with no driving cell, midway between the early and the late
 arrival. The port registers are those that take or drive a port with a
 budget.
 
-.. list-table:: Clock insertion delay in ns, run r15, ``func``
+.. list-table:: Clock insertion delay in ns, run r21, ``func``
    :header-rows: 1
    :widths: 14 18 14 24 12 18
 
@@ -144,50 +138,49 @@ budget.
      - SRAMs
    * - ``clk``
      - slow
-     - 2.803
-     - 2.783 to 2.881
-     - 0.097
-     - 2.363 to 2.465
+     - 2.837
+     - 2.777 to 2.896
+     - 0.119
+     - 2.407 to 2.476
    * - ``clk``
      - typical
-     - 1.829
-     - 1.805 to 1.877
-     - 0.072
-     - 1.520 to 1.622
+     - 1.850
+     - 1.800 to 1.887
+     - 0.087
+     - 1.570 to 1.631
    * - ``clk``
      - fast
-     - 1.281
-     - 1.258 to 1.312
-     - 0.054
-     - 1.057 to 1.148
+     - 1.294
+     - 1.258 to 1.331
+     - 0.073
+     - 1.098 to 1.156
    * - ``ctrl_clk``
      - slow
-     - 0.366
-     - 0.365 to 0.370
-     - 0.005
+     - 0.364
+     - 0.358 to 0.367
+     - 0.009
      -
    * - ``ctrl_clk``
      - typical
-     - 0.241
-     - 0.240 to 0.244
-     - 0.004
+     - 0.238
+     - 0.234 to 0.240
+     - 0.006
      -
    * - ``ctrl_clk``
      - fast
-     - 0.172
-     - 0.171 to 0.174
-     - 0.003
+     - 0.168
+     - 0.166 to 0.170
+     - 0.005
      -
 
-In run r15, 263 registers took or drove a budgeted port on ``clk`` and 52 on
-``ctrl_clk``. The same figures for the release are in
-``reports/check_views.txt`` of its views (release run). The sign-off reports
-a mean arrival of 2.906 ns for ``clk`` at the slow corner in run r15. That
-figure includes the ``sg13g2_buf_4`` driving cell that the SDC puts on the
-clock pin, which adds 0.103 ns there, and is not the insertion from the pin.
+In run r21, 263 registers took or drove a budgeted port on ``clk`` and 52 on
+``ctrl_clk``. The sign-off reports a mean arrival of 2.941 ns for ``clk`` at
+the slow corner in run r20. That figure includes the ``sg13g2_buf_4`` driving
+cell that the SDC puts on the clock pin, about 0.1 ns there, and is not the
+insertion from the pin.
 
-The clock pins load the top's tree with 44 fF (``clk``) and 55 fF
-(``ctrl_clk``) at the slow corner.
+The clock pins loaded the top's tree with 44 fF (``clk``) and 55 fF
+(``ctrl_clk``) at the slow corner in run r15; the release was not measured.
 
 Resets
 ------
@@ -280,59 +273,51 @@ must exceed the late mean arrival by the hold uncertainty. The tables are
 read at 0.1 ns transition on data and clock pins and at the 15 fF load. No
 credit is taken for clock reconvergence. In run r15 the check gave
 ``chip_ready`` 0.18 ns less setup margin than the block's own timing at the
-slow corner, 0.15 ns of it that credit, and ``chip_valid`` 6 ps less.
+slow corner, 0.15 ns of it that credit, and ``chip_valid`` 6 ps less; this
+was not compared again for the release.
 
-.. list-table:: Worst port margins in ns, run r15, ``func``
+.. list-table:: Worst port margins in ns, run r21, ``func``
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 46 14 20 20
 
    * - ports
      - clock
      - setup (slow)
      - hold (fast)
-     - release
    * - ``chip_valid``, ``chip_data``
      - ``clk``
-     - 0.974
-     - 0.180
-     - (release run)
+     - 0.920
+     - 0.096
    * - ``chip_ready``
      - ``clk``
-     - 2.531
-     - 0.154
-     - (release run)
+     - 2.724
+     - 0.122
    * - ``desc_valid``, ``desc_data``
      - ``clk``
-     - 1.008
-     - 0.195
-     - (release run)
+     - 0.427
+     - 0.123
    * - ``desc_ready``
      - ``clk``
-     - 2.667
-     - 0.123
-     - (release run)
+     - 2.829
+     - 0.094
    * - ``sym_ready``
      - ``clk``
-     - 1.268
-     - 0.412
-     - (release run)
+     - 1.060
+     - 0.115
    * - ``sym_valid``, ``sym_data``
      - ``clk``
-     - 1.353
-     - 0.413
-     - (release run)
+     - 2.133
+     - 0.148
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``ctrl_clk``
-     - 5.881
-     - 0.111
-     - (release run)
+     - 5.809
+     - 0.101
    * - ``reg_ack``, ``reg_rdata``, ``done_irq``
      - ``ctrl_clk``
-     - 7.142
-     - 0.171
-     - (release run)
+     - 7.118
+     - 0.163
 
-Every budgeted port met its budget at every corner in both modes in run r15.
+Every budgeted port met its budget at every corner in both modes in run r21.
 
 Scan
 ----
@@ -344,20 +329,17 @@ chain lie near the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 30 30 40
 
    * - chains
      - clock
-     - flip-flops, r15
-     - flip-flops, release
+     - flip-flops, r21
    * - 0 to 6
      - ``clk``
-     - 1,864 to 1,865 each
-     - (release run)
+     - 1,980 to 1,981 each
    * - 7
      - ``ctrl_clk``
      - 145
-     - (release run)
 
 In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
 at 50 MHz from the tester. In ``func`` both must be held at 0. ``test_mode``
@@ -494,9 +476,8 @@ It fails on any of these:
 - A file is missing or cannot be read.
 
 It writes ``reports/check_views.txt`` with the clock arrivals and the port
-margins. For run r15 the whole target took about three minutes with three
-threads, and the check failed only on the outline, because r15 has the
-earlier one.
+margins. For run r21 the whole target took about five minutes with three
+threads, and the check passed all 52 items.
 
 Slice placement
 ---------------
@@ -516,18 +497,22 @@ column in bit order and that every lane has the same columns. ``make
 checks`` runs it on the floorplan and the placed design, ``make
 routed-checks`` on the routed design, and ``make check-slices
 DATABASE=FILE`` on any saved layout database. It passed on the routed
-database of run r15.
+database of run r21.
 
 Not signed off or not checked
 -----------------------------
 
-The block is not signed off. Run r15 gave SIGNOFF OPEN, with every check
-passed but the throughput goal, on the earlier outline. Besides that:
+The block is signed off. Run r20 gave SIGNOFF PASS from a clean checkout,
+and the release run r21 gave SIGNOFF PASS with the command's release bars on the
+same layout. The kit's extra DRC rules, which a release of this size leaves
+out, were run once on the layout and stopped at the command's time-out of
+180 minutes without a result, so they are not checked. Besides that:
 
 - Metal density was not checked. The chip's fill decides it.
 - LVS compares the SRAMs as the kit's black boxes.
-- The kit's stricter antenna deck was not run on the block's GDS, and no
-  antenna check has been run on a top with the block in it.
+- The kit's stricter antenna deck found no marker on the block's GDS (run
+  r19), but was not shown failing on a spoiled input. No antenna check has
+  been run on a top with the block in it.
 - The LEF abstract has not been routed to by a top, and no top has been
   timed flat with the block's netlist and SPEF against the Liberty models.
 - The port check uses the mean register arrival in place of the SDC's
