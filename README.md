@@ -182,8 +182,8 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 
 `make signoff` took about 50 minutes in r20 on built stages, and the layout
 from synthesis to GDS about 30 minutes, on eight threads. `.ci/run` installs
-the Python packages that the model needs and runs `make ci` (10 min 45 s from a clean clone with an empty HOME on
-this machine, at commit `2b5cbf8`).
+the Python packages that the model needs and runs `make ci` (11 min 16 s from a clean clone with an empty HOME on
+this machine, at commit `fc54dfd`).
 
 ## Tools
 
