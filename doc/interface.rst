@@ -268,13 +268,14 @@ writes. ``reg_addr[1:0]`` is ignored.
      - ``ID``
      - ro
      - see text
-     - ``[7:0]`` ``LANES``, ``[15:8]`` revision (1), ``[31:16]`` 0x4A44
+     - ``[7:0]`` ``LANES``, ``[15:8]`` revision (2), ``[31:16]`` 0x4A44
    * - 0x04
      - ``CONFIG``
      - rw
-     - 0x00000040
-     - ``[15:0]`` SNR threshold ``THR`` in units of 1/16, applied to
-       16QAM codes as no less than 168 (10.5); other bits read 0
+     - 0x00A80040
+     - ``[15:0]`` SNR threshold ``THR`` (reset 64, that is 4.0);
+       ``[31:16]`` 16QAM floor ``FLOOR`` (reset 168, that is 10.5); both
+       in units of 1/16
    * - 0x08
      - ``LAST_CODES``
      - ro
@@ -297,6 +298,13 @@ writes. ``reg_addr[1:0]`` is ignored.
      - 0
      - ``[0]`` field done interrupt enable
 
+A QPSK code is detected when its SNR estimate reaches ``THR``, and a 16QAM
+code when it reaches the larger of ``THR`` and ``FLOOR`` (see the
+specification, Decide). ``CONFIG`` reads back all 32 bits as written. With
+``FLOOR`` at its reset value the block decides as revision 1 did. Revision 1
+(release 1.1 and earlier) applies a fixed floor of 168, reads
+``CONFIG[31:16]`` as 0 and ignores writes to it.
+
 ``done_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, from a register. When a
 field status arrives from the core in the same cycle as a write of 1 to
 ``IRQ_STATUS[0]``, the bit stays set.
@@ -308,12 +316,15 @@ which the last symbol of the field is accepted, both included.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register block sends ``CONFIG`` to the core over a four-phase handshake
-and starts a new transfer as soon as the previous one completes, so the core
-copy follows every write within a few control cycles. The core samples its
-copy when a field starts, so a write during a field applies from the next
-field on. After a core reset, the core copy is invalid and no field starts
-until one complete transfer has arrived.
+The register block sends all 32 bits of ``CONFIG`` to the core as one word
+over a four-phase handshake and starts a new transfer as soon as the previous
+one completes, so the core copy follows every write within a few control
+cycles. The core takes ``THR`` and ``FLOOR`` from the same transfer and
+samples both when a field starts, so a field never uses a threshold and a
+floor from two different writes. A write during a field applies from the next
+field on, and the field in progress finishes with the values it started with.
+After a core reset, the core copy is invalid and no field starts until one
+complete transfer has arrived.
 
 Field status transfer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -341,14 +352,16 @@ then waits for a synchronized low acknowledge before it starts a transfer.
    * - ``rst_n`` alone
      - The field in progress and both field buffers are dropped.
        ``chip_ready``, ``desc_ready`` and ``sym_valid`` are low during reset.
-       The configuration copy becomes invalid and the field count returns to 0.
+       The configuration copy (``THR`` and ``FLOOR``) becomes invalid and the
+       field count returns to 0.
        The next chip beat and the next descriptor word after the reset start a
        new field, so the channel estimator must restart both streams at a field
        boundary. Registers in the control domain keep their values.
    * - ``ctrl_rst_n`` alone
-     - Registers return to their reset values and ``done_irq`` falls. The core
-       finishes its field; its next status transfer updates the registers as
-       usual. The core keeps its configuration copy until a transfer of the
+     - Registers return to their reset values (``CONFIG`` to 0x00A80040) and
+       ``done_irq`` falls. The core finishes its field; its next status
+       transfer updates the registers as usual. The core keeps its
+       configuration copy, ``THR`` and ``FLOOR``, until a transfer of the
        reset ``CONFIG`` value arrives.
 
 Test ports

@@ -338,10 +338,11 @@ For each active code that is not excluded, over its 22 first pass symbols
     Eerr  = sum of ((xI - sI)^2 + (xQ - sQ)^2) >> 6
     Esig  = sum of (sI^2 + sQ^2) >> 6
     QPSK:  T = THR
-    16QAM: T = max(THR, 168)
+    16QAM: T = max(THR, FLOOR)
     detected = 16 Esig >= T * Eerr
 
-``THR`` is the threshold copied from ``CONFIG`` at the start of the field.
+``THR`` and ``FLOOR`` are the threshold and the 16QAM floor copied together
+from ``CONFIG`` at the start of the field.
 ``>>`` is a floor shift of a non-negative value, applied to each symbol's
 term before the sum. ``|x|`` of -32768 is 32768, and a component of exactly 0
 slices as positive. ``T`` is an unsigned 16-bit value, and the comparison is
@@ -349,14 +350,16 @@ exact (about 49 bits).
 
 The 16QAM levels scale with ``A``, and over 22 symbols the four levels
 quantize Gaussian noise almost as closely as they fit a constellation. Every
-16QAM code is therefore tested against a floor of 168, to keep codes that
-carry only noise from being detected and cancelled. Without the floor such a
-code passes the reset ``THR`` of 64 in about 80% of fields, and with it in
-fewer than 5% (model check ``test_noise_16qam_not_detected``, 500 codes at a
-component RMS of 1000 LSB). Below an amplitude ``A`` of about 100 the floor
-shift of each error term lowers ``Eerr`` noticeably, and noise passes more
-often. QPSK codes have no floor. For a ``THR`` of 168 and above, both
-modulations are tested against ``THR`` itself.
+16QAM code is therefore tested against a floor, to keep codes that carry only
+noise from being detected and cancelled. Without the floor such a code passes
+the reset ``THR`` of 64 in about 80% of fields, and with the reset ``FLOOR``
+of 168 in fewer than 5% (model check ``test_noise_16qam_not_detected``, 500
+codes at a component RMS of 1000 LSB). Below an amplitude ``A`` of about 100
+the floor shift of each error term lowers ``Eerr`` noticeably, and noise
+passes more often. QPSK codes have no floor. For a ``THR`` of ``FLOOR`` and
+above, both modulations are tested against ``THR`` itself, and a ``FLOOR`` of
+0 turns the floor off. Revision 1 of the block (release 1.1 and earlier) has
+no ``FLOOR`` field and tests 16QAM codes against ``max(THR, 168)``.
 
 Cancel
 ~~~~~~

@@ -251,6 +251,16 @@ THR_VALUES = [0, 43, 44, 64, 414, 432, 433, 434, 8140, 8141, 8192, 16384, 32768,
 
 CASE_LIST += [dict(THR_FIELD, name=f"thr_{value}", thr=value, family="thr") for value in THR_VALUES]
 
+# one field at many 16QAM floors, with THR at its reset value
+# The seed and amplitudes give 16QAM ratios of 6028.7, 167.1, 168.2 and 105.1, so that the floors 0, 167,
+# 169 and 65535 each detect other codes than 168 does, and each bit of FLOOR, set or clear, changes the
+# detected codes of some case. The QPSK code is detected at every floor.
+FLOOR_FIELD = dict(seed=504, K=5, cells=[0, 1, 0, 1, 0], qam=[1, 1, 1, 1, 0], profiles=("short", "echo"),
+                   amplitude=[1400, 87, 107, 87, 591], noise=60, expect=None)
+FLOOR_VALUES = [0, 74, 112, 167, 168, 169, 2048, 6030, 8192, 16384, 32768, 65535]
+
+CASE_LIST += [dict(FLOOR_FIELD, name=f"floor_{value}", floor=value, family="floor") for value in FLOOR_VALUES]
+
 
 def case_by_name(name):
     for case in CASE_LIST:
@@ -264,14 +274,15 @@ def case_by_name(name):
 def generate(case):
     field = make_field(case)
     thr = case.get("thr", 64)
-    words, detected, excluded, inter = model.run_field(field["beats"], field["desc"], thr)
-    _, _, _, clean = model.run_field(field["clean_beats"], field["desc"], thr)
+    floor = case.get("floor", model.FLOOR_RESET)
+    words, detected, excluded, inter = model.run_field(field["beats"], field["desc"], thr, floor)
+    _, _, _, clean = model.run_field(field["clean_beats"], field["desc"], thr, floor)
     clean["chips"] = model.unpack_beats(field["clean_beats"])
     db, largest = model.approximation_error(clean)
     responses = inter["responses"]
     peak = max(abs(c) for response in responses for v in response for c in v)
     return {
-        "case": case, "field": field, "thr": thr, "words": words, "detected": detected,
+        "case": case, "field": field, "thr": thr, "floor": floor, "words": words, "detected": detected,
         "excluded": excluded, "inter": inter, "db": db, "largest": largest,
         "response_peak": peak,
         "meta": model.meta_words(words, detected, excluded, inter),
@@ -293,10 +304,14 @@ def expectation_errors(result):
     return errors
 
 
-def threshold_ratios(results):
-    members = [r for r in results if r["case"].get("family") == "thr"]
+def family_ratios(results, family):
+    members = [r for r in results if r["case"].get("family") == family]
     decisions = members[0]["inter"]["decisions"]
     return {k: (16 * d["Esig"], d["Eerr"]) for k, d in sorted(decisions.items())}
+
+
+def threshold_ratios(results):
+    return family_ratios(results, "thr")
 
 
 def threshold_errors(results):
@@ -323,12 +338,45 @@ def threshold_errors(results):
     return errors
 
 
+def floor_errors(results):
+    members = [r for r in results if r["case"].get("family") == "floor"]
+    errors = []
+    for r in members[1:]:
+        if r["field"]["beats"] != members[0]["field"]["beats"] or r["field"]["desc"] != members[0]["field"]["desc"]:
+            errors.append(f"{r['case']['name']}: field differs from {members[0]['case']['name']}")
+    ratios = family_ratios(results, "floor")
+    qam = members[0]["inter"]["descriptor"]["qam"]
+    thr = members[0]["thr"]
+
+    def detected(floor):
+        return {k for k, (signal, error) in ratios.items()
+                if signal >= (max(thr, floor) if qam[k] else thr) * error}
+
+    for r in members:
+        if r["thr"] != thr:
+            errors.append(f"{r['case']['name']}: THR {r['thr']}, the family's is {thr}")
+        if sum(1 << k for k in detected(r["floor"])) != r["detected"]:
+            errors.append(f"{r['case']['name']}: detected codes disagree with the ratios")
+        if r["floor"] != model.FLOOR_RESET and detected(r["floor"]) == detected(model.FLOOR_RESET):
+            errors.append(f"{r['case']['name']}: detects the same codes as the reset floor")
+
+    # a bit stuck at 0 or 1 anywhere on the floor path must change some member's codes
+    for bit in range(16):
+        for level in (0, 1):
+            if not any((r["floor"] >> bit) & 1 != level
+                       and detected(r["floor"]) != detected(r["floor"] ^ (1 << bit)) for r in members):
+                errors.append(f"floor family: FLOOR bit {bit} stuck at {level} changes no detected codes")
+    return errors
+
+
 def write_case(result, folder):
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, "chips.hex"), result["field"]["beats"], 12)
     model.write_hex(os.path.join(folder, "desc.hex"), result["field"]["desc"], 8)
     model.write_hex(os.path.join(folder, "symbols.hex"), result["words"], 10)
     model.write_hex(os.path.join(folder, "meta.hex"), result["meta"], 8)
+    if "floor" in result["case"]:
+        model.write_hex(os.path.join(folder, "floor.hex"), [result["floor"]], 8)
 
 
 def table_rows(results):
@@ -337,7 +385,7 @@ def table_rows(results):
         inter = r["inter"]
         db = "n/a" if r["db"] is None else f"{r['db']:.1f}"
         largest = "n/a" if r["largest"] is None else f"{r['largest']:.1f}"
-        rows.append((r["case"]["name"], str(inter["descriptor"]["K"]), str(r["thr"]),
+        rows.append((r["case"]["name"], str(inter["descriptor"]["K"]), str(r["thr"]), str(r["floor"]),
                      f"{bin(r['detected']).count('1')} ({r['detected']:04x})",
                      f"{bin(r['excluded']).count('1')} ({r['excluded']:04x})",
                      "yes" if inter["second_pass"] else "no", db, largest,
@@ -346,7 +394,7 @@ def table_rows(results):
     return rows
 
 
-HEADER = ("case", "K", "THR", "detected", "excluded", "pass 2", "error dB",
+HEADER = ("case", "K", "THR", "FLOOR", "detected", "excluded", "pass 2", "error dB",
           "max error", "chip RMS", "saturated", "cycles")
 
 
@@ -359,7 +407,9 @@ def readme(results):
         "seeds and must not be edited. ``python3 model/gen_cases.py`` writes them again",
         "and ``python3 model/gen_cases.py --check`` compares a fresh run with them.",
         "",
-        "Every case folder holds four files that the testbench reads.",
+        "Every case folder holds four files that the testbench reads, and the",
+        "``floor_*`` cases a fifth, ``floor.hex``. A case without it is run at the",
+        "reset ``FLOOR`` of 168.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -377,6 +427,8 @@ def readme(results):
         "     - THR, number of symbols, detected mask, excluded mask, K, 1 if the",
         "       second pass runs, and the field cycles of the schedule at 4, 5 and 6",
         "       lanes with the demapper always ready, 8 hex digits each",
+        "   * - ``floor.hex``",
+        "     - ``FLOOR``, one word of 8 hex digits",
         "",
         "Bits that the interface ignores are filled with random values, except in",
         "``one_code``: the upper bits of descriptor words 0 and 18 to 49, the words",
@@ -411,6 +463,22 @@ def readme(results):
             f"it is inverted.")
     text += "".join(f" At THR {thr} code {k} is detected with 16 Esig equal to THR Eerr." for k, thr in ties)
     lines.append("``thr_*``")
+    lines += textwrap.wrap(text, 79, initial_indent="   ", subsequent_indent="   ")
+    lines.append("")
+    ratios = family_ratios(results, "floor")
+    members = [r for r in results if r["case"].get("family") == "floor"]
+    descriptor = members[0]["inter"]["descriptor"]
+    kinds = []
+    for k in sorted(ratios):
+        modulation = "16QAM" if descriptor["qam"][k] else "QPSK"
+        kinds.append(f"{modulation} {'neighbor' if descriptor['cells'][k] else 'serving'}")
+    values = [r["floor"] for r in members]
+    text = (f"One field of {len(ratios)} codes ({', '.join(kinds)}) at THR {members[0]['thr']} and the floors "
+            f"{', '.join(str(v) for v in values[:-1])} and {values[-1]}, named after FLOOR. The codes' ratios "
+            f"16 Esig / Eerr are {', '.join(f'{signal / error:.2f}' for signal, error in ratios.values())}. "
+            f"At every floor but 168 the detected codes differ from those at 168, and every bit of FLOOR, set "
+            f"or clear, changes the detected codes in at least one case when it is inverted.")
+    lines.append("``floor_*``")
     lines += textwrap.wrap(text, 79, initial_indent="   ", subsequent_indent="   ")
     lines.append("")
     lines += [
@@ -477,7 +545,7 @@ def main(argv=None):
 
     results = [generate(case) for case in CASE_LIST]
     print_table(results)
-    errors = [e for r in results for e in expectation_errors(r)] + threshold_errors(results)
+    errors = [e for r in results for e in expectation_errors(r)] + threshold_errors(results) + floor_errors(results)
     for error in errors:
         print(f"FAIL {error}")
     if errors:

@@ -16,7 +16,7 @@ ACC_BITS = 36
 L_FRAC = 13
 X_FRAC = 10
 CHIP_VALUES = ((1, 0), (0, 1), (-1, 0), (0, -1))
-QAM_THR_FLOOR = 168
+FLOOR_RESET = 168
 
 
 # integer formats
@@ -328,7 +328,7 @@ def slice_level(value, amplitude, qam):
     return level if value >= 0 else -level
 
 
-def decide(symbols, qam, thr):
+def decide(symbols, qam, thr, floor=FLOOR_RESET):
     total = sum(abs(i) + abs(q) for i, q in symbols)
     amplitude = rnd(total * 1489, 16)
     sliced = [(slice_level(i, amplitude, qam), slice_level(q, amplitude, qam)) for i, q in symbols]
@@ -337,7 +337,7 @@ def decide(symbols, qam, thr):
     for (xi, xq), (si, sq) in zip(symbols, sliced):
         e_err += ((xi - si) ** 2 + (xq - sq) ** 2) >> 6
         e_sig += (si ** 2 + sq ** 2) >> 6
-    limit = max(thr, QAM_THR_FLOOR) if qam else thr
+    limit = max(thr, floor) if qam else thr
     detected = 16 * e_sig >= limit * e_err
     return {"SA": total, "A": amplitude, "Esig": e_sig, "Eerr": e_err,
             "detected": detected, "sliced": sliced}
@@ -388,12 +388,13 @@ def output(order):
     return words
 
 
-def run_field(chips, desc_words, thr):
+def run_field(chips, desc_words, thr, floor=FLOOR_RESET):
     """Run one field.
 
     chips: 184 chip beats (48-bit ints) as on chip_data. desc_words: the 50
-    descriptor words. thr: CONFIG threshold. Returns (symbol words in output
-    order, detected mask, excluded mask, intermediates).
+    descriptor words. thr and floor: the THR and FLOOR fields of CONFIG.
+    Returns (symbol words in output order, detected mask, excluded mask,
+    intermediates).
     """
     e = unpack_beats(chips)
     descriptor = parse_descriptor(desc_words)
@@ -406,7 +407,7 @@ def run_field(chips, desc_words, thr):
     decisions = {}
     for k in active:
         if k not in excluded:
-            decisions[k] = decide(first["x"][k], descriptor["qam"][k], thr)
+            decisions[k] = decide(first["x"][k], descriptor["qam"][k], thr, floor)
     detected = [k for k in active if k in decisions and decisions[k]["detected"]]
     remaining = [k for k in active if k not in excluded and k not in detected]
     second_runs = bool(detected) and bool(remaining)
@@ -430,7 +431,7 @@ def run_field(chips, desc_words, thr):
     detected_mask = sum(1 << k for k in detected)
     excluded_mask = sum(1 << k for k in excluded)
     intermediates = {
-        "chips": e, "descriptor": descriptor, "thr": thr, "responses": responses,
+        "chips": e, "descriptor": descriptor, "thr": thr, "floor": floor, "responses": responses,
         "R0": r0, "R1": r1, "passes": [first] + ([second] if second else []),
         "decisions": decisions, "detected": detected, "remaining": remaining,
         "excluded": sorted(excluded), "second_pass": second_runs, "residual": residual,
@@ -541,14 +542,26 @@ def write_hex(path, values, digits):
             handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
-def run_case(folder, thr=None):
+def read_floor(folder):
+    path = os.path.join(folder, "floor.hex")
+    if not os.path.exists(path):
+        return FLOOR_RESET
+    words = read_hex(path)
+    if len(words) != 1 or words[0] > 0xFFFF:
+        raise ValueError(f"{path}: expected one word of at most 16 bits")
+    return words[0]
+
+
+def run_case(folder, thr=None, floor=None):
     chips = read_hex(os.path.join(folder, "chips.hex"))
     desc = read_hex(os.path.join(folder, "desc.hex"))
     if thr is None:
         thr = read_hex(os.path.join(folder, "meta.hex"))[0]
+    if floor is None:
+        floor = read_floor(folder)
     if len(chips) != BEATS or len(desc) != DESC_WORDS:
         raise ValueError(f"{folder}: expected {BEATS} beats and {DESC_WORDS} descriptor words")
-    return run_field(chips, desc, thr)
+    return run_field(chips, desc, thr, floor)
 
 
 def meta_words(words, detected, excluded, intermediates):
@@ -631,12 +644,13 @@ def main(argv=None):
                "first index and index codes by their position in that pass (see "
                "codes.txt). pivot lines are: pass, block row, position, d, M, E. "
                "decide lines are: code, SA, A, Esig, Eerr, detected.")
-    parser.add_argument("case", help="case folder with chips.hex, desc.hex and meta.hex")
+    parser.add_argument("case", help="case folder with chips.hex, desc.hex, meta.hex and an optional floor.hex")
     parser.add_argument("--dump", metavar="DIR", help="write intermediates, one value a line")
     parser.add_argument("--thr", type=int, help="threshold instead of meta.hex word 0")
+    parser.add_argument("--floor", type=int, help="16QAM floor instead of floor.hex, 168 where the case has none")
     args = parser.parse_args(argv)
 
-    words, detected, excluded, inter = run_case(args.case, args.thr)
+    words, detected, excluded, inter = run_case(args.case, args.thr, args.floor)
     name = os.path.basename(os.path.normpath(args.case))
     print(f"FIELD {name} K={inter['descriptor']['K']} detected={detected:04x} "
           f"excluded={excluded:04x} second_pass={int(inter['second_pass'])} symbols={len(words)}")
@@ -650,7 +664,7 @@ def main(argv=None):
 
     status = 0
     expected_path = os.path.join(args.case, "symbols.hex")
-    if args.thr is None and os.path.exists(expected_path):
+    if args.thr is None and args.floor is None and os.path.exists(expected_path):
         expected = read_hex(expected_path)
         meta = read_hex(os.path.join(args.case, "meta.hex"))
         mismatches = [i for i, (a, b) in enumerate(zip(words, expected)) if a != b]

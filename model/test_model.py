@@ -119,6 +119,13 @@ def test_case_files(name):
         assert all(len(line) == digits for line in lines[file]), file
     meta = [int(line, 16) for line in lines["meta.hex"]]
     thr, total, detected, excluded, count, second = meta[:6]
+    floor_path = os.path.join(folder, "floor.hex")
+    case = gen_cases.case_by_name(name)
+    if "floor" in case:
+        with open(floor_path) as handle:
+            assert handle.read().splitlines() == [f"{case['floor']:08x}"]
+    else:
+        assert not os.path.exists(floor_path)
     words = [int(line, 16) for line in lines["symbols.hex"]]
     assert len(lines["chips.hex"]) == 184
     assert len(lines["desc.hex"]) == 50
@@ -172,3 +179,64 @@ def test_noise_qpsk_not_detected():
 
 def test_noise_16qam_not_detected():
     assert noise_detection_rate(qam=1) < 0.05
+
+
+# the programmable 16QAM floor
+
+def noisy_16qam_codes(trials=200):
+    rng = random.Random(11)
+    codes = []
+    for trial in range(trials):
+        spread = 20 + 40 * trial
+        points = [rng.choice((-3, -1, 1, 3)) * 600 for _ in range(2 * jd_model.SYMBOLS)]
+        values = [jd_model.saturate(p + round(rng.gauss(0, spread))) for p in points]
+        codes.append(list(zip(values[0::2], values[1::2])))
+    return codes
+
+
+@pytest.mark.parametrize("floor", [0, 1, 64, 65, 167, 168, 169, 1000, 65535])
+def test_floor_setting(floor):
+    hits = 0
+    for symbols in noisy_16qam_codes():
+        for qam in (0, 1):
+            result = jd_model.decide(symbols, qam, 64, floor)
+            limit = max(64, floor) if qam else 64
+            assert result["detected"] == (16 * result["Esig"] >= limit * result["Eerr"])
+            hits += result["detected"] and qam
+    if floor == 65535:
+        assert hits == 0
+    else:
+        assert 0 < hits < 200
+
+
+def test_floor_default():
+    for symbols in noisy_16qam_codes():
+        for thr in (0, 64, 168, 400):
+            assert jd_model.decide(symbols, 1, thr) == jd_model.decide(symbols, 1, thr, 168)
+
+
+def test_floor_zero_leaves_thr():
+    codes = noisy_16qam_codes()
+    for thr in (0, 64, 300):
+        for symbols in codes:
+            result = jd_model.decide(symbols, 1, thr, 0)
+            assert result["detected"] == (16 * result["Esig"] >= thr * result["Eerr"])
+
+
+FLOOR_CASES = [case["name"] for case in gen_cases.CASE_LIST if case.get("family") == "floor"]
+
+
+@pytest.mark.parametrize("name", FLOOR_CASES)
+def test_floor_case(name):
+    folder = os.path.join(gen_cases.CASES, name)
+    floor = gen_cases.case_by_name(name)["floor"]
+    _, detected, _, inter = jd_model.run_case(folder)
+    assert inter["floor"] == floor
+    _, reset_detected, _, _ = jd_model.run_case(folder, floor=jd_model.FLOOR_RESET)
+    assert (detected == reset_detected) == (floor == jd_model.FLOOR_RESET)
+    qam = sum(1 << k for k, flag in enumerate(inter["descriptor"]["qam"]) if flag)
+    if floor == 0:
+        _, thr_detected, _, _ = jd_model.run_case(folder, floor=inter["thr"])
+        assert detected == thr_detected
+    if floor == 65535:
+        assert detected & qam == 0
