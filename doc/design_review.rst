@@ -122,10 +122,18 @@ testbench with ``+test=<test>``.
        the Schur complement far from convergence, and the first pass misses
        zero forcing by -7 to 0 dB on such fields
      - serious
-     - none yet; more exact rows do not fit the two factor memories or the
-       cycle budget, so the -30 dB limit stays open for these fields
+     - none. The factor memories hold two exact block rows (248 of 256 row
+       words, three need 352), and a third row would lengthen ``wl_1_15``
+       by at least 2,178 cycles against a margin of 469. In floating point
+       ``full_both`` and ``wl_none`` miss with three exact rows as well,
+       and ``wl_8_8`` and ``wl_1_15`` pass with three. ``wl_1_15`` also
+       loses 7.1 dB to the rounding of the R scale and would need a finer
+       one. The -30 dB limit stays open for these fields (specification,
+       "Approximation error")
      - model cases ``full_both``, ``wl_none``, ``wl_1_15``, ``wl_8_8``
-       (expected failures of the approximation check)
+       (expected failures of the approximation check);
+       ``python3 model/approximation.py``, whose floating-point errors a
+       model check holds within 0.5 dB
    * - R15
      - a 16QAM code that carries only noise: the amplitude estimate follows
        the noise, the slicer error stays small, and the code is detected at

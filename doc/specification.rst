@@ -56,47 +56,159 @@ second for every later row:
 
 The coupling block of every row is thus computed from the ``L`` and ``D`` of
 the row above it, so every off-diagonal block of the approximate ``L D L^H``
-equals ``R1`` and the only error is ``S_1 - S_n`` on the diagonal of rows
-``n >= 2``. ``C1`` is not stored: the two substitutions apply it as
-``R1 L0^-H D0^-1`` (see Solve).
+equals ``R1``. The approximate factors multiply out to ``T`` with ``S_1 -
+S_2`` added to every diagonal block from block row 2 on, and with ``P``
+exact block rows to ``T`` with ``S_(P-1) - S_P`` added from block row ``P``
+on. ``C1`` is not stored: the two substitutions apply it as ``R1 L0^-H
+D0^-1`` (see Solve).
 
-The approximation error against the exact zero-forcing solution is reported
-by the model for every test case (``ERROR`` lines). The pass limit is -30 dB
-of normalized RMS error on the noiseless test channels of ``tests/cases``.
-Six of the 29 cases miss it, as the table gives. The four fields with 16
-codes from two cells have Schur complements that converge slowly along the
-field, so reusing the second block row leaves a large diagonal error. The
-other two are stress cases: ``two_tap`` sends one code through two equal
-taps 15 chips apart, so each symbol overlaps the next one as strongly as
-itself, and in ``saturate`` 75 received chip components clip at 12 bits and
-the responses, ``y`` and ``R0`` saturate, which exact zero forcing in floating
-point does not. ``P = 2`` is what the two factor memories hold, and the cycle budget has
-no room for a third exact block row, so these misses stay open.
+Approximation error
+~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Cases above the -30 dB limit (model, ``model/gen_cases.py``)
+The error of the first pass against the exact zero-forcing solution is
+given for every test case by ``python3 model/gen_cases.py`` on the field
+without noise, and by the model's ``ERROR`` lines on the committed field.
+The pass limit is -30 dB of normalized RMS error on the noiseless test
+channels of ``tests/cases``, and six of the 29 cases miss it. ``python3
+model/approximation.py --write`` writes the table "Approximation and
+arithmetic against exact zero forcing", which separates the approximation
+from the arithmetic. It solves the same block ``LDL^H`` in floating point
+with ``P`` exact block rows, runs the model's arithmetic with single steps
+in floating point or with a third exact block row, and counts the memory
+and cycles of a third block row. The figures in this section are taken
+from it unless another command is named. With every block row exact, the
+floating-point solve agrees with exact zero forcing to below -200 dB on
+every case.
+
+.. list-table:: Cases above the -30 dB limit, errors in dB (``python3 model/approximation.py``)
    :header-rows: 1
 
    * - case
      - codes
-     - error (dB)
+     - model
+     - floating point, ``P = 2``
+     - floating point, ``P = 3``
+     - model arithmetic, ``P = 3``
+     - ``P`` for -30 dB in floating point
    * - ``wl_1_15``
      - 16, both cells
      - -21.0
+     - -28.1
+     - -48.9
+     - -26.0
+     - 3
    * - ``wl_8_8``
      - 16, both cells
      - -26.7
+     - -28.8
+     - -47.7
+     - -33.0
+     - 3
    * - ``wl_none``
      - 16, both cells
      - -7.2
+     - -7.3
+     - -15.2
+     - -12.0
+     - 5
    * - ``full_both``
      - 16, both cells
      - 0.0
+     - -0.3
+     - -7.1
+     - -6.8
+     - 8
    * - ``two_tap``
      - 1
      - -12.1
+     - -12.1
+     - -20.5
+     - -20.3
+     - 5
    * - ``saturate``
      - 4
      - -10.4
+     - -80.7
+     - -120.9
+     - -10.4
+     - 1
+
+The four fields with 16 codes from two cells have Schur complements that
+converge slowly along the field, so reusing the second block row leaves a
+large diagonal error. ``full_both`` and ``wl_none`` miss by far at ``P = 2``
+and still at ``P = 3``, and need eight and five exact block rows.
+``wl_8_8`` and ``wl_1_15`` miss by 1.2 and 1.9 dB in floating point at ``P =
+2`` and pass at ``P = 3``.
+
+The factor memories hold two exact block rows. Their map keeps ``R1`` (64
+row words) and ``R0`` (40) for the second pass, and each exact block row
+takes a unit lower triangle (40 row words, laid out as ``R0``) and, from
+block row 2 on, a coupling block (64 row words). ``C1`` is applied through
+``R1`` and ``L0``, and the reciprocals stay in registers. ``P`` exact block
+rows therefore take ``40 + 104 P`` row words: 248 of the 256 at ``P = 2``
+and 352 at ``P = 3``. Reciprocals kept in the memories would add 4 row words
+a block row, and ``P = 2`` would then fill all 256.
+
+A third exact block row would also cost cycles that the budget does not
+have. The factor command at ``K = 16`` takes 7,376 complex products (see
+Phase bounds): 5,456 for the row-wise ``LDL^H`` of the ``2K x 2K`` leading
+matrix and 1,920 for ``C2``. A third block row adds the lower half of the
+next such matrix without its first ``K`` columns, whose values are those of
+the rows of ``C2`` (2,856 products), and the rows of ``C3`` (1,920), so
+12,152 in all. The product bound rises from 1,844 to 3,038 cycles and the
+recurrence bound from 768 to 1,152. The solve command keeps its 16,272
+products and ``46 K`` unknowns, because block row 2 reads ``C2`` and ``L2``
+where it now reads ``C2`` and ``L1``. In ``wl_1_15`` factor 2 (``K' = 15``)
+outlasts the cancel, so both factor commands lengthen the field: by at
+least 1,194 + 984 = 2,178 cycles from the product bounds, and by 4,887 at
+the present ratio of cycles to products, which puts the model's estimate of
+the field at 28,418 cycles. Either figure exceeds the margin of 469 cycles
+to the bound of 24,000.
+
+The arithmetic costs ``wl_1_15`` 7.1 dB (-21.0 against -28.1 dB in
+floating point) and ``wl_8_8`` 2.1 dB. Nearly all of it is the rounding of
+the R scale. With ``y``, ``R0``, ``R1``, the factor values ``V``, the
+pivots ``d`` and ``u``, ``r``, ``g`` and ``q`` in floating point and the
+rest bit-exact, ``wl_1_15`` gives -28.0 dB, while the ``L`` format, the
+reciprocals, the x format and the accumulators' wrap each change it by 0.1
+dB or less. No single R scale step accounts for it: ``y``, ``R0`` and
+``R1``, the factor values and the pivots each gain 2 to 3 dB alone in
+floating point, and the factor values alone rounded, with every other step
+in floating point, lose 5.2 dB. On these fields ``R0`` reaches only 4,662
+of the 32,767 that its 16 bits hold, and the factorization cancels the
+diagonal of code 13, 3,886, to a pivot of 90 (``python3 model/jd_model.py
+tests/cases/wl_1_15 --dump DIR``). A unit of the R scale is therefore a
+large error for the 15 weak codes, which the generator's case list sends
+27 dB below the strong one (amplitudes 70 and 1,600).
+
+With the model's arithmetic a third block row brings ``wl_8_8`` to -33.0
+dB, but ``wl_1_15`` only to -26.0 dB. A finer R scale, the accumulator
+divided by ``2^8`` in the same 16 bits, gives ``wl_1_15`` -25.5 dB at ``P =
+2`` and -31.7 dB at ``P = 3``, so this case needs both. No R scale from
+``2^7`` to ``2^10`` brings ``wl_1_15`` or ``wl_8_8`` below the limit at
+``P = 2``. ``2^8`` worsens ``saturate`` to -0.5 dB. ``2^10`` brings
+``saturate`` to -43.4 dB only because ``R0`` then no longer saturates and
+code 1 is no longer excluded, which is what the case is built to show, and
+it costs ``wl_1_15`` 4.7 dB and leaves ``wl_15_1`` at -30.3 dB.
+
+``two_tap`` sends one code through two equal taps 15 chips apart, so that
+``R1`` is 0.44 of ``R0`` (897 against 2,034 in ``python3
+model/jd_model.py tests/cases/two_tap --dump DIR``). Its Schur complement
+converges slowly, and five exact block rows are needed. The arithmetic costs
+it nothing (-12.1 dB in both). At ``K = 1`` five block rows would take only
+a few row words, but the block computes two at every ``K``.
+
+``saturate`` misses by design. Exact zero forcing sees the same clipped
+chips and saturated responses, but ``y`` and ``R0`` saturate at 16 bits,
+which excludes code 1. On the remaining codes floating point gives -80.7 dB
+at ``P = 2``. Saturation to 16 bits alone, with every other step in
+floating point, gives the model's -10.4 dB, and the model's arithmetic
+without saturation gives -63.8 dB.
+
+These misses stay open. ``full_both`` and ``wl_none`` miss at every ``P``
+that the factor memories hold, ``wl_8_8`` would pass with a third exact
+block row, ``wl_1_15`` only with a third block row and a finer R scale,
+``two_tap`` needs five exact block rows, and ``saturate`` misses by design.
 
 Formats and rounding
 --------------------
