@@ -51,9 +51,13 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/function
 
 # reference model checks and the generated cases
+# the linear algebra runs on one thread: with a thread pool for each solve the
+# checks took twenty times as long on a loaded machine
+MODEL_ENV = PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
+
 model:
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
-	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --check
+	$(MODEL_ENV) python3 -m pytest -q -p no:cacheprovider model
+	$(MODEL_ENV) python3 model/gen_cases.py --check
 
 layout: synth floorplan place checks equivalence early
 

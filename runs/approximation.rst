@@ -234,6 +234,90 @@ the model's arithmetic extended to a third exact block row.
      - < -200
      - 1
      - -61.8
+   * - ``floor_0``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_74``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_112``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_167``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_168``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_169``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_2048``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_6030``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_8192``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_16384``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_32768``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
+   * - ``floor_65535``
+     - -54.3
+     - -58.9
+     - -88.2
+     - < -200
+     - 2
+     - -56.0
 
 Rounding steps
 --------------
