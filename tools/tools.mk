@@ -18,22 +18,33 @@ endef
 pnr_run = $(PNR) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# equivalence of the placed netlist with the RTL, with scan_en held at 0 and
-# the scan outputs taken off both sides
-# the checker refuses paths through links, so it runs in the real folder
+# equivalence of a netlist with the RTL, with scan_en held at 0 and the scan
+# outputs taken off both sides: $(1) is the netlist, $(2) the output folder,
+# $(3) the job templates, read one after the other
+# the checker refuses paths through links, so it runs in the real folder; its
+# exit status and report are judged together afterwards
 define equiv_run
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	$(if $(3),,$(error equiv_run needs a netlist, an output folder and job templates))
+	rm -rf $(2) && mkdir -p $(2)/ref $(2)/net
+	cp -r $(SYNTH_DIR)/stages $(2)/stages
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 scripts/remove_ports.py $(PLACE_DIR)/placed.v $(EQUIV_DIR)/net/netlist.v scan_out
+	    --findings $(2)/ref/findings.txt -o $(2)/ref/ref.v $(SYNTH_RTL) > $(2)/ref.log 2>&1 \
+	    || { tail -20 $(2)/ref.log; exit 1; }
+	python3 scripts/remove_ports.py $(1) $(2)/net/netlist.v scan_out
 	sed -e "s|@TOP@|$(TOP)|; s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQUIV_BUDGET)|" \
-	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1 \
-	    || { tail -20 run.log; exit 1; }
-	tail -1 $(EQUIV_DIR)/run.log
+	    $(3) > $(2)/job.yaml
+	cd "$$(realpath $(2))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_status; }
+	tail -1 $(2)/run.log
+	python3 $(EQUIV_REPORT) $(2) --netlist $(1) --macros "$(MACROS)"
 endef
+
+# the routed netlist also holds antenna diodes, and would hold fill and decap
+# cells if the layout wrote them; these are dropped by name, and a listed cell
+# that drove a net would leave it undriven, which the checker refuses
+EQUIV_ROUTED_JOB = tools/eqcheck_routed.yaml
+
+# report check: exit 0 alone is not taken, every compare point must be proved
+EQUIV_REPORT = tools/equiv_report.py
 
 # unit benches of the core, run by the simulator: {files} is a file list, {top} the bench
 SIM_UNIT = $(SIM) sim -f {files} --top {top}
