@@ -30,6 +30,7 @@ ROUTE_DIR = $(BUILD)/route
 ECO_DIR = $(BUILD)/eco
 CHECK_DIR = $(BUILD)/checks
 EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_ROUTED_DIR = $(BUILD)/equivalence_routed
 STAMP_DIR = $(BUILD)/stamps
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
@@ -37,7 +38,7 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
-.PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
+.PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices clean FORCE
 .DELETE_ON_ERROR:
 
@@ -223,10 +224,12 @@ reset-x:
 	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(NETLIST)
 
 # everything from the RTL to GDS, the sign-off command and the project's own
-# layout and simulation checks; every part runs, and any failure fails the target
+# equivalence, layout and simulation checks; every part runs, and any failure
+# fails the target
 signoff: $(ECO_DIR)/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
@@ -290,10 +293,21 @@ check-views:
 
 # placed netlist against the RTL
 $(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/placed.v $(SYNTH_RTL) $(EQUIV_JOB) scripts/remove_ports.py,$(tool_versions) $(EQUIV_BUDGET))
+	$(call stamp,$(PLACE_DIR)/placed.v $(SYNTH_RTL) $(EQUIV_JOB) $(EQUIV_REPORT) scripts/remove_ports.py,$(tool_versions) $(EQUIV_BUDGET))
 
 $(EQUIV_DIR)/passed: $(STAMP_DIR)/equivalence
-	$(equiv_run)
+	$(call equiv_run,$(PLACE_DIR)/placed.v,$(EQUIV_DIR),$(EQUIV_JOB))
+	touch $@
+
+# routed netlist of the ECO stage against the RTL, the netlist that the
+# sign-off takes, after clock trees, hold repair, routing and antenna diodes
+equivalence-routed: $(EQUIV_ROUTED_DIR)/passed
+
+$(STAMP_DIR)/equivalence_routed: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/$(TOP).v $(SYNTH_RTL) $(EQUIV_JOB) $(EQUIV_ROUTED_JOB) $(EQUIV_REPORT) scripts/remove_ports.py,$(tool_versions) $(EQUIV_BUDGET))
+
+$(EQUIV_ROUTED_DIR)/passed: $(STAMP_DIR)/equivalence_routed
+	$(call equiv_run,$(ECO_DIR)/$(TOP).v,$(EQUIV_ROUTED_DIR),$(EQUIV_JOB) $(EQUIV_ROUTED_JOB))
 	touch $@
 
 # sign-off's early checks on the placed DEF

@@ -190,6 +190,76 @@ registers in a copy of the netlist.
      - ``done_irq is x at 0.600 ns during the control reset, must be 0``;
        ``reset x: 0 passed, 3 failed``, exit status 1
 
+Equivalence of the routed netlist
+---------------------------------
+
+``make equivalence-routed`` passed on the routed netlist of the ECO stage of
+r19, the layout that r20 and r21 signed off, with 1,810 of 1,810 compare
+points proved. Spoiled copies of that netlist, made by ``sed`` in the build
+folder, were run through the same target with ``BUILD`` pointing at them,
+each beside a copy of the synthesis folder of r19. The checker's own lines
+for these runs are kept among the tools' log excerpts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled input
+     - output
+   * - the ``sg13g2_nand2_1`` instance ``_139902_`` (driving ``_043854_``)
+       changed to ``sg13g2_nor2_1``
+     - after 982 s the checker found a difference at
+       ``u_factor0.u_macro.A_DIN[35]`` in cycle 1103 and exited with status
+       1; the report check gave ``FAILED checker exit status 1``, ``FAILED
+       1 differences`` and ``proved 0``
+   * - the unchanged netlist with the proof budget cut to 15 s
+       (``EQUIV_BUDGET=15``)
+     - the checker ran out of time without an answer (exit status 2); the
+       report check gave ``FAILED checker exit status 2`` and ``FAILED no
+       compare points``
+
+Each ended with ``FAIL equivalence build/.../equivalence_routed``, exit
+status 1 from the report check and 2 from make.
+
+The report check (``tools/equiv_report.py``) was then run by hand on copies
+of the passing run's folder whose report was spoiled by a scratch script,
+which is not kept, with the exit status kept at 0. The last row is a real
+report, from a job that lacked the list of cells to drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - spoiled report
+     - output
+   * - 1,809 of 1,810 compare points compared
+     - ``FAILED 1809 of 1810 compare points compared``
+   * - one open point in the netlist
+     - a ``FAILED`` line counting one open point of the netlist
+   * - one RTL point skipped on a combinational loop
+     - a ``FAILED`` line counting one skipped point of the RTL
+   * - the solver's result unknown
+     - a ``FAILED`` line giving the solver's result
+   * - one dropped instance, where the netlist holds two antenna diodes
+     - ``FAILED instances dropped [0, 1], the netlist holds 2 of the ignored
+       cells``
+   * - six SRAMs compared at their pins, where the netlist holds seven
+     - ``FAILED unexpected assumption`` and ``FAILED assumption missing``,
+       naming the count of SRAMs
+   * - no report
+     - a ``FAILED`` line saying that the report is missing
+   * - a job without the list of cells to drop, where the checker passed
+       with exit status 0 after letting the two diodes off by itself
+     - ``FAILED cells let off by the checker's own choice: 2`` and ``FAILED
+       unexpected assumption``, naming the diodes let off
+
+Each ended with ``FAIL equivalence`` and exit status 1. A job whose list of
+cells to drop named a cell with an output (``sg13g2_dlygate4sd3_1``) was
+refused by the checker itself, with exit status 3 and the undriven net
+``net39506`` named. The placed netlist of r19 passed the same report check
+in ``make equivalence`` (1,810 of 1,810 proved). No spoiled placed netlist
+was run.
+
 Views check
 -----------
 

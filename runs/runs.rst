@@ -16,11 +16,11 @@ Runs r01 to r08 used the RTL of the working tree at the time, which held
 changes not yet committed, so they name no commit; r09 and later name theirs
 in their records. An empty field was not recorded.
 
-The checks of ``make checks`` and ``make routed-checks``, the scan flush and
-the reset check were shown to fail on bad inputs, as the record "Checks on
-bad inputs" lists. ``placed.png`` is the placed design of r12 and
-``routed.png`` the routed design of r20, drawn by ``make picture``
-(``flow/picture.tcl``).
+The checks of ``make checks`` and ``make routed-checks``, the equivalence of
+the routed netlist, the scan flush and the reset check were shown to fail on
+bad inputs, as the record "Checks on bad inputs" lists. ``placed.png`` is the
+placed design of r12 and ``routed.png`` the routed design of r20, drawn by
+``make picture`` (``flow/picture.tcl``).
 
 .. list-table::
    :header-rows: 1

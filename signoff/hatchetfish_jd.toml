@@ -35,7 +35,7 @@ reason = "scan chains are stitched after the first global placement"
 
 [[retimed]]
 registers = ["u_core.u_builder.*"]
-reason = "the builder's tap and partial-sum arrays are numbered apart by synthesis and by the RTL reader; the placed netlist is proved equal to the RTL by the flow's equivalence check"
+reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis names them alike but changes the layout's input, so the entry stays until the next layout; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
 
 [[allow]]
 what = "unread_input"

@@ -163,7 +163,7 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: testbench, coverage and mutants, model checks, and the flow through placement with checks, equivalence and the early sign-off |
-| `make signoff` | the whole flow from the RTL to GDS, then the sign-off command on it, the routed floorplan, scan and slice checks, the scan flush and the reset check; it fails if any of them fails |
+| `make signoff` | the whole flow from the RTL to GDS, then the sign-off command on it, the equivalence of the routed netlist with the RTL, the routed floorplan, scan and slice checks, the scan flush and the reset check; it fails if any of them fails |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, the ECO stage and the GDS, each stage redone only when its inputs change |
 | `make eco` | the ECO stage on the routed database: setup, hold and limit repair with incremental routing, the design written unchanged when nothing misses |
 | `make drc-extra` | the kit's extra DRC rules, which the sign-off configuration leaves out as a release does |
@@ -172,6 +172,7 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | `make function` | `signoff run signoff/hatchetfish_jd.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | model self-checks and the comparison of regenerated cases with `tests/cases` |
 | `make layout` | synthesis, floorplan, placement, the floorplan, scan and slice checks, equivalence, early sign-off |
+| `make equivalence-routed` | proof that the routed netlist of the ECO stage equals the RTL, with `scan_en` at 0; it fails on any compare point left unproved |
 | `make routed-checks` | floorplan, scan and slice checks on the routed design |
 | `make check-slices DATABASE=FILE` | the slice column check on any saved layout database |
 | `make scan-flush` | scan shift through every chain of a netlist (`NETLIST`, default the routed one) |
