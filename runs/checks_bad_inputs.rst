@@ -317,3 +317,84 @@ read the DEF of ``HANDOFF_SOURCE``, by its checksum among the run's inputs.
 Given a copy of the r15 sign-off report with that checksum changed, it
 stopped with ``handoff: the sign-off run did not read
 build/r15/flow/route/hatchetfish_jd.def`` and exit status 1.
+
+Testbench of the floor patch (release 1.2)
+------------------------------------------
+
+Each bad design is the RTL with ``eco/floor_rtl.patch`` applied and one more
+change, run in Verilator with ``+test=floors`` and ``+test=registers`` and the
+bench of ``eco/floor_tb.patch``; the spoiled case files were given to the same
+bench. The patched design passes both runs. Every input below failed, with
+the message shown (``+test=floors`` unless the line names another run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - spoiled input
+     - message
+   * - ID revision left at 1
+     - ``BENCH FAIL floors: ID reads 4a440104``. In the sign-off bench, all 12 runs fail with it.
+   * - floor still fixed at 168 in the decision unit (register, read-back and transfer as patched)
+     - ``field 0 (floor_169) symbol 22: got 02ffd5ff5f, expected 04fe3b019e``. In the sign-off bench, only ``run/test=floors`` fails and the 11 release runs pass.
+   * - CONFIG reads ``{16'd0, THR}``
+     - ``CONFIG read-back, register 04 reads 00000040, expected 00a90040``. registers: ``after power-on reset ... expected 00a80040``
+   * - CONFIG read-back of FLOOR[15:8] stuck at 0
+     - registers: ``CONFIG all bits, register 04 reads 00ffffff, expected ffffffff``
+   * - FLOOR write bit 17 taken as bit 17 AND bit 16
+     - registers: ``CONFIG alternate bits, register 04 reads 5a58a5a5, expected 5a5aa5a5``. floors: ``CONFIG read-back ... reads 00480040, expected 004a0040``
+   * - FLOOR reset value 0
+     - ``CONFIG after a control reset, register 04 reads 00000040, expected 00a80040``
+   * - FLOOR register without control reset
+     - same message as above (registers passes)
+   * - FLOOR register set to 168 while ``rst_n`` is low
+     - ``CONFIG during a core reset, register 04 reads 00a8002c, expected 01b1002c``
+   * - first write after a control reset lost (CONFIG leaves reset one cycle after the port)
+     - ``CONFIG written in the first cycle after a control reset, register 04 reads 00a80040, expected 00000000``
+   * - FLOOR applied to QPSK codes too
+     - ``field 2 (floor_65535) symbol 0: got 4001de0543, expected 44fe3b019e``
+   * - 16QAM always tested against FLOOR (no max with THR)
+     - ``field 14 (thr_433) symbol 22: got 0101330110, expected 1101280111``
+   * - core FLOOR bit 4 stuck at 0
+     - ``field 7 (floor_112) symbol 66: ...``
+   * - core FLOOR bit 10 stuck at 1
+     - ``field 1 (floor_0) symbol 22: ...``
+   * - FLOOR not sampled at field start (decision sees the live copy)
+     - ``field 18 (floor_169) symbol 22: got 010012fffd, expected 04fe3b019e`` (write-during-field pair)
+   * - FLOOR taken from the register through a two-flop synchronizer, not from the transfer
+     - ``field 24 (thr_433) symbol 22: ...`` (field started during a control reset)
+   * - FLOOR one transfer behind THR in the core
+     - ``field 30 (thr_0) symbol 22: got 020056002c, expected 0101330110 or, at the other CONFIG, 1101280111`` (tear sweep)
+   * - core copy not invalidated by ``rst_n``
+     - ``field 22 (thr_64) started after a core reset with no configuration transfer``
+   * - sender data from a shadow that the control reset does not reset
+     - ``field 22 (thr_64) symbol 44: got 020056002c, expected 120057002d`` (the reset value did not reach the core)
+   * - sender hold-off removed
+     - ``field 27 (thr_433) symbol 22: ...`` (the field released at once after a control reset ran at the reset value)
+   * - second field buffer never filled while the first is claimed
+     - ``field 16 (thr_8141) ended before the write during it could reach the core``
+   * - CONFIG reaches the sender only 64 control cycles after the last write
+     - ``plan error: the fields never started before the transfer of the word just written, or never after``
+   * - field start delayed 48 cycles
+     - ``field 27 (thr_433) symbol 22: ...``
+   * - bench plan with B = (THR 0, FLOOR 433)
+     - ``plan error: no thr case detects 101``
+   * - ``floor_0/floor.hex`` removed
+     - ``case floor_0: cannot open tests/cases/floor_0/floor.hex``
+   * - ``floor_74/floor.hex`` = 00010000
+     - ``case floor_74: FLOOR 65536 out of range``
+   * - ``floor_112/meta.hex`` THR = 00010040
+     - ``case floor_112: THR 65600 out of range``
+   * - ``thr_64/meta.hex`` detected mask 1
+     - ``plan error: field 12 (thr_64) detects 0001, the thr field at CONFIG 01b00040 detects 0003``
+   * - ``floor_167/meta.hex`` detected mask 0x11
+     - ``plan error: field 18 (floor_169) and field 19 (floor_167) detect the same codes``
+   * - one chip of ``thr_0/chips.hex`` changed
+     - ``plan error: the alternative of field 29 (thr_433) is another field``
+   * - ``thr_0/symbols.hex`` replaced by ``thr_433``'s
+     - ``plan error: field 29 (thr_433) sends the same symbols at both words``
+
+The check that the last chip beat is not accepted while ``ctrl_rst_n`` is
+asserted was not seen failing: its bad design stopped one step earlier, at a
+watchdog. No floor logic was in the sign-off's random mutant draw, so the
+hand-made designs above stand in for floor mutants.
