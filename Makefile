@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco.mk
 
 TOP = hatchetfish_jd
 THREADS ?= 8
@@ -38,7 +39,8 @@ TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.s
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence early picture \
-        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices clean FORCE
+        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices \
+        eco1-src eco1-synth eco1-layout eco1-gds eco1-except eco1-routed-checks eco1-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -188,20 +190,26 @@ checks: $(FLOORPLAN_DIR)/floorplan.odb $(PLACE_DIR)/placed.odb
 	    || { tail -20 $(CHECK_DIR)/slices.log; exit 1; }
 	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*.log
 
-# floorplan, scan and lane columns on the routed design after the ECO stage
+# floorplan, scan and lane columns on a routed design: $(1) is its database,
+# $(2) its DEF and $(3) the report folder
+define routed_checks
+	mkdir -p $(3)
+	env $(LAYOUT_ENV) DATABASE=$(1) DEF=$(2) STAGE=routed \
+	    REPORT=$(3)/floorplan_routed.txt \
+	    $(pnr_run) scripts/check_floorplan.tcl > $(3)/floorplan_routed.log 2>&1 \
+	    || { tail -20 $(3)/floorplan_routed.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(1) REPORT=$(3)/scan_routed.txt \
+	    $(pnr_run) scripts/check_scan.tcl > $(3)/scan_routed.log 2>&1 \
+	    || { tail -20 $(3)/scan_routed.log; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(1) REPORT=$(3)/slices_routed.txt \
+	    $(pnr_run) scripts/check_slices.tcl > $(3)/slices_routed.log 2>&1 \
+	    || { tail -20 $(3)/slices_routed.log; exit 1; }
+	grep -h "^PASS\|^FAIL" $(3)/*_routed.log
+endef
+
+# the same on the routed design after the ECO stage
 routed-checks: $(ECO_DIR)/eco.odb
-	mkdir -p $(CHECK_DIR)
-	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb DEF=$(ECO_DIR)/$(TOP).def STAGE=routed \
-	    REPORT=$(CHECK_DIR)/floorplan_routed.txt \
-	    $(pnr_run) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_routed.log 2>&1 \
-	    || { tail -20 $(CHECK_DIR)/floorplan_routed.log; exit 1; }
-	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb REPORT=$(CHECK_DIR)/scan_routed.txt \
-	    $(pnr_run) scripts/check_scan.tcl > $(CHECK_DIR)/scan_routed.log 2>&1 \
-	    || { tail -20 $(CHECK_DIR)/scan_routed.log; exit 1; }
-	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb REPORT=$(CHECK_DIR)/slices_routed.txt \
-	    $(pnr_run) scripts/check_slices.tcl > $(CHECK_DIR)/slices_routed.log 2>&1 \
-	    || { tail -20 $(CHECK_DIR)/slices_routed.log; exit 1; }
-	grep -h "^PASS\|^FAIL" $(CHECK_DIR)/*_routed.log
+	$(call routed_checks,$(ECO_DIR)/eco.odb,$(ECO_DIR)/$(TOP).def,$(CHECK_DIR))
 
 # lane columns of any saved layout database: make check-slices DATABASE=FILE
 check-slices:
@@ -230,6 +238,112 @@ signoff: $(ECO_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
+
+# functional ECO of release 1.2, made on the routed database of the release
+# (ECO_BASE, by default the one of this build, so a clean checkout builds it
+# first); rtl/ and tb/ stay frozen, and the patches in eco/ apply to a copy
+ECO1_DIR = $(BUILD)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_SYNTH = $(ECO1_DIR)/synth
+ECO1_LAYOUT = $(ECO1_DIR)/layout
+ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_BASE ?= $(ECO_DIR)/eco.odb
+ECO_BASE_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
+
+# bench tests of the ECO, added to the release's as +test=NAME
+ECO1_TESTS ?= floors
+
+eco1-src: $(ECO1_SRC)/design.json
+eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+eco1-layout: $(ECO1_LAYOUT)/eco1.odb
+eco1-gds: $(ECO1_LAYOUT)/$(TOP).gds
+
+# patched copy of the sources, with a design.json that points into it
+$(STAMP_DIR)/eco1-src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO1_TOUCHED)) $(ECO1_PATCHES) scripts/eco_design.py,$(ECO1_PATCHES) $(ECO1_TESTS))
+
+# files outside rtl/ and tb/ that a patch changes, such as unit benches, come too
+ECO1_TOUCHED = $(sort $(foreach patch,$(ECO1_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
+
+$(ECO1_SRC)/design.json: $(STAMP_DIR)/eco1-src
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb design.json $(ECO1_SRC)/
+	for file in $(filter-out rtl/% tb/% design.json,$(ECO1_TOUCHED)); do \
+	    if [ -f $$file ]; then cp --parents $$file $(ECO1_SRC)/ || exit 1; fi; \
+	done
+	for patch in $(ECO1_PATCHES); do \
+	    echo "applying $$patch"; patch --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -p1 < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO1_SRC) $(foreach test,$(ECO1_TESTS),+test=$(test))
+
+# synthesis of the patched RTL with the base's script and settings
+ECO1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
+
+$(STAMP_DIR)/eco1-synth: $(ECO1_SRC)/design.json FORCE
+	$(call stamp,$(ECO1_SRC)/design.json $(ECO1_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO1_RTL)))
+
+$(ECO1_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO1_SYNTH)
+$(ECO1_SYNTH)/$(TOP).v: RTL_FILES = $(ECO1_RTL)
+$(ECO1_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco1-synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(synth_run)
+
+# registers whose function changed, found on drawn values, and their cones
+# from the ECO's netlist; the base netlist with that patch is proved equal to
+# the ECO's netlist, and the patch is then made in the base database, placed,
+# routed and extracted; the base folder holds the base's DEF, netlist and
+# parasitics beside its database
+ECO_BASE_DIR = $(patsubst %/,%,$(dir $(ECO_BASE)))
+
+$(STAMP_DIR)/eco1-layout: $(ECO1_SYNTH)/$(TOP).v $(ECO_BASE) FORCE
+	$(call stamp,$(ECO1_SYNTH)/$(TOP).v $(ECO_BASE_SYNTH) $(ECO_BASE) $(ECO_BASE_DIR)/$(TOP).v $(ECO_BASE_DIR)/parasitics/slow.spef \
+	    scripts/eco_cones.py scripts/scan_flush.py flow/eco_functional.tcl flow/scan.tcl $(ECO_HOOKS) $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+ECO1_CONES = python3 scripts/eco_cones.py --base $(ECO_BASE_SYNTH) --new $(ECO1_SYNTH)/$(TOP).v \
+    --routed $(ECO_BASE_DIR)/$(TOP).v --liberty $(SLOW_LIBS) --cones $(ECO1_LAYOUT)/cones.tcl \
+    --patched $(ECO1_LAYOUT)/patched.v --report $(ECO1_LAYOUT)/cones.txt
+
+# gates that are alike only in drawn values may still differ, so where the
+# proof fails the patch reuses gates of like structure alone
+$(ECO1_LAYOUT)/eco1.odb: $(STAMP_DIR)/eco1-layout
+	rm -rf $(ECO1_LAYOUT) && mkdir -p $(ECO1_LAYOUT)
+	$(ECO1_CONES) --reuse function
+	$(call eco_prove,$(ECO1_LAYOUT)/proof_function,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_LAYOUT)/patched.v) \
+	|| { tail -8 $(ECO1_LAYOUT)/proof_function/run.log; echo "eco1: not proved, so gates are reused by structure alone"; \
+	     $(ECO1_CONES) --reuse structure \
+	     && $(call eco_prove,$(ECO1_LAYOUT)/proof_structure,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_LAYOUT)/patched.v) \
+	     || { tail -20 $(ECO1_LAYOUT)/proof_structure/run.log; exit 1; }; }
+	env $(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) DATABASE=$(ECO_BASE) PARASITICS=$(ECO_BASE_DIR)/parasitics CONES=$(ECO1_LAYOUT)/cones.tcl \
+	    STAGE_DIR=$(ECO1_LAYOUT) $(pnr_run) flow/eco_functional.tcl > $(ECO1_LAYOUT)/log.txt 2>&1 \
+	    || { tail -20 $(ECO1_LAYOUT)/log.txt; exit 1; }
+	$(call routed_timing,$(ECO1_LAYOUT),eco1.odb)
+
+$(ECO1_LAYOUT)/$(TOP).gds: $(ECO1_LAYOUT)/eco1.odb scripts/stream_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO1_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
+
+# the exceptions of [frozen] in the ECO's sign-off configuration
+eco1-except: $(ECO1_LAYOUT)/eco1.odb
+	python3 scripts/eco_except.py $(ECO1_LAYOUT)/instances.txt
+
+eco1-routed-checks: $(ECO1_LAYOUT)/eco1.odb
+	$(call routed_checks,$(ECO1_LAYOUT)/eco1.odb,$(ECO1_LAYOUT)/$(TOP).def,$(ECO1_DIR)/checks)
+
+# the sign-off command on the ECO's configuration, the routed checks, and the
+# scan flush and reset check on the ECO's netlist; every part runs, and any
+# failure fails the target
+# the reset check reads the release's file list from the patched copy, so a
+# file that a patch adds is missing from its RTL run
+eco1-signoff: $(ECO1_LAYOUT)/$(TOP).gds
+	status=0; \
+	signoff run signoff/$(TOP)_eco1.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO1_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-routed-checks || status=1; \
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO1_LAYOUT)/$(TOP).v \
+	    --build $(ECO1_DIR)/scan_flush || status=1; \
+	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO1_LAYOUT)/$(TOP).v \
+	    --rtl-root $(ECO1_SRC) --build $(ECO1_DIR)/reset_x || status=1; \
 	exit $$status
 
 # the kit's extra DRC rules, which the sign-off configuration leaves out as a

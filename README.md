@@ -167,6 +167,9 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, the ECO stage and the GDS, each stage redone only when its inputs change |
 | `make eco` | the ECO stage on the routed database: setup, hold and limit repair with incremental routing, the design written unchanged when nothing misses |
 | `make drc-extra` | the kit's extra DRC rules, which the sign-off configuration leaves out as a release does |
+| `make eco1-layout` | the functional ECO of release 1.2 on the release's routed database (`ECO_BASE`): the patches in `eco/` applied to a copy of `rtl/` and `tb/`, synthesis of the copy, the changed registers' cones proved and copied into the database, placed, routed and extracted in `build/flow/eco1` (run record "Functional ECO of the programmable floor") |
+| `make eco1-signoff` | the sign-off command on `signoff/hatchetfish_jd_eco1.toml`, the routed checks, the scan flush and the reset check on the ECO's layout and netlist |
+| `make eco1-except` | the `[frozen]` exceptions of the ECO's sign-off configuration, from the cells that the ECO added to the clock tree and removed |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the routed block in `build/handoff`, read back by `make check-views` (see the integration notes); `SIGNOFF_RUN` names the sign-off run whose netlists and parasitics it takes |
 | `make check-views` | the views against the RTL ports, the floorplan's pin sides and the port budgets |
 | `make function` | `signoff run signoff/hatchetfish_jd.toml --only lock,design,bench,coverage,mutants` |
