@@ -302,6 +302,13 @@ Checks on bad inputs
      - the first patch of the release change, with gates reused by drawn
        values alone
      - ``NOT-EQUIVALENT`` at ``compare_floor``
+   * - fall-back to reuse by structure
+     - the first patch replaced by the release's netlist, by a wrapper of
+       the cone script outside the repository
+     - the first proof ``NOT-EQUIVALENT`` (after 399 s), the patch made
+       again with 611 new cells and 92 gates reused by structure,
+       ``EQUIVALENT``, and the layout finished: 737 cells added, 357
+       removed, none resized or moved, setup +0.053 ns at ``func``, slow
    * - size of the patch (``eco_cones.py --max-cells``)
      - a bound of 100 on the release patch
      - ``367 new cells, more than 100``, exit 1
