@@ -41,7 +41,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices \
-        eco1-src eco1-synth eco1-layout eco1-gds eco1-equivalence equivalence-given eco1-except eco1-routed-checks eco1-signoff clean FORCE
+        eco1-src eco1-synth eco1-layout eco1-gds eco1-equivalence equivalence-given eco1-handoff eco1-except eco1-routed-checks eco1-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -347,6 +347,13 @@ equivalence-given:
 	@test -f "$(PROOF_NETLIST)" && test -n "$(PROOF_DIR)" || { echo "equivalence-given: give PROOF_NETLIST and PROOF_DIR"; exit 1; }
 	$(call equiv_run,$(PROOF_NETLIST),$(PROOF_DIR),$(EQUIV_JOB) $(EQUIV_ROUTED_JOB))
 
+# hand-off views of the ECO'd block, after make eco1-signoff, read back
+# against the patched RTL and the ECO's configuration
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco1 HANDOFF_SOURCE=$(ECO1_LAYOUT) \
+	    SIGNOFF_RUN=build/signoff/$(TOP)_eco1 \
+	    CHECK_VIEWS_ARGS="--config signoff/$(TOP)_eco1.toml --rtl $(ECO1_SRC)/rtl/$(TOP).sv"
+
 # the exceptions of [frozen] in the ECO's sign-off configuration
 eco1-except: $(ECO1_LAYOUT)/eco1.odb
 	python3 scripts/eco_except.py $(ECO1_LAYOUT)/instances.txt
@@ -422,8 +429,10 @@ endif
 	$(MAKE) --no-print-directory check-views
 
 # the views read back against the RTL, the floorplan and the port budgets
+CHECK_VIEWS_ARGS ?=
+
 check-views:
-	python3 scripts/check_views.py --views $(HANDOFF) --report $(HANDOFF)/reports/check_views.txt
+	python3 scripts/check_views.py --views $(HANDOFF) --report $(HANDOFF)/reports/check_views.txt $(CHECK_VIEWS_ARGS)
 
 # placed netlist against the RTL
 $(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE
