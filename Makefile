@@ -40,7 +40,7 @@ TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.s
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
-        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra handoff check-views check-slices \
+        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         eco1-src eco1-synth eco1-layout eco1-gds eco1-equivalence equivalence-given eco1-handoff eco1-except eco1-routed-checks eco1-signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -383,6 +383,13 @@ DRC_EXTRA_PATIENCE ?= 8
 drc-extra: $(ECO_DIR)/$(TOP).gds
 	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP).toml; } > $(BUILD)/$(TOP)_extra_drc.toml
 	signoff run $(BUILD)/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/drc_extra
+
+# the same deck outside the sign-off command, as KLayout runs it itself in
+# deep mode on several threads; it stands in while the command's own run of
+# the extra rules does not end within a working day on this design
+DRC_STANDIN_THREADS ?= 4
+drc-extra-standin: $(ECO_DIR)/$(TOP).gds
+	python3 scripts/drc_extra.py --gds $< --top $(TOP) --threads $(DRC_STANDIN_THREADS) --out $(BUILD)/drc_extra_standin
 
 # hand-off views of the routed block, built from the DEF and GDS in
 # HANDOFF_SOURCE; with SIGNOFF_RUN (a sign-off output folder) the netlists and

@@ -398,3 +398,12 @@ The check that the last chip beat is not accepted while ``ctrl_rst_n`` is
 asserted was not seen failing: its bad design stopped one step earlier, at a
 watchdog. No floor logic was in the sign-off's random mutant draw, so the
 hand-made designs above stand in for floor mutants.
+
+Extra DRC rules outside the sign-off command
+--------------------------------------------
+
+``scripts/drc_extra.py`` (``make drc-extra-standin``) was given a GDS whose
+top cell ``hatchetfish_jd`` holds one NWell square of 0.3 um, below the
+deck's minimum width. It ran the kit's extra-rules deck in 7 s and stopped
+with ``FAIL drc_extra: 2 markers: NW.a (2)`` and exit status 1. A path to a
+missing GDS stopped it with ``FAIL drc_extra: no GDS at ...``.
