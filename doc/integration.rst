@@ -211,7 +211,7 @@ they are bounded to one core period from the pin, with no hold check.
        asserted. The registers return to their reset values. The streams
        keep running, and the field in progress completes. The core keeps its
        configuration until the reset value of ``CONFIG`` has crossed, and
-       fields that start after that use the reset threshold. A status
+       fields that start after that use the reset threshold and floor. A status
        transfer that the reset cut short can set ``IRQ_STATUS[0]`` once more
        after the reset.
 
@@ -363,6 +363,27 @@ and discard any unfinished field when it sees a new mark, because a core
 reset can end a field without the last-symbol mark (``sym_data[37]``).
 Excluded codes send zeros. The demapper may hold ``sym_ready`` low at any
 time.
+
+Control software
+----------------
+
+The modem's software configures the block through the register port. From
+release 1.2 (ID revision 2) ``CONFIG[31:16]`` holds ``FLOOR``, the lowest SNR
+threshold that a 16QAM code is tested against, in the units of ``THR``. Its
+reset value of 168 gives the decisions of release 1.1, so software that never
+writes it needs no change. A write of ``CONFIG`` takes effect from the next
+field that starts after the word has crossed to the core, and ``THR`` and
+``FLOOR`` always come from the same write. A control reset returns ``CONFIG``
+to 0x00A80040, and the core keeps its copy until that value has crossed. The
+interface document gives the rule and the outcomes. Release 1.1 reads
+``CONFIG[31:16]`` as 0 and applies a fixed floor of 168.
+
+Release 1.2 is a functional ECO of the release 1.1 layout. Its outline, pins
+and pin order, supplies and clock tree are those of release 1.1 but for the
+new flip-flops, so the LEF abstract of the two releases differs only in the
+antenna areas of ``reg_wdata[31:16]``, which the block now reads. ``make
+eco1-handoff`` builds the views of the ECO'd block into
+``build/handoff_eco1``.
 
 Keep-outs
 ---------

@@ -9,14 +9,19 @@ again. It is hardened as one flat block, `hatchetfish_jd`, on IHP SG13G2
 with a 137 MHz core clock, a 61.44 MHz control clock and seven single-port
 SRAMs, at a fixed outline of 4,339.20 x 1,084.86 um.
 
-The sign-off command gives SIGNOFF PASS on the routed design: `make signoff`
-from a clean checkout (run r20, 29 checks) and the release run with the
-command's release bars (run r21, 30 checks), from which release 1.0 was
-declared. Two items stay in `signoff/pending`, so the exit criterion
+The sign-off command gives SIGNOFF PASS on the routed design: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout (run r22, release 1.1) and the
+release run with the command's release bars (run r24), in which the routed
+netlist was also proved equal to the RTL. One item stays in
+`signoff/pending` that the command does not judge, so the exit criterion
 "nothing pending" does not hold in full: the approximation limit against
-exact zero forcing, which the command does not judge, fails on six of the 29
-test cases, and the kit's extra DRC rules, which a release of this size
-leaves out, did not finish within the command's time-out.
+exact zero forcing fails on six of the 29 test cases, for reasons that the
+specification derives (section "Approximation error"). The kit's extra DRC
+rules are described under Release 1.1.
+
+Release 1.2 makes the 16QAM decision floor programmable (`CONFIG[31:16]`)
+as a functional ECO on the layout of release 1.1, with the frozen RTL and
+scripts unchanged and the change as patches in `eco/`.
 
 ![routed layout](runs/routed.png)
 
@@ -39,37 +44,73 @@ last change to `rtl/` is in commit `b933b0c`.
 
 ## Targets and results
 
-The figures come from run r20, `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit `8ffba02` (run record r20), unless the row names
-another run. The runs table and the run records are in
+The figures come from run r24, the release run of release 1.1 at commit
+`ae58165` in a clean checkout (run record r24), unless the row names another
+run. They equal those of r20 and r22 (`runs/signoff.csv`), since the layout
+has not changed since r19. The runs table and the run records are in
 `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| field cycles at 4 lanes, demapper ready | 12000 + 48000/LANES = 24,000, aim 5% below (22,800) | 23,531 (`wl_1_15`, the longest field the schedule allows), 2.0% below | r20, bench `workload` | met; the aim is missed by 731 |
-| lanes | 3 to 6 | 4, the only count that meets the bound | r20 | met |
-| setup in `func` and `shift` at the slow, typical and fast corners, 5% OCV, 0.22 ns uncertainty | 7.30 ns (`clk`), 16.276 ns (`ctrl_clk`), 20 ns in `shift` | worst +0.055 ns (`func`, slow) | r20 | met |
-| hold at the slow, typical and fast corners | 0 at sign-off, 50 ps repaired in the flow | worst +0.030 ns (fast) | r20 | met at sign-off; below the flow's 50 ps |
-| clock trees, port skew, clock slew | the sign-off's bars | 16 of 16 items; skew 0.129 ns, port skew 0.061 ns | r20 | met |
-| slew, capacitance, fanout 8, port buffers | Liberty's and the SDC's | 19 of 19 items | r20 | met |
-| power on the sustained workload | reported | 106.0 mW | r20 | recorded |
-| static IR drop | 3% per rail | 0.061% (0.733 mV), worst rail | r20 | met |
-| DRC (kit decks) and LVS | clean | main decks: no marker (3 of 3 items); LVS 11 of 11 items | r20 | met |
+| field cycles at 4 lanes, demapper ready | 12000 + 48000/LANES = 24,000, aim 5% below (22,800) | 23,531 (`wl_1_15`, the longest field the schedule allows), 2.0% below | r24, bench `workload` | met; the aim is missed by 731 |
+| lanes | 3 to 6 | 4, the only count that meets the bound | r24 | met |
+| setup in `func` and `shift` at the slow, typical and fast corners, 5% OCV, 0.22 ns uncertainty | 7.30 ns (`clk`), 16.276 ns (`ctrl_clk`), 20 ns in `shift` | worst +0.055 ns (`func`, slow) | r24 | met |
+| hold at the slow, typical and fast corners | 0 at sign-off, 50 ps repaired in the flow | worst +0.030 ns (fast) | r24 | met at sign-off; below the flow's 50 ps |
+| clock trees, port skew, clock slew | the sign-off's bars | 16 of 16 items; skew 0.129 ns, port skew 0.061 ns | r24 | met |
+| slew, capacitance, fanout 8, port buffers | Liberty's and the SDC's | 19 of 19 items | r24 | met |
+| power on the sustained workload | reported | 106.0 mW | r24 | recorded |
+| static IR drop | 3% per rail | 0.061% (0.733 mV), worst rail | r24 | met |
+| DRC (kit decks) and LVS | clean | main decks: no marker (3 of 3 items); LVS 11 of 11 items | r24 | met |
 | DRC, the kit's extra rules | clean | not finished: the run stopped at the command's 180-minute time-out on the layout of r19 and r20 | r20 record | open |
-| routing layers | Metal1 to TopMetal1 | wiring on Metal1 to TopMetal1 only | r20, `make routed-checks` | met |
-| equivalence, crossings, structure, gate simulation, RTL check | pass | all pass on the routed netlist | r20 | met |
-| scan shift through every chain | every chain flushes | 8 of 8 chains on the routed netlist | r20, `make scan-flush` | met |
-| control outputs after reset, four states | never unknown | 6 of 6 runs (RTL and routed netlist) | r20, `make reset-x` | met |
-| slice columns | every lane register in its column, in bit order | all in place after routing | r20, `make routed-checks` | met |
-| outline | fixed: die area 4,700,000 to 4,710,000 um2, aspect 3.99 to 4.01 | 4,339.20 x 1,084.86 um, 4,707,425 um2, aspect 4.000 | r20 | met |
-| utilization counting SRAM halos | reported at the floorplan and routed | 53.87% at the floorplan, 56.55% routed | r19, r20 | recorded |
-| cells | about 31,000 estimated; planned size 180,000 | 110,069 synthesized, 125,114 placed | r20 | size check passes; 3.6 times the estimate |
-| testbench | every run passes, field cycles equal to the schedule | 11 runs on the RTL and both netlists; `LAST_FIELD` equal to the model on all 29 cases | r20 | met |
-| mutants | 85% overall, 70% in control | 28 of 30, 20 of 20 | r20 | met; two survivors listed below |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | r20 | met |
+| routing layers | Metal1 to TopMetal1 | wiring on Metal1 to TopMetal1 only | r24, `make routed-checks` | met |
+| equivalence, crossings, structure, gate simulation, RTL check | pass | all pass on the routed netlist | r24 | met |
+| routed netlist against the RTL, the project's own proof | every compare point proved | 1,810 of 1,810 | r24, `make equivalence-routed` | met |
+| scan shift through every chain | every chain flushes | 8 of 8 chains on the routed netlist | r24, `make scan-flush` | met |
+| control outputs after reset, four states | never unknown | 6 of 6 runs (RTL and routed netlist) | r24, `make reset-x` | met |
+| slice columns | every lane register in its column, in bit order | all in place after routing | r24, `make routed-checks` | met |
+| outline | fixed: die area 4,700,000 to 4,710,000 um2, aspect 3.99 to 4.01 | 4,339.20 x 1,084.86 um, 4,707,425 um2, aspect 4.000 | r24 | met |
+| utilization counting SRAM halos | reported at the floorplan and routed | 53.87% at the floorplan, 56.55% routed | r19, r24 | recorded |
+| cells | about 31,000 estimated; planned size 180,000 | 110,069 synthesized, 125,114 placed | r24 | size check passes; 3.6 times the estimate |
+| testbench | every run passes, field cycles equal to the schedule | 11 runs on the RTL and both netlists; `LAST_FIELD` equal to the model on all 29 cases | r24 | met |
+| mutants | 85% overall, 70% in control | 28 of 30, 20 of 20 | r24 | met; two survivors listed below |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | r24 | met |
 | 16QAM code carrying only noise | not detected at the reset threshold | 3.2% of 500 detected (was 82.4%) | `make model` | met |
 | approximation error against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss, down to 0 dB | `make model` | open |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r20 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r24 | met |
+
+## Release 1.1
+
+Release 1.1 is commit `ae58165` on the layout of release 1.0, run r24 (run
+record r24): `make signoff SIGNOFF_ARGS=--release` in the clean checkout of
+r22 gave SIGNOFF PASS with every figure equal to the record, the routed
+netlist was proved equal to the RTL, and the project's own checks passed.
+`make handoff SIGNOFF_RUN=build/signoff/hatchetfish_jd` built the views
+from that run.
+
+Changed since release 1.0:
+
+- `make signoff` also proves the netlist that the sign-off takes, the ECO
+  stage's, equal to the RTL (`make equivalence-routed`): 1,810 of 1,810
+  compare points in 36 s (r24). It fails on any point left unproved or
+  undecided, and was seen failing on a swapped gate and on spoiled reports.
+- The approximation limit is explained case by case (specification,
+  "Approximation error"; `model/approximation.py`), and the pending row
+  gives the cause of each miss.
+- The kit's extra DRC rules ran again with stretched time-outs (r23),
+  together with a stand-in outside the command (`make drc-extra-standin`).
+- The model checks run on one linear-algebra thread (31 s in place of 591 s
+  on a loaded machine).
+
+| exit criterion | figure | run |
+|---|---|---|
+| E1, sign-off passes at every target, nothing pending | SIGNOFF PASS, 29 checks with the release bars; `signoff/pending` holds the approximation row (6 of 29 cases above -30 dB), EXTRA_ROW | r24, r23 |
+| E2, the sustained run meets the cycle bound at the lanes built | 23,531 cycles against 24,000 at four lanes, bench `workload` | r24 |
+| E3, the floorplan check reports the slice columns as met | every lane register in its column in bit order on the routed design, `make routed-checks` | r24 |
+
+Time of the long steps, measured in these runs on eight threads while other
+jobs shared the machine: the layout from synthesis to GDS 21 minutes (r22),
+the sign-off command 51 minutes with eight jobs (r24) and 75 minutes with
+six (r22), EXTRA_TIME
 
 ## Release 1.0
 
@@ -114,12 +155,22 @@ command does not judge: the approximation limit and the extra DRC rules.
 Open, or met with a weakness:
 
 - Approximation (design review R14). Six of the 29 cases miss the -30 dB
-  limit against exact zero forcing: `wl_1_15` -21.0 dB, `wl_8_8` -26.7,
-  `wl_none` -7.2 and `full_both` 0.0 dB (16 codes from two cells, whose Schur
-  complements converge slowly, so reusing the second block row leaves a
-  large diagonal error), and the stress cases `two_tap` -12.1 and
-  `saturate` -10.4 dB. The two factor memories hold two exact block rows, and
-  the cycle budget has no room for a third.
+  limit against exact zero forcing (specification, "Approximation error";
+  figures from `python3 model/approximation.py`, table in
+  `runs/approximation.rst`). `full_both` (0.0 dB) and `wl_none` (-7.2 dB)
+  miss because the factor memories hold two exact block rows; in floating
+  point they reach only -7.1 and -15.2 dB with three rows, and need eight
+  and five. `wl_8_8` (-26.7 dB) and `wl_1_15` (-21.0 dB) miss with two rows
+  in floating point as well (-28.8 and -28.1 dB) and pass there with three.
+  Three rows need 352 of the 256 row words and lengthen `wl_1_15` by at
+  least 2,178 cycles against its margin of 469. `wl_1_15` also loses 7.1 dB
+  to the rounding of the R scale (R0 uses 4,662 of its 32,767 range), so
+  with the present arithmetic a third row brings it only to -26.0 dB.
+  `two_tap` (-12.1 dB, the same in floating point) sends one code through
+  two equal taps 15 chips apart and needs five exact block rows. `saturate`
+  (-10.4 dB, -80.7 in floating point) saturates `y` and `R0` by design. No
+  change within the specified formats closes a case, so the arithmetic is
+  unchanged.
 - Throughput margin. The worst field meets the bound by 469 cycles (2.0%),
   short of the aim of 5%; factor and solve, which take 17,472 of its cycles,
   were not changed. At five and six lanes it misses those bounds.
@@ -166,14 +217,17 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | `make signoff` | the whole flow from the RTL to GDS, then the sign-off command on it, the equivalence of the routed netlist with the RTL, the routed floorplan, scan and slice checks, the scan flush and the reset check; it fails if any of them fails |
 | `make gds` | synthesis, floorplan, placement, clock trees, routing, the ECO stage and the GDS, each stage redone only when its inputs change |
 | `make eco` | the ECO stage on the routed database: setup, hold and limit repair with incremental routing, the design written unchanged when nothing misses |
-| `make drc-extra` | the kit's extra DRC rules, which the sign-off configuration leaves out as a release does |
+| `make drc-extra` | the kit's extra DRC rules, which the sign-off configuration leaves out as a release does, by the sign-off command with stretched time-outs |
+| `make drc-extra-standin` | the kit's extra-rules deck run by KLayout in deep mode on several threads (`DRC_STANDIN_THREADS`), judged by its markers |
 | `make eco1-layout` | the functional ECO of release 1.2 on the release's routed database (`ECO_BASE`): the patches in `eco/` applied to a copy of `rtl/` and `tb/`, synthesis of the copy, the changed registers' cones proved and copied into the database, placed, routed and extracted in `build/flow/eco1` (run record "Functional ECO of the programmable floor") |
 | `make eco1-signoff` | the sign-off command on `signoff/hatchetfish_jd_eco1.toml`, the routed checks, the scan flush and the reset check on the ECO's layout and netlist |
+| `make eco1-handoff` | the views of the ECO'd block in `build/handoff_eco1`, read back against the patched RTL and the ECO's configuration |
+| `make eco1-equivalence` | proof that the ECO's routed netlist equals the patched RTL (ends undecided, see what is open) |
 | `make eco1-except` | the `[frozen]` exceptions of the ECO's sign-off configuration, from the cells that the ECO added to the clock tree and removed |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the routed block in `build/handoff`, read back by `make check-views` (see the integration notes); `SIGNOFF_RUN` names the sign-off run whose netlists and parasitics it takes |
 | `make check-views` | the views against the RTL ports, the floorplan's pin sides and the port budgets |
 | `make function` | `signoff run signoff/hatchetfish_jd.toml --only lock,design,bench,coverage,mutants` |
-| `make model` | model self-checks and the comparison of regenerated cases with `tests/cases` |
+| `make model` | model self-checks, the comparison of regenerated cases with `tests/cases` and of the regenerated approximation table |
 | `make layout` | synthesis, floorplan, placement, the floorplan, scan and slice checks, equivalence, early sign-off |
 | `make equivalence-routed` | proof that the routed netlist of the ECO stage equals the RTL, with `scan_en` at 0; it fails on any compare point left unproved |
 | `make routed-checks` | floorplan, scan and slice checks on the routed design |
@@ -206,7 +260,8 @@ Python 3 with NumPy and pytest (model).
 | `doc/` | specification, interface, floorplan and clocking, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
-| `model/` | bit-exact reference model and case generator |
+| `model/` | bit-exact reference model, case generator and the floating-point study of the approximation |
+| `eco/` | the patches of the functional ECO of release 1.2, applied by make to a copy of `rtl/`, `tb/` and the unit benches |
 | `tests/cases/` | generated test vectors |
 | `tests/unit/` | unit benches of the periphery, core and solver |
 | `tests/scan_flush/`, `tests/reset_x/` | benches of the scan flush and the reset check |
@@ -214,5 +269,5 @@ Python 3 with NumPy and pytest (model).
 | `flow/` | layout, extraction, ECO and view scripts |
 | `scripts/` | floorplan, scan, slice and view checks, the scan flush and reset check drivers, the GDS writer |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | runs table, run records, sign-off figures and the layout pictures |
+| `runs/` | runs table, run records, sign-off figures, the approximation table and the layout pictures |
 | `tools/` | tool-specific make include, hooks, synthesis script and versions |
