@@ -9,8 +9,9 @@ supply grid over it on TopMetal2. Ports and registers are specified in the
 interface document, and the block's clocking in the specification (sections
 Clocks, resets and modes, and Timing plan).
 
-The figures come from run r21, the release run, and from the views made of
-its layout, unless they name another run.
+The figures come from run r21, the release run of release 1.0, and from the
+views made of its layout, unless they name another run. Release 1.1 (run
+r24) has the same layout, and its views gave the same figures.
 
 Outline and pins
 ----------------
@@ -378,10 +379,11 @@ to 0x00A80040, and the core keeps its copy until that value has crossed. The
 interface document gives the rule and the outcomes. Release 1.1 reads
 ``CONFIG[31:16]`` as 0 and applies a fixed floor of 168.
 
-Release 1.2 is a functional ECO of the release 1.1 layout. Its outline, pins
-and pin order, supplies and clock tree are those of release 1.1 but for the
-new flip-flops, so the LEF abstract of the two releases differs only in the
-antenna areas of ``reg_wdata[31:16]``, which the block now reads. ``make
+Release 1.2 is a functional ECO of the release 1.1 layout. Its ports, pin
+shapes, pin order and outline are those of release 1.1, and its clock tree
+differs only by the new flip-flops and four copies of leaf buffers, as the
+sign-off's ``frozen`` check of run r25 found. ``reg_wdata[31:16]``, which
+release 1.1 leaves unread, now have input buffers and timing arcs. ``make
 eco1-handoff`` builds the views of the ECO'd block into
 ``build/handoff_eco1``.
 
@@ -523,11 +525,11 @@ database of run r21.
 Not signed off or not checked
 -----------------------------
 
-The block is signed off. Run r20 gave SIGNOFF PASS from a clean checkout,
-and the release run r21 gave SIGNOFF PASS with the command's release bars on the
-same layout. The kit's extra DRC rules, which a release of this size leaves
-out, were run once on the layout and stopped at the command's time-out of
-180 minutes without a result, so they are not checked. Besides that:
+The block is signed off. Run r22 gave SIGNOFF PASS from a clean checkout,
+and the release run r24 gave SIGNOFF PASS with the command's release bars on
+the same layout, with the routed netlist proved equal to the RTL. The kit's
+extra DRC rules, which a release of this size leaves out, ran once on the
+layout by the sign-off command and found no marker (run r23). Besides that:
 
 - Metal density was not checked. The chip's fill decides it.
 - LVS compares the SRAMs as the kit's black boxes.

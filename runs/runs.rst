@@ -267,3 +267,25 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 125,114
      - 56.55
      - ``r21_release.rst``
+   * - r22
+     - sign-off record of release 1.1 from a clean checkout, SIGNOFF PASS
+     - +0.055
+     - 0.000
+     - +0.030
+     - 2,581 on 1,851 edges
+     - 0
+     - 2,479,113
+     - 125,114
+     - 56.55
+     - ``r22_record.rst``
+   * - r24
+     - release 1.1, SIGNOFF PASS with the release bars, routed netlist proved, views
+     - +0.055
+     - 0.000
+     - +0.030
+     - 2,581 on 1,851 edges
+     - 0
+     - 2,479,113
+     - 125,114
+     - 56.55
+     - ``r24_release.rst``

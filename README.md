@@ -17,7 +17,9 @@ netlist was also proved equal to the RTL. One item stays in
 "nothing pending" does not hold in full: the approximation limit against
 exact zero forcing fails on six of the 29 test cases, for reasons that the
 specification derives (section "Approximation error"). The kit's extra DRC
-rules are described under Release 1.1.
+rules, which the sign-off configuration leaves out as a release of this
+size does, ran once on the same layout by the sign-off command and found no
+marker (run r23).
 
 Release 1.2 makes the 16QAM decision floor programmable (`CONFIG[31:16]`)
 as a functional ECO on the layout of release 1.1, with the frozen RTL and
@@ -61,7 +63,7 @@ has not changed since r19. The runs table and the run records are in
 | power on the sustained workload | reported | 106.0 mW | r24 | recorded |
 | static IR drop | 3% per rail | 0.061% (0.733 mV), worst rail | r24 | met |
 | DRC (kit decks) and LVS | clean | main decks: no marker (3 of 3 items); LVS 11 of 11 items | r24 | met |
-| DRC, the kit's extra rules | clean | not finished: the run stopped at the command's 180-minute time-out on the layout of r19 and r20 | r20 record | open |
+| DRC, the kit's extra rules | clean | no marker: 862 rules, 3 of 3 items, 16,930 s | r23, `make drc-extra` | met |
 | routing layers | Metal1 to TopMetal1 | wiring on Metal1 to TopMetal1 only | r24, `make routed-checks` | met |
 | equivalence, crossings, structure, gate simulation, RTL check | pass | all pass on the routed netlist | r24 | met |
 | routed netlist against the RTL, the project's own proof | every compare point proved | 1,810 of 1,810 | r24, `make equivalence-routed` | met |
@@ -77,6 +79,24 @@ has not changed since r19. The runs table and the run records are in
 | 16QAM code carrying only noise | not detected at the reset threshold | 3.2% of 500 detected (was 82.4%) | `make model` | met |
 | approximation error against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss, down to 0 dB | `make model` | open |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r24 | met |
+
+## Release 1.2
+
+Release 1.2 adds `FLOOR` (`CONFIG[31:16]`, reset 168, ID revision 2): the
+lowest SNR threshold that a 16QAM code is tested against, which the modem's
+software can now set; at its reset value the block decides as release 1.1
+does. It is a functional ECO on the routed database of release 1.1 (run
+record r25, "Functional ECO of the programmable floor"). `rtl/`, `tb/` and
+the flow scripts are unchanged, so `make signoff` still builds and signs off
+release 1.1; `eco/floor_rtl.patch` and `eco/floor_tb.patch` hold the RTL,
+unit bench and testbench changes, which `make eco1-src` applies to a copy.
+`make eco1-signoff` synthesizes the copy, copies the changed registers'
+cones into the release database, repairs and routes the touched nets, and
+runs the sign-off command on `signoff/hatchetfish_jd_eco1.toml` (same
+limits, a `[frozen]` table against the release's routed DEF, and the ECO's
+own goals) with the routed checks, the scan flush and the reset check.
+
+ECO_TABLE
 
 ## Release 1.1
 
@@ -96,21 +116,26 @@ Changed since release 1.0:
 - The approximation limit is explained case by case (specification,
   "Approximation error"; `model/approximation.py`), and the pending row
   gives the cause of each miss.
-- The kit's extra DRC rules ran again with stretched time-outs (r23),
-  together with a stand-in outside the command (`make drc-extra-standin`).
+- The kit's extra DRC rules ran again by the sign-off command with
+  stretched time-outs and passed: 862 rules, no marker, 16,930 s (r23).
+  The row `drc_extra_rules` left `signoff/pending`.
 - The model checks run on one linear-algebra thread (31 s in place of 591 s
   on a loaded machine).
 
 | exit criterion | figure | run |
 |---|---|---|
-| E1, sign-off passes at every target, nothing pending | SIGNOFF PASS, 29 checks with the release bars; `signoff/pending` holds the approximation row (6 of 29 cases above -30 dB), EXTRA_ROW | r24, r23 |
+| E1, sign-off passes at every target, nothing pending | SIGNOFF PASS, 29 checks with the release bars; `signoff/pending` holds only the approximation row (6 of 29 cases above -30 dB); the extra DRC rules pass | r24, r23 |
 | E2, the sustained run meets the cycle bound at the lanes built | 23,531 cycles against 24,000 at four lanes, bench `workload` | r24 |
 | E3, the floorplan check reports the slice columns as met | every lane register in its column in bit order on the routed design, `make routed-checks` | r24 |
 
 Time of the long steps, measured in these runs on eight threads while other
 jobs shared the machine: the layout from synthesis to GDS 21 minutes (r22),
 the sign-off command 51 minutes with eight jobs (r24) and 75 minutes with
-six (r22), EXTRA_TIME
+six (r22), and the kit's extra DRC rules 4 h 42 min by the
+command, with up to four of its parts at a time (r23).
+
+E2 and E3 hold. E1 holds for every target that the sign-off command judges,
+the extra DRC rules included, and not for the approximation limit.
 
 ## Release 1.0
 
@@ -149,8 +174,9 @@ and stitching, slice placement, placement, the clock trees with the trunk of
 `clk`, hold repair at both corners in both modes, routing, antenna repair,
 fill, the ECO stage and the GDS. The flow's timing reads within 14 ps of the
 sign-off's (records r17 and r19). Every check of the sign-off command passes
-on the routed design of r20, and `signoff/pending` holds two rows that the
-command does not judge: the approximation limit and the extra DRC rules.
+on the routed design of r22 and r24, the kit's extra DRC rules pass on it
+(r23), and `signoff/pending` holds one row that the command does not judge:
+the approximation limit.
 
 Open, or met with a weakness:
 
@@ -186,10 +212,6 @@ Open, or met with a weakness:
   testbench that reads the field controller's state, which the sign-off's
   bench may not do, and an assertion in the RTL does not reach the mutant
   runs.
-- Extra DRC rules. The kit's extra rules, which the sign-off configuration
-  leaves out as a release of this size does, were run once on the layout and
-  stopped at the command's time-out of 180 minutes without a result.
-  `make drc-extra` stretches the time-outs for the next run.
 - Timing margins are small: +55 ps of setup and +30 ps of hold at sign-off.
   Hold is below the 50 ps that the flow repairs to, because the ECO stage
   repairs only endpoints below zero.
