@@ -142,11 +142,15 @@ testbench with ``+test=<test>``.
      - a 16QAM code is tested against ``max(THR, 168)``, which noise-only
        codes pass in fewer than 5% of fields, and QPSK codes keep ``THR``.
        Codes 5 and 14 of ``full_serving`` and the six 16QAM codes of
-       ``full_both`` that were detected are no longer detected
+       ``full_both`` that were detected are no longer detected. Release
+       1.2 makes the floor a register field (``CONFIG[31:16]``, reset 168),
+       so that a deployment can trade it against the detection of weak
+       16QAM codes
      - model check ``test_noise_16qam_not_detected`` (fewer than 5% of 500
        noise-only codes), decision unit vectors ``floor*`` (16QAM codes at,
        just below and just above 168, QPSK codes below it, at ``THR`` 0, 64,
-       167, 168 and 169)
+       167, 168 and 169); release 1.2: cases ``floor_*`` and bench run
+       ``floors``
 
 Schedule for the throughput bound
 ---------------------------------

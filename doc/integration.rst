@@ -385,7 +385,11 @@ differs only by the new flip-flops and four copies of leaf buffers, as the
 sign-off's ``frozen`` check of run r25 found. ``reg_wdata[31:16]``, which
 release 1.1 leaves unread, now have input buffers and timing arcs. ``make
 eco1-handoff`` builds the views of the ECO'd block into
-``build/handoff_eco1``.
+``build/handoff_eco1``. Built from run r25, its LEF abstract differed from
+release 1.1's only in antenna areas, ``make check-views`` with the ECO's
+configuration passed all 52 items, and the insertion delay of ``ctrl_clk``
+rose from 0.364 to 0.381 ns at the slow corner (port skew 0.044 ns), that
+of ``clk`` from 2.837 to 2.839 ns.
 
 Keep-outs
 ---------

@@ -278,6 +278,17 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 125,114
      - 56.55
      - ``r22_record.rst``
+   * - r23
+     - the kit's extra DRC rules on the release layout, 862 rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r23_drc_extra.rst``
    * - r24
      - release 1.1, SIGNOFF PASS with the release bars, routed netlist proved, views
      - +0.055
@@ -289,3 +300,14 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 125,114
      - 56.55
      - ``r24_release.rst``
+   * - r25
+     - functional ECO of the floor on the release 1.1 layout, sign-off: 29 passed, record missing
+     - +0.054
+     - 0.000
+     - +0.030
+     - 
+     - 0
+     - 2,485,853
+     - 125,461
+     - 56.69
+     - ``r25_eco1_floor.rst``

@@ -1,5 +1,5 @@
-Functional ECO of the programmable floor
-========================================
+r25: functional ECO of the programmable floor
+=============================================
 
 Release 1.2 makes the 16QAM decision floor programmable (CONFIG[31:16]) as
 a functional ECO on the routed database of the release. ``rtl/``, ``tb/``
@@ -111,7 +111,7 @@ All runs started from the routed database of the release (the ECO stage of
 the release build, copied into this build), on six threads. Trials 1 and 2 used scratch
 patches that are not in the repository: trial 1 changed only the ID
 revision to 2, trial 2 also added the CONFIG[31:16] register with its
-read-back. The release patch is ``eco/floor_rtl.patch``. Trial 1 ran an
+read-back. The floor patch is ``eco/floor_rtl.patch``. Trial 1 ran an
 earlier state of the layout script, without the hold option and the
 untouchable cells, which it did not need, since nothing missed.
 
@@ -139,7 +139,7 @@ untouchable cells, which it did not need, since nothing missed.
      - 84
      - 22
      - 29
-   * - release patch
+   * - floor patch
      - 64
      - 67
      - 11,953
@@ -147,7 +147,7 @@ untouchable cells, which it did not need, since nothing missed.
      - 96
      - 188
 
-The release patch changes ``reg_rdata`` (18 bits: the ID revision and
+The floor patch changes ``reg_rdata`` (18 bits: the ID revision and
 CONFIG[31:16]), ``compare_floor`` and the 48 bits of ``compare_product`` in
 the decision unit, and adds ``u_regs.config_floor``,
 ``u_regs.u_cfg_send.xfer_data[31:16]``, ``u_link.cfg_floor`` and
@@ -162,7 +162,7 @@ the patch with it was proved (``EQUIVALENT (mode strict)``).
 
    * - change
      - trial 1
-     - release patch
+     - floor patch
    * - cells added
      - 10
      - 537
@@ -197,7 +197,7 @@ the patch with it was proved (``EQUIVALENT (mode strict)``).
      - 0
      - 0
 
-Of the 86 repair buffers of the release patch, 48 came from setup repair
+Of the 86 repair buffers of the floor patch, 48 came from setup repair
 and 38 from design repair (fanout, capacitance and slew on the new cones'
 nets, which synthesis leaves to layout). The 32 new flip-flops of
 ``ctrl_clk`` went into chain 7 (145 to 177 flip-flops) and the 32 of
@@ -241,7 +241,7 @@ and there is no slew or fanout violation. The 384 capacitance violations
 are the SRAM read data pins, as on the release. Trial 1's timing after
 extraction equals the release's in every scene.
 
-The sign-off command judged the release patch's layout with
+The sign-off command judged the floor patch's layout with
 ``signoff run signoff/hatchetfish_jd_eco1.toml --only
 frozen,equiv,placement,routing -j 4``. Before ``[frozen]`` had its
 exceptions, it failed exactly on the new flip-flops and the four clock
@@ -310,7 +310,7 @@ Checks on bad inputs
        ``EQUIVALENT``, and the layout finished: 737 cells added, 357
        removed, none resized or moved, setup +0.053 ns at ``func``, slow
    * - size of the patch (``eco_cones.py --max-cells``)
-     - a bound of 100 on the release patch
+     - a bound of 100 on the floor patch
      - ``367 new cells, more than 100``, exit 1
    * - ``eco_design.py``
      - a ``design.json`` that names a missing source
@@ -322,17 +322,122 @@ Checks on bad inputs
      - a cone whose leaf names a port that does not exist
      - ``leaf port reg_writes is not in the database``, exit 1
 
+Sign-off from a clean checkout
+------------------------------
+
+In the clean checkout of r22 and r24, moved on to commit ``ae58165``, ``make
+eco1-signoff`` patched the sources (``eco/floor_rtl.patch`` and
+``eco/floor_tb.patch``, bench run ``floors`` added), synthesized the copy,
+made the ECO on the release database built there and ran the sign-off
+command on ``signoff/hatchetfish_jd_eco1.toml`` with four jobs. The ECO came
+out as in the runs above: 537 cells added, 190 removed, none resized or
+moved. A first attempt of the command was ended by the kernel for lack of
+memory while the release run shared the machine; its own checks had
+passed. The second gave::
+
+    PASS  frozen       7 of 7 items passed, 1077 s
+    PASS  drc          3 of 3 items passed, 3946 s
+    PASS  mutants      2 of 2 items passed, 4391 s
+    PASS  rtl          7 of 7 items passed, 4393 s
+            note: not a full proof: 1402 of 44014 compare points rest on 20000 random cycles
+    PASS  goals        12 of 12 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for hatchetfish_jd_eco1: run once with --record, and commit it
+    SIGNOFF FAIL hatchetfish_jd_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every check but ``record`` passed: the ECO's configuration had never been
+recorded.A run of the same target with ``--record``
+writes the configuration's row of ``runs/signoff.csv``.
+
+.. list-table:: the release (r24) and the ECO (r25)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - ECO
+   * - setup slack, worst (ns)
+     - +0.055
+     - +0.054
+   * - hold slack, worst (ns)
+     - +0.030
+     - +0.030
+   * - power on the workload (mW)
+     - 105.99
+     - 106.38
+   * - static drop, worst rail (mV)
+     - 0.733
+     - 0.733
+   * - synthesized cells
+     - 110,069
+     - 110,605
+   * - placed cells
+     - 125,114
+     - 125,461
+   * - cell area (um2)
+     - 1,916,172
+     - 1,922,912
+   * - wire length (um)
+     - 8,156,098
+     - 8,212,292
+   * - registers
+     - 14,008
+     - 14,072
+   * - clock skew, port skew (ns)
+     - 0.129, 0.061
+     - 0.127, 0.058
+   * - field cycles, ``wl_1_15``
+     - 23,531
+     - 23,531
+   * - DRC (main decks), LVS
+     - clean, 11 of 11
+     - clean, 11 of 11
+   * - mutants, control mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - coverage, lines and branches (%)
+     - 99.1, 98.4
+     - 99.1, 98.4
+
+The goals of the ECO's configuration held: cells moved 0, cells resized 0,
+cells added 537 against a bound of 560, and the worst field's cycles
+unchanged. The sign-off counted 1,173 nets routed again. The bench ran 12
+runs on the patched RTL and both netlists, the 11 of the release and
+``floors``. No floor logic was in the mutant draw, so the floor's own
+faults rest on the hand-made bad designs of the record "Checks on bad
+inputs". The routed checks, the scan flush (8 of 8 chains) and the reset
+check (6 of 6 runs) passed on the ECO's database and netlist.
+
+``make eco1-equivalence``, the flow's own proof of the ECO's routed netlist
+against the patched RTL, ran once on the layout of the runs above and ended
+undecided at its budget of 1,200 s, with 786 registers unpaired and 1,137
+compare points undecided. It is not part of ``make eco1-signoff``; the
+sign-off's ``equiv`` and ``rtl`` checks and the proof of the patch above
+cover the ECO's netlist instead.
+
 Not checked
 -----------
 
-The rest of the sign-off (timing, electrical, clocks, DRC, LVS, antenna,
-bench, gate simulation, the goals that need them) was not run on the ECO's
-layout, and neither was ``make eco1-signoff`` as a whole. The release's
-bench was not run on the patched RTL. It expects ID revision 1 and
-CONFIG's reset value 0x00000040, so it needs the ECO's bench patch first. The ECO's own bench runs are
-not named yet, so ``ECO1_TESTS`` is empty. The clock skew with the four
-buffer copies was not looked at. The reset check reads the release's file
-list, so a source that a patch adds would be missing from its RTL run.
-The database edit handles new and changed registers and output ports; a
-changed clock pin, a register that changes its kind and a removed register
-that still drives logic stop the run, and removed registers were not tried.
+The clock tree was judged by the sign-off's ``clocks`` check, but the
+four copied leaf buffers were not looked at beyond it. All 32 new ``clk``
+flip-flops went into chain 2 (2,013 against 1,980 or 1,981), and the chains
+were not balanced again. The reset check reads the release's file list, so
+a source that a patch adds would be missing from its RTL run. The database
+edit handles new and changed registers and output ports; a changed clock
+pin, a register that changes its kind and a removed register that still
+drives logic stop the run, and removed registers were not tried. The
+``[frozen]`` exceptions and the bound on cells added fit this patch only.
+
+Views
+-----
+
+``make handoff`` with the ECO's layout as ``HANDOFF_SOURCE`` and the
+sign-off run above as ``SIGNOFF_RUN`` built the views into
+``build/handoff_eco1``. Its ``make check-views`` read them against the
+release's configuration, because the checkout's Makefile did not yet pass
+``CHECK_VIEWS_ARGS``, and failed 6 of 52 items: the Liberty models give
+``reg_wdata[31:16]`` arcs that the release lists as unread. Run again with
+the ECO's configuration and the patched RTL, as ``make eco1-handoff`` now
+does, it passed all 52 items. The LEF abstract differs from release 1.1's
+only in ``ANTENNA`` lines (115 lines). ``ctrl_clk`` arrives at 0.381 ns
+(release 0.364) at the slow corner with a port skew of 0.044 ns, and
+``clk`` at 2.839 ns (release 2.837).

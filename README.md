@@ -42,7 +42,8 @@ freeze"): 16QAM codes are tested against a threshold of at least 168
 and the schedule was changed to meet the throughput bound (a second complex
 multiplier in each lane for match and correlate, match 1 and correlate as
 one command, factor 2 alongside the cancel; design review R16 to R26). The
-last change to `rtl/` is in commit `b933b0c`.
+last change to `rtl/` is in commit `b933b0c`. Release 1.2 changes the
+RTL only through the patches in `eco/`, which make applies to a copy.
 
 ## Targets and results
 
@@ -96,7 +97,42 @@ runs the sign-off command on `signoff/hatchetfish_jd_eco1.toml` (same
 limits, a `[frozen]` table against the release's routed DEF, and the ECO's
 own goals) with the routed checks, the scan flush and the reset check.
 
-ECO_TABLE
+Run r25 (`make eco1-signoff` in the clean checkout of r24, commit
+`ae58165`) made the ECO and ran its configuration: every check of the
+sign-off command passed but `record`, because the ECO's configuration had
+no recorded figures yet (29 passed, SIGNOFF FAIL on `record`).The ECO's row of `runs/signoff.csv` is
+written by `make eco1-signoff SIGNOFF_ARGS=--record`.
+
+| figure | release 1.1 (r24) | release 1.2 (r25) |
+|---|---|---|
+| cells added, removed, resized, moved | | 537 (367 cone cells, 64 flip-flops, 16 port buffers, 4 clock leaf buffer copies, 86 repair buffers), 190, 0, 0 |
+| nets routed again | | 1,173 |
+| scan chains | 7 x 1,980 to 1,981 and 145 | chain 2 2,013, chain 7 177 |
+| setup, hold (ns) | +0.055, +0.030 | +0.054, +0.030 |
+| power (mW), static drop | 105.99, 0.061% | 106.38, 0.061% |
+| DRC (main decks), LVS | clean, 11 of 11 | clean, 11 of 11 |
+| field cycles, `wl_1_15` | 23,531 | 23,531 |
+| mutants, coverage | 28 of 30, 99.1% and 98.4% | 28 of 30, 99.1% and 98.4% |
+
+| exit criterion, ECO'd block | figure | run |
+|---|---|---|
+| E1, sign-off passes at every target, nothing pending | 29 checks pass; `record` fails until the ECO's figures are recorded; `signoff/pending` holds the approximation row | r25 |
+| E2, the sustained run meets the cycle bound | 23,531 cycles against 24,000 at four lanes, unchanged | r25 |
+| E3, the slice columns hold | every lane register in its column in bit order, `make eco1-routed-checks` | r25 |
+
+The views of the ECO'd block (`make eco1-handoff`, from r25) passed `make
+check-views` with the ECO's configuration, 52 of 52 items; the LEF abstract
+differs from release 1.1's only in antenna areas (run record r25).
+
+Open for release 1.2: `make eco1-equivalence`, the flow's own proof of the
+ECO's routed netlist against the patched RTL, ends undecided at its budget
+(786 registers unpaired), so the ECO's netlist rests on the sign-off's
+`equiv` and `rtl` checks and on the proof of the patch before layout. The
+new `clk` flip-flops lengthen scan chain 2 to 2,013; the chains were not
+balanced again. No floor logic was in the mutant draw; hand-made bad
+designs stand in (record "Checks on bad inputs"). The release's own figures
+above stay those of the base design, which still builds and signs off
+unchanged.
 
 ## Release 1.1
 
@@ -241,7 +277,7 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 | `make eco` | the ECO stage on the routed database: setup, hold and limit repair with incremental routing, the design written unchanged when nothing misses |
 | `make drc-extra` | the kit's extra DRC rules, which the sign-off configuration leaves out as a release does, by the sign-off command with stretched time-outs |
 | `make drc-extra-standin` | the kit's extra-rules deck run by KLayout in deep mode on several threads (`DRC_STANDIN_THREADS`), judged by its markers |
-| `make eco1-layout` | the functional ECO of release 1.2 on the release's routed database (`ECO_BASE`): the patches in `eco/` applied to a copy of `rtl/` and `tb/`, synthesis of the copy, the changed registers' cones proved and copied into the database, placed, routed and extracted in `build/flow/eco1` (run record "Functional ECO of the programmable floor") |
+| `make eco1-layout` | the functional ECO of release 1.2 on the release's routed database (`ECO_BASE`): the patches in `eco/` applied to a copy of `rtl/` and `tb/`, synthesis of the copy, the changed registers' cones proved and copied into the database, placed, routed and extracted in `build/flow/eco1` (run record r25) |
 | `make eco1-signoff` | the sign-off command on `signoff/hatchetfish_jd_eco1.toml`, the routed checks, the scan flush and the reset check on the ECO's layout and netlist |
 | `make eco1-handoff` | the views of the ECO'd block in `build/handoff_eco1`, read back against the patched RTL and the ECO's configuration |
 | `make eco1-equivalence` | proof that the ECO's routed netlist equals the patched RTL (ends undecided, see what is open) |
