@@ -248,6 +248,9 @@ Open, or met with a weakness:
   testbench that reads the field controller's state, which the sign-off's
   bench may not do, and an assertion in the RTL does not reach the mutant
   runs.
+- The periphery unit bench's mutant 0 no longer matches its line in
+  `rtl/jd_input.sv`, so that mutant is not applied; found while the floor
+  patch was written and not mended.
 - Timing margins are small: +55 ps of setup and +30 ps of hold at sign-off.
   Hold is below the 50 ps that the flow repairs to, because the ECO stage
   repairs only endpoints below zero.
