@@ -346,8 +346,18 @@ passed. The second gave::
     SIGNOFF FAIL hatchetfish_jd_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
 
 Every check but ``record`` passed: the ECO's configuration had never been
-recorded.A run of the same target with ``--record``
-writes the configuration's row of ``runs/signoff.csv``.
+recorded.Run r26 repeated the target with ``--record`` in the same
+checkout and twelve jobs, on the same layout (no stage rebuilt)::
+
+    PASS  lvs          11 of 11 items passed, 2732 s
+    PASS  drc          3 of 3 items passed, 2898 s
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hatchetfish_jd_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its figures equal r25's, and its routed checks, scan flush (8 of 8 chains)
+and reset check (6 of 6 runs) passed. The ECO's rows of
+``runs/signoff.csv`` come from it.
 
 .. list-table:: the release (r24) and the ECO (r25)
    :header-rows: 1

@@ -311,3 +311,14 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 125,461
      - 56.69
      - ``r25_eco1_floor.rst``
+   * - r26
+     - sign-off record of the floor ECO, SIGNOFF PASS
+     - +0.054
+     - 0.000
+     - +0.030
+     - 
+     - 0
+     - 2,485,853
+     - 125,461
+     - 56.69
+     - ``r25_eco1_floor.rst``

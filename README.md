@@ -100,10 +100,13 @@ own goals) with the routed checks, the scan flush and the reset check.
 Run r25 (`make eco1-signoff` in the clean checkout of r24, commit
 `ae58165`) made the ECO and ran its configuration: every check of the
 sign-off command passed but `record`, because the ECO's configuration had
-no recorded figures yet (29 passed, SIGNOFF FAIL on `record`).The ECO's row of `runs/signoff.csv` is
-written by `make eco1-signoff SIGNOFF_ARGS=--record`.
+no recorded figures yet (29 passed, SIGNOFF FAIL on `record`).Run r26, `make eco1-signoff SIGNOFF_ARGS=--record` in the same
+checkout, gave SIGNOFF PASS with 29 checks and wrote the ECO's rows of
+`runs/signoff.csv`, with every figure equal to r25's; its routed checks,
+scan flush (8 of 8 chains) and reset check (6 of 6 runs) passed. Release
+1.2 is the commit that adds those rows, on the ECO of commit `ae58165`.
 
-| figure | release 1.1 (r24) | release 1.2 (r25) |
+| figure | release 1.1 (r24) | release 1.2 (r25, r26) |
 |---|---|---|
 | cells added, removed, resized, moved | | 537 (367 cone cells, 64 flip-flops, 16 port buffers, 4 clock leaf buffer copies, 86 repair buffers), 190, 0, 0 |
 | nets routed again | | 1,173 |
@@ -116,7 +119,7 @@ written by `make eco1-signoff SIGNOFF_ARGS=--record`.
 
 | exit criterion, ECO'd block | figure | run |
 |---|---|---|
-| E1, sign-off passes at every target, nothing pending | 29 checks pass; `record` fails until the ECO's figures are recorded; `signoff/pending` holds the approximation row | r25 |
+| E1, sign-off passes at every target, nothing pending | SIGNOFF PASS, 29 checks; `signoff/pending` holds the approximation row | r26 |
 | E2, the sustained run meets the cycle bound | 23,531 cycles against 24,000 at four lanes, unchanged | r25 |
 | E3, the slice columns hold | every lane register in its column in bit order, `make eco1-routed-checks` | r25 |
 
