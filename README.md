@@ -304,8 +304,8 @@ The design is flat, so no flat-timing script across a hierarchy is needed.
 
 `make signoff` took about 50 minutes in r20 on built stages, and the layout
 from synthesis to GDS about 30 minutes, on eight threads. `.ci/run` installs
-the Python packages that the model needs and runs `make ci` (11 min 16 s from a clean clone with an empty HOME on
-this machine, at commit `fc54dfd`).
+the Python packages that the model needs and runs `make ci` (9 min 31 s from a clean clone with an empty HOME on
+this machine, at commit `0ba0daa`).
 
 ## Tools
 
