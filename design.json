@@ -71,7 +71,8 @@
       "+test=codes",
       "+test=thresholds",
       "+test=test_mode",
-      "+test=config_tear"
+      "+test=config_tear",
+      "+test=floors"
     ],
     "timescale": "1ns/1ps"
   },

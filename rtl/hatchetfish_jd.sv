@@ -46,9 +46,10 @@ module hatchetfish_jd #(
   logic        sym_last_accepted;
 
   logic        cfg_req;
-  logic [15:0] cfg_xfer_data;
+  logic [31:0] cfg_xfer_data;
   logic        cfg_ack;
   logic [15:0] cfg_thr;
+  logic [15:0] cfg_floor;
   logic        cfg_valid;
   logic        status_valid;
   logic [63:0] status_data;
@@ -149,6 +150,7 @@ module hatchetfish_jd #(
     .cfg_xfer_data   (cfg_xfer_data),
     .cfg_ack         (cfg_ack),
     .cfg_thr         (cfg_thr),
+    .cfg_floor       (cfg_floor),
     .cfg_valid       (cfg_valid),
     .status_valid    (status_valid),
     .status_data     (status_data),
@@ -214,6 +216,7 @@ module hatchetfish_jd #(
     .core_sym_ready   (core_sym_ready),
     .sym_last_accepted(sym_last_accepted),
     .cfg_thr          (cfg_thr),
+    .cfg_floor        (cfg_floor),
     .cfg_valid        (cfg_valid),
     .status_valid     (status_valid),
     .status_data      (status_data),

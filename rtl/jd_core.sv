@@ -18,6 +18,7 @@ module jd_core #(
   input  logic        sym_last_accepted,
 
   input  logic [15:0] cfg_thr,
+  input  logic [15:0] cfg_floor,
   input  logic        cfg_valid,
   output logic        status_valid,
   output logic [63:0] status_data,
@@ -88,6 +89,7 @@ module jd_core #(
   logic [15:0] cells;
   logic [15:0] qam;
   logic [15:0] threshold;
+  logic [15:0] qam_floor;
   logic [15:0] excluded_first;
   logic [15:0] detected;
 
@@ -147,6 +149,7 @@ module jd_core #(
     .data_addr         (control_data_addr),
     .data_rdata        (core_data_rdata[31:0]),
     .cfg_thr           (cfg_thr),
+    .cfg_floor         (cfg_floor),
     .cfg_valid         (cfg_valid),
     .status_valid      (status_valid),
     .status_data       (status_data),
@@ -178,6 +181,7 @@ module jd_core #(
     .cells             (cells),
     .qam               (qam),
     .threshold         (threshold),
+    .qam_floor         (qam_floor),
     .excluded_first    (excluded_first)
   );
 
@@ -234,6 +238,7 @@ module jd_core #(
     .qam            (qam),
     .excluded       (excluded_first),
     .threshold      (threshold),
+    .qam_floor      (qam_floor),
     .busy           (decision_busy),
     .detected       (detected),
     .symbol_en      (decision_symbol_en),

@@ -6,6 +6,7 @@ module jd_decision (
   input  logic [15:0] qam,
   input  logic [15:0] excluded,
   input  logic [15:0] threshold,
+  input  logic [15:0] qam_floor,
   output logic        busy,
   output logic [15:0] detected,
   output logic        symbol_en,
@@ -17,7 +18,6 @@ module jd_decision (
 );
 
   localparam logic [7:0]  AMPLITUDE_BASE = 8'd184;
-  localparam logic [15:0] QAM_THRESHOLD_FLOOR = 16'd168;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -107,7 +107,7 @@ module jd_decision (
   assign eligible = active & ~excluded;
   assign last_pair = pair == 3'd7 || !active[{pair + 3'd1, 1'b0}];
   assign busy = state != IDLE || finish;
-  assign compare_threshold = compare_floor ? QAM_THRESHOLD_FLOOR : threshold;
+  assign compare_threshold = compare_floor ? qam_floor : threshold;
 
   // sequencing, with the next pair read while the last symbols of this one
   // are still in the error pipeline
@@ -402,7 +402,7 @@ module jd_decision (
         compare_busy <= 1'b1;
         compare_step <= 5'd0;
         compare_code <= {final_pair, final_half};
-        compare_floor <= qam[{final_pair, final_half}] && threshold < QAM_THRESHOLD_FLOOR;
+        compare_floor <= qam[{final_pair, final_half}] && threshold < qam_floor;
         compare_error <= error_sum[final_half];
         compare_signal <= signal_sum[final_half];
         compare_product <= 48'd0;

@@ -8,6 +8,7 @@ module jd_field_ctrl (
   output logic [7:0]  data_addr,
   input  logic [31:0] data_rdata,
   input  logic [15:0] cfg_thr,
+  input  logic [15:0] cfg_floor,
   input  logic        cfg_valid,
   output logic        status_valid,
   output logic [63:0] status_data,
@@ -39,6 +40,7 @@ module jd_field_ctrl (
   output logic [15:0] cells,
   output logic [15:0] qam,
   output logic [15:0] threshold,
+  output logic [15:0] qam_floor,
   output logic [15:0] excluded_first
 );
 
@@ -124,6 +126,7 @@ module jd_field_ctrl (
       cells <= 16'd0;
       qam <= 16'd0;
       threshold <= 16'd0;
+      qam_floor <= 16'd0;
       excluded_first <= 16'd0;
       excluded_second <= 16'd0;
       factor_launch <= 1'b0;
@@ -147,6 +150,7 @@ module jd_field_ctrl (
             state <= HEADER;
             field_take <= 1'b1;
             threshold <= cfg_thr;
+            qam_floor <= cfg_floor;
             header_step <= 3'd0;
             excluded_first <= 16'd0;
             excluded_second <= 16'd0;

@@ -4,9 +4,10 @@ module jd_link (
 
   // configuration from the register block
   input  logic        cfg_req,
-  input  logic [15:0] cfg_xfer_data,
+  input  logic [31:0] cfg_xfer_data,
   output logic        cfg_ack,
   output logic [15:0] cfg_thr,
+  output logic [15:0] cfg_floor,
   output logic        cfg_valid,
 
   // field status to the register block
@@ -32,7 +33,8 @@ module jd_link (
   // the copy keeps its value through a core reset, cfg_valid says whether it is current
   always_ff @(posedge clk) begin
     if (cfg_take) begin
-      cfg_thr <= cfg_xfer_data;
+      cfg_thr <= cfg_xfer_data[15:0];
+      cfg_floor <= cfg_xfer_data[31:16];
     end
   end
 

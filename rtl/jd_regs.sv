@@ -15,7 +15,7 @@ module jd_regs #(
 
   // configuration to the core
   output logic        cfg_req,
-  output logic [15:0] cfg_xfer_data,
+  output logic [31:0] cfg_xfer_data,
   input  logic        cfg_ack,
 
   // field status from the core
@@ -31,9 +31,10 @@ module jd_regs #(
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'h04;
   localparam logic [5:0] ADDR_IRQ_ENABLE = 6'h05;
 
-  localparam logic [31:0] ID_VALUE = {16'h4A44, 8'd1, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4A44, 8'd2, 8'(LANES)};
 
   logic [15:0] config_thr;
+  logic [15:0] config_floor;
   logic [31:0] last_codes;
   logic [31:0] last_field;
   logic        irq_status;
@@ -52,12 +53,12 @@ module jd_regs #(
   assign access = reg_req & ~reg_ack;
   assign write_access = access & reg_write;
   assign word = reg_addr[7:2];
-  assign unused_bits = ^{reg_addr[1:0], reg_wdata[31:16]};
+  assign unused_bits = ^reg_addr[1:0];
 
   always_comb begin
     case (word)
       ADDR_ID:         read_value = ID_VALUE;
-      ADDR_CONFIG:     read_value = {16'd0, config_thr};
+      ADDR_CONFIG:     read_value = {config_floor, config_thr};
       ADDR_LAST_CODES: read_value = last_codes;
       ADDR_LAST_FIELD: read_value = last_field;
       ADDR_IRQ_STATUS: read_value = {31'd0, irq_status};
@@ -80,8 +81,10 @@ module jd_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_thr <= 16'h0040;
+      config_floor <= 16'h00A8;
     end else if (write_access && word == ADDR_CONFIG) begin
       config_thr <= reg_wdata[15:0];
+      config_floor <= reg_wdata[31:16];
     end
   end
 
@@ -122,12 +125,12 @@ module jd_regs #(
 
   // configuration send, repeated without pause
   jd_handshake_send #(
-    .WIDTH(16)
+    .WIDTH(32)
   ) u_cfg_send (
     .clk      (clk),
     .rst_n    (rst_n),
     .load     (cfg_ready),
-    .data     (config_thr),
+    .data     ({config_floor, config_thr}),
     .ready    (cfg_ready),
     .req      (cfg_req),
     .xfer_data(cfg_xfer_data),

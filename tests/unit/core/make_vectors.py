@@ -137,7 +137,7 @@ def decision_vectors(folder, rng, count, style):
     os.makedirs(folder, exist_ok=True)
     write(folder, "symbol.hex", symbol_image(columns, rng), 16)
     write(folder, "amplitude.hex", amplitudes, 4)
-    write(folder, "meta.hex", [count, qam, excluded, threshold, detected], 8)
+    write(folder, "meta.hex", [count, qam, excluded, threshold, detected, model.FLOOR_RESET], 8)
 
 
 def tuned_symbols(rng, qam, error_for):
@@ -175,14 +175,15 @@ def tuned_symbols(rng, qam, error_for):
     raise SystemExit("no symbols found for a tuned ratio")
 
 
-def floor_vectors(folder, rng, threshold):
-    # 16QAM codes on both sides of the threshold floor and exactly on it, and QPSK codes below it
-    kinds = ["tie", "below", "above", "qpsk", "below", "tie", "qpsk", "noise"] * 2
+def floor_vectors(folder, rng, threshold, floor=168, kinds=None):
+    # 16QAM codes with ratios just below, at and just above 168, and QPSK codes below them
+    kinds = kinds or ["tie", "below", "above", "qpsk", "below", "tie", "qpsk", "noise"] * 2
     errors = {
         "tie": lambda signal: 2 * signal // 21 if signal % 21 == 0 else None,
         "below": lambda signal: 16 * signal // 167,
         "above": lambda signal: 16 * signal // 169 + 1,
         "qpsk": lambda signal: 16 * signal // 120,
+        "low": lambda signal: 16 * signal // 150,
     }
     qam = 0
     columns = {}
@@ -195,8 +196,8 @@ def floor_vectors(folder, rng, threshold):
             columns[k] = [(round(rng.gauss(0, 1000)), round(rng.gauss(0, 1000))) for _ in range(22)]
         else:
             columns[k] = tuned_symbols(rng, code_qam, errors[kind])
-        amplitude, sliced, hit = ref.decide(columns[k], code_qam, threshold)
-        check = model.decide(columns[k], code_qam, threshold)
+        amplitude, sliced, hit = ref.decide(columns[k], code_qam, threshold, floor)
+        check = model.decide(columns[k], code_qam, threshold, floor)
         if (amplitude, sliced, hit) != (check["A"], check["sliced"], check["detected"]):
             raise SystemExit(f"{folder}: reference and model disagree on code {k}")
         amplitudes[k] = amplitude
@@ -204,7 +205,7 @@ def floor_vectors(folder, rng, threshold):
     os.makedirs(folder, exist_ok=True)
     write(folder, "symbol.hex", symbol_image(columns, rng), 16)
     write(folder, "amplitude.hex", amplitudes, 4)
-    write(folder, "meta.hex", [16, qam, 0, threshold, detected], 8)
+    write(folder, "meta.hex", [16, qam, 0, threshold, detected, floor], 8)
 
 
 # cancel
@@ -291,7 +292,7 @@ def core_vectors(folder, case, thr=None):
     write(folder, "response.hex", response_image, 12)
     write(folder, "residual.hex", residual, 12)
     write(folder, "meta.hex", [inter["thr"], len(words), detected, excluded, count,
-                               int(inter["second_pass"]), excluded_masks[0], excluded_masks[1]], 8)
+                               int(inter["second_pass"]), excluded_masks[0], excluded_masks[1], inter["floor"]], 8)
 
 
 def main():
@@ -312,6 +313,12 @@ def main():
     tuning = random.Random(args.seed + 1000)
     for threshold in (0, 64, 167, 168, 169):
         floor_vectors(os.path.join(args.out, "decision", f"floor{threshold}"), tuning, threshold)
+    # programmed floors, with 16QAM codes at a ratio of 150 that lie between the floor and THR of some pairs
+    kinds = ["tie", "below", "above", "qpsk", "low", "tie", "low", "noise"] * 2
+    for threshold, floor in ((64, 0), (64, 167), (64, 169), (64, 65535), (160, 0), (160, 140), (167, 169),
+                             (168, 169), (169, 167), (168, 0)):
+        folder = os.path.join(args.out, "decision", f"floor{threshold}_{floor}")
+        floor_vectors(folder, tuning, threshold, floor, kinds)
     cases = os.path.join(ROOT, "tests", "cases")
     for name in sorted(os.listdir(cases)):
         if os.path.isdir(os.path.join(cases, name)):

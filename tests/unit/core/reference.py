@@ -47,14 +47,14 @@ def level(value, amplitude, qam):
     return magnitude if value >= 0 else -magnitude
 
 
-def decide(symbols, qam, threshold):
+def decide(symbols, qam, threshold, floor=168):
     total = sum(abs(i) + abs(q) for i, q in symbols)
     amplitude = rnd(total * 1489, 16)
     sliced = [(level(i, amplitude, qam), level(q, amplitude, qam)) for i, q in symbols]
     error = sum(((x[0] - s[0]) ** 2 + (x[1] - s[1]) ** 2) >> 6 for x, s in zip(symbols, sliced))
     signal = sum((s[0] ** 2 + s[1] ** 2) >> 6 for s in sliced)
     if qam:
-        threshold = max(threshold, 168)
+        threshold = max(threshold, floor)
     return amplitude, sliced, 16 * signal >= threshold * error
 
 

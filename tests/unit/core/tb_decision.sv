@@ -7,6 +7,7 @@ module tb_decision;
   logic [15:0] qam;
   logic [15:0] excluded;
   logic [15:0] threshold;
+  logic [15:0] qam_floor;
   logic        busy;
   logic [15:0] detected;
   logic        symbol_en;
@@ -16,7 +17,7 @@ module tb_decision;
   logic [7:0]  residual_addr;
   logic [15:0] residual_wdata;
   logic [15:0] amplitude [16];
-  logic [31:0] meta [5];
+  logic [31:0] meta [6];
   string       dir;
   int          errors = 0;
   int          cycles = 0;
@@ -37,6 +38,7 @@ module tb_decision;
     .qam            (qam),
     .excluded       (excluded),
     .threshold      (threshold),
+    .qam_floor      (qam_floor),
     .busy           (busy),
     .detected       (detected),
     .symbol_en      (symbol_en),
@@ -102,6 +104,7 @@ module tb_decision;
     qam = meta[1][15:0];
     excluded = meta[2][15:0];
     threshold = meta[3][15:0];
+    qam_floor = meta[5][15:0];
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     @(posedge clk);

@@ -1,6 +1,6 @@
 // Stand-in for the computing core in the periphery tests. It reads a whole
 // field buffer, folds it into a 48-bit signature and sends 22 symbols that
-// carry the signature and the threshold, then reports a status.
+// carry the signature and the configuration, then reports a status.
 module jd_core #(
   parameter int LANES = 4
 ) (
@@ -21,6 +21,7 @@ module jd_core #(
   input  logic        sym_last_accepted,
 
   input  logic [15:0] cfg_thr,
+  input  logic [15:0] cfg_floor,
   input  logic        cfg_valid,
   output logic        status_valid,
   output logic [63:0] status_data,
@@ -69,6 +70,7 @@ module jd_core #(
   logic [2:0]  pending;
   logic [47:0] signature;
   logic [15:0] thr;
+  logic [15:0] qam_floor;
   logic [4:0]  sym_count;
   logic [15:0] cycles;
   logic [15:0] fields;
@@ -97,6 +99,7 @@ module jd_core #(
       pending <= '0;
       signature <= '0;
       thr <= '0;
+      qam_floor <= '0;
       sym_count <= '0;
       cycles <= '0;
       fields <= '0;
@@ -113,6 +116,7 @@ module jd_core #(
           if (field_take) begin
             state <= READ;
             thr <= cfg_thr;
+            qam_floor <= cfg_floor;
             read_count <= '0;
             return_count <= '0;
             signature <= '0;
@@ -138,7 +142,7 @@ module jd_core #(
             core_sym_data <= {1'b0, sym_count == 5'd0, sym_count == 5'(SYMBOLS - 1), 1'b0, 4'd0,
                               sym_count == 5'd0 ? signature[31:0] :
                               sym_count == 5'd1 ? {16'd0, signature[47:32]} :
-                              sym_count == 5'd2 ? {16'd0, thr} : {27'd0, sym_count}};
+                              sym_count == 5'd2 ? {qam_floor, thr} : {27'd0, sym_count}};
             sym_count <= sym_count + 5'd1;
             if (sym_count == 5'(SYMBOLS - 1)) begin
               state <= WAIT_LAST;
@@ -152,7 +156,7 @@ module jd_core #(
           if (sym_last_accepted) begin
             state <= REPORT;
             fields <= fields + 16'd1;
-            status_data <= {fields + 16'd1, cycles, 16'd0, thr};
+            status_data <= {fields + 16'd1, cycles, qam_floor, thr};
           end
         end
         REPORT: begin

@@ -51,7 +51,7 @@ module tb_hatchetfish_jd;
   logic [47:0] chips [FIELDS][BEATS];
   logic [31:0] descs [FIELDS][WORDS];
   logic [47:0] signatures [FIELDS];
-  logic [15:0] thr = 16'h0040;
+  logic [31:0] config_value = 32'h00A8_0040;
 
   // sources, restarted at field `base` by a core reset
   int base = 0;
@@ -137,7 +137,7 @@ module tb_hatchetfish_jd;
         case (sym_index)
           0: expected[31:0] = signatures[sym_field][31:0];
           1: expected[31:0] = {16'd0, signatures[sym_field][47:32]};
-          2: expected[31:0] = {16'd0, thr};
+          2: expected[31:0] = config_value;
           default: expected[31:0] = 32'(sym_index);
         endcase
         if (sym_data !== expected) begin
@@ -189,7 +189,7 @@ module tb_hatchetfish_jd;
     reg_write <= 1'b0;
     reg_addr <= 8'h00;
     repeat (2) @(posedge ctrl_clk);
-    if (!reg_ack || reg_rdata !== 32'h4A44_0104) begin
+    if (!reg_ack || reg_rdata !== 32'h4A44_0204) begin
       $error("access after %s reset: ack %b data %h", core ? "core" : "control", reg_ack, reg_rdata);
       errors++;
     end
@@ -215,7 +215,7 @@ module tb_hatchetfish_jd;
       $error("LAST_FIELD %h after field %0d", rdata, field_count);
       errors++;
     end
-    expect_read(8'h08, {16'd0, thr});
+    expect_read(8'h08, config_value);
     expect_read(8'h10, 1);
     access(1'b1, 8'h10, 1, rdata);
     @(posedge ctrl_clk);
@@ -244,9 +244,9 @@ module tb_hatchetfish_jd;
     #30 ctrl_rst_n = 1'b1;
     #($urandom_range(2000, 500));
     rst_n = 1'b1;
-    expect_read(8'h00, 32'h4A44_0104);
-    thr = 16'h1234;
-    access(1'b1, 8'h04, 32'h1234, rdata);
+    expect_read(8'h00, 32'h4A44_0204);
+    config_value = 32'h0099_1234;
+    access(1'b1, 8'h04, config_value, rdata);
     access(1'b1, 8'h14, 1, rdata);
 
     case (test)
@@ -271,9 +271,9 @@ module tb_hatchetfish_jd;
             #40 ctrl_rst_n = 1'b1;
           end
         join
-        expect_read(8'h04, 32'h40);
+        expect_read(8'h04, 32'h00A8_0040);
         expect_read(8'h14, 0);
-        access(1'b1, 8'h04, 32'h1234, rdata);
+        access(1'b1, 8'h04, config_value, rdata);
         access(1'b1, 8'h14, 1, rdata);
         // the field in flight may have reported during the reset
         wait (statuses >= 2);

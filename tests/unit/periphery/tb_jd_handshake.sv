@@ -18,9 +18,10 @@ module tb_jd_handshake;
   logic        done_irq;
 
   logic        cfg_req;
-  logic [15:0] cfg_xfer_data;
+  logic [31:0] cfg_xfer_data;
   logic        cfg_ack;
   logic [15:0] cfg_thr;
+  logic [15:0] cfg_floor;
   logic        cfg_valid;
   logic        status_valid = 1'b0;
   logic [63:0] status_data = '0;
@@ -57,7 +58,7 @@ module tb_jd_handshake;
   jd_link u_link (
     .clk(clk), .rst_n(core_rst_n),
     .cfg_req(cfg_req), .cfg_xfer_data(cfg_xfer_data), .cfg_ack(cfg_ack),
-    .cfg_thr(cfg_thr), .cfg_valid(cfg_valid),
+    .cfg_thr(cfg_thr), .cfg_floor(cfg_floor), .cfg_valid(cfg_valid),
     .status_valid(status_valid), .status_data(status_data), .status_ready(status_ready),
     .status_req(status_req), .status_xfer_data(status_xfer_data), .status_ack(status_ack)
   );
@@ -69,7 +70,7 @@ module tb_jd_handshake;
   int statuses_sent = 0;
   int resets_core = 0;
   int resets_ctrl = 0;
-  bit config_seen [logic [15:0]];
+  bit config_seen [logic [31:0]];
   bit status_seen [logic [63:0]];
   logic [63:0] last_sent = '0;
   realtime last_sent_time = 0;
@@ -91,10 +92,10 @@ module tb_jd_handshake;
     @(posedge ctrl_clk);
   endtask
 
-  task automatic write_config(input logic [15:0] value);
+  task automatic write_config(input logic [31:0] value);
     logic [31:0] unused;
     config_seen[value] = 1'b1;
-    reg_access(1'b1, 8'h04, {$urandom, 16'd0} | 32'(value), unused);
+    reg_access(1'b1, 8'h04, value, unused);
   endtask
 
   // resets, asserted at any time and released through the synchronizers
@@ -112,7 +113,7 @@ module tb_jd_handshake;
     ctrl_rst_n = 1'b0;
     resets_ctrl++;
     last_reset_time = $realtime;
-    config_seen[16'h0040] = 1'b1;
+    config_seen[32'h00A8_0040] = 1'b1;
     #($urandom_range(1, 4000) / 100.0);
     ctrl_rst_n = 1'b1;
   endtask
@@ -152,8 +153,8 @@ module tb_jd_handshake;
       errors++;
     end
     if (u_link.cfg_take) cfg_taken = 1'b1;
-    if (cfg_valid && !cfg_valid_last && core_rst_n && !config_seen.exists(cfg_thr)) begin
-      $error("core copy %h became valid, but CONFIG never held it", cfg_thr);
+    if (cfg_valid && !cfg_valid_last && core_rst_n && !config_seen.exists({cfg_floor, cfg_thr})) begin
+      $error("core copy %h became valid, but CONFIG never held it", {cfg_floor, cfg_thr});
       errors++;
     end
     cfg_valid_last <= cfg_valid;
@@ -204,7 +205,7 @@ module tb_jd_handshake;
   end
 
   int ctrl_quiet = 0;
-  logic [15:0] cfg_hold;
+  logic [31:0] cfg_hold;
   always @(posedge ctrl_clk) begin
     if (!ctrl_sync_rst_n) begin
       ctrl_quiet = 0;
@@ -221,8 +222,8 @@ module tb_jd_handshake;
   // after a quiet spell the core copy equals CONFIG
   task automatic check_settled();
     repeat (60) @(posedge ctrl_clk);
-    if (!cfg_valid || cfg_thr !== u_regs.config_thr) begin
-      $error("core copy %h valid %b, CONFIG %h", cfg_thr, cfg_valid, u_regs.config_thr);
+    if (!cfg_valid || {cfg_floor, cfg_thr} !== {u_regs.config_floor, u_regs.config_thr}) begin
+      $error("core copy %h valid %b, CONFIG %h", {cfg_floor, cfg_thr}, cfg_valid, {u_regs.config_floor, u_regs.config_thr});
       errors++;
     end
   endtask
@@ -231,7 +232,7 @@ module tb_jd_handshake;
     logic [31:0] value;
     repeat (400) begin
       case ($urandom_range(9))
-        0, 1, 2: write_config(16'($urandom));
+        0, 1, 2: write_config($urandom);
         3: begin
           reg_access(1'b0, 8'h08, '0, value);
           reg_access(1'b1, 8'h10, 32'd1, value);
@@ -256,7 +257,7 @@ module tb_jd_handshake;
       side = $urandom_range(3);
       cycles = $urandom_range(2);
       if (side < 2) begin
-        write_config(16'($urandom));
+        write_config($urandom);
         @(posedge u_link.u_cfg_receive.u_req_sync.stage1);
         repeat (cycles) @(posedge clk);
         if (side == 0) reset_ctrl($urandom_range(730) / 100.0);
@@ -298,7 +299,7 @@ module tb_jd_handshake;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
-    config_seen[16'h0040] = 1'b1;
+    config_seen[32'h00A8_0040] = 1'b1;
     #50;
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;

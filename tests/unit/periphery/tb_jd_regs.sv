@@ -13,7 +13,7 @@ module tb_jd_regs;
   logic [31:0] reg_rdata;
   logic        done_irq;
   logic        cfg_req;
-  logic [15:0] cfg_xfer_data;
+  logic [31:0] cfg_xfer_data;
   logic        cfg_ack = 1'b0;
   logic        status_req = 1'b0;
   logic [63:0] status_xfer_data = '0;
@@ -107,11 +107,11 @@ module tb_jd_regs;
     @(posedge ctrl_clk);
   endtask
 
-  localparam logic [31:0] ID = 32'h4A44_0106;
+  localparam logic [31:0] ID = 32'h4A44_0206;
 
   task automatic check_reset_values();
     expect_read(8'h00, ID);
-    expect_read(8'h04, 32'h40);
+    expect_read(8'h04, 32'h00A8_0040);
     expect_read(8'h08, 0);
     expect_read(8'h0C, 0);
     expect_read(8'h10, 0);
@@ -151,7 +151,9 @@ module tb_jd_regs;
 
     // fields and ignored bits
     write(8'h04, 32'hFFFF_1234);
-    expect_read(8'h04, 32'h0000_1234);
+    expect_read(8'h04, 32'hFFFF_1234);
+    write(8'h04, 32'h5A3C_0000);
+    expect_read(8'h04, 32'h5A3C_0000);
     write(8'h07, 32'h0000_00AA);
     expect_read(8'h05, 32'h0000_00AA);
     write(8'h00, '1);
