@@ -25,8 +25,8 @@ BENCHES = {
 
 # file, text, replacement, bench, plusargs
 MUTANTS = [
-    ("jd_input.sv", "    if (chip_ready_next && chip_buf_next == desc_buf_next) begin",
-     "    if (1'b0) begin", "tb_jd_input", ["+mode=1"]),
+    ("jd_input.sv", "      if (chip_buf_next == desc_buf) begin",
+     "      if (1'b0) begin", "tb_jd_input", ["+mode=1"]),
     ("jd_input.sv", "      desc_buf_next = ~head_next;", "      desc_buf_next = head_next;",
      "tb_jd_input", ["+mode=3"]),
     ("jd_input.sv", "  assign chip_last = chip_count == 8'(CHIP_BEATS - 1);",
