@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tools/eco.mk
 
 TOP = hatchetfish_jd
 THREADS ?= 8
@@ -41,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        eco1-src eco1-synth eco1-layout eco1-gds eco1-equivalence equivalence-given eco1-handoff eco1-except eco1-routed-checks eco1-signoff clean FORCE
+        equivalence-given clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -247,134 +246,10 @@ signoff: $(ECO_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	exit $$status
 
-# functional ECO of release 1.2, made on the routed database of the release
-# (ECO_BASE, by default the one of this build, so a clean checkout builds it
-# first); rtl/ and tb/ stay frozen, and the patches in eco/ apply to a copy
-ECO1_DIR = $(BUILD)/eco1
-ECO1_SRC = $(ECO1_DIR)/src
-ECO1_SYNTH = $(ECO1_DIR)/synth
-ECO1_LAYOUT = $(ECO1_DIR)/layout
-ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_BASE ?= $(ECO_DIR)/eco.odb
-ECO_BASE_SYNTH ?= $(SYNTH_DIR)/$(TOP).v
-
-# bench tests of the ECO, added to the release's as +test=NAME
-ECO1_TESTS ?= floors
-
-eco1-src: $(ECO1_SRC)/design.json
-eco1-synth: $(ECO1_SYNTH)/$(TOP).v
-eco1-layout: $(ECO1_LAYOUT)/eco1.odb
-eco1-gds: $(ECO1_LAYOUT)/$(TOP).gds
-
-# patched copy of the sources, with a design.json that points into it
-$(STAMP_DIR)/eco1-src: FORCE
-	$(call stamp,$(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO1_TOUCHED)) $(ECO1_PATCHES) scripts/eco_design.py,$(ECO1_PATCHES) $(ECO1_TESTS))
-
-# files outside rtl/ and tb/ that a patch changes, such as unit benches, come too
-ECO1_TOUCHED = $(sort $(foreach patch,$(ECO1_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
-
-$(ECO1_SRC)/design.json: $(STAMP_DIR)/eco1-src
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	for file in $(filter-out rtl/% tb/% design.json,$(ECO1_TOUCHED)); do \
-	    if [ -f $$file ]; then cp --parents $$file $(ECO1_SRC)/ || exit 1; fi; \
-	done
-	for patch in $(ECO1_PATCHES); do \
-	    echo "applying $$patch"; patch --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -p1 < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO1_SRC) $(foreach test,$(ECO1_TESTS),+test=$(test))
-
-# synthesis of the patched RTL with the base's script and settings
-ECO1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
-
-$(STAMP_DIR)/eco1-synth: $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$(ECO1_SRC)/design.json $(ECO1_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO1_RTL)))
-
-$(ECO1_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO1_SYNTH)
-$(ECO1_SYNTH)/$(TOP).v: RTL_FILES = $(ECO1_RTL)
-$(ECO1_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco1-synth
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
-	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(synth_run)
-
-# registers whose function changed, found on drawn values, and their cones
-# from the ECO's netlist; the base netlist with that patch is proved equal to
-# the ECO's netlist, and the patch is then made in the base database, placed,
-# routed and extracted; the base folder holds the base's DEF, netlist and
-# parasitics beside its database
-ECO_BASE_DIR = $(patsubst %/,%,$(dir $(ECO_BASE)))
-
-$(STAMP_DIR)/eco1-layout: $(ECO1_SYNTH)/$(TOP).v $(ECO_BASE) FORCE
-	$(call stamp,$(ECO1_SYNTH)/$(TOP).v $(ECO_BASE_SYNTH) $(ECO_BASE) $(ECO_BASE_DIR)/$(TOP).v $(ECO_BASE_DIR)/parasitics/slow.spef \
-	    scripts/eco_cones.py scripts/scan_flush.py flow/eco_functional.tcl flow/scan.tcl $(ECO_HOOKS) $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
-
-ECO1_CONES = python3 scripts/eco_cones.py --base $(ECO_BASE_SYNTH) --new $(ECO1_SYNTH)/$(TOP).v \
-    --routed $(ECO_BASE_DIR)/$(TOP).v --liberty $(SLOW_LIBS) --cones $(ECO1_LAYOUT)/cones.tcl \
-    --patched $(ECO1_LAYOUT)/patched.v --report $(ECO1_LAYOUT)/cones.txt
-
-# gates that are alike only in drawn values may still differ, so where the
-# proof fails the patch reuses gates of like structure alone
-$(ECO1_LAYOUT)/eco1.odb: $(STAMP_DIR)/eco1-layout
-	rm -rf $(ECO1_LAYOUT) && mkdir -p $(ECO1_LAYOUT)
-	$(ECO1_CONES) --reuse function
-	$(call eco_prove,$(ECO1_LAYOUT)/proof_function,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_LAYOUT)/patched.v) \
-	|| { tail -8 $(ECO1_LAYOUT)/proof_function/run.log; echo "eco1: not proved, so gates are reused by structure alone"; \
-	     $(ECO1_CONES) --reuse structure \
-	     && $(call eco_prove,$(ECO1_LAYOUT)/proof_structure,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_LAYOUT)/patched.v) \
-	     || { tail -20 $(ECO1_LAYOUT)/proof_structure/run.log; exit 1; }; }
-	env $(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) DATABASE=$(ECO_BASE) PARASITICS=$(ECO_BASE_DIR)/parasitics CONES=$(ECO1_LAYOUT)/cones.tcl \
-	    STAGE_DIR=$(ECO1_LAYOUT) $(pnr_run) flow/eco_functional.tcl > $(ECO1_LAYOUT)/log.txt 2>&1 \
-	    || { tail -20 $(ECO1_LAYOUT)/log.txt; exit 1; }
-	$(call routed_timing,$(ECO1_LAYOUT),eco1.odb)
-
-$(ECO1_LAYOUT)/$(TOP).gds: $(ECO1_LAYOUT)/eco1.odb scripts/stream_gds.py
-	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO1_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
-	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
-
-# the ECO's routed netlist against the patched RTL, as equivalence-routed
-# proves the release's; a make of its own takes the ECO's synthesis folder and
-# sources, so that they reach no other target
-# it is not part of eco1-signoff: on the floor ECO it ended undecided at the
-# budget, with 786 registers unpaired (run record of the floor ECO)
-ECO1_EQUIV_DIR = $(ECO1_DIR)/equivalence_routed
-
-eco1-equivalence: $(ECO1_LAYOUT)/eco1.odb
-	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO1_SYNTH) RTL_FILES="$(ECO1_RTL)" \
-	    PROOF_NETLIST=$(ECO1_LAYOUT)/$(TOP).v PROOF_DIR=$(ECO1_EQUIV_DIR)
-
 # any routed netlist against the RTL that synthesis read
 equivalence-given:
 	@test -f "$(PROOF_NETLIST)" && test -n "$(PROOF_DIR)" || { echo "equivalence-given: give PROOF_NETLIST and PROOF_DIR"; exit 1; }
 	$(call equiv_run,$(PROOF_NETLIST),$(PROOF_DIR),$(EQUIV_JOB) $(EQUIV_ROUTED_JOB))
-
-# hand-off views of the ECO'd block, after make eco1-signoff, read back
-# against the patched RTL and the ECO's configuration
-eco1-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco1 HANDOFF_SOURCE=$(ECO1_LAYOUT) \
-	    SIGNOFF_RUN=build/signoff/$(TOP)_eco1 \
-	    CHECK_VIEWS_ARGS="--config signoff/$(TOP)_eco1.toml --rtl $(ECO1_SRC)/rtl/$(TOP).sv"
-
-# the exceptions of [frozen] in the ECO's sign-off configuration
-eco1-except: $(ECO1_LAYOUT)/eco1.odb
-	python3 scripts/eco_except.py $(ECO1_LAYOUT)/instances.txt
-
-eco1-routed-checks: $(ECO1_LAYOUT)/eco1.odb
-	$(call routed_checks,$(ECO1_LAYOUT)/eco1.odb,$(ECO1_LAYOUT)/$(TOP).def,$(ECO1_DIR)/checks)
-
-# the sign-off command on the ECO's configuration, the routed checks, and the
-# scan flush and reset check on the ECO's netlist; every part runs, and any
-# failure fails the target
-# the reset check reads the release's file list from the patched copy, so a
-# file that a patch adds is missing from its RTL run
-eco1-signoff: $(ECO1_LAYOUT)/$(TOP).gds
-	status=0; \
-	signoff run signoff/$(TOP)_eco1.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO1_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-routed-checks || status=1; \
-	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO1_LAYOUT)/$(TOP).v \
-	    --build $(ECO1_DIR)/scan_flush || status=1; \
-	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO1_LAYOUT)/$(TOP).v \
-	    --rtl-root $(ECO1_SRC) --build $(ECO1_DIR)/reset_x || status=1; \
-	exit $$status
 
 # the kit's extra DRC rules, which the sign-off configuration leaves out as a
 # release does, once on the closed layout; they run on one core and took over
