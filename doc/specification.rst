@@ -1312,15 +1312,109 @@ is high and is taken under the synchronized request. The handshake data
 registers take no reset. What a reset of either domain alone does is given
 in the interface document.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, one for each of
-the builder, decision, cancel and lane enables and one for the builder's tap
-register, which shifts the taps in while its gate is open. ``test_mode`` drives
-the scan enable pin of every gate.
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper. Five unit gates
+serve the builder, decision, cancel and lane enables and the builder's tap
+register, which shifts the taps in while its gate is open. The register banks
+have gates of their own, given in the section "Clock gating". ``test_mode``
+drives the scan enable pin of every gate.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 50 MHz. ``test_mode`` bypasses the
 reset synchronizers and forces the clock gates on. Every flip-flop is on one
 of eight scan chains, and each chain stays in one clock domain.
+
+Clock gating
+------------
+
+Flip-flops take 60 mW of the 106.4 mW that release 1.2 draws on the
+sustained workload, and the clock tree 22 mW (run record "Power of release
+1.2"). Most of it is spent in banks that hold their value through a
+recirculating multiplexer and are clocked whenever their unit runs. Every
+bank of 16 bits or more that loads in a minority of cycles is therefore
+clocked through a gate of its own, and the register is written on the gated
+clock without an enable. A gate stuck open then corrupts data that the
+testbench sees. The exceptions are the banks of the multiplier pipeline and
+the SRAM request registers, which have no enable to replace: their gates
+only keep the operands of an unused product, or of an idle SRAM, from
+switching, and a gate stuck open changes no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 10 12
+
+   * - bank
+     - gates
+     - enable, valid in the cycle before the gated edge
+     - kind
+     - flip-flop power in release 1.2
+   * - lane register file, ``rf[e]``
+     - 32 a lane
+     - ``write_low`` (even ``e``) or ``write_high`` (odd ``e``) and
+       ``write_pair == e / 2``
+     - functional
+     - 15.2 mW
+   * - lane accumulators, ``acc_i[a]`` and ``acc_q[a]``
+     - 2 a lane
+     - (``acc_enable`` or ``acc_first``) and ``acc_select == a``
+     - functional
+     - 2.8 mW
+   * - lane results
+     - 1 a lane
+     - ``acc_finish``
+     - functional
+     - 1.3 mW
+   * - lane operand, product and term registers
+     - 3 a lane
+     - a multiply for the lane in control stage 3, 4 and 5
+     - power only
+     - 13.4 mW
+   * - pivot reciprocal table, solver finish queue, initial values,
+       output engine queue
+     - one an entry
+     - the entry's write
+     - functional
+     - 7.3 mW
+   * - SRAM read data
+     - 1 an SRAM
+     - read data returning (``read_q``)
+     - functional
+     - 2.6 mW
+   * - SRAM request registers
+     - 1 an SRAM
+     - a request (``en``)
+     - power only
+     - 4.8 mW
+
+The register file has a gate for each entry, not for each entry pair,
+because a result writes the low or the high entry of a pair alone. Its write
+data and the write-through bypass are unchanged.
+
+Each enable is formed from registers in the cycle before the edge that it
+passes, and reaches the gate's latch while the gate's clock is low. The gate
+sits at the root of its bank's branch, so its clock pin is reached earlier
+than the bank's flip-flops by the branch below it, and that much of the
+cycle is lost to the enable path. The register file enables are decoded from
+control stage 4 and the output stage's write port, and the multiplier
+enables from control stages 3 to 5, so every enable is at most a compare and
+an AND gate behind a register. The lane gates are cascaded behind the lane
+array's unit gate. The trees below all gates are balanced against the
+ungated branches and the trunk (floorplan document, "Clock trees").
+
+``test_mode`` forces every gate open, so scan shift passes through the gated
+banks as through any other. The gates' latches hold no state that outlives
+a cycle, and they take no reset. During a reset of the core domain the
+control pipeline and the output stage are cleared, so no gate of the lanes
+or the solver opens in the first cycle after the release. A reset of the
+control domain alone reaches no gate.
+
+The lane array's unit gate stays open while the solver is busy, so the
+pipeline's stages never stop with a product in flight. The SRAM macros'
+enables are already low while idle, and their clock pins stay ungated.
+
+The expected saving is the flip-flop power of each gated bank less the
+share of its load cycles (run record "Power of release 1.2", table "Loads
+of the register banks"), about 35 mW of flip-flop power, and the leaf
+buffers of the clock tree that the gates cut off.
 
 Timing plan
 -----------
