@@ -64,6 +64,34 @@ scheme = "qualified"
 from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
 
+# goals of release 2.0 beside the locked limits
+
+# power on the sustained workload 15% below release 1.2's 106.38 mW (r26)
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
+# no more cells than release 1.2's RTL synthesized with the same settings
+# (110,605 by the size check, r27)
+[[goal]]
+figure = "synth_cells"
+max = 110605
+
+# the worst field of release 1.2 (bench_field_cycles, r26)
+[[goal]]
+figure = "bench_field_cycles"
+min = 23531
+max = 23531
+
+# no margin given away against release 1.2 (r26)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.054
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
 # the kit's extra DRC rules are left out, as at a release of this size; they
 # run once on the closed layout by a sign-off run of its own (runs/)
 [decks]
