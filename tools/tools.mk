@@ -52,3 +52,9 @@ SIM_UNIT = $(SIM) sim -f {files} --top {top}
 # gate-level runs: the scan flush and the reset check, cells without their timing
 SIM_NETLIST = $(SIM) sim -nospecify --threads 4 --build-threads 4 -f {files} --top {top}
 SIM_RESET = $(SIM) sim -f {files} --top {top} -DFUNCTIONAL -nospecify --threads 1
+
+# register bank loads on the RTL: {files} is a file list, {top} the bench
+# registers start at 0, because a register without reset that first loads
+# over an unknown value would count as a change, and so would every register
+# computed from it
+SIM_BANKS = $(SIM) sim -f {files} --top {top} -DFUNCTIONAL -nospecify --x-initial 0 --threads 4 --build-threads 4
