@@ -40,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given clean FORCE
+        equivalence-given power-breakdown bank-loads clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -347,6 +347,22 @@ UNITS = jd_solver jd_lane jd_pivot jd_recip jd_solver_sequencer jd_builder jd_de
 unit-counts:
 	$(MAKE) synth BUILD=$(BUILD)/units KEEP_UNITS="$(UNITS)"
 	python3 scripts/unit_cells.py $(BUILD)/units/synth/$(TOP).v $(TOP)
+
+# power of a sign-off run by group, unit and register bank:
+# make power-breakdown SIGNOFF_RUN=FOLDER, a sign-off output folder
+POWER_TABLES ?= $(BUILD)/power/breakdown.rst
+
+power-breakdown:
+	@test -d "$(SIGNOFF_RUN)" || { echo "power-breakdown: give SIGNOFF_RUN, a sign-off output folder"; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/power_breakdown.py $(SIGNOFF_RUN) --out $(POWER_TABLES)
+
+# how often each register bank of 16 bits or more takes a new value in the
+# workload run of the bench, and how often each clock gate is open
+BANK_DIR = $(BUILD)/bank_loads
+BANK_TABLES ?= $(BANK_DIR)/bank_loads.rst
+
+bank-loads:
+	SIM_BANKS='$(SIM_BANKS)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/bank_loads.py --build $(BANK_DIR) --out $(BANK_TABLES)
 
 picture: runs/placed.png runs/routed.png
 

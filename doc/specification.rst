@@ -1412,7 +1412,7 @@ pipeline's stages never stop with a product in flight. The SRAM macros'
 enables are already low while idle, and their clock pins stay ungated.
 
 The expected saving is the flip-flop power of each gated bank less the
-share of its load cycles (run record "Power of release 1.2", table "Loads
+share of its load cycles (run record "Power of release 1.2", section "Loads
 of the register banks"), about 35 mW of flip-flop power, and the leaf
 buffers of the clock tree that the gates cut off.
 

@@ -322,3 +322,16 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 125,461
      - 56.69
      - ``r25_eco1_floor.rst``
+   * - r27
+     - power of release 1.2 by group, unit and bank (from r26), bank loads
+       in the workload run, and synthesis of release 1.2's RTL with the
+       floor merged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,161,937
+     - 110,605
+     - 
+     - ``r27_power.rst``
