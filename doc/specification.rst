@@ -1368,12 +1368,26 @@ switching, and a gate stuck open changes no result.
      - a multiply for the lane in control stage 3, 4 and 5
      - power only
      - 13.4 mW
-   * - pivot reciprocal table, solver finish queue, initial values,
-       output engine queue
+   * - pivot reciprocal table, solver finish queue, initial and auxiliary
+       values, output engine queue
      - one an entry
-     - the entry's write
+     - the entry's write (for the output engine's queue, a read returning
+       into it or a pop shifting it)
      - functional
      - 7.3 mW
+   * - field control: parameters, header, both exclusion masks, output
+       launch, pass 2 code list, field count
+     - 7
+     - the take of a field, the header's last word, the take or the
+       solver's finish in factor 1 and the cancel, the end of decide or of
+       the output wait, a code entering the list, the field's release
+     - functional
+     - 1.4 mW with the controller
+   * - solver sequencer command
+     - 1
+     - ``start``
+     - functional
+     - 
    * - SRAM read data
      - 1 an SRAM
      - read data returning (``read_q``)
@@ -1387,7 +1401,14 @@ switching, and a gate stuck open changes no result.
 
 The register file has a gate for each entry, not for each entry pair,
 because a result writes the low or the high entry of a pair alone. Its write
-data and the write-through bypass are unchanged.
+data and the write-through bypass are unchanged. Each gated entry is a
+register of its own (``g_entry[e].word``, ``g_acc[a].word_i`` and so on)
+that the array reads, because a tool that takes an array written on several
+clocks for a memory can't map it to flip-flops.
+
+The design has 234 clock gates: 38 in each lane, 51 in the solver, 7 in the
+field controller, 5 in the output engine, 2 at each SRAM and the five unit
+gates of release 1.x.
 
 Each enable is formed from registers in the cycle before the edge that it
 passes, and reaches the gate's latch while the gate's clock is low. The gate

@@ -255,73 +255,80 @@ module hatchetfish_jd #(
 
   // memories
   jd_sram_256x48 u_data0 (
-    .clk  (clk),
-    .en   (data0_en),
-    .we   (data0_we),
-    .addr (data0_addr),
-    .wdata(data0_wdata),
-    .wmask('1),
-    .rdata(data0_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (data0_en),
+    .we       (data0_we),
+    .addr     (data0_addr),
+    .wdata    (data0_wdata),
+    .wmask    ('1),
+    .rdata    (data0_rdata)
   );
 
   jd_sram_256x48 u_data1 (
-    .clk  (clk),
-    .en   (data1_en),
-    .we   (data1_we),
-    .addr (data1_addr),
-    .wdata(data1_wdata),
-    .wmask('1),
-    .rdata(data1_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (data1_en),
+    .we       (data1_we),
+    .addr     (data1_addr),
+    .wdata    (data1_wdata),
+    .wmask    ('1),
+    .rdata    (data1_rdata)
   );
 
   jd_sram_256x48 u_response (
-    .clk  (clk),
-    .en   (response_en),
-    .we   (response_we),
-    .addr (response_addr),
-    .wdata(response_wdata),
-    .wmask(response_wmask),
-    .rdata(response_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (response_en),
+    .we       (response_we),
+    .addr     (response_addr),
+    .wdata    (response_wdata),
+    .wmask    (response_wmask),
+    .rdata    (response_rdata)
   );
 
   jd_sram_256x48 u_residual (
-    .clk  (clk),
-    .en   (residual_en),
-    .we   (residual_we),
-    .addr (residual_addr),
-    .wdata(residual_wdata),
-    .wmask(residual_wmask),
-    .rdata(residual_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (residual_en),
+    .we       (residual_we),
+    .addr     (residual_addr),
+    .wdata    (residual_wdata),
+    .wmask    (residual_wmask),
+    .rdata    (residual_rdata)
   );
 
   jd_sram_256x64 u_factor0 (
-    .clk  (clk),
-    .en   (factor0_en),
-    .we   (factor0_we),
-    .addr (factor0_addr),
-    .wdata(factor0_wdata),
-    .wmask(factor0_wmask),
-    .rdata(factor0_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (factor0_en),
+    .we       (factor0_we),
+    .addr     (factor0_addr),
+    .wdata    (factor0_wdata),
+    .wmask    (factor0_wmask),
+    .rdata    (factor0_rdata)
   );
 
   jd_sram_256x64 u_factor1 (
-    .clk  (clk),
-    .en   (factor1_en),
-    .we   (factor1_we),
-    .addr (factor1_addr),
-    .wdata(factor1_wdata),
-    .wmask(factor1_wmask),
-    .rdata(factor1_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (factor1_en),
+    .we       (factor1_we),
+    .addr     (factor1_addr),
+    .wdata    (factor1_wdata),
+    .wmask    (factor1_wmask),
+    .rdata    (factor1_rdata)
   );
 
   jd_sram_256x64 u_symbol (
-    .clk  (clk),
-    .en   (symbol_en),
-    .we   (symbol_we),
-    .addr (symbol_addr),
-    .wdata(symbol_wdata),
-    .wmask(symbol_wmask),
-    .rdata(symbol_rdata)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .en       (symbol_en),
+    .we       (symbol_we),
+    .addr     (symbol_addr),
+    .wdata    (symbol_wdata),
+    .wmask    (symbol_wmask),
+    .rdata    (symbol_rdata)
   );
 
 endmodule

@@ -142,6 +142,7 @@ module jd_core #(
   jd_field_ctrl u_field_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .field_ready       (field_ready),
     .field_take        (field_take),
     .field_release     (field_release),
@@ -276,6 +277,7 @@ module jd_core #(
   jd_out_engine u_out_engine (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .start          (out_start),
     .send_codes     (out_send),
     .zero_codes     (out_zero),
@@ -298,6 +300,7 @@ module jd_core #(
   ) u_solver (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .cmd_start    (solver_start),
     .cmd_op       (solver_op),
     .cmd_pass     (solver_pass),

@@ -1,6 +1,7 @@
 module jd_field_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        field_ready,
   output logic        field_take,
   output logic        field_release,
@@ -83,10 +84,24 @@ module jd_field_ctrl (
   logic        last_seen;
   logic [15:0] field_cycles;
   logic [15:0] field_count;
+  logic        field_start;
+  logic        decide_end;
+  logic        output_load;
+  logic        list_load;
+  logic        config_clk;
+  logic        header_clk;
+  logic        excluded_first_clk;
+  logic        excluded_second_clk;
+  logic        output_clk;
+  logic        list_clk;
+  logic        count_clk;
 
   assign active = 16'hffff >> (5'd16 - code_count);
   assign remaining = active & ~detected & ~excluded_first;
   assign second_pass = detected != 16'd0 && remaining != 16'd0;
+  assign field_start = state == IDLE && field_ready && cfg_valid && status_ready;
+  assign decide_end = state == DECIDE && !launch && !decision_busy;
+  assign output_load = decide_end || (state == OUTPUT_WAIT && !out_busy);
 
   assign solver_start = factor_launch ||
                         (launch && state inside {MATCH_FIRST, FACTOR_FIRST, SOLVE_FIRST, MATCH_SECOND, SOLVE_SECOND});
@@ -123,20 +138,9 @@ module jd_field_ctrl (
       data_en <= 1'b0;
       data_addr <= 8'd0;
       code_count <= 5'd1;
-      cells <= 16'd0;
-      qam <= 16'd0;
-      threshold <= 16'd0;
-      qam_floor <= 16'd0;
-      excluded_first <= 16'd0;
-      excluded_second <= 16'd0;
       factor_launch <= 1'b0;
       factor_started <= 1'b0;
       factor_done <= 1'b0;
-      out_send <= 16'd0;
-      out_zero <= 16'd0;
-      out_second <= 1'b0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
     end else begin
       launch <= 1'b0;
       factor_launch <= 1'b0;
@@ -149,11 +153,7 @@ module jd_field_ctrl (
           if (field_ready && cfg_valid && status_ready) begin
             state <= HEADER;
             field_take <= 1'b1;
-            threshold <= cfg_thr;
-            qam_floor <= cfg_floor;
             header_step <= 3'd0;
-            excluded_first <= 16'd0;
-            excluded_second <= 16'd0;
           end
         end
 
@@ -167,8 +167,6 @@ module jd_field_ctrl (
             code_count <= 5'(data_rdata[3:0]) + 5'd1;
           end
           if (header_step == 3'd5) begin
-            cells <= data_rdata[15:0];
-            qam <= data_rdata[31:16];
             state <= BUILD;
             launch <= 1'b1;
           end
@@ -193,7 +191,6 @@ module jd_field_ctrl (
           if (solver_done) begin
             state <= SOLVE_FIRST;
             launch <= 1'b1;
-            excluded_first <= solver_excluded & active;
           end
         end
 
@@ -208,11 +205,6 @@ module jd_field_ctrl (
           if (!launch && !decision_busy) begin
             state <= OUTPUT_FIRST;
             launch <= 1'b1;
-            out_send <= second_pass ? active & ~remaining : active;
-            out_zero <= excluded_first;
-            out_second <= 1'b0;
-            out_first <= 1'b1;
-            out_last <= !second_pass;
           end
         end
 
@@ -234,7 +226,6 @@ module jd_field_ctrl (
           end
           if (solver_done) begin
             factor_done <= 1'b1;
-            excluded_second <= solver_excluded & remaining;
           end
           if (!launch && !cancel_busy && !out_reading && (factor_done || solver_done)) begin
             state <= MATCH_SECOND;
@@ -261,11 +252,6 @@ module jd_field_ctrl (
           if (!out_busy) begin
             state <= OUTPUT_SECOND;
             launch <= 1'b1;
-            out_send <= remaining;
-            out_zero <= excluded_second;
-            out_second <= 1'b1;
-            out_first <= 1'b0;
-            out_last <= 1'b1;
           end
         end
 
@@ -286,24 +272,132 @@ module jd_field_ctrl (
     end
   end
 
+  // field parameters
+  jd_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (field_start),
+    .test_mode (test_mode),
+    .gclk      (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= 16'd0;
+      qam_floor <= 16'd0;
+    end else begin
+      threshold <= cfg_thr;
+      qam_floor <= cfg_floor;
+    end
+  end
+
+  jd_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (state == HEADER && header_step == 3'd5),
+    .test_mode (test_mode),
+    .gclk      (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cells <= 16'd0;
+      qam <= 16'd0;
+    end else begin
+      cells <= data_rdata[15:0];
+      qam <= data_rdata[31:16];
+    end
+  end
+
+  // exclusions, cleared at the take
+  jd_clock_gate u_excluded_first_gate (
+    .clk       (clk),
+    .enable    (field_start || (state == FACTOR_FIRST && solver_done)),
+    .test_mode (test_mode),
+    .gclk      (excluded_first_clk)
+  );
+
+  always_ff @(posedge excluded_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      excluded_first <= 16'd0;
+    end else begin
+      excluded_first <= state == IDLE ? 16'd0 : solver_excluded & active;
+    end
+  end
+
+  jd_clock_gate u_excluded_second_gate (
+    .clk       (clk),
+    .enable    (field_start || (state == CANCEL && solver_done)),
+    .test_mode (test_mode),
+    .gclk      (excluded_second_clk)
+  );
+
+  always_ff @(posedge excluded_second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      excluded_second <= 16'd0;
+    end else begin
+      excluded_second <= state == IDLE ? 16'd0 : solver_excluded & remaining;
+    end
+  end
+
+  // output launch
+  jd_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_mode (test_mode),
+    .gclk      (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_send <= 16'd0;
+      out_zero <= 16'd0;
+      out_second <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (state == DECIDE) begin
+      out_send <= second_pass ? active & ~remaining : active;
+      out_zero <= excluded_first;
+      out_second <= 1'b0;
+      out_first <= 1'b1;
+      out_last <= !second_pass;
+    end else begin
+      out_send <= remaining;
+      out_zero <= excluded_second;
+      out_second <= 1'b1;
+      out_first <= 1'b0;
+      out_last <= 1'b1;
+    end
+  end
+
   // pass 2 code list
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_step <= 5'd0;
+    end else if (decide_end) begin
+      list_step <= 5'd16;
+    end else if (list_step != 5'd0) begin
+      list_step <= list_step - 5'd1;
+    end
+  end
+
+  assign list_load = decide_end || (list_step != 5'd0 && remaining[4'(list_step - 5'd1)]);
+
+  jd_clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (list_load),
+    .test_mode (test_mode),
+    .gclk      (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_codes <= 64'd0;
+      list_count <= 5'd0;
+    end else if (decide_end) begin
       list_codes <= 64'd0;
       list_count <= 5'd0;
     end else begin
-      if (state == DECIDE && !launch && !decision_busy) begin
-        list_step <= 5'd16;
-        list_codes <= 64'd0;
-        list_count <= 5'd0;
-      end else if (list_step != 5'd0) begin
-        list_step <= list_step - 5'd1;
-        if (remaining[4'(list_step - 5'd1)]) begin
-          list_codes <= {list_codes[59:0], 4'(list_step - 5'd1)};
-          list_count <= list_count + 5'd1;
-        end
-      end
+      list_codes <= {list_codes[59:0], 4'(list_step - 5'd1)};
+      list_count <= list_count + 5'd1;
     end
   end
 
@@ -313,9 +407,8 @@ module jd_field_ctrl (
       counting <= 1'b0;
       last_seen <= 1'b0;
       field_cycles <= 16'd0;
-      field_count <= 16'd0;
     end else begin
-      if (state == IDLE && field_ready && cfg_valid && status_ready) begin
+      if (field_start) begin
         counting <= 1'b1;
         last_seen <= 1'b0;
         field_cycles <= 16'd0;
@@ -328,9 +421,21 @@ module jd_field_ctrl (
           last_seen <= 1'b1;
         end
       end
-      if (field_release) begin
-        field_count <= field_count + 16'd1;
-      end
+    end
+  end
+
+  jd_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (field_release),
+    .test_mode (test_mode),
+    .gclk      (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_count <= 16'd0;
+    end else begin
+      field_count <= field_count + 16'd1;
     end
   end
 

@@ -2,6 +2,7 @@ module jd_lane #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic [31:0] x_matrix,
   input  logic [31:0] x_broadcast,
   input  logic [31:0] x_broadcast_odd,
@@ -19,6 +20,9 @@ module jd_lane #(
   input  logic        conj_x,
   input  logic        conj_y,
   input  logic        negate,
+  input  logic        operand_enable,
+  input  logic        product_enable,
+  input  logic        term_enable,
   input  logic        acc_enable,
   input  logic        acc_first,
   input  logic        acc_select,
@@ -63,17 +67,30 @@ module jd_lane #(
   logic signed [35:0] acc_q [2];
   logic signed [35:0] sum_i;
   logic signed [35:0] sum_q;
+  logic        operand_clk;
+  logic        product_clk;
+  logic        term_clk;
+  logic        result_clk;
 
-  // register file, written in entry pairs
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 16; e++) begin
-      if (write_low && write_pair == 4'(e)) begin
-        rf[2 * e] <= write_data_low;
-      end
-      if (write_high && write_pair == 4'(e)) begin
-        rf[2 * e + 1] <= write_data_high;
-      end
+  // register file, one clock gate per entry
+  // the low and high entries of a pair are written in different cycles by the result path, so each has its own gate
+  // each entry is a register of its own, read through rf, so that no tool takes the gated entries for a memory
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((e % 2 == 1 ? write_high : write_low) && write_pair == 4'(e / 2)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= e % 2 == 1 ? write_data_high : write_data_low;
     end
+
+    assign rf[e] = word;
   end
 
   // operand read with write-through
@@ -92,9 +109,18 @@ module jd_lane #(
   assign read_data_odd = bypass_odd ? write_data_high : rf[{y_address[4:1], 1'b1}];
 
   // operands and pre-added sums
+  // operand, product and term gates only save power: these registers feed nothing but the next stage, and an
+  // open gate loads values that the accumulator never adds, so a gate stuck open changes no result
   assign x_data = x_select ? x_matrix : x_broadcast;
 
-  always_ff @(posedge clk) begin
+  jd_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_enable),
+    .test_mode (test_mode),
+    .gclk      (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     x_i <= $signed(x_data[15:0]);
     x_q <= $signed(x_data[31:16]);
     x_sum <= operand_conj_x ? 17'($signed(x_data[15:0])) - 17'($signed(x_data[31:16])) : 17'($signed(x_data[15:0])) + 17'($signed(x_data[31:16]));
@@ -107,7 +133,7 @@ module jd_lane #(
   assign x_data_odd = pair ? x_broadcast_odd : 32'd0;
   assign y_data_odd = pair ? read_data_odd : 32'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     x_odd_i <= $signed(x_data_odd[15:0]);
     x_odd_q <= $signed(x_data_odd[31:16]);
     x_odd_sum <= operand_conj_x ? 17'($signed(x_data_odd[15:0])) - 17'($signed(x_data_odd[31:16])) : 17'($signed(x_data_odd[15:0])) + 17'($signed(x_data_odd[31:16]));
@@ -117,7 +143,14 @@ module jd_lane #(
   end
 
   // products
-  always_ff @(posedge clk) begin
+  jd_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_enable),
+    .test_mode (test_mode),
+    .gclk      (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_real <= 33'(x_sum * y_i);
     product_cross_x <= 33'(x_q * y_sum);
     product_cross_y <= 33'(x_i * y_difference);
@@ -135,7 +168,14 @@ module jd_lane #(
     return sign ? -35'(value) : 35'(value);
   endfunction
 
-  always_ff @(posedge clk) begin
+  jd_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (term_enable),
+    .test_mode (test_mode),
+    .gclk      (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     term_i <= signed_term(sign_real, product_real) + signed_term(sign_cross_x, product_cross_x) +
               signed_term(sign_real, product_odd_real) + signed_term(sign_cross_x, product_odd_cross_x);
     term_q <= signed_term(sign_real, product_real) + signed_term(sign_cross_y, product_cross_y) +
@@ -146,15 +186,38 @@ module jd_lane #(
   assign sum_i = (acc_first ? 36'sd0 : acc_i[acc_select]) + (acc_enable ? 36'(term_i) : 36'sd0);
   assign sum_q = (acc_first ? 36'sd0 : acc_q[acc_select]) + (acc_enable ? 36'(term_q) : 36'sd0);
 
-  always_ff @(posedge clk) begin
-    if (acc_enable || acc_first) begin
-      acc_i[acc_select] <= sum_i;
-      acc_q[acc_select] <= sum_q;
+  for (genvar k = 0; k < 2; k++) begin : g_acc
+    logic               acc_clk;
+    logic signed [35:0] word_i;
+    logic signed [35:0] word_q;
+
+    jd_clock_gate u_acc_gate (
+      .clk       (clk),
+      .enable    ((acc_enable || acc_first) && acc_select == 1'(k)),
+      .test_mode (test_mode),
+      .gclk      (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      word_i <= sum_i;
+      word_q <= sum_q;
     end
-    if (acc_finish) begin
-      result_i <= sum_i;
-      result_q <= sum_q;
-    end
+
+    assign acc_i[k] = word_i;
+    assign acc_q[k] = word_q;
+  end
+
+  // result
+  jd_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (acc_finish),
+    .test_mode (test_mode),
+    .gclk      (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i <= sum_i;
+    result_q <= sum_q;
   end
 
 endmodule

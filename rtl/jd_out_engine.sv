@@ -1,6 +1,7 @@
 module jd_out_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [15:0] send_codes,
   input  logic [15:0] zero_codes,
@@ -38,6 +39,10 @@ module jd_out_engine (
   tag_t        request_tag;
 
   logic [38:0] queue [DEPTH];
+  logic [38:0] entry;
+  logic [38:0] queue_next [DEPTH];
+  logic [DEPTH-1:0] queue_load;
+  logic [2:0]  level;
   logic [2:0]  count;
   logic [1:0]  inflight;
   logic        pop;
@@ -104,44 +109,70 @@ module jd_out_engine (
     end
   end
 
-  // read latency and queue
+  // read latency
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 3'd0;
       for (int s = 0; s < 3; s++) begin
         read_tag[s] <= 9'd0;
       end
-      for (int e = 0; e < DEPTH; e++) begin
-        queue[e] <= 39'd0;
-      end
       count <= 3'd0;
       core_sym_valid <= 1'b0;
     end else begin
-      logic [2:0] level;
-      logic [38:0] entry;
       read_valid <= {read_valid[1:0], symbol_en};
       read_tag[0] <= request_tag;
       read_tag[1] <= read_tag[0];
       read_tag[2] <= read_tag[1];
-      entry[38:32] = read_tag[2][8:2];
-      if (read_tag[2][1]) begin
-        entry[31:0] = 32'd0;
-      end else if (read_tag[2][0]) begin
-        entry[31:0] = symbol_rdata[63:32];
-      end else begin
-        entry[31:0] = symbol_rdata[31:0];
-      end
-      level = count - 3'(pop);
-      if (pop) begin
-        for (int e = 0; e < DEPTH - 1; e++) begin
-          queue[e] <= queue[e + 1];
-        end
-      end
-      if (read_valid[2]) begin
-        queue[level] <= entry;
-      end
       count <= level + 3'(read_valid[2]);
       core_sym_valid <= level + 3'(read_valid[2]) != 3'd0;
+    end
+  end
+
+  always_comb begin
+    entry[38:32] = read_tag[2][8:2];
+    if (read_tag[2][1]) begin
+      entry[31:0] = 32'd0;
+    end else if (read_tag[2][0]) begin
+      entry[31:0] = symbol_rdata[63:32];
+    end else begin
+      entry[31:0] = symbol_rdata[31:0];
+    end
+  end
+
+  assign level = count - 3'(pop);
+
+  // queue, shifted on each pop
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_valid[2] && level == 3'(e)) begin
+        queue_load[e] = 1'b1;
+        queue_next[e] = entry;
+      end else if (e < DEPTH - 1) begin
+        queue_load[e] = pop;
+        queue_next[e] = queue[(e + 1) % DEPTH];
+      end else begin
+        queue_load[e] = 1'b0;
+        queue_next[e] = entry;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    logic entry_clk;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_load[e]),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[e] <= 39'd0;
+      end else begin
+        queue[e] <= queue_next[e];
+      end
     end
   end
 

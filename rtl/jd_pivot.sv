@@ -1,6 +1,7 @@
 module jd_pivot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        pivot_valid,
   input  logic [15:0] pivot,
   input  logic [4:0]  pivot_index,
@@ -45,10 +46,22 @@ module jd_pivot (
   assign busy = in_flight != 5'd0 || pivot_valid;
 
   // reciprocal table
-  always_ff @(posedge clk) begin
-    if (recip_valid) begin
-      table_entry[recip_index] <= {recip_exponent, recip_mantissa};
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic        entry_clk;
+    logic [19:0] word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (recip_valid && recip_index == 5'(e)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {recip_exponent, recip_mantissa};
     end
+
+    assign table_entry[e] = word;
   end
 
   assign read_mantissa = table_entry[read_index][15:0];

@@ -3,6 +3,7 @@ module jd_solver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        cmd_start,
   input  logic [1:0]  cmd_op,
   input  logic        cmd_pass,
@@ -135,6 +136,7 @@ module jd_solver #(
   ) u_sequencer (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_mode             (test_mode),
     .start                 (cmd_start),
     .start_op              (cmd_op),
     .start_pass            (cmd_pass),
@@ -335,10 +337,23 @@ module jd_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && op_control.finish) begin
-      queue[queue_write] <= op_record;
+  // queue, initial and auxiliary values: each entry a register of its own, read through the arrays
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic    entry_clk;
+    record_t word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (issue && op_control.finish && queue_write == QUEUE_BITS'(e)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= op_record;
     end
+
+    assign queue[e] = word;
   end
 
   // initial values
@@ -407,16 +422,40 @@ module jd_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (control[3].init_aux) begin
-      aux_value[aux_write] <= init_other;
+  for (genvar e = 0; e < AUX_DEPTH; e++) begin : g_aux
+    logic        entry_clk;
+    logic [31:0] word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (control[3].init_aux && aux_write == 1'(e)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= init_other;
     end
+
+    assign aux_value[e] = word;
   end
 
-  always_ff @(posedge clk) begin
-    if (control[3].init_push) begin
-      init_value[init_write] <= init_entry;
+  for (genvar e = 0; e < INIT_DEPTH; e++) begin : g_init
+    logic        entry_clk;
+    logic [31:0] word;
+
+    jd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (control[3].init_push && init_write == INIT_BITS'(e)),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= init_entry;
     end
+
+    assign init_value[e] = word;
   end
 
   // lane operands
@@ -490,11 +529,14 @@ module jd_solver #(
     end
   end
 
+  // a product is accumulated four stages after its operands load, so each multiplier stage is clocked only for
+  // the lanes that take part in a multiply-accumulate; busy, and with it lanes_clk, stays on while any stage is valid
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     jd_lane #(
       .INDEX (l)
     ) u_lane (
       .clk             (lanes_clk),
+      .test_mode       (test_mode),
       .x_matrix        (l < 4 ? matrix[l % 4] : 32'd0),
       .x_broadcast     (broadcast),
       .x_broadcast_odd (broadcast_odd),
@@ -512,6 +554,9 @@ module jd_solver #(
       .conj_x          (control[5].conj_x),
       .conj_y          (control[5].conj_y),
       .negate          (control[5].negate),
+      .operand_enable  (control[3].mac && control[3].lanes[l]),
+      .product_enable  (control[4].mac && control[4].lanes[l]),
+      .term_enable     (control[5].mac && control[5].lanes[l]),
       .acc_enable      (control[6].mac && control[6].lanes[l]),
       .acc_first       (control[6].first),
       .acc_select      (control[6].acc_select),
@@ -843,6 +888,7 @@ module jd_solver #(
   jd_pivot u_pivot (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .pivot_valid    (stage9_valid && stage9_pivot),
     .pivot          (stage9_i),
     .pivot_index    (stage9_index),

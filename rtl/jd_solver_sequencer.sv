@@ -3,6 +3,7 @@ module jd_solver_sequencer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             start,
   input  logic [1:0]       start_op,
   input  logic             start_pass,
@@ -155,13 +156,22 @@ module jd_solver_sequencer #(
   endfunction
 
   // command parameters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic command_clk;
+
+  jd_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gclk      (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'd1;
       code_table <= '0;
       code_set <= '0;
       compact_table <= '0;
-    end else if (start) begin
+    end else begin
       count <= start_count;
       code_table <= start_codes;
       code_set <= set_of(start_codes, start_count);

@@ -1,5 +1,6 @@
 module jd_sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -15,15 +16,28 @@ module jd_sram_256x64 (
   logic [63:0] wmask_q;
   logic        read_q;
   logic [63:0] dout;
+  logic        request_clk;
+  logic        rdata_clk;
 
   // request stage
   always_ff @(posedge clk) begin
     en_q <= en;
+    read_q <= en_q & ~we_q;
+  end
+
+  // power only: the macro ignores these pins while en_q is low, so an open gate changes nothing
+  jd_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (en),
+    .test_mode (test_mode),
+    .gclk      (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     we_q <= we;
     addr_q <= addr;
     wdata_q <= wdata;
     wmask_q <= wmask;
-    read_q <= en_q & ~we_q;
   end
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
@@ -47,10 +61,15 @@ module jd_sram_256x64 (
   );
 
   // capture stage, holds until the next read returns
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+  jd_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (read_q),
+    .test_mode (test_mode),
+    .gclk      (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -15,7 +15,7 @@ HANDSHAKE = ["jd_sync.sv", "jd_reset_sync.sv", "jd_handshake_send.sv", "jd_hands
              "jd_link.sv", "jd_regs.sv"]
 
 BENCHES = {
-    "tb_jd_input": (KIT, ["jd_input.sv", "jd_sram_256x48.sv"], []),
+    "tb_jd_input": (KIT, ["jd_input.sv", "jd_sram_256x48.sv", "jd_clock_gate.sv"], [f"{HERE}/sg13g2_slgcp_1.sv"]),
     "tb_jd_output": ([], ["jd_output.sv"], []),
     "tb_jd_regs": ([], HANDSHAKE, []),
     "tb_jd_handshake": ([], HANDSHAKE, []),
@@ -74,6 +74,10 @@ MUTANTS = [
      "  assign rst_n_out = test_mode ? stage2 : rst_n_in;", "tb_jd_wrappers", []),
     ("jd_reset_sync.sv", "      stage2 <= stage1;", "      stage2 <= 1'b1;", "tb_jd_wrappers", []),
     ("jd_sram_256x64.sv", "    read_q <= en_q & ~we_q;", "    read_q <= en & ~we;", "tb_jd_wrappers", []),
+    ("jd_sram_256x48.sv", "    .enable    (en),", "    .enable    (1'b1),", "tb_jd_wrappers", []),
+    ("jd_sram_256x64.sv", "    .enable    (en),", "    .enable    (1'b1),", "tb_jd_wrappers", []),
+    ("jd_sram_256x48.sv", "    .enable    (read_q),", "    .enable    (1'b1),", "tb_jd_wrappers", []),
+    ("jd_sram_256x64.sv", "    .enable    (read_q),", "    .enable    (1'b1),", "tb_jd_wrappers", []),
 ]
 
 

@@ -73,7 +73,8 @@ if build tb_jd_wrappers "${kit[@]}" rtl/jd_sram_256x48.sv rtl/jd_sram_256x64.sv 
   done
 fi
 
-if build tb_jd_input "${kit[@]}" rtl/jd_input.sv rtl/jd_sram_256x48.sv "$here/tb_jd_input.sv"; then
+if build tb_jd_input "${kit[@]}" rtl/jd_input.sv rtl/jd_sram_256x48.sv rtl/jd_clock_gate.sv "$here/sg13g2_slgcp_1.sv" \
+     "$here/tb_jd_input.sv"; then
   for seed in $(seq 1 "$seeds"); do
     for mode in 0 1 2 3 4; do
       run tb_jd_input "$seed" "+mode=$mode"

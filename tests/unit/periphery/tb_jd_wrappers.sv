@@ -21,10 +21,10 @@ module tb_jd_wrappers;
 
   always #3.65 clk = ~clk;
 
-  jd_sram_256x48 u_sram48 (.clk(clk), .en(en), .we(we), .addr(addr), .wdata(wdata[47:0]), .wmask(wmask[47:0]),
-                           .rdata(rdata48));
-  jd_sram_256x64 u_sram64 (.clk(clk), .en(en), .we(we), .addr(addr), .wdata(wdata), .wmask(wmask),
-                           .rdata(rdata64));
+  jd_sram_256x48 u_sram48 (.clk(clk), .test_mode(test_mode), .en(en), .we(we), .addr(addr), .wdata(wdata[47:0]),
+                           .wmask(wmask[47:0]), .rdata(rdata48));
+  jd_sram_256x64 u_sram64 (.clk(clk), .test_mode(test_mode), .en(en), .we(we), .addr(addr), .wdata(wdata),
+                           .wmask(wmask), .rdata(rdata64));
   jd_reset_sync u_reset (.clk(clk), .rst_n_in(rst_n_in), .test_mode(test_mode), .rst_n_out(rst_n_out));
   jd_sync #(.WIDTH(4)) u_sync (.clk(clk), .rst_n(rst_n_out), .d(sync_d), .q(sync_q));
   jd_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_mode(test_mode), .gclk(gclk));
@@ -51,6 +51,37 @@ module tb_jd_wrappers;
     if (en && we) model[addr] = (model[addr] & ~wmask) | (wdata & wmask);
   end
 
+  // gated banks of the wrappers: the request registers hold in every cycle without a request, and the
+  // macro's output is overwritten between reads, so that a capture outside a read shows as wrong data
+  bit           idle_checks = 0;
+  logic         request_idle = 1'b0;
+  logic [104:0] request48;
+  logic [136:0] request64;
+  logic [104:0] request48_held;
+  logic [136:0] request64_held;
+
+  assign request48 = {u_sram48.we_q, u_sram48.addr_q, u_sram48.wdata_q, u_sram48.wmask_q};
+  assign request64 = {u_sram64.we_q, u_sram64.addr_q, u_sram64.wdata_q, u_sram64.wmask_q};
+
+  always @(posedge clk) begin
+    request_idle = !en;
+  end
+
+  always @(negedge clk) begin
+    if (idle_checks && request_idle && (request48 !== request48_held || request64 !== request64_held)) begin
+      $error("request registers changed in a cycle without a request");
+      errors++;
+    end
+    request48_held = request48;
+    request64_held = request64;
+    if (idle_checks && !u_sram48.read_q) begin
+      u_sram48.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = {$urandom, $urandom};
+    end
+    if (idle_checks && !u_sram64.read_q) begin
+      u_sram64.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = {$urandom, $urandom};
+    end
+  end
+
   int gclk_edges = 0;
   always @(posedge gclk) gclk_edges++;
 
@@ -70,9 +101,10 @@ module tb_jd_wrappers;
   initial begin
     for (int i = 0; i < 4; i++) expect_valid[i] = 1'b0;
 
-    // memories: fill, then random reads, writes and masks, write followed at once by a read
+    // memories: fill, then random reads, writes and masks, write followed at once by a read; inputs change on
+    // the falling edge, so that the gated request registers take them without a race in simulation
     for (int a = 0; a < 256; a++) begin
-      @(posedge clk);
+      @(negedge clk);
       en <= 1'b1;
       we <= 1'b1;
       addr <= 8'(a);
@@ -80,17 +112,26 @@ module tb_jd_wrappers;
       wmask <= '1;
     end
     for (int a = 0; a < 256; a++) model[a] = u_sram64.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a];
+    idle_checks = 1;
     repeat (4000) begin
-      @(posedge clk);
+      @(negedge clk);
       en <= $urandom_range(3) != 0;
       we <= $urandom_range(2) == 0;
       addr <= 8'($urandom_range(15));
       wdata <= {$urandom, $urandom};
       wmask <= {$urandom, $urandom};
     end
-    @(posedge clk);
+    @(negedge clk);
     en <= 1'b0;
-    repeat (6) @(posedge clk);
+    repeat (3) @(negedge clk);
+
+    // a last read leaves the macros' outputs valid for the test mode checks below
+    idle_checks = 0;
+    en <= 1'b1;
+    we <= 1'b0;
+    @(negedge clk);
+    en <= 1'b0;
+    repeat (6) @(negedge clk);
 
     // reset synchronizer: asynchronous assert, release on the second edge
     #1 rst_n_in = 1'b1;

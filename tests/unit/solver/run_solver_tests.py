@@ -9,7 +9,8 @@ import solver_vectors
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-RTL = ["jd_solver.sv", "jd_solver_sequencer.sv", "jd_lane.sv", "jd_pivot.sv", "jd_recip.sv"]
+RTL = ["jd_solver.sv", "jd_solver_sequencer.sv", "jd_lane.sv", "jd_pivot.sv", "jd_recip.sv", "jd_clock_gate.sv"]
+GATE_CELL = os.path.join(ROOT, "tests", "unit", "periphery", "sg13g2_slgcp_1.sv")
 
 sys.path.insert(0, os.path.join(ROOT, "model"))
 from jd_model import FACTOR_CYCLES, SOLVE_CYCLES, first_pass_cycles, match_cycles  # noqa: E402
@@ -30,7 +31,7 @@ def expected_cycles(op, pass_index, count, lanes):
 def build(work, lanes, rtl_dir=None):
     out = os.path.join(work, f"obj_lanes{lanes}")
     os.makedirs(out, exist_ok=True)
-    sources = [os.path.join(rtl_dir or os.path.join(ROOT, "rtl"), name) for name in RTL] + [os.path.join(HERE, "tb_jd_solver.sv")]
+    sources = [os.path.join(rtl_dir or os.path.join(ROOT, "rtl"), name) for name in RTL] + [GATE_CELL, os.path.join(HERE, "tb_jd_solver.sv")]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_jd_solver",
                f"-GLANES={lanes}", "-O2", "--Mdir", out, "-j", "4", "-o", "tb"] + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)

@@ -16,7 +16,6 @@ module tb_jd_solver;
   logic [15:0] excluded;
   logic        lanes_enable;
   logic        lanes_clk;
-  logic        gate_open;
   logic        resp_en;
   logic [7:0]  resp_addr;
   logic [47:0] resp_rdata;
@@ -44,20 +43,20 @@ module tb_jd_solver;
 
   always #3.65 clk = ~clk;
 
-  // latch-based clock gate, as the kit cell behaves
-  always_latch begin
-    if (!clk) begin
-      gate_open = lanes_enable;
-    end
-  end
-
-  assign lanes_clk = clk & gate_open;
+  // the lanes' clock gate of the core
+  jd_clock_gate u_lanes_gate (
+    .clk       (clk),
+    .enable    (lanes_enable),
+    .test_mode (1'b0),
+    .gclk      (lanes_clk)
+  );
 
   jd_solver #(
     .LANES (LANES)
   ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .cmd_start    (cmd_start),
     .cmd_op       (cmd_op),
     .cmd_pass     (cmd_pass),
@@ -347,6 +346,78 @@ module tb_jd_solver;
     end
   end
 
+  // the operand, product and term registers of a lane keep their values, and their gated clocks stay low, in
+  // every cycle in which their stage holds no multiply-accumulate for that lane; these gates only save power and
+  // no result shows them, and the products would hold even with their gate open, as their operands hold
+  int hold_errors = 0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_hold
+    logic [197:0] operands;
+    logic [197:0] products;
+    logic [69:0]  terms;
+    logic [197:0] operands_held;
+    logic [197:0] products_held;
+    logic [69:0]  terms_held;
+    logic         operand_idle = 1'b0;
+    logic         product_idle = 1'b0;
+    logic         term_idle = 1'b0;
+    int           operand_edges = 0;
+    int           product_edges = 0;
+    int           term_edges = 0;
+
+    assign operands = {dut.g_lane[l].u_lane.x_i, dut.g_lane[l].u_lane.x_q, dut.g_lane[l].u_lane.x_sum,
+                       dut.g_lane[l].u_lane.y_i, dut.g_lane[l].u_lane.y_sum, dut.g_lane[l].u_lane.y_difference,
+                       dut.g_lane[l].u_lane.x_odd_i, dut.g_lane[l].u_lane.x_odd_q, dut.g_lane[l].u_lane.x_odd_sum,
+                       dut.g_lane[l].u_lane.y_odd_i, dut.g_lane[l].u_lane.y_odd_sum,
+                       dut.g_lane[l].u_lane.y_odd_difference};
+    assign products = {dut.g_lane[l].u_lane.product_real, dut.g_lane[l].u_lane.product_cross_x,
+                       dut.g_lane[l].u_lane.product_cross_y, dut.g_lane[l].u_lane.product_odd_real,
+                       dut.g_lane[l].u_lane.product_odd_cross_x, dut.g_lane[l].u_lane.product_odd_cross_y};
+    assign terms = {dut.g_lane[l].u_lane.term_i, dut.g_lane[l].u_lane.term_q};
+
+    always @(posedge dut.g_lane[l].u_lane.operand_clk) operand_edges++;
+    always @(posedge dut.g_lane[l].u_lane.product_clk) product_edges++;
+    always @(posedge dut.g_lane[l].u_lane.term_clk) term_edges++;
+
+    // the stages change on the rising edge, so the falling edge sees them settled
+    always @(negedge clk) begin
+      if (rst_n && ((operand_idle && operand_edges != 0) || (product_idle && product_edges != 0) ||
+                    (term_idle && term_edges != 0))) begin
+        if (hold_errors < 8) begin
+          $display("ERROR lane %0d multiplier stage clocked without a multiply-accumulate at %0t", l, $time);
+        end
+        hold_errors++;
+      end
+      if (rst_n && operand_idle && operands !== operands_held) begin
+        if (hold_errors < 8) begin
+          $display("ERROR lane %0d operand registers changed without a multiply-accumulate at %0t", l, $time);
+        end
+        hold_errors++;
+      end
+      if (rst_n && product_idle && products !== products_held) begin
+        if (hold_errors < 8) begin
+          $display("ERROR lane %0d product registers changed without a multiply-accumulate at %0t", l, $time);
+        end
+        hold_errors++;
+      end
+      if (rst_n && term_idle && terms !== terms_held) begin
+        if (hold_errors < 8) begin
+          $display("ERROR lane %0d term registers changed without a multiply-accumulate at %0t", l, $time);
+        end
+        hold_errors++;
+      end
+      operand_idle = !(dut.control[3].mac && dut.control[3].lanes[l]);
+      product_idle = !(dut.control[4].mac && dut.control[4].lanes[l]);
+      term_idle = !(dut.control[5].mac && dut.control[5].lanes[l]);
+      operands_held = operands;
+      products_held = products;
+      terms_held = terms;
+      operand_edges = 0;
+      product_edges = 0;
+      term_edges = 0;
+    end
+  end
+
   // expected images
   logic [63:0] expect_f0 [256];
   logic [63:0] expect_f1 [256];
@@ -443,6 +514,11 @@ module tb_jd_solver;
       @(negedge clk);
       cmd_start = 1'b0;
       cmd_op = 2'd0;
+
+      // the solver takes its parameters at the start alone
+      cmd_pass = 1'($urandom);
+      cmd_count = 5'($urandom);
+      cmd_codes = {$urandom, $urandom};
       while (done_count != step + 1) begin
         @(negedge clk);
         if (now - start_cycle > 200000) begin
@@ -456,7 +532,7 @@ module tb_jd_solver;
       compare(step, op, count);
     end
     $display("QUEUE finish peak %0d init peak %0d", finish_peak, init_peak);
-    errors += rf_errors;
+    errors += rf_errors + hold_errors;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
