@@ -40,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clean FORCE
+        equivalence-given power-breakdown bank-loads clock-branches clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -115,7 +115,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 
 # global placement, scan chains, repair and detailed placement
 $(STAMP_DIR)/place: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/timed.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/timed.tcl flow/slices.tcl flow/clock_gates.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
 
 $(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
@@ -353,6 +353,18 @@ UNITS = jd_solver jd_lane jd_pivot jd_recip jd_solver_sequencer jd_builder jd_de
 unit-counts:
 	$(MAKE) synth BUILD=$(BUILD)/units KEEP_UNITS="$(UNITS)"
 	python3 scripts/unit_cells.py $(BUILD)/units/synth/$(TOP).v $(TOP)
+
+# insertion delay and skew of each clock branch, the ungated registers, the
+# SRAMs and the registers behind each gate apart, on the routed design with
+# its extracted wires
+CLOCK_STAGE ?= $(ECO_DIR)
+
+clock-branches:
+	@test -f $(CLOCK_STAGE)/parasitics/slow.spef || { echo "clock-branches: $(CLOCK_STAGE) has no extracted parasitics"; exit 1; }
+	env $(LAYOUT_ENV) DATABASE=$(CLOCK_STAGE)/eco.odb PARASITICS=$(CLOCK_STAGE)/parasitics REPORT=$(CLOCK_STAGE)/clock_branches.tsv \
+	    $(pnr_run) scripts/clock_report.tcl > $(CLOCK_STAGE)/clock_branches.log 2>&1 \
+	    || { tail -20 $(CLOCK_STAGE)/clock_branches.log; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/clock_summary.py $(CLOCK_STAGE)/clock_branches.tsv
 
 # power of a sign-off run by group, unit and register bank:
 # make power-breakdown SIGNOFF_RUN=FOLDER, a sign-off output folder

@@ -3,6 +3,8 @@ read_db $env(FLOORPLAN)
 read_sdc constraints/func.sdc
 source flow/layers.tcl
 source flow/scan.tcl
+source flow/slices.tcl
+source flow/clock_gates.tcl
 
 set out $env(STAGE_DIR)
 set density 0.60
@@ -15,6 +17,9 @@ repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 # chains by location, then the scan_en tree
 scan::stitch
 scan::buffer_tree scan_en
+
+# clock gates at their registers, fixed before the second placement
+clock_gates::place $out/clock_gates.txt
 
 # placement with the chains in
 global_placement -timing_driven -incremental -density $density

@@ -1,10 +1,12 @@
 namespace eval slices {
     # lane registers by name pattern, what its groups capture, and how a word
-    # holds I and Q (split at a bit, or parts by name)
+    # holds I and Q (split at a bit, parts by name, or alone)
     # each word is a column, and columns follow the order of this table
     variable groups {
-        accumulator {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.acc_(i|q)\[(\d+)\]\[(\d+)\](\$|$)} {lane part word bit} {part i q}
-        file {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.rf\[(\d+)\]\[(\d+)\](\$|$)} {lane word bit} {split 16}
+        accumulator {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.g_acc\[(\d+)\]\.word_(i|q)\[(\d+)\](\$|$)} {lane word part bit} {part i q}
+        file {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.g_entry\[(\d+)\]\.word\[(\d+)\](\$|$)} {lane word bit} {split 16}
+        operand {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.(x|x_odd)_(i|q)\[(\d+)\](\$|$)} {lane word part bit} {part i q}
+        operand_word {^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.(x_sum|y_i|y_sum|y_difference|x_odd_sum|y_odd_i|y_odd_sum|y_odd_difference)\[(\d+)\](\$|$)} {lane word bit} {alone}
     }
 
     # room between columns for the logic around them, in sites
@@ -12,7 +14,7 @@ namespace eval slices {
 }
 
 # lane, column and position of a register, with I and Q interleaved, so
-# that position = 2 * bit + (Q ? 1 : 0)
+# that position = 2 * bit + (Q ? 1 : 0), and a word alone at position = bit
 proc slices::locate {name} {
     variable groups
     set name [string map {\\ {}} $name]
@@ -31,6 +33,9 @@ proc slices::locate {name} {
             }
             part {
                 set part [expr {$part eq [lindex $rule 2]}]
+            }
+            alone {
+                return [list $lane "$group $word" $bit]
             }
         }
         return [list $lane "$group $word" [expr {2 * $bit + $part}]]
