@@ -97,15 +97,28 @@ of the span.
 
 The registers of each lane are placed by ``flow/slices.tcl`` before global
 placement and stay fixed. Each register word is one column: the two
-accumulator words (``acc_i`` and ``acc_q``, 72 bits each) and the 32 words of
-the operand register file (``rf``), 1,168 registers in 34 columns a lane in
-run r12. Within a column the bits rise from south to north with I and Q
-interleaved, so bit ``b`` of I is at row ``2b`` and bit ``b`` of Q at row
-``2b + 1``. Columns stand at a pitch of the widest flip-flop plus 12 sites,
-which leaves room for the multiplexers around them, and fill shelves from the
-south, one eighth of the band above its lower edge, with four rows between
-shelves. The name patterns are a table at the top of the script, and the
-script stops if a pattern matches no register.
+accumulator words (``g_acc[a].word_i`` and ``word_q``, 72 bits each), the 32
+words of the operand register file (``g_entry[e].word``), and the ten
+operand words of the multipliers (``x_i`` with ``x_q``, ``x_odd_i`` with
+``x_odd_q``, and ``x_sum``, ``y_i``, ``y_sum``, ``y_difference``,
+``x_odd_sum``, ``y_odd_i``, ``y_odd_sum``, ``y_odd_difference`` alone). That
+is 1,366 registers in 44 columns a lane. Within a column of a complex word
+the bits rise from south to north with I and Q interleaved, so bit ``b`` of
+I is at row ``2b`` and bit ``b`` of Q at row ``2b + 1``; a word alone has
+bit ``b`` at row ``b``. Columns stand at a pitch of the widest flip-flop plus
+12 sites, which leaves room for the multiplexers around them, and fill
+shelves from the south, one eighth of the band above its lower edge, with
+four rows between shelves. The name patterns are a table at the top of the
+script, and the script stops if a pattern matches no register. The product
+and term registers are placed freely, next to the multipliers.
+
+The clock gates are placed by ``flow/clock_gates.tcl`` after the first
+global placement, each at the centroid of the registers that it clocks
+(those behind gates further down included), then legalized and fixed. A
+column leaves no free site beside it, so the gate of a register-file entry
+or an accumulator lands at one end of its column, 52 um from the centroid on
+average and 66 um at most in r28. The script stops if such a gate ends more
+than 20 um outside its lane's columns.
 
 Pins
 ----
@@ -170,25 +183,158 @@ TopMetal2, which belongs to the chip grid. The floorplan step stops if a
 shape or supply pin of ``VDD`` or ``VSS`` is left unconnected. The static
 drop has not been analysed at this stage.
 
-Clocks
-------
+Clock trees
+-----------
 
 ``clk`` enters at the middle of the west edge, level with the centre line of
 the middle band, and ``ctrl_clk`` 20 um below it. The clock tree step
 (``flow/cts.tcl``) first buffers ``clk`` along a trunk of ``sg13g2_buf_16``
 cells, at most 300 um apart, from the port to the centre of the lane array;
 the trunk is kept as built. The tree of ``clk`` starts at the end of the
-trunk, and the branches behind the five clock gates are balanced against it.
-``ctrl_clk`` gets its own small tree from its port in the register block.
-The clock gates stay in the tree with ``test_mode`` on their test enable.
-Sink clusters hold at most 8 loads, because the kit's fanout limit of 8
-binds clock nets too.
+trunk. ``ctrl_clk`` gets its own small tree from its port in the register
+block. Sink clusters hold at most 8 loads, because the kit's fanout limit of
+8 binds clock nets too.
+
+The 234 clock gates of the specification (section "Clock gating") stay in
+the tree with ``test_mode`` on their test enable. The lane gates are
+cascaded behind the lane array's unit gate. The tree builder buffers each
+gated net as a branch of its own and balances it against the ungated
+registers and the trunk, so no delay is added by hand. The table gives the
+insertion delay of each kind of branch at the slow corner on the routed
+wires of r28 (``make clock-branches``, ``scripts/clock_report.tcl``), as the
+earliest and latest register and the range of the branches' means, with the
+worst skew inside one branch and the arrival at the gates' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - branches
+     - registers
+     - insertion (ns)
+     - branch means (ns)
+     - worst skew in a branch (ns)
+     - gate clock pin (ns)
+   * - ungated registers of ``clk``
+     - 1
+     - 1,509
+     - 3.338 to 3.526
+     - 3.438
+     - 0.188
+     - 
+   * - SRAM clock pins
+     - 1
+     - 7
+     - 3.041 to 3.111
+     - 3.062
+     - 0.070
+     - 
+   * - lane register file entries
+     - 128
+     - 4,096
+     - 3.344 to 3.468
+     - 3.345 to 3.455
+     - 0.037
+     - 2.659 to 2.860
+   * - lane accumulators
+     - 8
+     - 576
+     - 3.350 to 3.431
+     - 3.364 to 3.420
+     - 0.037
+     - 2.658 to 2.758
+   * - lane results
+     - 4
+     - 288
+     - 3.328 to 3.458
+     - 3.358 to 3.404
+     - 0.100
+     - 2.411 to 2.661
+   * - lane multiplier stages
+     - 12
+     - 1,864
+     - 3.348 to 3.484
+     - 3.385 to 3.457
+     - 0.106
+     - 2.435 to 2.674
+   * - reciprocal table entries
+     - 32
+     - 640
+     - 3.394 to 3.477
+     - 3.402 to 3.473
+     - 0.036
+     - 2.641 to 2.816
+   * - solver queue, initial and auxiliary values
+     - 18
+     - 664
+     - 3.374 to 3.491
+     - 3.414 to 3.483
+     - 0.108
+     - 2.642 to 2.696
+   * - sequencer command
+     - 1
+     - 149
+     - 3.411 to 3.448
+     - 3.437
+     - 0.037
+     - 2.629
+   * - field controller banks
+     - 7
+     - 216
+     - 3.370 to 3.475
+     - 3.398 to 3.469
+     - 0.038
+     - 2.674 to 2.988
+   * - output engine queue
+     - 5
+     - 195
+     - 3.399 to 3.495
+     - 3.428 to 3.479
+     - 0.076
+     - 2.681 to 2.684
+   * - SRAM read data
+     - 7
+     - 384
+     - 3.342 to 3.516
+     - 3.389 to 3.489
+     - 0.116
+     - 2.541 to 2.791
+   * - SRAM request registers
+     - 7
+     - 831
+     - 3.378 to 3.523
+     - 3.421 to 3.464
+     - 0.119
+     - 2.268 to 2.709
+   * - unit gates of release 1.x (their own registers)
+     - 5
+     - 2,483
+     - 3.367 to 3.477
+     - 3.416 to 3.455
+     - 0.088
+     - 1.537 to 2.547
+   * - ``ctrl_clk``
+     - 1
+     - 177
+     - 0.583 to 0.593
+     - 0.588
+     - 0.011
+     - 
+
+Every branch mean lies within 0.11 ns of the ungated registers' mean. A
+gate's clock pin is reached 0.5 to 0.9 ns before its registers, and the
+lane array's gate 1.9 ns before, which is the part of the cycle that each
+enable path gives up. In r28 the worst setup path of ``clk`` (+0.170 ns
+at the slow corner in the flow's timing) runs from the field controller's
+state into the sequencer's command registers behind their gate. The worst
+enable of a gate, that of an entry of the solver's finish queue, has
++0.350 ns of setup slack, and the worst hold slack at an enable is
++0.334 ns at the fast corner (SRAM read data).
 
 The tree may spend up to 0.4 ns of skew where it gains setup slack, within
 a total skew of 0.5 ns. The SRAM reads take about 5.3 ns from the clock edge
-at the slow corner, and the tree clocks the SRAMs early for them: in run r14
-the SRAM clock pins were reached at about 2.5 ns, the latest registers at
-3.0 ns.
+at the slow corner, and the tree clocks the SRAMs early for them, 0.4 ns
+ahead of the registers in r28.
 
 Once the tree is built the constraints are read again, so that port budgets
 count from the mean clock arrival. From then on both modes and both corners
