@@ -38,7 +38,7 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
-.PHONY: ci test function model layout unit unit-mutants unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
+.PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given power-breakdown bank-loads clock-branches clean FORCE
 .DELETE_ON_ERROR:
@@ -69,6 +69,17 @@ unit:
 	SIM_UNIT='$(SIM_UNIT)' PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/core/run_tests.py
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/run_solver_tests.py --lanes 4 5 6 --cases 4
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/solver_model_check.py
+
+# review benches of the clock gating; three of their checks are listed
+# misses (design review R27 to R31), so the target fails
+review:
+	bash tests/review/run.sh
+
+# every clock gate held open in turn against the top-level testbench; two
+# functional gates that no top-level run sees are listed misses (design
+# review R30), so the target fails
+gates:
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/gates/run.py --jobs $(THREADS)
 
 # the unit benches' own mutants: periphery lines, and every solver clock gate
 # held open

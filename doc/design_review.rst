@@ -253,3 +253,102 @@ findings below.
      - minor
      - both write forms stated
      - solver unit tests at ``K = 16``
+
+Clock gating
+------------
+
+The clock gating plan of release 2.0 (specification, "Clock gating") and its
+RTL were worked through for enable timing, hold across the gated branches,
+scan, resets of one domain and the first write after a reset, and every gate
+was held open in turn against the top-level testbench. The review benches
+and ``tests/review/run.sh`` that runs them are named below. A run named
+``open <n>`` is mutant ``n`` of ``tests/gates/run.py`` (``make gates``),
+which holds each gate open in turn against the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R27
+     - the solver's finish queue gates take ``issue``, which is the whole
+       stall decision behind the sequencer (42 levels of two-input gates
+       from ``u_sequencer.count``), and the pass 2 code list gate takes
+       ``remaining`` through the shift of ``code_count`` and a 16-to-1
+       select (17 levels). Every other enable is at most 7 levels behind a
+       register. Both paths lose the branch below the gate and the latch
+       setup to the plan's rule of a compare and an AND
+     - moderate
+     - the plan states both deep enables, and every enable is timed at its
+       gate. The RTL is kept: the worst enable, that of a finish queue
+       entry, has +0.350 ns of setup slack on the routed design of r28.
+       Writing the entry a cycle after the issue from registers remains
+       the fix if a later layout misses it
+     - ``tests/review/enable_depth.py`` on a generic-gate netlist of the
+       block (``run.sh``, a listed miss while the two enables stay deep);
+       setup slack at the gates' enable pins in r28 and the sign-off
+   * - R28
+     - the request gates of the two data memories take ``en`` from
+       ``chip_valid`` and ``desc_valid`` through the input unit (7 levels),
+       so the enable comes from a port with 2.92 ns of input delay, and the
+       request registers, which are the chip and descriptor ports' first
+       registers, move onto a gated branch
+     - minor
+     - kept, and stated in the plan: the port paths to both gates are
+       timed against the ports' budgets and met in r28 and the sign-off
+     - ``tests/review/enable_depth.py`` flags both gates as fed from a
+       port; port budgets in sign-off
+   * - R29
+     - an SRAM read-data gate held open changes no result: with the kit's
+       model the macro output changes only in the edge that sets
+       ``read_q``, so ``rdata`` takes the same value with and without the
+       gate. The plan calls these gates functional
+     - minor
+     - the plan lists the read-data gates as power only, valid while the
+       macro holds its output between reads as the kit's model does; the
+       periphery unit bench spoils the macro output between reads and so
+       sees them held open
+     - ``tb_sram_request_gate +variant=2`` passes with the gate held open
+       (a listed miss of ``run.sh``); ``open 26``, ``open 28``; periphery
+       unit mutants 30 and 31
+   * - R30
+     - held open, the field controller's ``excluded_second`` gate and the
+       solver sequencer's command gate pass every top-level test. The
+       register's next value equals its held value wherever it is read,
+       and the field controller holds the command inputs while the solver
+       runs
+     - minor
+     - the sequencer gate is left to the solver unit bench, which changes
+       the command inputs during a command, and the core unit bench checks
+       that ``excluded_second`` changes only at the take and at factor 2's
+       end. Both stay listed misses of the top-level testbench
+     - ``open 9``, ``open 24`` (survive the top-level testbench); solver
+       unit gate mutant 10; the core unit bench fails 12 of its 60 runs with
+       the ``excluded_second`` gate held open
+   * - R31
+     - in capture (``scan_en`` 0, ``test_mode`` 1) every gate is held open
+       by ``test_mode``, so every gated bank loads on each capture edge and
+       a stuck-at fault in an enable decode never shows. 316 generic gates
+       feed only gate enables, besides the GATE pins of the 234 cells.
+       A stuck-at-0 on one entry decode shows in 32 of 200 patterns with the
+       test pin on ``scan_en`` and in none with it on ``test_mode``
+     - minor
+     - the untested enable logic is stated in the plan. Driving the
+       gates' test pins from ``scan_en`` stays open for a later release;
+       it changes the shift and capture behaviour that the sign-off's
+       ``shift`` mode and the scan flush are set up for, and was not tried
+     - ``tb_gate_capture +style=1`` (fails, listed), ``+style=2``
+   * - R32
+     - the plan's gate table accounts for 226 gates, while the RTL has 234:
+       the seven gates of the field controller's banks (field parameters,
+       header, both exclusion sets, output launch, pass 2 list, field
+       count) and the sequencer's command gate are missing
+     - minor
+     - the field control banks and the command registers are in the
+       table, with their enables and kind, and the plan gives the count of
+       234
+     - ``tb_test_mode_gates`` counts 234 gate cells

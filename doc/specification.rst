@@ -1336,7 +1336,11 @@ clock without an enable. A gate stuck open then corrupts data that the
 testbench sees. The exceptions are the banks of the multiplier pipeline and
 the SRAM request registers, which have no enable to replace: their gates
 only keep the operands of an unused product, or of an idle SRAM, from
-switching, and a gate stuck open changes no result.
+switching, and a gate stuck open changes no result. The SRAM read data
+gates replace an enable, but the macro holds its output between reads, so
+a read data gate stuck open also changes no result. They are listed as power
+only, and the periphery unit bench, which spoils the macro output between
+reads, sees them.
 
 .. list-table::
    :header-rows: 1
@@ -1391,7 +1395,7 @@ switching, and a gate stuck open changes no result.
    * - SRAM read data
      - 1 an SRAM
      - read data returning (``read_q``)
-     - functional
+     - power only
      - 2.6 mW
    * - SRAM request registers
      - 1 an SRAM
@@ -1408,7 +1412,9 @@ clocks for a memory can't map it to flip-flops.
 
 The design has 234 clock gates: 38 in each lane, 51 in the solver, 7 in the
 field controller, 5 in the output engine, 2 at each SRAM and the five unit
-gates of release 1.x.
+gates of release 1.x. Of the unit gates, the builder's tap gate replaces an
+enable; the builder, decision, cancel and lane array gates stop units that
+hold their own state while idle, so they are power only.
 
 Each enable is formed from registers in the cycle before the edge that it
 passes, and reaches the gate's latch while the gate's clock is low. The gate
@@ -1416,13 +1422,21 @@ sits at the root of its bank's branch, so its clock pin is reached earlier
 than the bank's flip-flops by the branch below it, and that much of the
 cycle is lost to the enable path. The register file enables are decoded from
 control stage 4 and the output stage's write port, and the multiplier
-enables from control stages 3 to 5, so every enable is at most a compare and
-an AND gate behind a register. The lane gates are cascaded behind the lane
-array's unit gate. The trees below all gates are balanced against the
+enables from control stages 3 to 5, so those enables are a select, a compare
+and an AND behind a register. Two enables are deeper: the solver's finish
+queue gates take the issue decision of the sequencer (about 40 gate levels),
+and the pass 2 code list gate takes ``remaining`` through a 16-to-1 select.
+The request gates of the two data memories take their enable from the chip
+and descriptor ports through the input unit, within the ports' budgets.
+Every enable is timed at its gate by the sign-off's clock gating checks. The
+lane gates are cascaded behind the lane array's unit gate. The trees below all gates are balanced against the
 ungated branches and the trunk (floorplan document, "Clock trees").
 
 ``test_mode`` forces every gate open, so scan shift passes through the gated
-banks as through any other. The gates' latches hold no state that outlives
+banks as through any other. Because it stays high in capture too, every
+gated bank loads on each capture edge, and the enable decodes (about 300
+gates and the enable pins of the 234 clock gates) can't be tested by scan
+patterns. The gates' latches hold no state that outlives
 a cycle, and they take no reset. During a reset of the core domain the
 control pipeline and the output stage are cleared, so no gate of the lanes
 or the solver opens in the first cycle after the release. A reset of the

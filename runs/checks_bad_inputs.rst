@@ -407,3 +407,46 @@ top cell ``hatchetfish_jd`` holds one NWell square of 0.3 um, below the
 deck's minimum width. It ran the kit's extra-rules deck in 7 s and stopped
 with ``FAIL drc_extra: 2 markers: NW.a (2)`` and exit status 1. A path to a
 missing GDS stopped it with ``FAIL drc_extra: no GDS at ...``.
+
+Clock gating checks of release 2.0
+----------------------------------
+
+Each check below was seen to fail on the bad input named, and to pass on the
+design of commit ``34fa62c`` or its successors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check and bad input
+     - output
+   * - gate placement check of ``flow/clock_gates.tcl``, without its margin
+       of 20 um, on the placement of the gated design
+     - ``clock gates: 76 gates left their lane's columns in legalization``
+   * - ``scripts/clock_summary.py`` with the ungated kind removed from its
+       table, and on an empty report
+     - ``clock_summary: branch ungated fits no kind``;
+       ``clock_summary: no branch in the report``, exit status 1 each
+   * - solver unit bench, each of its 11 clock gates held open
+       (``tests/unit/solver/gate_mutants.py``)
+     - 11 of 11 caught, the three multiplier stage gates by the hold check
+       (``ERROR lane``), the others by wrong results
+   * - periphery unit bench, the SRAM request and read data gates held open
+       (``tests/unit/periphery/mutants.py``, mutants 28 to 31)
+     - caught by the wrapper bench's idle checks, which spoil the macro
+       output between reads
+   * - core unit bench, the ``excluded_second`` gate held open
+     - 12 of 60 runs fail with ``excluded_second changed outside the take
+       and factor 2's end``
+   * - ``tests/gates/run.py`` with ``u_config_gate`` listed as power only
+     - ``CHANGED A RESULT +test=registers (fail)``, exit status 1
+   * - ``tests/gates/run.py`` on RTL whose ``u_lanes_gate`` enable spans two
+       lines
+     - ``ERROR jd_core.sv:213: the enable of u_lanes_gate does not close on
+       its line``
+   * - review benches of ``tests/review/run.sh``: a gate whose test pin is
+       tied low, one on ``scan_en``, one held open; an SRAM wrapper with
+       ``en_q`` and ``read_q`` gated; a lane enable one cycle late
+     - each fails as it must (``tb_test_mode_gates``, ``tb_sram_request_gate
+       +variant=1`` with 497 read errors, ``tb_lane_gate_cascade +delay=1``
+       with 35 mismatches)

@@ -153,6 +153,19 @@ module tb_core;
     end
   end
 
+  // the second exclusion set loads only at the take and at the end of factor 2, so its gate held open shows
+  logic [15:0] excluded_second_held;
+  logic        excluded_second_load = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && !excluded_second_load && dut.u_field_ctrl.excluded_second !== excluded_second_held) begin
+      $error("excluded_second changed outside the take and factor 2's end");
+    end
+    excluded_second_load = dut.u_field_ctrl.field_start ||
+                           (dut.u_field_ctrl.state.name() == "CANCEL" && dut.u_field_ctrl.solver_done);
+    excluded_second_held = dut.u_field_ctrl.excluded_second;
+  end
+
   always @(posedge clk) if ($test$plusargs("trace") && (response_en || core_data_en)) $display("%0d resp en=%b we=%b a=%0d d=%012h data en=%b a=%0d rd=%012h st=%s", cycle, response_en, response_we, response_addr, response_wdata, core_data_en, core_data_addr, core_data_rdata, dut.u_field_ctrl.state.name());
 
   // demapper side
