@@ -39,8 +39,8 @@ reason = "synthesis joins the rows of the builder's tap arrays and read-index pi
 
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "register addresses are word addresses, and no register holds write bits above bit 15"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word addresses"
 
 [[crossing]]
 scheme = "reset"
