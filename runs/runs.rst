@@ -19,7 +19,7 @@ in their records. An empty field was not recorded.
 The checks of ``make checks`` and ``make routed-checks``, the equivalence of
 the routed netlist, the scan flush and the reset check were shown to fail on
 bad inputs, as the record "Checks on bad inputs" lists. ``placed.png`` is the
-placed design of r12 and ``routed.png`` the routed design of r20, drawn by
+placed design of r12 and ``routed.png`` the routed design of r29, drawn by
 ``make picture`` (``flow/picture.tcl``).
 
 .. list-table::
@@ -335,3 +335,27 @@ placed design of r12 and ``routed.png`` the routed design of r20, drawn by
      - 110,605
      - 
      - ``r27_power.rst``
+   * - r28
+     - first layout of the gated design to GDS; sign-off slack,
+       electrical, power and clocks: all pass
+     - +0.171
+     - 0.000
+     - +0.089
+     - 1,154 tracks on 1,003 edges
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r28_gated_layout.rst``
+   * - r29
+     - sign-off of the gated design with ``--record`` from a clean
+       checkout: 27 passed, ``structure`` failed on a stale allowance
+     - +0.171
+     - 0.000
+     - +0.089
+     - 1,154 tracks on 1,003 edges
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r29_signoff.rst``
