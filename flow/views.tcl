@@ -68,11 +68,16 @@ report_worst_slack -min -digits 4
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out/lib/${top}_${mode}_$corner.lib
 
 # clock arrivals for the top's trees, early and late at the rising edge
+# an enable that comes from a port ends at a clock gate, whose clock pin
+# stands in for a register's
 proc clock_pin {inst} {
     foreach pin [get_pins -of_objects $inst] {
         if {[get_property $pin is_register_clock]} {
             return $pin
         }
+    }
+    if {[get_property $inst ref_name] eq "sg13g2_slgcp_1"} {
+        return [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
     }
     error "views: [get_full_name $inst] has no register clock pin"
 }
