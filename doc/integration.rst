@@ -11,7 +11,9 @@ Clocks, resets and modes, and Timing plan).
 
 The figures come from run r21, the release run of release 1.0, and from the
 views made of its layout, unless they name another run. Release 1.1 (run
-r24) has the same layout, and its views gave the same figures.
+r24) has the same layout, and its views gave the same figures. Release 2.0
+has a new layout; its power and clock figures are those of runs r29 and r30
+and of the views of r30, as the tables name.
 
 Outline and pins
 ----------------
@@ -77,16 +79,20 @@ part of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - figure
      - r21
+     - r29 (release 2.0)
    * - power on the sustained workload
      - 106.0 mW
+     - 63.7 mW
+   * - drop on the worst rail inside the block
+     - 0.733 mV (0.06%), VSS
+     - 0.570 mV (0.05%)
    * - drop on VDD inside the block
      - 0.459 mV (0.04%)
-   * - drop on VSS inside the block
-     - 0.733 mV (0.06%)
+     -
 
 The rest of the 3%, that is 2.94% per rail in run r21, is left for the chip
 grid and the package down to the TopMetal1 straps.
@@ -127,7 +133,7 @@ clock pin with no driving cell, midway between the early and the late
 arrival. The port registers are those that take or drive a port with a
 budget.
 
-.. list-table:: Clock insertion delay in ns, run r21, ``func``
+.. list-table:: Clock insertion delay in ns, views of run r30 (release 2.0), ``func``
    :header-rows: 1
    :widths: 14 18 14 24 12 18
 
@@ -139,44 +145,51 @@ budget.
      - SRAMs
    * - ``clk``
      - slow
-     - 2.837
-     - 2.777 to 2.896
-     - 0.119
-     - 2.407 to 2.476
+     - 3.156
+     - 2.349 to 3.234
+     - 0.885
+     - 2.794 to 2.861
    * - ``clk``
      - typical
-     - 1.850
-     - 1.800 to 1.887
-     - 0.087
-     - 1.570 to 1.631
+     - 2.028
+     - 1.498 to 2.082
+     - 0.584
+     - 1.781 to 1.829
    * - ``clk``
      - fast
-     - 1.294
-     - 1.258 to 1.331
-     - 0.073
-     - 1.098 to 1.156
+     - 1.396
+     - 1.031 to 1.436
+     - 0.405
+     - 1.220 to 1.258
    * - ``ctrl_clk``
      - slow
-     - 0.364
-     - 0.358 to 0.367
+     - 0.427
+     - 0.423 to 0.432
      - 0.009
      -
    * - ``ctrl_clk``
      - typical
-     - 0.238
-     - 0.234 to 0.240
+     - 0.278
+     - 0.276 to 0.282
      - 0.006
      -
    * - ``ctrl_clk``
      - fast
-     - 0.168
-     - 0.166 to 0.170
-     - 0.005
+     - 0.195
+     - 0.195 to 0.198
+     - 0.003
      -
 
-In run r21, 263 registers took or drove a budgeted port on ``clk`` and 52 on
-``ctrl_clk``. The sign-off reports a mean arrival of 2.941 ns for ``clk`` at
-the slow corner in run r20. That figure includes the ``sg13g2_buf_4`` driving
+The port registers of ``clk`` include the clock pins of the two request
+gates that ``chip_valid`` and ``desc_valid`` reach, which are clocked about
+0.8 ns before the registers; without them the span is that of the
+registers. In run r21 the mean of ``clk`` at the slow corner was 2.837 ns,
+with the port registers from 2.777 to 2.896 ns.
+
+In run r30, 265 registers or gates took or drove a budgeted port on ``clk``
+and 68 on ``ctrl_clk`` (263 and 52 in r21). The sign-off reports a mean
+arrival of 3.258 ns for ``clk`` at the slow corner in run r29 (2.941 ns in
+r20). That figure includes the ``sg13g2_buf_4`` driving
 cell that the SDC puts on the clock pin, about 0.1 ns there, and is not the
 insertion from the pin.
 
@@ -318,7 +331,8 @@ was not compared again for the release.
      - 7.118
      - 0.163
 
-Every budgeted port met its budget at every corner in both modes in run r21.
+Every budgeted port met its budget at every corner in both modes in run r21
+and in the views of run r30.
 
 Scan
 ----
@@ -330,22 +344,28 @@ chain lie near the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 20 30 30
 
    * - chains
      - clock
      - flip-flops, r21
+     - flip-flops, r29 (release 2.0)
    * - 0 to 6
      - ``clk``
      - 1,980 to 1,981 each
+     - 1,985 each
    * - 7
      - ``ctrl_clk``
      - 145
+     - 177
 
 In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
 at 50 MHz from the tester. In ``func`` both must be held at 0. ``test_mode``
-bypasses the reset synchronizers and forces every clock gate on, and fields
-are not processed exactly while it is 1 (see the interface document).
+bypasses the reset synchronizers and forces every clock gate on (234 in
+release 2.0), and fields are not processed exactly while it is 1 (see the
+interface document). Because ``test_mode`` stays at 1 in capture, scan
+patterns can't test the enable logic of the clock gates (design review
+R31).
 ``scan_en`` drives a buffer tree of ``sg13g2_buf_4`` cells inside the block,
 with at most eight loads a net. Because both modes hold ``scan_en`` and
 ``test_mode`` by case analysis, neither has an arc in the Liberty models, and
@@ -390,6 +410,20 @@ release 1.1's only in antenna areas, ``make check-views`` with the ECO's
 configuration passed all 52 items, and the insertion delay of ``ctrl_clk``
 rose from 0.364 to 0.381 ns at the slow corner (port skew 0.044 ns), that
 of ``clk`` from 2.837 to 2.839 ns.
+
+Release 2.0 is a new layout of the same ports, pin shapes, pin order and
+outline, with the floor in the RTL and the register banks clock gated
+(release notes). Its views, built by ``make handoff`` from the release run
+r30, passed ``make check-views`` with all 52 items. Its power on the
+sustained workload is 63.68 mW and its worst static drop 0.570 mV (0.048%)
+(run r29). The 234 clock gates deepen the tree of ``clk``: at the slow
+corner the mean register arrival from the pin is 3.156 ns (2.837 ns in r21),
+``ctrl_clk`` 0.427 ns, and the SRAM clock pins 2.794 to 2.861 ns. The
+port registers of ``clk`` span 2.349 to 3.234 ns, because ``chip_valid`` and
+``desc_valid`` end at the request gates of the two data memories, whose
+clock pins are reached before the registers (design review R28). Those two
+ports keep the least margin to their budgets, 0.569 and 0.299 ns at the
+slow corner.
 
 Keep-outs
 ---------
@@ -529,11 +563,13 @@ database of run r21.
 Not signed off or not checked
 -----------------------------
 
-The block is signed off. Run r22 gave SIGNOFF PASS from a clean checkout,
-and the release run r24 gave SIGNOFF PASS with the command's release bars on
-the same layout, with the routed netlist proved equal to the RTL. The kit's
-extra DRC rules, which a release of this size leaves out, ran once on the
-layout by the sign-off command and found no marker (run r23). Besides that:
+The block is signed off. For release 2.0, run r29 recorded the figures from
+a clean checkout with the routed netlist proved equal to the RTL, and the
+release run r30 gave SIGNOFF PASS with the command's release bars on the
+same layout. The kit's extra DRC rules, which a release of this size leaves
+out, ran once on the layout of release 1.1 by the sign-off command and found
+no marker (run r23); they were not run on the layout of release 2.0.
+Besides that:
 
 - Metal density was not checked. The chip's fill decides it.
 - LVS compares the SRAMs as the kit's black boxes.

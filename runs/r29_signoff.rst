@@ -27,6 +27,12 @@ sequential inputs such as the clock gates' enables, checker 33.5 s), the
 routed floorplan, scan and slice checks, the scan flush (8 of 8 chains,
 14,072 flip-flops on chains) and the reset check (6 of 6 runs).
 
+The flow's own timing after the ECO stage, on OpenROAD's extraction of the
+routed DEF, read setup +0.170 ns (``func``, slow) and hold +0.086 ns
+(fast), against the sign-off's +0.171 ns and +0.089 ns. The ECO stage added
+879 buffers and resized 95 cells, and no endpoint missed setup or hold in
+the flow.
+
 Before and after
 ----------------
 

@@ -359,3 +359,15 @@ placed design of r12 and ``routed.png`` the routed design of r29, drawn by
      - 111,336
      - 51.99
      - ``r29_signoff.rst``
+   * - r30
+     - release run of release 2.0 on the layout of r29: SIGNOFF PASS with
+       the release bars, 29 checks; views 52 of 52
+     - +0.171
+     - 0.000
+     - +0.089
+     - 
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r30_release.rst``

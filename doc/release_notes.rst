@@ -1,0 +1,632 @@
+Release notes
+=============
+
+Each release of ``hatchetfish_jd`` is one commit of this repository and is
+signed off by the runs that its entry names. The newest release comes first.
+The run records are in ``runs/`` under the names of their runs.
+
+Release 2.0
+-----------
+
+Release 2.0 is the head of the main line that records its runs, r29 (the
+sign-off with ``--record`` at commit ``332cd3e``) and r30 (the release run
+at commit ``7f8891a``); the commits after ``7f8891a`` add records,
+documents, tests and a mended view script (``e8d0b6f``, with which the views
+of r30 were built). It recovers power by gating the clocks of the register
+banks, with the programmable floor of release 1.2 in the RTL, at the same
+clock, outline and throughput.
+
+Changes
+~~~~~~~
+
+- The programmable 16QAM floor of release 1.2 (``FLOOR``, ``CONFIG[31:16]``)
+  is merged into the RTL, the testbench and the unit benches, so ``make
+  signoff`` builds and signs off the block with the floor.
+- The functional ECO flow of release 1.2 has left the main line and stays at
+  the release 1.2 commit ``8232373``. The ``eco1-*`` targets, ``eco/``,
+  ``flow/eco_functional.tcl``, ``scripts/eco_*.py``,
+  ``signoff/hatchetfish_jd_eco1.toml``, its rows of ``runs/signoff.csv``
+  and the ECO's make include and hooks in ``tools/`` are removed. The entry
+  of release 1.2 gives the commands that rebuild it. The generic target
+  ``equivalence-given`` stays for the next ECO.
+- The register banks are clock gated as the specification gives in section
+  "Clock gating": 234 gates, a gate for each register-file entry,
+  accumulator, result, reciprocal-table, queue and initial-value entry, the
+  field controller's banks and the SRAM read data, and power-only gates on
+  the lane multiplier stages and the SRAM requests (run record r27 for the
+  loads that chose them).
+- The clock gates are placed at their registers, and the slice columns now
+  also hold the multiplier operand registers of each lane (floorplan
+  document, "Middle band and lanes" and "Clock trees").
+- The clock gating plan went through a design review (R27 to R32), and every
+  gate is held open in turn against the testbench (``make gates``).
+- Mutant 0 of the periphery unit bench is mended. It now removes the hold of
+  the chip port behind a full descriptor buffer at its present line of the
+  input unit, and is caught.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS with the release bars, 29 checks, with the
+       approximation row in ``signoff/pending``
+     - r30
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes
+     - r29
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register, the operand registers included, in its column
+       in bit order after routing
+     - r29
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The goals of the release are those of the last column. The power goal is
+15% below the power of release 1.2, and the cell goal is the count of
+release 1.2's RTL synthesized with the same settings, by the size check of
+the sign-off command. Run record r29 breaks the power down by unit and bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2
+     - release 2.0 (r29)
+     - goal of release 2.0
+   * - power on the sustained workload (mW)
+     - 106.38 (r26)
+     - 63.68
+     - at most 90.0
+   * - of it flip-flops (mW)
+     - 59.86 (r27)
+     - 30.00
+     -
+   * - of it clock tree (mW)
+     - 22.20 (r27)
+     - 12.32
+     -
+   * - of it other logic (mW)
+     - 18.80 (r27)
+     - 16.25
+     -
+   * - of it SRAMs (mW)
+     - 5.52 (r27)
+     - 5.11
+     -
+   * - synthesized cells
+     - 110,605 (r27)
+     - 93,474
+     - at most 110,605
+   * - placed cells
+     - 125,461 (r26)
+     - 111,336
+     -
+   * - cell area (um2)
+     - 1,922,912 (r26)
+     - 1,822,206
+     -
+   * - setup slack, worst (ns)
+     - +0.054 (r26)
+     - +0.171
+     - at least +0.054
+   * - hold slack, worst (ns)
+     - +0.030 (r26)
+     - +0.089
+     - at least +0.030
+   * - clock insertion delay at the slow corner, sign-off mean (ns)
+     - 2.949 (r26)
+     - 3.258
+     -
+   * - clock skew and port skew (ns)
+     - 0.127 and 0.058 (r26)
+     - 0.190 and 0.079
+     -
+   * - static IR drop, worst rail
+     - 0.733 mV, 0.061% (r26)
+     - 0.570 mV, 0.048%
+     -
+   * - field cycles, ``wl_1_15``
+     - 23,531 (r26)
+     - 23,531
+     - 23,531
+
+Open
+~~~~
+
+- Approximation (design review R14). Six of the 29 cases miss the -30 dB
+  limit against exact zero forcing; the row stays in ``signoff/pending``,
+  so E1 does not hold in full.
+- Throughput margin. The worst field meets the bound by 469 cycles (2.0%),
+  short of the 5% aim.
+- Clock gating (design review R27 to R31). The finish-queue and pass 2 list
+  enables are deeper than a compare and an AND and meet timing with
+  +0.350 ns or more; the request gates of the data memories take their
+  enable from ports; with ``test_mode`` on the gates' test pins, scan
+  capture can't test the enable logic (about 300 gates and 234 enable
+  pins); the ``excluded_second`` and sequencer command gates held open are
+  seen by unit benches only. ``make review`` and ``make gates`` fail on
+  these listed misses.
+- The status hold-off mutant survives the sign-off's draw, as in release
+  1.2; the periphery unit bench sees it.
+- The clock tree is 0.3 ns deeper than in release 1.2 and its skew 0.06 ns
+  larger, within the sign-off's bars.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8232373``. It adds ``FLOOR`` (``CONFIG[31:16]``,
+reset 168, ID revision 2), the lowest SNR threshold against which a 16QAM
+code is tested, so the modem's software can now set it. At the reset value
+the block decides as release 1.1 does. The change was made as a functional
+ECO on the routed database of release 1.1, on the layout of commit
+``ae58165`` (run record r25, "Functional ECO of the programmable floor").
+
+The ECO flow
+~~~~~~~~~~~~
+
+At this commit ``rtl/``, ``tb/`` and the flow scripts are those of release
+1.1, so ``make signoff`` still builds and signs off release 1.1. The RTL,
+unit bench and testbench changes are held as patches
+(``eco/floor_rtl.patch`` and ``eco/floor_tb.patch``), which ``make
+eco1-src`` applies to a copy. ``make eco1-signoff`` synthesizes the copy,
+copies the cones of the changed registers into the release database, repairs
+and routes the touched nets, and runs the sign-off command on
+``signoff/hatchetfish_jd_eco1.toml``. That configuration has the same
+limits, a ``[frozen]`` table against the routed DEF of the release and the
+ECO's own goals. The routed checks, the scan flush and the reset check
+follow on the ECO's layout and netlist. The ECO's layout is built in
+``build/flow/eco1`` (``make eco1-layout``, run record r25), and ``make
+eco1-except`` prints the ``[frozen]`` exceptions from the cells that the ECO
+added to the clock tree and removed.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of commit ``8232373``::
+
+    make eco1-signoff SIGNOFF_ARGS=--record
+    make eco1-handoff
+
+The first command builds the layout of release 1.1, because ``ECO_BASE``
+defaults to the routed database of the same build, and then makes the ECO
+and runs its sign-off with the routed checks, the scan flush and the reset
+check. With ``--record`` the sign-off command writes the ECO's figures into
+``runs/signoff.csv`` in place of comparing them, as it did in r26. The
+second command builds the views of the ECO'd block into
+``build/handoff_eco1`` and reads them back against the patched RTL and the
+ECO's configuration. Runs r25 and r26 used these targets in the clean
+checkout of r24 at commit ``ae58165``, on the release build already made
+there.
+
+Runs
+~~~~
+
+Run r25 made the ECO and ran its configuration. Every check of the sign-off
+command passed but ``record``, because the ECO's configuration had no
+recorded figures yet (29 passed, SIGNOFF FAIL on ``record``). Run r26,
+``make eco1-signoff SIGNOFF_ARGS=--record`` in the same checkout, gave
+SIGNOFF PASS with 29 checks and wrote the ECO's rows of
+``runs/signoff.csv``, every figure equal to r25's. Its routed checks, scan
+flush (8 of 8 chains) and reset check (6 of 6 runs) passed. The rows were
+added in commit ``0ba0daa``, the commit before the release, and the release
+commit adds only the time of CI. ``.ci/run`` took 9 min 31 s from a clean
+clone with an empty HOME at commit ``0ba0daa``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - figure
+     - release 1.1 (r24)
+     - release 1.2 (r25, r26)
+   * - cells added, removed, resized, moved
+     -
+     - 537 (367 cone cells, 64 flip-flops, 16 port buffers, 4 clock leaf
+       buffer copies, 86 repair buffers), 190, 0, 0
+   * - nets routed again
+     -
+     - 1,173
+   * - scan chains
+     - 7 x 1,980 to 1,981 and 145
+     - chain 2 2,013, chain 7 177
+   * - setup, hold (ns)
+     - +0.055, +0.030
+     - +0.054, +0.030
+   * - power (mW), static drop
+     - 105.99, 0.061%
+     - 106.38, 0.061%
+   * - DRC (main decks), LVS
+     - clean, 11 of 11
+     - clean, 11 of 11
+   * - field cycles, ``wl_1_15``
+     - 23,531
+     - 23,531
+   * - mutants, coverage
+     - 28 of 30, 99.1% and 98.4%
+     - 28 of 30, 99.1% and 98.4%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - exit criterion, ECO'd block
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS, 29 checks, with the approximation row in
+       ``signoff/pending``
+     - r26
+   * - E2, the sustained run meets the cycle bound
+     - 23,531 cycles against 24,000 at four lanes, unchanged
+     - r25
+   * - E3, the slice columns hold
+     - every lane register in its column in bit order, ``make
+       eco1-routed-checks``
+     - r25
+
+The views of the ECO'd block (``make eco1-handoff``, from r25) passed ``make
+check-views`` with the ECO's configuration, 52 of 52 items. The LEF abstract
+differs from that of release 1.1 only in antenna areas (run record r25).
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- ``make eco1-equivalence``, the flow's own proof of the ECO's routed
+  netlist against the patched RTL, ends undecided at its budget with 786
+  registers unpaired. The ECO's netlist rests on the ``equiv`` and ``rtl``
+  checks of the sign-off and on the proof of the patch before layout.
+- The new ``clk`` flip-flops lengthen scan chain 2 to 2,013, and the chains
+  were not balanced again.
+- No floor logic was in the mutant draw. Hand-made bad designs stand in
+  (run record "Checks on bad inputs").
+- Mutant 0 of the periphery unit bench no longer matched its line in
+  ``rtl/jd_input.sv``, so it was not applied. This was found while the floor
+  patch was written, and it was not mended in this release.
+- The table of targets and results kept the figures of release 1.1 (see
+  "State at release 1.1"), because the base design still built and signed
+  off unchanged.
+
+The other open items are those of release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``ae58165`` on the layout of release 1.0, with run r24
+(run record r24). In the clean checkout of r22, ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with every figure equal to the
+record, the routed netlist was proved equal to the RTL, and the project's
+own checks passed. ``make handoff SIGNOFF_RUN=build/signoff/hatchetfish_jd``
+built the views from that run.
+
+The sign-off command gave SIGNOFF PASS on the routed design both for ``make
+signoff SIGNOFF_ARGS=--record`` from a clean checkout (r22) and for the
+release run with the release bars of the command (r24). One item that the
+command does not judge stays in ``signoff/pending``, so the exit criterion
+"nothing pending" does not hold in full. The approximation limit against
+exact zero forcing fails on six of the 29 test cases, for reasons that the
+specification derives (section "Approximation error"). The extra DRC rules
+of the kit, which the sign-off configuration leaves out as a release of this
+size does, ran once on the same layout by the sign-off command and found no
+marker (r23).
+
+Changes
+~~~~~~~
+
+- ``make signoff`` also proves the netlist that the sign-off takes, the one
+  of the ECO stage, equal to the RTL (``make equivalence-routed``). It
+  proved 1,810 of 1,810 compare points in 36 s (r24). It fails on any point
+  left unproved or undecided, and was seen failing on a swapped gate and on
+  spoiled reports.
+- The approximation limit is explained case by case (specification,
+  "Approximation error", and ``model/approximation.py``), and the pending
+  row gives the cause of each miss.
+- The extra DRC rules of the kit ran again by the sign-off command with
+  stretched time-outs and passed with 862 rules, no marker, in 16,930 s
+  (r23). The row ``drc_extra_rules`` left ``signoff/pending``.
+- The model checks run on one linear-algebra thread (31 s in place of 591 s
+  on a loaded machine).
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS, 29 checks with the release bars. ``signoff/pending``
+       holds only the approximation row (6 of 29 cases above -30 dB). The
+       extra DRC rules pass.
+     - r24, r23
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes, bench ``workload``
+     - r24
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order on the routed design,
+       ``make routed-checks``
+     - r24
+
+E2 and E3 hold. E1 holds for every target that the sign-off command judges,
+the extra DRC rules included, and not for the approximation limit.
+
+The long steps were timed in these runs on eight threads while other jobs
+ran on the machine. The layout from synthesis to GDS took 21 minutes (r22).
+The sign-off command took 51 minutes with eight jobs (r24) and 75 minutes
+with six (r22). The extra DRC rules of the kit took 4 h 42 min by the
+command, with up to four of its parts at a time (r23).
+
+State at release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r24, the release run at commit ``ae58165`` in a
+clean checkout, unless the row names another run. They equal those of r20
+and r22 (``runs/signoff.csv``), since the layout had not changed since r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 26 14 18
+
+   * - target
+     - specification
+     - measured
+     - run
+     - state
+   * - field cycles at 4 lanes, demapper ready
+     - 12000 + 48000/LANES = 24,000, aim 5% below (22,800)
+     - 23,531 (``wl_1_15``, the longest field that the schedule allows),
+       2.0% below
+     - r24, bench ``workload``
+     - met, the aim missed by 731
+   * - lanes
+     - 3 to 6
+     - 4, the only count that meets the bound
+     - r24
+     - met
+   * - setup in ``func`` and ``shift`` at the slow, typical and fast
+       corners, 5% OCV, 0.22 ns uncertainty
+     - 7.30 ns (``clk``), 16.276 ns (``ctrl_clk``), 20 ns in ``shift``
+     - worst +0.055 ns (``func``, slow)
+     - r24
+     - met
+   * - hold at the slow, typical and fast corners
+     - 0 at sign-off, 50 ps repaired in the flow
+     - worst +0.030 ns (fast)
+     - r24
+     - met at sign-off, below the 50 ps of the flow
+   * - clock trees, port skew, clock slew
+     - the bars of the sign-off
+     - 16 of 16 items, skew 0.129 ns, port skew 0.061 ns
+     - r24
+     - met
+   * - slew, capacitance, fanout 8, port buffers
+     - those of Liberty and the SDC
+     - 19 of 19 items
+     - r24
+     - met
+   * - power on the sustained workload
+     - reported
+     - 106.0 mW
+     - r24
+     - recorded
+   * - static IR drop
+     - 3% per rail
+     - 0.061% (0.733 mV), worst rail
+     - r24
+     - met
+   * - DRC (kit decks) and LVS
+     - clean
+     - main decks without marker (3 of 3 items), LVS 11 of 11 items
+     - r24
+     - met
+   * - DRC, the extra rules of the kit
+     - clean
+     - no marker, 862 rules, 3 of 3 items, 16,930 s
+     - r23, ``make drc-extra``
+     - met
+   * - routing layers
+     - Metal1 to TopMetal1
+     - wiring on Metal1 to TopMetal1 only
+     - r24, ``make routed-checks``
+     - met
+   * - equivalence, crossings, structure, gate simulation, RTL check
+     - pass
+     - all pass on the routed netlist
+     - r24
+     - met
+   * - routed netlist against the RTL, the project's own proof
+     - every compare point proved
+     - 1,810 of 1,810
+     - r24, ``make equivalence-routed``
+     - met
+   * - scan shift through every chain
+     - every chain flushes
+     - 8 of 8 chains on the routed netlist
+     - r24, ``make scan-flush``
+     - met
+   * - control outputs after reset, four states
+     - never unknown
+     - 6 of 6 runs (RTL and routed netlist)
+     - r24, ``make reset-x``
+     - met
+   * - slice columns
+     - every lane register in its column, in bit order
+     - all in place after routing
+     - r24, ``make routed-checks``
+     - met
+   * - outline
+     - fixed, die area 4,700,000 to 4,710,000 um2, aspect 3.99 to 4.01
+     - 4,339.20 x 1,084.86 um, 4,707,425 um2, aspect 4.000
+     - r24
+     - met
+   * - utilization counting SRAM halos
+     - reported at the floorplan and routed
+     - 53.87% at the floorplan, 56.55% routed
+     - r19, r24
+     - recorded
+   * - cells
+     - about 31,000 estimated, planned size 180,000
+     - 110,069 synthesized, 125,114 placed
+     - r24
+     - size check passes, 3.6 times the estimate
+   * - testbench
+     - every run passes, field cycles equal to the schedule
+     - 11 runs on the RTL and both netlists, ``LAST_FIELD`` equal to the
+       model on all 29 cases
+     - r24
+     - met
+   * - mutants
+     - 85% overall, 70% in control
+     - 28 of 30, 20 of 20
+     - r24
+     - met, two survivors listed below
+   * - coverage
+     - 90% of lines and branches
+     - 99.1% of lines, 98.4% of branches
+     - r24
+     - met
+   * - 16QAM code carrying only noise
+     - not detected at the reset threshold
+     - 3.2% of 500 detected (was 82.4%)
+     - ``make model``
+     - met
+   * - approximation error against exact zero forcing
+     - -30 dB on the test channels
+     - 6 of 29 cases miss, down to 0 dB
+     - ``make model``
+     - open
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - r24
+     - met
+
+Closed at release 1.1 were the specification with its memory maps and
+schedule, the interface and register map, the bit-exact reference model and
+its 29 cases, the RTL (bit-exact on every case), the testbench with its
+mutants and coverage, one SDC for each mode, synthesis, the fixed outline,
+the power grid, scan insertion and stitching, slice placement, placement,
+the clock trees with the trunk of ``clk``, hold repair at both corners in
+both modes, routing, antenna repair, fill, the ECO stage and the GDS. The
+timing of the flow reads within 14 ps of the sign-off's (records r17 and
+r19). Every check of the sign-off command passed on the routed design of r22
+and r24, and the extra DRC rules of the kit passed on it (r23).
+``signoff/pending`` held one row that the command does not judge, the
+approximation limit.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Approximation (design review R14). Six of the 29 cases miss the -30 dB
+  limit against exact zero forcing (specification, "Approximation error").
+  The figures come from ``python3 model/approximation.py``, with the table
+  in ``runs/approximation.rst``. ``full_both`` (0.0 dB) and ``wl_none``
+  (-7.2 dB) miss because the factor memories hold two exact block rows. In
+  floating point they reach only -7.1 and -15.2 dB with three rows, and need
+  eight and five. ``wl_8_8`` (-26.7 dB) and ``wl_1_15`` (-21.0 dB) miss with
+  two rows in floating point as well (-28.8 and -28.1 dB) and pass there
+  with three. Three rows need 352 of the 256 row words and lengthen
+  ``wl_1_15`` by at least 2,178 cycles against its margin of 469.
+  ``wl_1_15`` also loses 7.1 dB to the rounding of the R scale (R0 uses
+  4,662 of its 32,767 range), so with the present arithmetic a third row
+  brings it only to -26.0 dB. ``two_tap`` (-12.1 dB, the same in floating
+  point) sends one code through two equal taps 15 chips apart and needs five
+  exact block rows. ``saturate`` (-10.4 dB, -80.7 dB in floating point)
+  saturates ``y`` and ``R0`` by design. No change within the specified
+  formats closes a case, so the arithmetic is unchanged.
+- Throughput margin. The worst field meets the bound by 469 cycles (2.0%),
+  short of the aim of 5%. Factor and solve, which take 17,472 of its cycles,
+  were not changed. At five and six lanes the design misses those bounds.
+- 16QAM decisions. The floor of 168 keeps noise-only 16QAM codes from being
+  detected (3.2% of 500), but real 16QAM codes at 6, 8 and 10 dB are
+  detected in only 48%, 69% and 85% of trials in the model. Below an
+  amplitude of about 100 LSB noise passes more often (run record "Changes to
+  the RTL after freeze").
+- Mutants. Two survive. One is a shortened status hold-off after a core
+  reset, which no port-level run can reach and only the unit bench of the
+  periphery shows. The other is the enable of the decision clock gate stuck
+  at 1, which changes only power. An assertion on the gated clocks catches
+  the second in a copy of the testbench that reads the state of the field
+  controller, which the bench of the sign-off may not do, and an assertion
+  in the RTL does not reach the mutant runs.
+- Timing margins are small, +55 ps of setup and +30 ps of hold at sign-off.
+  Hold is below the 50 ps that the flow repairs to, because the ECO stage
+  repairs only endpoints below zero.
+- Size. 110,069 synthesized cells are 3.6 times the estimate of 31,000 and
+  within the planned 180,000.
+- Slice columns. The placement script puts the operand register file and
+  the accumulators of each lane in bit columns. The operand pipeline
+  registers of the multiplier, those of the second multiplier included, are
+  placed freely.
+- Test mode. With ``test_mode`` at 1 the tap register of the builder shifts
+  in every cycle, so fields are not processed exactly. Resets and registers
+  work. The interface document states it.
+- Not run. Metal density was not checked, because the fill of the chip
+  decides it. The scan flush is a zero-delay simulation, so shift timing
+  rests on the ``shift`` mode of the sign-off. The reset check drives idle
+  inputs only. The stricter antenna deck found no marker on r16 and r19, but
+  was not shown failing on a spoiled input.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``2b5cbf8``, with run r21 (run record r21). ``make
+signoff SIGNOFF_ARGS=--release`` in the clean checkout of r20, whose stages
+were built from an empty build folder, gave SIGNOFF PASS with every figure
+equal to the record of r20, and the project's own checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS, 30 checks. ``signoff/pending`` holds the approximation
+       row (6 of 29 cases above -30 dB) and the extra DRC rules (not
+       finished).
+     - r21
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes, bench ``workload``
+     - r21
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order on the routed design,
+       ``make routed-checks``
+     - r21
+
+E2 and E3 hold. E1 holds for every target that the sign-off command judges,
+and not for the approximation limit or the extra DRC rules.
+
+``make handoff SIGNOFF_RUN=build/signoff/hatchetfish_jd`` builds the views
+after such a run into ``build/handoff``. They are the merged GDS, the LEF
+abstract, Liberty models of each mode at the slow, typical and fast corners
+(each written by a run of its own), the sign-off
+netlist with and without supply pins, the SPEF of each corner and the SDC of
+each mode. ``make check-views`` reads them back against the RTL ports, the
+pin sides of the floorplan and the port budgets (52 of 52 items in r21). The
+integration notes give the outline, pins, supplies, clocks with their
+insertion delays, resets, crossings, budgets, scan, keep-outs and the views.
+
+The RTL was frozen at commit ``d2a9a5f`` and changed twice after that, each
+time for a failing test or goal (run record "Changes to the RTL after
+freeze"). 16QAM codes are tested against a threshold of at least 168
+(design review R15). The schedule was changed to meet the throughput bound
+with a second complex multiplier in each lane for match and correlate,
+match 1 and correlate as one command, and factor 2 alongside the cancel
+(design review R16 to R26). The last change to ``rtl/`` up to release 1.2
+is in commit ``b933b0c``.
+
+``make signoff`` took about 50 minutes in r20 on built stages, and the
+layout from synthesis to GDS about 30 minutes, on eight threads.
