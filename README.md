@@ -23,9 +23,10 @@ with their register columns in the middle band.
 The figures are those of release 2.0, from the sign-off runs r29 (`make
 signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `332cd3e`) and
 r30 (the release run at commit `7f8891a`, the same layout), unless a row
-names another run. Later commits add records, documents, tests and a mended
-view script (`e8d0b6f`), none of them an input of the layout or the sign-off. The goals of
-release 2.0 stand in `signoff/hatchetfish_jd.toml` beside the locked limits.
+names another run. Later commits add records, documents, tests and a
+mended view script (`e8d0b6f`), none of them an input of the layout or the
+sign-off. The goals of release 2.0 stand in `signoff/hatchetfish_jd.toml`
+beside the locked limits.
 The runs table and the run records are in `runs/`, and the release notes
 (`doc/`) compare every figure with release 1.2.
 
@@ -70,6 +71,9 @@ with fewer cells and more setup and hold slack. Open or met with a weakness:
   `make review` and `make gates` fail on these listed misses.
 - A surviving mutant of the status hold-off, seen only by the periphery unit
   bench.
+- The kit's extra DRC rules, which the configuration leaves out at this
+  size, last ran on the layout of release 1.1 (r23, no marker), not on
+  release 2.0's.
 - Metal density is left to the chip's fill; the scan flush is a zero-delay
   simulation; the reset check drives idle inputs only.
 
