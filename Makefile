@@ -40,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clock-branches clean FORCE
+        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -392,6 +392,49 @@ BANK_TABLES ?= $(BANK_DIR)/bank_loads.rst
 
 bank-loads:
 	SIM_BANKS='$(SIM_BANKS)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/bank_loads.py --build $(BANK_DIR) --out $(BANK_TABLES)
+
+# release 2.1: a metal-only ECO on release 2.0's routed database that moves
+# every clock gate's test pin from test_mode to scan_en; rtl/ and tb/ stay
+# those of release 2.0, and the patches in eco/ apply to a copy
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_SYNTH = $(ECO2_DIR)/synth
+ECO2_LAYOUT = $(ECO2_DIR)/layout
+ECO2_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO2_TOUCHED = $(sort $(foreach patch,$(ECO2_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
+
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2_SYNTH)/$(TOP).v
+
+# patched copy of the sources, with a design.json that points into it; files
+# outside rtl/ and tb/ that a patch changes come too
+$(STAMP_DIR)/eco2-src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO2_TOUCHED)) $(ECO2_PATCHES) scripts/eco_design.py,$(ECO2_PATCHES))
+
+$(ECO2_SRC)/design.json: $(STAMP_DIR)/eco2-src
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	for file in $(filter-out rtl/% tb/% design.json,$(ECO2_TOUCHED)); do \
+	    if [ -f $$file ]; then cp --parents $$file $(ECO2_SRC)/ || exit 1; fi; \
+	done
+	for patch in $(ECO2_PATCHES); do \
+	    echo "applying $$patch"; patch --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -p1 < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO2_SRC)
+
+# synthesis of the patched RTL with the release's script and settings; the
+# sign-off's equivalence and the flow's proof take it as the reference
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)
+
+$(STAMP_DIR)/eco2-synth: $(ECO2_SRC)/design.json FORCE
+	$(call stamp,$(ECO2_SRC)/design.json $(ECO2_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO2_RTL)))
+
+$(ECO2_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO2_SYNTH)
+$(ECO2_SYNTH)/$(TOP).v: RTL_FILES = $(ECO2_RTL)
+$(ECO2_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco2-synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(synth_run)
 
 picture: runs/placed.png runs/routed.png
 
