@@ -40,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth clean FORCE
+        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-layout eco2-gds eco2-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -435,6 +435,52 @@ $(ECO2_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco2-synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(synth_run)
+
+# the ECO on a copy of the release's routed database (ECO_BASE, by default
+# the one of this build, so a clean checkout builds it first): the plan of
+# moved pins, the DEF with those pins rewired, the router on the rewired nets
+# with every other net held, and the rerouted wiring spliced back; the
+# release's DEF, netlist and parasitics lie beside its database
+ECO_BASE ?= $(ECO_DIR)/eco.odb
+ECO_BASE_DIR = $(patsubst %/,%,$(dir $(ECO_BASE)))
+
+eco2-layout: $(ECO2_LAYOUT)/eco2.odb
+eco2-gds: $(ECO2_LAYOUT)/$(TOP).gds
+
+$(STAMP_DIR)/eco2-layout: $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_BASE) $(ECO_BASE_DIR)/$(TOP).def flow/eco_scan_en.tcl flow/eco_route.tcl flow/eco_database.tcl \
+	    scripts/eco_def.py $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+$(ECO2_LAYOUT)/eco2.odb: $(STAMP_DIR)/eco2-layout
+	rm -rf $(ECO2_LAYOUT) && mkdir -p $(ECO2_LAYOUT)
+	env $(LAYOUT_ENV) DATABASE=$(ECO_BASE) STAGE_DIR=$(ECO2_LAYOUT) \
+	    $(pnr_run) flow/eco_scan_en.tcl > $(ECO2_LAYOUT)/plan.log 2>&1 \
+	    || { tail -20 $(ECO2_LAYOUT)/plan.log; exit 1; }
+	tail -3 $(ECO2_LAYOUT)/plan.log
+	python3 scripts/eco_def.py patch --base $(ECO_BASE_DIR)/$(TOP).def --plan $(ECO2_LAYOUT)/plan.tsv \
+	    --kept $(ECO2_LAYOUT)/kept_pins.tsv --out $(ECO2_LAYOUT)/patched.def --targets $(ECO2_LAYOUT)/rerouted.txt \
+	    --report $(ECO2_LAYOUT)/nets.txt
+	env $(LAYOUT_ENV) PATCHED_DEF=$(ECO2_LAYOUT)/patched.def TARGETS=$(ECO2_LAYOUT)/rerouted.txt STAGE_DIR=$(ECO2_LAYOUT) \
+	    $(pnr_run) flow/eco_route.tcl > $(ECO2_LAYOUT)/route.log 2>&1 \
+	    || { tail -20 $(ECO2_LAYOUT)/route.log; exit 1; }
+	@test ! -s $(ECO2_LAYOUT)/drc.rpt || { echo "eco2: the router left violations (see $(ECO2_LAYOUT)/drc.rpt)"; exit 1; }
+	python3 scripts/eco_def.py splice --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/rerouted.def \
+	    --targets $(ECO2_LAYOUT)/rerouted.txt --out $(ECO2_LAYOUT)/spliced.def
+	env $(LAYOUT_ENV) SPLICED_DEF=$(ECO2_LAYOUT)/spliced.def STAGE_DIR=$(ECO2_LAYOUT) \
+	    $(pnr_run) flow/eco_database.tcl > $(ECO2_LAYOUT)/log.txt 2>&1 \
+	    || { tail -20 $(ECO2_LAYOUT)/log.txt; exit 1; }
+	rm $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/rerouted.def $(ECO2_LAYOUT)/spliced.def
+	$(call routed_timing,$(ECO2_LAYOUT),eco2.odb)
+
+$(ECO2_LAYOUT)/$(TOP).gds: $(ECO2_LAYOUT)/eco2.odb scripts/stream_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO2_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
+
+# the kit's extra DRC rules on the ECO's GDS, as drc-extra does on the release's
+eco2-drc-extra: $(ECO2_LAYOUT)/$(TOP).gds
+	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP)_eco2.toml; } > $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml
+	signoff run $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO2_DIR) --only drc \
+	    -j $(SIGNOFF_CORES) --out $(ECO2_DIR)/drc_extra
 
 picture: runs/placed.png runs/routed.png
 
