@@ -477,7 +477,7 @@ $(ECO2_LAYOUT)/$(TOP).gds: $(ECO2_LAYOUT)/eco2.odb scripts/stream_gds.py
 	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
 
 # the kit's extra DRC rules on the ECO's GDS, as drc-extra does on the release's
-eco2-drc-extra: $(ECO2_LAYOUT)/$(TOP).gds
+eco2-drc-extra: $(ECO2_LAYOUT)/$(TOP).gds $(ECO2_SRC)/design.json
 	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP)_eco2.toml; } > $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml
 	signoff run $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO2_DIR) --only drc \
 	    -j $(SIGNOFF_CORES) --out $(ECO2_DIR)/drc_extra
