@@ -49,7 +49,8 @@ EQUIV_REPORT = tools/equiv_report.py
 # unit benches of the core, run by the simulator: {files} is a file list, {top} the bench
 SIM_UNIT = $(SIM) sim -f {files} --top {top}
 
-# gate-level runs: the scan flush and the reset check, cells without their timing
+# gate-level runs: the scan flush, the capture through the clock gates and the
+# reset check, cells without their timing
 SIM_NETLIST = $(SIM) sim -nospecify --threads 4 --build-threads 4 -f {files} --top {top}
 SIM_RESET = $(SIM) sim -f {files} --top {top} -DFUNCTIONAL -nospecify --threads 1
 
