@@ -39,7 +39,7 @@ TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.s
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
-        cts route eco gds routed-checks scan-flush reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
+        cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-layout eco2-gds eco2-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
@@ -247,6 +247,12 @@ NETLIST ?= $(ECO_DIR)/$(TOP).v
 
 scan-flush:
 	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(NETLIST)
+
+# one capture edge with scan_en low and test_mode high after a scan load:
+# every clock gate with its enable low must hold its registers, and one with
+# its enable high must load them
+gate-capture:
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/gate_capture.py $(NETLIST)
 
 reset-x:
 	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(NETLIST)

@@ -450,3 +450,41 @@ design of commit ``34fa62c`` or its successors.
      - each fails as it must (``tb_test_mode_gates``, ``tb_sram_request_gate
        +variant=1`` with 497 read errors, ``tb_lane_gate_cascade +delay=1``
        with 35 mismatches)
+
+Capture through the clock gates
+-------------------------------
+
+``make gate-capture`` (``scripts/gate_capture.py``) loads 32 random states
+through the eight chains of a routed netlist and gives each one capture edge
+with ``scan_en`` at 0 and ``test_mode`` at 1. Every register behind a clock
+gate must then keep its value if a gate on its clock path has its enable
+low, and load its D if every one is high. The check passed on a copy of
+release 2.0's routed netlist whose 234 gates take their test pin from
+``scan_en``, made by a scratch script in the build folder, which is not
+kept: ``gates with enable low that held: 234 of 234 (6684 gate-states)``,
+``gates with enable high that loaded: 82 of 234 (611 gate-states)`` and
+``violations: gates 0, gate-states 0`` in 55 s. The other 152 gates, most
+of them the write gates of the lane and pivot entries, were never seen open
+with registers of their own, so their loading went unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bad input
+     - output
+   * - release 2.0's routed netlist, whose gates take their test pin from
+       ``test_mode``
+     - ``violation \u_core.u_lanes_gate.u_cell: 17 of 32 states, state 0:
+       GATE 0, SCE 1, closed, 3401 of 6824 registers changed``, and such a
+       line for each of the 234 gates; ``gates with enable low that held: 0
+       of 234 (0 gate-states)``; ``violations: gates 234, gate-states
+       6795``; 59 s
+   * - the passing copy above, with the scan enable of the 974 flip-flops
+       behind ``u_core.u_cancel_gate`` tied high
+     - ``violation \u_core.u_cancel_gate.u_cell: 27 of 32 states, state 0:
+       GATE 1, SCE 0, open, 478 of 974 registers did not load D``;
+       ``violations: gates 1, gate-states 27``; 48 s
+
+Each ended with ``gate capture: failed``, exit status 1 from the script and
+2 from make.

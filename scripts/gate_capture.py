@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+import time
+from collections import Counter
+from pathlib import Path
+
+from scan_flush import CHAINS, CLOCK_GATE, FLIP_FLOP, Netlist, TraceError, Tracer, drop_cells, model_files
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "tests" / "gate_capture" / "tb_netlist_capture.sv"
+BENCH_TOP = "tb_netlist_capture"
+SAMPLE = re.compile(r"^SAMPLE (\d+) (\w+) (Q|D|GATE|SCE) ([01xzXZ]*)$", re.M)
+LABELS = ("before", "clk", "ctrl_clk")
+
+# each domain is sampled before and after its own capture edge
+BEFORE = {"clk": "before", "ctrl_clk": "clk"}
+AFTER = {"clk": "clk", "ctrl_clk": "ctrl_clk"}
+
+
+def reference(instance, pin):
+    name = instance.name + " " if instance.name.startswith("\\") else instance.name
+    return f"dut.{name}.{pin}"
+
+
+class Gate:
+    def __init__(self, instance, index):
+        self.instance = instance
+        self.index = index
+        self.parent = None
+        self.children = []
+        self.registers = []
+        self.domain = None
+        self.test_pin = None
+
+    def path(self):
+        gate = self
+        while gate is not None:
+            yield gate
+            gate = gate.parent
+
+    def below(self):
+        found = list(self.registers)
+        for child in self.children:
+            found.extend(child.below())
+        return found
+
+
+# netlist structure
+
+def trace(netlist, tracer):
+    chains = {}
+    claimed = {}
+    for index in range(CHAINS):
+        chains[index] = tracer.chain(index, claimed)
+
+    # inversions between the scan input and each flip-flop
+    flips = {}
+    for flops, _, _ in chains.values():
+        flip = False
+        for position, flop in enumerate(flops):
+            driver, inverted = tracer.source(tracer.single(flop, "SCD"))
+            if position > 0:
+                flip ^= driver[2] == "Q_N"
+            flips[flop.name] = flip ^ inverted
+            flip ^= inverted
+
+    gates = {}
+    for instance in netlist.instances:
+        if CLOCK_GATE.match(instance.master):
+            gates[instance.name] = Gate(instance, len(gates))
+    if not gates:
+        raise TraceError("no clock gate in the netlist")
+
+    def gate_of(bit):
+        driver, inverted = tracer.source(bit)
+        if driver[0] == "cell" and driver[1].name in gates and driver[2] == "GCLK" and not inverted:
+            return gates[driver[1].name]
+        if driver[0] == "port" and not inverted:
+            return None
+        raise TraceError(f"clock net {bit} comes from {'the inverse of ' if inverted else ''}{tracer.describe(driver)}")
+
+    for gate in gates.values():
+        clock = tracer.single(gate.instance, "CLK")
+        gate.parent = gate_of(clock)
+        if gate.parent:
+            gate.parent.children.append(gate)
+        (kind, root), inverted = tracer.source(clock, through_gates=True)
+        if kind != "port" or root not in BEFORE or inverted:
+            raise TraceError(f"clock of {gate.instance.name} does not come from clk or ctrl_clk")
+        gate.domain = root
+        driver, inverted = tracer.source(tracer.single(gate.instance, "SCE"))
+        gate.test_pin = ("not " if inverted else "") + tracer.describe(driver)
+
+    registers = []
+    for flops, _, domain in chains.values():
+        for flop in flops:
+            gate = gate_of(tracer.single(flop, "CLK"))
+            if gate:
+                gate.registers.append(len(registers))
+            registers.append((flop, domain, gate))
+    return chains, flips, gates, registers
+
+
+# bench set-up
+
+def write_setup(path, chains, flips, gates, registers, seed, states):
+    edges = {domain: max((len(flops) for flops, _, chain_domain in chains.values() if chain_domain == domain), default=0)
+             for domain in BEFORE}
+    cycles = max(edges.values())
+    generator = random.Random(seed)
+    patterns = [[generator.getrandbits(cycles) for _ in range(CHAINS)] for _ in range(states)]
+
+    expected = []
+    for state in range(states):
+        bits = []
+        for index in range(CHAINS):
+            flops, _, domain = chains[index]
+            for position, flop in enumerate(flops):
+                bit = (patterns[state][index] >> (edges[domain] - 1 - position)) & 1
+                bits.append(str(bit ^ flips[flop.name]))
+        expected.append("".join(bits))
+
+    lines = [
+        f"localparam int STATES = {states};",
+        f"localparam int CHAINS = {CHAINS};",
+        f"localparam int SHIFT_CYCLES = {cycles};",
+        f"localparam int CLK_EDGES = {edges['clk']};",
+        f"localparam int CTRL_EDGES = {edges['ctrl_clk']};",
+        f"localparam int REGISTERS = {len(registers)};",
+        f"localparam int GATES = {len(gates)};",
+        "localparam logic [SHIFT_CYCLES-1:0] PATTERN [STATES][CHAINS] = '{",
+        ",\n".join("  '{" + ",\n    ".join(f"{cycles}'h{pattern:x}" for pattern in state) + "}"
+                   for state in patterns),
+        "};",
+        "",
+        "task automatic sample(output logic [REGISTERS-1:0] q, output logic [REGISTERS-1:0] d,",
+        "                      output logic [GATES-1:0] gate, output logic [GATES-1:0] sce);",
+    ]
+    for index, (flop, _, _) in enumerate(registers):
+        lines.append(f"  q[{index}] = {reference(flop, 'Q')};")
+        lines.append(f"  d[{index}] = {reference(flop, 'D')};")
+    for gate in gates.values():
+        lines.append(f"  gate[{gate.index}] = {reference(gate.instance, 'GATE')};")
+        lines.append(f"  sce[{gate.index}] = {reference(gate.instance, 'SCE')};")
+    lines.append("endtask")
+    path.write_text("\n".join(lines) + "\n")
+    return expected, edges
+
+
+def simulate(template, build, files, timeout):
+    file_list = build / "files.f"
+    file_list.write_text("\n".join(["+define+FUNCTIONAL", f"+incdir+{build}", *files, str(BENCH)]) + "\n")
+    command = shlex.split(template.replace("{files}", str(file_list)).replace("{top}", BENCH_TOP))
+    try:
+        result = subprocess.run(command, cwd=build, capture_output=True, text=True, timeout=timeout)
+        return result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired as error:
+        output = error.stdout or ""
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        return output + f"\nsimulation stopped after {timeout} s\n", None
+    except OSError as error:
+        return f"simulator did not start: {error}\n", None
+
+
+# judgement
+
+def judge(gates, registers, samples):
+    def value(label, kind, index):
+        return samples[label][kind][index].lower()
+
+    def gate_value(gate):
+        return value(BEFORE[gate.domain], "GATE", gate.index)
+
+    # a register loads when every gate on its clock path is open
+    outcomes = []
+    for index, (flop, domain, gate) in enumerate(registers):
+        before = value(BEFORE[domain], "Q", index)
+        data = value(BEFORE[domain], "D", index)
+        after = value(AFTER[domain], "Q", index)
+        enables = [gate_value(step) for step in gate.path()] if gate else []
+        if "0" in enables:
+            expected = before
+        elif all(enable == "1" for enable in enables):
+            expected = data
+        else:
+            expected = "x"
+        known = expected in "01"
+        outcomes.append({
+            "known": known,
+            "apart": before in "01" and data in "01" and before != data,
+            "wrong": known and after != expected,
+            "text": f"Q {before}, D {data}, then Q {after}",
+        })
+
+    rows = []
+    for gate in gates.values():
+        enable = gate_value(gate)
+        upstream = [gate_value(step) for step in gate.path()][1:]
+        if enable == "0":
+            kind, checked = "closed", gate.below()
+        elif enable != "1":
+            kind, checked = "unknown", []
+        elif "0" in upstream:
+            kind, checked = "behind a closed gate", gate.registers
+        elif any(step != "1" for step in upstream):
+            kind, checked = "unknown", []
+        else:
+            kind, checked = "open", gate.registers
+        apart = sum(outcomes[index]["apart"] for index in checked)
+        wrong = [index for index in checked if outcomes[index]["wrong"]]
+        unknown = sum(not outcomes[index]["known"] for index in checked)
+        if wrong:
+            verdict = "violation"
+        elif kind == "unknown":
+            verdict = "enable unknown"
+        elif kind == "open" and not gate.registers:
+            verdict = "open, gates only"
+        elif not apart:
+            verdict = "not told apart"
+        else:
+            verdict = {"closed": "held", "open": "loaded", "behind a closed gate": "held behind a closed gate"}[kind]
+        rows.append((gate, enable, kind, checked, apart, wrong, unknown, verdict))
+
+    ungated = [index for index, (_, _, gate) in enumerate(registers) if gate is None]
+    return outcomes, rows, ungated
+
+
+def main():
+    parser = argparse.ArgumentParser(description="capture through the clock gates of a gate-level netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("--build", default=str(ROOT / "build" / "gate_capture"))
+    parser.add_argument("--seed", type=int, default=1, help="seed of the scan states")
+    parser.add_argument("--states", type=int, default=32, help="scan states loaded and captured one after the other")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for the simulation")
+    args = parser.parse_args()
+    if args.states < 1:
+        parser.error("--states must be at least 1")
+
+    started = time.monotonic()
+    template = os.environ.get("SIM_NETLIST")
+    if not template or "{files}" not in template or "{top}" not in template:
+        print("gate capture: SIM_NETLIST must be set to the simulator command with {files} and {top}")
+        print("gate capture: failed")
+        return 1
+    kit_root = os.environ.get("PDK_ROOT")
+    if not kit_root:
+        print("gate capture: PDK_ROOT is not set, so the cell models cannot be found")
+        print("gate capture: failed")
+        return 1
+    build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+
+    # chains, gates and the registers behind them
+    try:
+        netlist = Netlist(args.netlist)
+        models, files, dropped = model_files(netlist, Path(kit_root) / "ihp-sg13g2")
+        tracer = Tracer(netlist, models)
+        chains, flips, gates, registers = trace(netlist, tracer)
+    except (OSError, TraceError) as error:
+        print(f"gate capture: {error}")
+        print("gate capture: failed")
+        return 1
+
+    flops = [instance for instance in netlist.instances if FLIP_FLOP.match(instance.master)]
+    lengths = ", ".join(str(len(chain[0])) for chain in chains.values())
+    gated = sum(1 for _, _, gate in registers if gate)
+    print(f"flip-flops: {len(flops)}, on chains: {len(registers)} (lengths {lengths}), behind a clock gate: {gated}, "
+          f"on no chain and not checked: {len(flops) - len(registers)}")
+    test_pins = Counter(gate.test_pin for gate in gates.values())
+    print(f"clock gates: {len(gates)}, {sum(1 for gate in gates.values() if gate.parent)} behind another gate; "
+          f"test pins from " + ", ".join(f"{source} ({count})" for source, count in test_pins.most_common()))
+
+    simulated = Path(args.netlist).resolve()
+    if dropped:
+        simulated = build / "netlist_simulated.v"
+        drop_cells(netlist, dropped, simulated)
+        print(f"cells without a model or pins, left out of the simulation: {len(dropped)}")
+    expected, edges = write_setup(build / "gate_capture_setup.svh", chains, flips, gates, registers,
+                                  args.seed, args.states)
+
+    # simulate
+    simulation_start = time.monotonic()
+    output, status = simulate(template, build, files + [str(simulated)], args.timeout)
+    simulation_time = time.monotonic() - simulation_start
+    log = build / "sim.log"
+    log.write_text(output)
+
+    problems = []
+    errors = [line.strip() for line in output.splitlines() if re.match(r"\s*(ERROR|Error|error|FATAL|Fatal)\b", line)]
+    if status is None:
+        problems.append(output.strip().splitlines()[-1])
+    elif status != 0:
+        problems.append(f"simulator exit {status}")
+    if errors:
+        problems.append(f"{len(errors)} error lines, the first: {errors[0]}")
+    if "CAPTURE DONE" not in output:
+        problems.append("the bench did not reach its end")
+    samples = [{label: {} for label in LABELS} for _ in range(args.states)]
+    for state, label, kind, bits in SAMPLE.findall(output):
+        if int(state) < args.states and label in LABELS:
+            samples[int(state)][label][kind] = bits
+    widths = (("Q", len(registers)), ("D", len(registers)), ("GATE", len(gates)), ("SCE", len(gates)))
+    short = [(state, label, kind) for state in range(args.states) for label in LABELS for kind, width in widths
+             if len(samples[state][label].get(kind, "")) != width]
+    if short:
+        state, label, kind = short[0]
+        problems.append(f"{len(short)} samples missing or of the wrong width, the first {label} {kind} of state {state}")
+    print(f"simulator exit {'none' if status is None else status}, log {log}, "
+          f"scan states {args.states} of {max(edges.values())} shift cycles each, {simulation_time:.0f} s")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        if status not in (0, None) and not errors:
+            for line in output.strip().splitlines()[-5:]:
+                print(f"  {line[:200]}")
+        print(f"gate capture: failed ({time.monotonic() - started:.0f} s)")
+        return 1
+
+    # each state: scan load, then capture
+    seen = {gate.instance.name: Counter() for gate in gates.values()}
+    violations = {}
+    load_faults = ungated_faults = 0
+    table = ["state\tgate\tdomain\tparent\tGATE\tSCE\texpected\tregisters\tD unlike Q\tunknown\twrong\tverdict"]
+    for state in range(args.states):
+        loaded = samples[state]["before"]["Q"].lower()
+        differ = [index for index in range(len(registers)) if loaded[index] != expected[state][index]]
+        load_faults += len(differ)
+        for index in differ[:3]:
+            print(f"  state {state}: {registers[index][0].name} is {loaded[index]} after the shift, "
+                  f"{expected[state][index]} was shifted in")
+
+        outcomes, rows, ungated = judge(gates, registers, samples[state])
+        ungated_apart = sum(outcomes[index]["apart"] for index in ungated)
+        ungated_wrong = [index for index in ungated if outcomes[index]["wrong"]]
+        ungated_faults += len(ungated_wrong)
+        for index in ungated_wrong[:3]:
+            print(f"  state {state}: ungated {registers[index][0].name}: {outcomes[index]['text']}")
+
+        verdicts = Counter()
+        for gate, enable, kind, checked, apart, wrong, unknown, verdict in rows:
+            sce = samples[state][BEFORE[gate.domain]]["SCE"][gate.index]
+            parent = gate.parent.instance.name if gate.parent else "-"
+            table.append(f"{state}\t{gate.instance.name}\t{gate.domain}\t{parent}\t{enable}\t{sce}\t{kind}\t"
+                         f"{len(checked)}\t{apart}\t{unknown}\t{len(wrong)}\t{verdict}")
+            seen[gate.instance.name][verdict] += 1
+            verdicts[verdict] += 1
+            if wrong:
+                action = "did not load D" if kind == "open" else "changed"
+                violations.setdefault(gate.instance.name, []).append(
+                    f"state {state}: GATE {enable}, SCE {sce}, {kind}, {len(wrong)} of {len(checked)} registers "
+                    f"{action}, such as {registers[wrong[0]][0].name} ({outcomes[wrong[0]]['text']})")
+        print(f"state {state}: scan load {len(differ)} of {len(registers)} differ; ungated {len(ungated_wrong)} of "
+              f"{len(ungated)} did not load D ({ungated_apart} with D unlike Q); gates held {verdicts['held']}, "
+              f"loaded {verdicts['loaded']}, held behind a closed gate {verdicts['held behind a closed gate']}, "
+              f"open with gates only {verdicts['open, gates only']}, not told apart {verdicts['not told apart']}, "
+              f"enable unknown {verdicts['enable unknown']}, violations {verdicts['violation']}")
+    (build / "gates.tsv").write_text("\n".join(table) + "\n")
+
+    # every gate over all states
+    for name, lines in violations.items():
+        print(f"  violation {name}: {len(lines)} of {args.states} states, {lines[0]}")
+    held = [name for name, counts in seen.items() if counts["held"]]
+    opened = [name for name, counts in seen.items() if counts["loaded"]]
+    both = [name for name in held if seen[name]["loaded"]]
+    behind = [name for name, counts in seen.items() if counts["held behind a closed gate"]]
+    unchecked = [name for name, counts in seen.items()
+                 if not any(counts[verdict] for verdict in ("held", "loaded", "held behind a closed gate", "violation"))]
+    print(f"gates with enable low that held: {len(held)} of {len(gates)} "
+          f"({sum(counts['held'] for counts in seen.values())} gate-states)")
+    print(f"gates with enable high that loaded: {len(opened)} of {len(gates)} "
+          f"({sum(counts['loaded'] for counts in seen.values())} gate-states)")
+    print(f"gates seen both holding and loading: {len(both)}; held behind a closed gate: {len(behind)}")
+    print(f"gates checked in no state: {len(unchecked)}")
+    for name in unchecked:
+        print(f"  not checked {name}: " + ", ".join(f"{verdict} {count}" for verdict, count in seen[name].items()))
+    print(f"violations: gates {len(violations)}, gate-states {sum(len(lines) for lines in violations.values())}")
+
+    failures = []
+    if load_faults:
+        failures.append(f"{load_faults} flip-flop loads missed by the scan shift")
+    if violations:
+        failures.append(f"gates with a violation: {len(violations)}")
+    if ungated_faults:
+        failures.append(f"{ungated_faults} ungated flip-flop captures that did not load D")
+    if not held:
+        failures.append("no gate with enable low was seen to hold")
+    if not opened:
+        failures.append("no gate with enable high was seen to load")
+    elapsed = time.monotonic() - started
+    if failures:
+        print(f"gate capture: failed, {'; '.join(failures)} ({elapsed:.0f} s)")
+        return 1
+    print(f"gate capture: passed ({elapsed:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
