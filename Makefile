@@ -40,7 +40,8 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-layout eco2-gds eco2-drc-extra clean FORCE
+        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-layout eco2-gds eco2-drc-extra \
+        eco2-equivalence eco2-routed-checks eco2-scan-en eco2-signoff eco2-handoff clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -481,6 +482,54 @@ $(ECO2_LAYOUT)/eco2.odb: $(STAMP_DIR)/eco2-layout
 $(ECO2_LAYOUT)/$(TOP).gds: $(ECO2_LAYOUT)/eco2.odb scripts/stream_gds.py
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO2_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
 	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
+
+
+# the ECO's routed netlist against the patched RTL, as equivalence-routed
+# proves the release's; a make of its own takes the ECO's synthesis folder
+# and sources, so that they reach no other target
+ECO2_EQUIV_DIR = $(ECO2_DIR)/equivalence_routed
+
+eco2-equivalence: $(ECO2_LAYOUT)/eco2.odb $(ECO2_SYNTH)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO2_SYNTH) RTL_FILES="$(ECO2_RTL)" \
+	    PROOF_NETLIST=$(ECO2_LAYOUT)/$(TOP).v PROOF_DIR=$(ECO2_EQUIV_DIR)
+
+eco2-routed-checks: $(ECO2_LAYOUT)/eco2.odb
+	$(call routed_checks,$(ECO2_LAYOUT)/eco2.odb,$(ECO2_LAYOUT)/$(TOP).def,$(ECO2_DIR)/checks)
+
+# loads, capacitance and slew of every scan_en net, and the delay from the pin
+# to each clock gate's test pin, on the extracted layout at the slow corner
+ECO2_SCAN_EN = $(ECO2_DIR)/scan_en.txt
+
+eco2-scan-en: $(ECO2_LAYOUT)/eco2.odb
+	env $(LAYOUT_ENV) DATABASE=$(ECO2_LAYOUT)/eco2.odb PARASITICS=$(ECO2_LAYOUT)/parasitics REPORT=$(ECO2_SCAN_EN) \
+	    $(pnr_run) scripts/scan_en_report.tcl > $(ECO2_DIR)/scan_en.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/scan_en.log; exit 1; }
+	cat $(ECO2_SCAN_EN)
+
+# the sign-off command on the ECO's configuration, the routed checks, the
+# project's proof against the patched RTL, the scan_en report, and the scan
+# flush, capture test and reset check on the ECO's netlist; every part runs,
+# and any failure fails the target
+eco2-signoff: $(ECO2_LAYOUT)/$(TOP).gds $(ECO2_SRC)/design.json $(ECO2_SYNTH)/$(TOP).v
+	status=0; \
+	signoff run signoff/$(TOP)_eco2.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO2_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco2-routed-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-scan-en || status=1; \
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO2_LAYOUT)/$(TOP).v \
+	    --build $(ECO2_DIR)/scan_flush || status=1; \
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/gate_capture.py $(ECO2_LAYOUT)/$(TOP).v \
+	    --build $(ECO2_DIR)/gate_capture || status=1; \
+	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO2_LAYOUT)/$(TOP).v \
+	    --rtl-root $(ECO2_SRC) --build $(ECO2_DIR)/reset_x || status=1; \
+	exit $$status
+
+# hand-off views of the ECO'd block, after make eco2-signoff, read back
+# against the patched RTL and the ECO's configuration
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco2 HANDOFF_SOURCE=$(ECO2_LAYOUT) \
+	    SIGNOFF_RUN=build/signoff/$(TOP)_eco2 \
+	    CHECK_VIEWS_ARGS="--config signoff/$(TOP)_eco2.toml --rtl $(ECO2_SRC)/rtl/$(TOP).sv"
 
 # the kit's extra DRC rules on the ECO's GDS, as drc-extra does on the release's
 eco2-drc-extra: $(ECO2_LAYOUT)/$(TOP).gds $(ECO2_SRC)/design.json
