@@ -40,7 +40,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-layout eco2-gds eco2-drc-extra \
+        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-review eco2-layout eco2-gds eco2-drc-extra \
         eco2-equivalence eco2-routed-checks eco2-scan-en eco2-signoff eco2-handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -71,7 +71,8 @@ unit:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/run_solver_tests.py --lanes 4 5 6 --cases 4
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/solver_model_check.py
 
-# review benches of the clock gating; three of their checks are listed
+# review benches of the clock gating on release 2.0's sources, with every
+# gate's test pin expected on test_mode; three of their checks are listed
 # misses (design review R27 to R31), so the target fails
 review:
 	bash tests/review/run.sh
@@ -412,6 +413,12 @@ ECO2_TOUCHED = $(sort $(foreach patch,$(ECO2_PATCHES),$(shell sed -n 's|^+++ b/\
 
 eco2-src: $(ECO2_SRC)/design.json
 eco2-synth: $(ECO2_SYNTH)/$(TOP).v
+
+# the review benches on the patched copy, with every gate's test pin expected
+# on scan_en; two checks stay listed misses, the enable depth and the held-open
+# SRAM read-data gate (design review R27 to R29), so the target fails
+eco2-review: $(ECO2_SRC)/design.json
+	bash tests/review/run.sh --gate-pin scan_en --out $(ECO2_DIR)/review $(ECO2_SRC)
 
 # patched copy of the sources, with a design.json that points into it; files
 # outside rtl/ and tb/ that a patch changes come too

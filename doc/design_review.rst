@@ -265,6 +265,15 @@ and ``tests/review/run.sh`` that runs them are named below. A run named
 ``open <n>`` is mutant ``n`` of ``tests/gates/run.py`` (``make gates``),
 which holds each gate open in turn against the top-level testbench.
 
+Release 2.1 moves every gate's test pin from ``test_mode`` to ``scan_en``
+(R31). The ECO was worked through on its patched copy of the sources for
+shift, capture, a fall of ``scan_en`` with the clocks stopped, functional
+mode and a reset of either domain alone in test mode (R33 to R35).
+``make review`` runs the review benches on the sources of release 2.0, with
+every test pin expected on ``test_mode``, and ``make eco2-review`` runs the
+same benches on the patched copy, with every test pin expected on
+``scan_en``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 10 30 24
@@ -337,11 +346,20 @@ which holds each gate open in turn against the top-level testbench.
        A stuck-at-0 on one entry decode shows in 32 of 200 patterns with the
        test pin on ``scan_en`` and in none with it on ``test_mode``
      - minor
-     - the untested enable logic is stated in the plan. Driving the
-       gates' test pins from ``scan_en`` stays open for a later release;
-       it changes the shift and capture behaviour that the sign-off's
-       ``shift`` mode and the scan flush are set up for, and was not tried
-     - ``tb_gate_capture +style=1`` (fails, listed), ``+style=2``
+     - release 2.1 drives every gate's test pin from ``scan_en``, so the
+       gates are open while the chains shift and follow their enables in
+       capture. The ECO is the patch ``eco/scan_en_gates.patch``, which
+       ``make eco2-src`` applies to a copy of ``rtl/`` and ``tb/``. The
+       sources of release 2.0 keep the test pins on ``test_mode``, which in
+       release 2.1 keeps only the reset synchronizer bypass (R34)
+     - ``tb_gate_capture +style=1`` takes the test pins of lane 0's
+       register-file gates from the block. On release 2.0's sources it
+       fails, a listed miss of ``make review``, with 642 entries changed
+       without a write in 200 patterns and the fault seen in none. On the
+       copy it passes (``make eco2-review``), with the fault seen in 32 of
+       200 patterns. ``tb_test_mode_gates +pin=scan_en`` on the copy finds the
+       234 test pins on ``scan_en``, every gate open in shift and following
+       its enable in capture
    * - R32
      - the plan's gate table accounts for 226 gates, while the RTL has 234:
        the seven gates of the field controller's banks (field parameters,
@@ -352,3 +370,71 @@ which holds each gate open in turn against the top-level testbench.
        table, with their enables and kind, and the plan gives the count of
        234
      - ``tb_test_mode_gates`` counts 234 gate cells
+   * - R33
+     - with the test pins on ``scan_en``, a gate passes the capture edge
+       only if ``scan_en`` is low at its test pin, with the cell's setup,
+       before the edge reaches its clock pin. While the clock is low the
+       latch is transparent, so with the clocks stopped low the first
+       capture edge passes exactly when the enable is high. If ``scan_en``
+       arrives later, the latch closes with the test pin high, the gate
+       passes the capture edge as in shift, and on the way back it holds
+       back the first unload edge. With ``scan_en`` at the gates 1 ns after
+       the capture edge, 642 entries changed without a write and 36 writes
+       were missed in 200 patterns, and the control bits came out shifted
+       in 86. Neither timing mode checks this, because both hold
+       ``scan_en`` constant, and the gates' clock pins sit at the roots of
+       their branches, ahead of the flip-flops
+     - moderate
+     - open. The integration notes ("Scan") require ``scan_en`` to settle
+       at every clock gate before the next rising edge, on its fall before
+       capture and on its rise before unload, and give the delay from the
+       pin to the farthest test pin on the extracted ECO layout, 15.517 ns
+       at the slow corner (``make eco2-scan-en``, run r33). A timed check
+       of ``scan_en`` against the gates' clock pins with the shift clocks
+       would close it, and was not written
+     - ``tb_gate_capture +style=1 +settle=100`` (clocks stopped low for
+       100 ns) passes with ``+lag=99`` and fails with ``+lag=101``, the
+       delay of ``scan_en`` at the gates (``make eco2-review``)
+   * - R34
+     - ``test_mode`` keeps two loads, the reset synchronizer bypass of each
+       domain. In capture it passes each reset from its pin straight to the
+       domain's flip-flops, in assertion and in release, and the second
+       synchronizer stage is not used, so a stuck-at fault between that
+       stage and the bypass multiplexer can't be tested. With the gates
+       following their enables in test mode, a reset of one domain alone
+       is now a functional event there, for the handshakes and the gated
+       banks alike
+     - minor
+     - none needed, and the bypass stays: while the chains shift, the
+       synchronizer flip-flops hold chain data, which would otherwise reset
+       the domain during the shift. The tester must change a reset only
+       with the clocks stopped, because the pin reaches the flip-flops
+       without a synchronizer. The ``shift`` constraints bound the reset
+       paths to one core period without a hold check
+     - ``bench test_mode +fields=1`` on the copy: 5 fields and 330 symbols
+       exact across a control reset alone and a core reset alone during a
+       field (``make eco2-review``). With ``tb_test_mode_gates
+       +pin=scan_en``, no gate opens in the 100 cycles after a core or a
+       control reset alone in capture, counted now from the first edge
+       after the release (the bench counted from the second before)
+   * - R35
+     - release 2.0's documents and constraints describe the test pins on
+       ``test_mode``. The specification ("Clocks, resets and modes", "Clock
+       gating") has ``test_mode`` force every gate on and the enable
+       decodes untestable, the interface ("Test ports") says that fields
+       are not processed exactly in test mode, the integration notes
+       ("Scan") treat ``scan_en`` as a static pin, and the comments of the
+       ``shift`` constraints and of the testbench's ``+fields`` say the
+       same. On the copy, ``bench test_mode +fields=1`` passes, while on
+       release 2.0's sources it stops at the watchdog with no symbol of
+       field 0 after 80,000 cycles
+     - minor
+     - the specification, the interface document and the integration
+       notes describe release 2.1, and the interface states that fields are
+       processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0. The
+       comments of the constraints and of the testbench stay those of
+       release 2.0: the constraints are inputs of both layouts, so a change
+       would rebuild release 2.0's, and the testbench is the locked copy
+     - ``bench test_mode +fields=1`` in ``run.sh``, expected to fail with
+       the test pins on ``test_mode`` (``make review``) and to pass with
+       them on ``scan_en`` (``make eco2-review``)

@@ -196,7 +196,8 @@ block. Sink clusters hold at most 8 loads, because the kit's fanout limit of
 8 binds clock nets too.
 
 The 234 clock gates of the specification (section "Clock gating") stay in
-the tree with ``test_mode`` on their test enable. The lane gates are
+the tree with ``test_mode`` on their test enable. Release 2.1's ECO puts
+that pin on ``scan_en`` in the routed layout (integration notes, "Scan"). The lane gates are
 cascaded behind the lane array's unit gate. The tree builder buffers each
 gated net as a branch of its own and balances it against the ungated
 registers and the trunk, so no delay is added by hand. The table gives the

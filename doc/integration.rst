@@ -13,7 +13,9 @@ The figures come from run r21, the release run of release 1.0, and from the
 views made of its layout, unless they name another run. Release 1.1 (run
 r24) has the same layout, and its views gave the same figures. Release 2.0
 has a new layout; its power and clock figures are those of runs r29 and r30
-and of the views of r30, as the tables name.
+and of the views of r30, as the tables name. Release 2.1 is a metal-only ECO
+of release 2.0's layout. The delay of ``scan_en`` to the clock gates (section
+Scan) is the only figure given here for release 2.1 itself.
 
 Outline and pins
 ----------------
@@ -360,17 +362,43 @@ chain lie near the west edge.
      - 177
 
 In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
-at 50 MHz from the tester. In ``func`` both must be held at 0. ``test_mode``
-bypasses the reset synchronizers and forces every clock gate on (234 in
-release 2.0), and fields are not processed exactly while it is 1 (see the
-interface document). Because ``test_mode`` stays at 1 in capture, scan
-patterns can't test the enable logic of the clock gates (design review
-R31).
-``scan_en`` drives a buffer tree of ``sg13g2_buf_4`` cells inside the block,
-with at most eight loads a net. Because both modes hold ``scan_en`` and
-``test_mode`` by case analysis, neither has an arc in the Liberty models, and
-the top must treat them as static pins. ``make scan-flush`` shifts a pattern
-through every chain of a netlist (``NETLIST``, by default the routed one).
+at 50 MHz from the tester. For capture ``scan_en`` falls to 0 and
+``test_mode`` stays at 1. In ``func`` both must be held at 0. ``scan_en``
+selects the scan input of every flip-flop and drives the test pin of each of
+the 234 clock gates, so every gate is open while the chains shift and follows
+its enable in capture. A bank whose enable is low then keeps its value, so
+scan patterns can test the enable logic of the gates. ``test_mode`` only
+bypasses the reset synchronizers, and the top must treat it as a static pin.
+Fields are processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0
+(see the interface document). Release 2.1 keeps the chains of release 2.0.
+
+``scan_en`` drives a buffer tree inside the block, 2,297 nets with at most
+eight loads a net in release 2.0. Nearly every net of it is at that limit,
+so release 2.1 adds no load to most of them. Instead the ECO moves the inputs
+of the two buffers that led ``test_mode`` to all but two of the gates onto
+``scan_en`` nets, and one gate's test pin. The 61 nets below those buffers
+(the former ``test_mode`` buffer chains along the lanes) now carry
+``scan_en``, and the tree has 2,358 nets, none with more than eight loads.
+Both modes hold ``scan_en`` by case analysis, so the Liberty models have no
+arc for it and the path from it to the gates is timed in neither mode.
+
+``scan_en`` is not a static pin for the clock gates. Each gate's latch takes
+its test pin while ``clk`` is low and closes at the rising edge, so a change
+of ``scan_en`` must have settled at every gate's test pin, latch setup
+included, before the capture edge of ``clk`` reaches that gate. The same
+holds for the first shift edge after capture, which a bank whose enable is
+low would otherwise miss. On the extracted layout of release 2.1 the delay
+from the ``scan_en`` pin to the farthest gate test pin is 15.517 ns at the
+slow corner, on the flow's extraction (run r33). The requirement is met if
+``scan_en`` settles at the block's pin ahead of the edge at the block's
+``clk`` pin by this delay and the latch setup time, because the edge reaches
+the gates later than the pin. At the tester's 50 MHz, a change of
+``scan_en`` launched at one edge therefore meets the next. Most of the delay
+lies in the former ``test_mode`` buffer chains, which lead ``scan_en`` to
+232 of the gates.
+
+``make scan-flush`` shifts a pattern through every chain of a netlist
+(``NETLIST``, by default the routed one).
 
 Channel estimator and demapper
 ------------------------------
@@ -425,6 +453,15 @@ clock pins are reached before the registers (design review R28). Those two
 ports keep the least margin to their budgets, 0.569 and 0.299 ns at the
 slow corner.
 
+Release 2.1 is a metal-only ECO of release 2.0's routed layout. It puts the
+test pin of every clock gate on the ``scan_en`` buffer tree (section Scan)
+and adds, removes, resizes or moves no cell. Its
+ports are those of release 2.0. The GDS to hand over is that of the ECO
+layout, ``build/flow/eco2/layout/hatchetfish_jd.gds``, which
+``make eco2-gds`` writes. The layout in ``build/flow/eco``, which
+``make gds`` and ``make signoff`` rebuild, is release 2.0's and keeps
+``test_mode`` on the gates' test pins.
+
 Keep-outs
 ---------
 
@@ -439,7 +476,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed DEF and GDS of one layout
-folder into ``build/handoff``. Nothing that it writes is committed.
+folder into ``build/handoff``. Nothing that it writes is committed. The GDS
+of release 2.1 is ``build/flow/eco2/layout/hatchetfish_jd.gds`` (section
+Control software), not that of ``build/flow/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +544,10 @@ otherwise be counted into every arc, clock pins included. Each output has a
 late clock-to-output arc and an early one, which carries ``sdf_cond :
 "1'b1"``. The delay arcs leave out the block's 5% OCV derates, which the top
 applies to the block as to any cell, while the setup and hold arcs include
-them. The unread inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``) and the
-static ``scan_en`` and ``test_mode`` have no arcs. The resets and, in
-``func``, the scan inputs have setup arcs only.
+them. The unread inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``) have no
+arcs, and neither have ``scan_en`` and ``test_mode``, which both modes hold
+by case analysis. The resets and, in ``func``, the scan inputs have setup
+arcs only.
 
 The written SDC files name the reference register of each port budget at
 their corner and need nothing else. The source files need the sign-off
@@ -583,3 +623,5 @@ Besides that:
 - The sign-off's SPEF at the slow and fast corners scales the nominal
   extraction, and the flow's own extraction is nominal only.
 - Crossings inside the block are checked by the sign-off, not at the top.
+- The path from ``scan_en`` to the clock gates' test pins is timed in neither
+  mode. Its delay on release 2.1 is the figure of run r33 (section Scan).

@@ -103,11 +103,13 @@ Ports
    * - ``scan_en``
      - in
      - both
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, which also opens every clock gate, 0 in functional
+       mode
    * - ``test_mode``
      - in
      - both
-     - test mode, 0 in functional mode
+     - test mode, which bypasses the reset synchronizers, 0 in functional
+       mode
    * - ``scan_in[7:0]``
      - in
      - both
@@ -367,11 +369,21 @@ then waits for a synchronized low acknowledge before it starts a transfer.
 Test ports
 ----------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode both
-are 1 and both clocks run at 50 MHz from the tester. ``test_mode`` bypasses the
-reset synchronizers and forces every clock gate on. The registers and both
-resets work as in functional mode, but fields are not processed exactly in
-test mode, because the response builder's tap register then shifts in every
-cycle. The scan chains are
-inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within one
-clock domain.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift mode
+both are 1 and both clocks run at 50 MHz from the tester. ``scan_en`` selects
+the scan input of every flip-flop and opens every clock gate, so every
+register shifts. In scan capture ``scan_en`` is 0 while ``test_mode`` stays
+high. Each clock gate then follows its enable, and a register bank whose
+enable is low keeps its value. ``scan_en`` must settle before the capture edge
+(see the integration notes, Scan). ``test_mode`` only bypasses the reset
+synchronizers, so a reset release reaches the flip-flops straight from the
+pin. The registers work as in functional mode while ``test_mode`` is 1, and
+fields are processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0
+(design review R35). The scan chains are
+inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within
+one clock domain.
+
+Release 2.0 drives the test pins of the clock gates from ``test_mode``, which
+holds every gate open in capture too. In release 2.0 fields are not processed
+exactly while ``test_mode`` is 1, because the response builder's tap
+register then shifts in every cycle.

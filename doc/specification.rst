@@ -1312,16 +1312,48 @@ is high and is taken under the synchronized request. The handshake data
 registers take no reset. What a reset of either domain alone does is given
 in the interface document.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper. Five unit gates
-serve the builder, decision, cancel and lane enables and the builder's tap
-register, which shifts the taps in while its gate is open. The register banks
-have gates of their own, given in the section "Clock gating". ``test_mode``
-drives the scan enable pin of every gate.
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper. The enable goes
+to the cell's GATE pin and ``scan_en`` to its test pin, SCE. A latch in the
+cell passes GATE or SCE while CLK is low and holds it from the rising edge,
+and GCLK is CLK gated by the latch. Five unit gates serve the builder,
+decision, cancel and lane enables and the builder's tap register, which
+shifts the taps in while its gate is open. The register banks have gates of
+their own, given in the section "Clock gating".
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 50 MHz. ``test_mode`` bypasses the
-reset synchronizers and forces the clock gates on. Every flip-flop is on one
-of eight scan chains, and each chain stays in one clock domain.
+The modes are ``func`` and ``shift``. Scan capture takes place between
+shifts, with ``scan_en`` at 0 and ``test_mode`` still at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 26 26
+
+   * - use
+     - ``scan_en``
+     - ``test_mode``
+     - clock gates
+     - resets
+   * - functional (``func``)
+     - 0
+     - 0
+     - follow their enables
+     - through the synchronizers
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - open
+     - straight from the pins
+   * - scan capture
+     - 0
+     - 1
+     - follow their enables
+     - straight from the pins
+
+In ``shift`` both clocks run at 50 MHz, every flip-flop takes its scan input
+and every register shifts, the gated banks included. In capture every
+flip-flop takes its data input, and a gated bank whose enable is low keeps
+its value. ``test_mode`` only bypasses the reset synchronizers. Every
+flip-flop is on one of eight scan chains, and each chain stays in one clock
+domain.
 
 Clock gating
 ------------
@@ -1432,15 +1464,29 @@ Every enable is timed at its gate by the sign-off's clock gating checks. The
 lane gates are cascaded behind the lane array's unit gate. The trees below all gates are balanced against the
 ungated branches and the trunk (floorplan document, "Clock trees").
 
-``test_mode`` forces every gate open, so scan shift passes through the gated
-banks as through any other. Because it stays high in capture too, every
-gated bank loads on each capture edge, and the enable decodes (about 300
-gates and the enable pins of the 234 clock gates) can't be tested by scan
-patterns. The gates' latches hold no state that outlives
-a cycle, and they take no reset. During a reset of the core domain the
-control pipeline and the output stage are cleared, so no gate of the lanes
-or the solver opens in the first cycle after the release. A reset of the
-control domain alone reaches no gate.
+The test pin of every gate is on ``scan_en``, so every gate is open while
+the chains shift and scan shift passes through the gated banks as through
+any other. In capture each gate follows its enable. A bank whose enable is
+low keeps its value, and the enable decodes (about 300 gates and the enable
+pins of the 234 clock gates) can be tested by scan patterns like the rest of
+the logic. ``scan_en`` reaches the test pins of all 234 gates through its
+buffer tree, and a latch takes its test pin until the rising edge of its
+clock. ``scan_en`` must therefore settle at every gate before the capture
+edge (integration notes, "Scan").
+
+Release 2.1 is a metal-only ECO of release 2.0's routed layout, and no cell
+is added, removed, resized or moved. The buffers that led ``test_mode`` to the
+gates take ``scan_en`` instead, and the two reset synchronizers keep
+``test_mode`` (integration notes, "Scan"). Release 2.0's layout,
+which ``make signoff`` rebuilds, keeps ``test_mode`` on the test pins. Its
+gates stay open in capture too, so every gated bank loads on each capture
+edge and the enable decodes can't be tested by scan patterns.
+
+The gates' latches hold no state that outlives a cycle, and they take no
+reset. During a reset of the core domain the control pipeline and the output
+stage are cleared, so no gate of the lanes or the solver opens in the first
+cycle after the release. A reset of the control domain alone reaches no
+gate.
 
 The lane array's unit gate stays open while the solver is busy, so the
 pipeline's stages never stop with a product in flight. The SRAM macros'

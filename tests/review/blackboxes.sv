@@ -1,13 +1,4 @@
 (* blackbox *)
-module jd_clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic test_mode,
-  output logic gclk
-);
-endmodule
-
-(* blackbox *)
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="hatchetfish_jd")
     parser.add_argument("--limit", type=int, default=6, help="levels allowed for a compare and an AND")
+    parser.add_argument("--pin", default="test_mode", help="port that every gate's test pin must come from")
     args = parser.parse_args()
 
     module = json.load(open(args.netlist))["modules"][args.top]
@@ -99,7 +100,12 @@ def main():
     rows = []
     for name, cell in gates_seen:
         levels, sources, start = depth(cell["connections"]["enable"][0])
-        sce = cell["connections"]["test_mode"][0]
+        # the wrapper's test pin is its one port besides clk, enable and gclk, whatever its name
+        test_pins = [pin for pin in cell["connections"] if pin not in ("clk", "enable", "gclk")]
+        if len(test_pins) != 1:
+            print(f"ERROR {name}: test pin not found among {sorted(cell['connections'])}")
+            return 1
+        sce = cell["connections"][test_pins[0]][0]
         sce_source = driver.get(sce, ("?", "?", None))
         sce_name = sce_source[1] if sce_source[0] == "port" else f"{sce_source[0]} {sce}"
         rows.append((levels, name, sorted(sources), start, sce_name))
@@ -115,7 +121,7 @@ def main():
             flag.append("deep")
         if foreign:
             flag.append("from " + ", ".join(foreign))
-        if sce_name != "test_mode":
+        if sce_name != args.pin:
             flag.append("SCE " + sce_name)
         groups[(levels, tuple(flag))] += 1
         if flag:

@@ -54,7 +54,8 @@ module tb_lane_gate_cascade;
   logic [ENTRIES-1:0] entry_clk;
   logic [31:0]        entry [ENTRIES];
 
-  jd_clock_gate u_lanes_gate (.clk(clk), .enable(busy), .test_mode(1'b0), .gclk(lanes_clk));
+  // clock, enable, test pin, gated clock
+  jd_clock_gate u_lanes_gate (clk, busy, 1'b0, lanes_clk);
 
   always_ff @(posedge clk) begin
     write_low_late <= write_low;
@@ -68,10 +69,10 @@ module tb_lane_gate_cascade;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     jd_clock_gate u_entry_gate (
-      .clk       (lanes_clk),
-      .enable    ((e % 2 == 0 ? gate_low : gate_high) && gate_pair == 2'(e / 2)),
-      .test_mode (1'b0),
-      .gclk      (entry_clk[e])
+      lanes_clk,
+      (e % 2 == 0 ? gate_low : gate_high) && gate_pair == 2'(e / 2),
+      1'b0,
+      entry_clk[e]
     );
 
     always_ff @(posedge entry_clk[e]) entry[e] <= write_data;

@@ -25,8 +25,9 @@ module review_sram_variant #(
   logic        read_q;
   logic [63:0] dout;
 
-  jd_clock_gate u_request_gate (.clk(clk), .enable(VARIANT == 3 ? 1'b1 : en), .test_mode(1'b0), .gclk(request_clk));
-  jd_clock_gate u_rdata_gate (.clk(clk), .enable(VARIANT == 2 ? 1'b1 : read_q), .test_mode(1'b0), .gclk(rdata_clk));
+  // clock, enable, test pin, gated clock
+  jd_clock_gate u_request_gate (clk, VARIANT == 3 ? 1'b1 : en, 1'b0, request_clk);
+  jd_clock_gate u_rdata_gate (clk, VARIANT == 2 ? 1'b1 : read_q, 1'b0, rdata_clk);
 
   always_ff @(posedge request_clk) begin
     we_q <= we;
@@ -89,8 +90,11 @@ module tb_sram_request_gate;
 
   always #3.65 clk = ~clk;
 
-  jd_sram_256x64 u_release (.clk(clk), .test_mode(1'b0), .en(en), .we(we), .addr(addr), .wdata(wdata), .wmask(wmask),
-                            .rdata(rdata_release));
+  // the wrapper's test pin, under either name, is held low
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+
+  jd_sram_256x64 u_release (.rdata(rdata_release), .*);
   review_sram_variant #(.VARIANT(1)) u_variant1 (.clk, .en, .we, .addr, .wdata, .wmask, .rdata(rdata_variant[1]));
   review_sram_variant #(.VARIANT(2)) u_variant2 (.clk, .en, .we, .addr, .wdata, .wmask, .rdata(rdata_variant[2]));
   review_sram_variant #(.VARIANT(3)) u_variant3 (.clk, .en, .we, .addr, .wdata, .wmask, .rdata(rdata_variant[3]));
