@@ -18,6 +18,18 @@ endef
 pnr_run = $(PNR) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
+# synthesis stages that guide the checker from the RTL to the netlist
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+
+# the stages of a release's synthesis, rewired as release 2.1's ECO rewires
+# the clock gates' test pins: $(1) the release's stages, $(2) the copy; the
+# checker accepts only what it proves, so the stages stay a guide
+define eco2_stages
+	rm -rf $(2) && cp -r $(1) $(2)
+	sed -i 's/\.SCE(test_mode)/.SCE(scan_en)/g' $(2)/*.v
+	test "$$(grep -c '\.SCE(scan_en)' $(2)/mapped.v)" -gt 0
+endef
+
 # equivalence of a netlist with the RTL, with scan_en held at 0 and the scan
 # outputs taken off both sides: $(1) is the netlist, $(2) the output folder,
 # $(3) the job templates, read one after the other
@@ -26,7 +38,7 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 define equiv_run
 	$(if $(3),,$(error equiv_run needs a netlist, an output folder and job templates))
 	rm -rf $(2) && mkdir -p $(2)/ref $(2)/net
-	cp -r $(SYNTH_DIR)/stages $(2)/stages
+	cp -r $(EQUIV_STAGES) $(2)/stages
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(2)/ref/findings.txt -o $(2)/ref/ref.v $(SYNTH_RTL) > $(2)/ref.log 2>&1 \
 	    || { tail -20 $(2)/ref.log; exit 1; }
