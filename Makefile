@@ -494,11 +494,17 @@ $(ECO2_LAYOUT)/$(TOP).gds: $(ECO2_LAYOUT)/eco2.odb scripts/stream_gds.py
 # the ECO's routed netlist against the patched RTL, as equivalence-routed
 # proves the release's; a make of its own takes the ECO's synthesis folder
 # and sources, so that they reach no other target
+# the routed netlist comes from the release's synthesis, so the proof is
+# guided by the release's synthesis stages with the same rewire; the stages
+# of the patched RTL's own synthesis left 1,120 points undecided (run r33)
 ECO2_EQUIV_DIR = $(ECO2_DIR)/equivalence_routed
+ECO2_STAGES = $(ECO2_DIR)/stages
+ECO_BASE_SYNTH ?= $(patsubst %/,%,$(dir $(ECO_BASE_DIR)))/synth
 
 eco2-equivalence: $(ECO2_LAYOUT)/eco2.odb $(ECO2_SYNTH)/$(TOP).v
+	$(call eco2_stages,$(ECO_BASE_SYNTH)/stages,$(ECO2_STAGES))
 	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO2_SYNTH) RTL_FILES="$(ECO2_RTL)" \
-	    PROOF_NETLIST=$(ECO2_LAYOUT)/$(TOP).v PROOF_DIR=$(ECO2_EQUIV_DIR)
+	    EQUIV_STAGES=$(ECO2_STAGES) PROOF_NETLIST=$(ECO2_LAYOUT)/$(TOP).v PROOF_DIR=$(ECO2_EQUIV_DIR)
 
 eco2-routed-checks: $(ECO2_LAYOUT)/eco2.odb
 	$(call routed_checks,$(ECO2_LAYOUT)/eco2.odb,$(ECO2_LAYOUT)/$(TOP).def,$(ECO2_DIR)/checks)

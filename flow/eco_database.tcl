@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_def $env(SPLICED_DEF)
 
+# a database read from DEF has no routing layers; the release's are kept
+source flow/layers.tcl
+
 set out $env(STAGE_DIR)
 set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

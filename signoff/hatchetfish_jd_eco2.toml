@@ -94,11 +94,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# release 2.0's slack (r29); the test pins are constant in both modes, so a
-# loss would come from rerouted neighbours and is mended, not accepted
+# release 2.0's slack: setup as r29 recorded it in runs/signoff.csv
+# (0.17095 ns, reported as +0.171), hold as reported (+0.089 ns; r29 recorded
+# 0.089019); the test pins are constant in both modes, so a loss would come
+# from rerouted neighbours
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.171
+min = 0.17095
 
 [[goal]]
 figure = "hold_slack_ns"
