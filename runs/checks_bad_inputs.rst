@@ -488,3 +488,41 @@ with registers of their own, so their loading went unchecked.
 
 Each ended with ``gate capture: failed``, exit status 1 from the script and
 2 from make.
+
+The ECO's own routed netlist passed the same check in r33 and r34.
+
+Checks of release 2.1's ECO
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check and bad input
+     - output
+   * - ``make eco2-scan-en`` (``scripts/scan_en_report.tcl``) on release
+       2.0's routed database, whose gates take their test pin from
+       ``test_mode``
+     - ``clock gate test pins reached from scan_en: 0 of 234`` and ``FAIL
+       scan_en report``, exit status 1
+   * - ``scripts/gds_compare.py`` on release 2.0's GDS against the ECO's
+       GDS of r31
+     - ``FAIL gds compare: ... differ in cells, layers and shapes``, exit
+       status 1
+   * - the ECO's router step (``flow/eco_route.tcl``) on a first rewired DEF
+       that trimmed ``net8429`` down to Metal3 and ``net30151`` at the moved
+       pin
+     - two violations, a Metal3 minimum area on ``net8429`` and a Metal1
+       spacing between ``net30151`` and ``scan_en_branch_0_76``; the make
+       recipe stops on a non-empty ``drc.rpt`` (run record r31)
+   * - ``make eco2-equivalence`` guided by the stages of the patched RTL's
+       own synthesis (r33)
+     - ``Verdict: INCONCLUSIVE (exit 2): budget-exhausted 1120 compare
+       points are not decided``, and ``FAIL equivalence``
+   * - ``make review`` and ``make eco2-review``: the review benches expect
+       the test pins on ``test_mode`` or on ``scan_en``, so each fails on
+       the other tree (design review R31, R33 to R35)
+     - on release 2.0's sources ``gate_capture +style=1`` fails (642 entries
+       changed without a write, fault seen in no pattern) and the top-level
+       testbench with fields in test mode stops at its watchdog; on the
+       patched copy ``gate_capture +style=1 +settle=100 +lag=101`` fails
