@@ -489,7 +489,7 @@ with registers of their own, so their loading went unchecked.
 Each ended with ``gate capture: failed``, exit status 1 from the script and
 2 from make.
 
-The ECO's own routed netlist passed the same check in r33 and r34.
+The ECO's own routed netlist passed the same check in r33.
 
 Checks of release 2.1's ECO
 ---------------------------
@@ -512,9 +512,11 @@ Checks of release 2.1's ECO
    * - the ECO's router step (``flow/eco_route.tcl``) on a first rewired DEF
        that trimmed ``net8429`` down to Metal3 and ``net30151`` at the moved
        pin
-     - two violations, a Metal3 minimum area on ``net8429`` and a Metal1
-       spacing between ``net30151`` and ``scan_en_branch_0_76``; the make
-       recipe stops on a non-empty ``drc.rpt`` (run record r31)
+     - two violations in its ``drc.rpt``, a Metal3 minimum area on
+       ``net8429`` and a Metal1 spacing between ``net30151`` and
+       ``scan_en_branch_0_76`` (run record r31). The recipe's test of that
+       file, run alone on a one-line report, printed ``eco2: the router left
+       violations`` and stopped make
    * - ``make eco2-equivalence`` guided by the stages of the patched RTL's
        own synthesis (r33)
      - ``Verdict: INCONCLUSIVE (exit 2): budget-exhausted 1120 compare
