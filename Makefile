@@ -558,6 +558,14 @@ runs/routed.png: $(ECO_DIR)/eco.odb flow/picture.tcl
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
 
+# the nets that release 2.1's ECO rewired, over the cell rows of the register
+# block and the west end of the lanes, where they lie
+runs/eco2_nets.png: $(ECO2_LAYOUT)/eco2.odb flow/picture_eco.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO2_LAYOUT)/$(TOP).def PICTURE=$@ \
+	    NETS="$$(cut -f1 $(ECO2_LAYOUT)/nets.txt)" AREA="40 580 560 810" \
+	    openroad -gui flow/picture_eco.tcl > $(ECO2_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/picture.log; exit 1; }
+
 runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
