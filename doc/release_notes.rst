@@ -5,6 +5,154 @@ Each release of ``hatchetfish_jd`` is one commit of this repository and is
 signed off by the runs that its entry names. The newest release comes first.
 The run records are in ``runs/`` under the names of their runs.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO of release 2.0's routed layout, signed off
+on its own configuration (``signoff/hatchetfish_jd_eco2.toml``) by runs r33
+(``--record``) and r34 (the release run at commit ``bfb99b8``), with the
+kit's extra DRC rules on its GDS in r32. It puts the test pin of every clock
+gate on ``scan_en``, so the gates are open while the chains shift and follow
+their enables in capture, and scan patterns can test the enable logic
+(design review R31). The GDS that is handed over is the ECO's,
+``build/flow/eco2/layout/hatchetfish_jd.gds``.
+
+Changes
+~~~~~~~
+
+- The RTL change is the patch ``eco/scan_en_gates.patch``: every
+  ``jd_clock_gate`` takes ``scan_en`` on its test pin, and ``test_mode``
+  keeps only the bypass of the two reset synchronizers. ``rtl/`` and ``tb/``
+  stay those of release 2.0; make applies the patch to a copy
+  (``make eco2-src``).
+- The layout change is a scripted ECO stage on a copy of release 2.0's
+  routed database (``make eco2-layout``, run record r31). The ``scan_en``
+  tree had no room for 234 more loads (1,970 of its 2,297 nets at the
+  fanout limit of 8), so the inputs of the two ``test_mode`` buffers that
+  feed only clock gates move onto ``scan_en`` nets, and so does one gate's
+  test pin. The 61 nets below those buffers carry ``scan_en`` from then on.
+  No cell is added, removed, resized or moved.
+- The five rewired nets are routed again on Metal1 to Metal3 with every
+  other net held as drawn, and a sixth is trimmed at its moved pin. The
+  masks of Via3 and above are unchanged, which the configuration's
+  ``[frozen]`` table checks.
+- ``scan_en`` is no longer a static pin for the gates: it must settle at
+  every gate before the capture edge, 15.517 ns from the pin to the
+  farthest test pin at the slow corner (integration notes, "Scan").
+- New checks: the gate-level capture test (``make gate-capture``), the
+  ``scan_en`` report (``make eco2-scan-en``), the review benches on the
+  patched copy (``make eco2-review``) and the rows R33 to R35 of the design
+  review.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS with the release bars, @CHECKS@ checks, with the
+       approximation row in ``signoff/pending``; the extra DRC rules on the
+       ECO's GDS: @DRC@
+     - r34, r32
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes
+     - r33
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order, on the ECO's routed
+       database
+     - r34
+
+Figures against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.0 (r29)
+     - release 2.1 (r33, r34)
+     - goal of release 2.1
+   * - setup slack, worst (ns)
+     - 0.17095
+     - 0.17095
+     - at least 0.17095
+   * - hold slack, worst (ns)
+     - 0.089019
+     - 0.089018
+     - at least 0.089
+   * - power on the sustained workload (mW)
+     - 63.68
+     - 63.68
+     - at most 63.70
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     -
+     - 6
+     -
+   * - masks changed
+     -
+     - Metal1, Via1, Metal2, Via2, Metal3
+     -
+   * - ``scan_en`` tree: nets, most loads, slowest slew
+     - 2,297, 8, 2.103 ns
+     - 2,358, 8, 2.103 ns
+     -
+   * - delay from ``scan_en`` to a gate's test pin, slow corner (ns)
+     - none reached
+     - 3.896 to 15.517
+     -
+   * - static IR drop, worst rail
+     - 0.570 mV, 0.048%
+     - 0.570 mV, 0.048%
+     -
+   * - field cycles, ``wl_1_15``
+     - 23,531
+     - 23,531
+     - 23,531
+   * - extra DRC rules on the GDS
+     - not run
+     - @DRC@
+     -
+
+The setup bound is release 2.0's figure as r29 recorded it; the release's
+documents round it to +0.171 ns. The hold slack is 1 fs below release 2.0's
+unrounded figure (run record r33).
+
+Open
+~~~~
+
+- Approximation (design review R14), throughput margin and the status
+  hold-off mutant stay as in release 2.0.
+- ``scan_en`` against the gates' clock pins is timed in neither mode; the
+  integration notes give the delay as a requirement (design review R33).
+  Most of it lies in the former ``test_mode`` chains, and a plan that cuts
+  them lower was not tried.
+- The capture test sees 82 of the 234 gates load in its 32 states; the
+  other 152 are seen holding only.
+- The hold slack is 1 fs below release 2.0's unrounded figure, from the
+  coupling of a rerouted net to a ``ctrl_clk`` branch, and was not mended.
+- Clock gating findings R27 to R30 stay; ``make eco2-review`` fails on the
+  listed misses of R27 to R29.
+
+Rebuilding
+~~~~~~~~~~
+
+Both releases build from this commit. ``make gds`` and ``make signoff``
+build and sign off release 2.0's layout in ``build/flow/eco``, as before.
+``make eco2-gds`` then makes release 2.1 from it, ``make eco2-signoff``
+signs it off, ``make eco2-handoff`` writes its views and ``make
+eco2-drc-extra`` runs the extra DRC rules on its GDS; ``ECO_BASE`` names
+another copy of release 2.0's routed database.
+
 Release 2.0
 -----------
 

@@ -51,6 +51,14 @@ The project's own steps:
   violation.
 - The reset check passed 6 of 6 runs.
 
+Branch coverage fell from 98.42% to 98.18% (807 of 822). The two branches
+that the bench no longer reaches are the ``else`` arms of ``if (start)`` in
+the builder's and the canceller's gated blocks (``jd_builder.sv`` line 96,
+``jd_cancel.sv`` line 170). As the RTL and the testbench read, release
+2.0's ``test_mode`` run held every gate open, so those idle blocks were
+clocked with their enables low; with the test pins on ``scan_en`` they are
+not. This was read, not traced in a run.
+
 Figures against release 2.0
 ---------------------------
 

@@ -20,7 +20,10 @@ The checks of ``make checks`` and ``make routed-checks``, the equivalence of
 the routed netlist, the scan flush and the reset check were shown to fail on
 bad inputs, as the record "Checks on bad inputs" lists. ``placed.png`` is the
 placed design of r12 and ``routed.png`` the routed design of r29, drawn by
-``make picture`` (``flow/picture.tcl``).
+``make picture`` (``flow/picture.tcl``). ``eco2_nets.png`` shows the nets
+that release 2.1's ECO rewired (r31), drawn by ``make runs/eco2_nets.png``
+(``flow/picture_eco.tcl``). From r31 on, runs of release 2.1 are on its
+ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +374,41 @@ placed design of r12 and ``routed.png`` the routed design of r29, drawn by
      - 111,336
      - 51.99
      - ``r30_release.rst``
+   * - r31
+     - release 2.1's metal-only ECO on release 2.0's routed database, to
+       GDS: 3 pins moved, 6 nets rewired, frozen 15 of 15
+     - +0.170 (flow)
+     - 
+     - +0.086 (flow)
+     - 
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r31_eco2_layout.rst``
+   * - r33
+     - sign-off of release 2.1 with ``--record`` from a clean checkout:
+       28 passed, ``goals`` failed on the rounded setup bound; the
+       project's proof undecided and the routed floorplan check stopped
+     - +0.171
+     - 0.000
+     - +0.089
+     - 
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r33_eco2_signoff.rst``
+   * - r34
+     - release run of release 2.1 on the ECO layout (remade byte for byte
+       in a new folder): SIGNOFF PASS with the release bars, 30 checks;
+       proof 2,497 of 2,497; views 52 of 52
+     - +0.171
+     - 0.000
+     - +0.089
+     - 
+     - 0
+     - 2,385,147
+     - 111,336
+     - 51.99
+     - ``r34_eco2_release.rst``

@@ -16,7 +16,11 @@ control clock and seven single-port SRAMs, at a fixed outline of
 The routed design of release 2.0 (run r29), with the Metal2 and Metal3
 wiring over the fill: the data, response and residual SRAMs along the north
 edge, the symbol and factor SRAMs along the south edge, and the four lanes
-with their register columns in the middle band.
+with their register columns in the middle band. Release 2.1 is a metal-only
+ECO of this layout that puts the clock gates' test pins on `scan_en`
+(`runs/eco2_nets.png` shows the six nets that it rewired). Its GDS,
+`build/flow/eco2/layout/hatchetfish_jd.gds` from `make eco2-gds`, is the one
+handed over.
 
 ## Targets and results
 
