@@ -55,9 +55,9 @@ Exit criteria
      - figure
      - run
    * - E1, sign-off passes at every target, nothing pending
-     - SIGNOFF PASS with the release bars, @CHECKS@ checks, with the
+     - SIGNOFF PASS with the release bars, 30 checks, with the
        approximation row in ``signoff/pending``; the extra DRC rules on the
-       ECO's GDS: @DRC@
+       ECO's GDS: run r32, not ended when this entry was written
      - r34, r32
    * - E2, the sustained run meets the cycle bound at the lanes built
      - 23,531 cycles against 24,000 at four lanes
@@ -120,7 +120,7 @@ Figures against release 2.0
      - 23,531
    * - extra DRC rules on the GDS
      - not run
-     - @DRC@
+     - r32, not ended when this entry was written
      -
 
 The setup bound is release 2.0's figure as r29 recorded it; the release's
