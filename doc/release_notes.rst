@@ -156,11 +156,13 @@ another copy of release 2.0's routed database.
 Release 2.0
 -----------
 
-Release 2.0 is the head of the main line that records its runs, r29 (the
-sign-off with ``--record`` at commit ``332cd3e``) and r30 (the release run
-at commit ``7f8891a``); the commits after ``7f8891a`` add records,
-documents, tests and a mended view script (``e8d0b6f``, with which the views
-of r30 were built). ``.ci/run`` took 9 min 15 s from a clean clone with an
+Release 2.0 is commit ``715642b``, the head of the main line that records
+its runs, r29 (the sign-off with ``--record`` at commit ``332cd3e``) and r30
+(the release run at commit ``7f8891a``); the commits between ``7f8891a`` and
+``715642b`` add records, documents, tests and a mended view script
+(``e8d0b6f``, with which the views of r30 were built). Its layout and
+sign-off are rebuilt on the main line by ``make gds`` and ``make signoff``,
+whose inputs release 2.1 leaves unchanged. ``.ci/run`` took 9 min 15 s from a clean clone with an
 empty HOME at commit ``cce0c56``. It recovers power by gating the clocks of the register
 banks, with the programmable floor of release 1.2 in the RTL, at the same
 clock, outline and throughput.
