@@ -38,7 +38,7 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
-.PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
+.PHONY: ci test function model layout unit unit-mutants review review-rtl gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-review eco2-layout eco2-gds eco2-drc-extra \
         eco2-equivalence eco2-routed-checks eco2-scan-en eco2-signoff eco2-handoff clean FORCE
@@ -71,10 +71,14 @@ unit:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/run_solver_tests.py --lanes 4 5 6 --cases 4
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/solver_model_check.py
 
-# review benches of the clock gating on release 2.0's sources, with every
-# gate's test pin expected on test_mode; three of their checks are listed
-# misses (design review R27 to R31), so the target fails
-review:
+# review benches of the clock gating on the sources of the release handed
+# over, release 2.1's patched copy (make eco2-review); two of their checks
+# are listed misses (design review R27 to R29), so the target fails
+review: eco2-review
+
+# the same benches on rtl/, release 2.0's sources, with every gate's test pin
+# expected on test_mode; R31's capture style is a third listed miss there
+review-rtl:
 	bash tests/review/run.sh
 
 # every clock gate held open in turn against the top-level testbench; two

@@ -269,10 +269,11 @@ Release 2.1 moves every gate's test pin from ``test_mode`` to ``scan_en``
 (R31). The ECO was worked through on its patched copy of the sources for
 shift, capture, a fall of ``scan_en`` with the clocks stopped, functional
 mode and a reset of either domain alone in test mode (R33 to R35).
-``make review`` runs the review benches on the sources of release 2.0, with
-every test pin expected on ``test_mode``, and ``make eco2-review`` runs the
-same benches on the patched copy, with every test pin expected on
-``scan_en``.
+``make review`` (or ``make eco2-review``) runs the review benches on the
+patched copy, the sources of the release handed over, with every test pin
+expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
+``rtl/``, release 2.0's sources, with every test pin expected on
+``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,7 @@ same benches on the patched copy, with every test pin expected on
        release 2.1 keeps only the reset synchronizer bypass (R34)
      - ``tb_gate_capture +style=1`` takes the test pins of lane 0's
        register-file gates from the block. On release 2.0's sources it
-       fails, a listed miss of ``make review``, with 642 entries changed
+       fails, a listed miss of ``make review-rtl``, with 642 entries changed
        without a write in 200 patterns and the fault seen in none. On the
        copy it passes (``make eco2-review``), with the fault seen in 32 of
        200 patterns. ``tb_test_mode_gates +pin=scan_en`` on the copy finds the
@@ -436,5 +437,5 @@ same benches on the patched copy, with every test pin expected on
        release 2.0: the constraints are inputs of both layouts, so a change
        would rebuild release 2.0's, and the testbench is the locked copy
      - ``bench test_mode +fields=1`` in ``run.sh``, expected to fail with
-       the test pins on ``test_mode`` (``make review``) and to pass with
+       the test pins on ``test_mode`` (``make review-rtl``) and to pass with
        them on ``scan_en`` (``make eco2-review``)

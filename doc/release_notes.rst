@@ -41,7 +41,7 @@ Changes
   farthest test pin at the slow corner (integration notes, "Scan").
 - New checks: the gate-level capture test (``make gate-capture``), the
   ``scan_en`` report (``make eco2-scan-en``), the review benches on the
-  patched copy (``make eco2-review``) and the rows R33 to R35 of the design
+  patched copy (``make review``) and the rows R33 to R35 of the design
   review.
 
 Exit criteria
@@ -140,8 +140,9 @@ Open
   other 152 are seen holding only.
 - The hold slack is 1 fs below release 2.0's unrounded figure, from the
   coupling of a rerouted net to a ``ctrl_clk`` branch, and was not mended.
-- Clock gating findings R27 to R30 stay; ``make eco2-review`` fails on the
-  listed misses of R27 to R29.
+- Clock gating findings R27 to R30 stay; ``make review``, now run on the
+  patched sources, fails on the listed misses of R27 to R29, and ``make
+  review-rtl`` on release 2.0's sources also on R31's.
 
 Rebuilding
 ~~~~~~~~~~

@@ -521,7 +521,7 @@ Checks of release 2.1's ECO
        own synthesis (r33)
      - ``Verdict: INCONCLUSIVE (exit 2): budget-exhausted 1120 compare
        points are not decided``, and ``FAIL equivalence``
-   * - ``make review`` and ``make eco2-review``: the review benches expect
+   * - ``make review-rtl`` and ``make review``: the review benches expect
        the test pins on ``test_mode`` or on ``scan_en``, so each fails on
        the other tree (design review R31, R33 to R35)
      - on release 2.0's sources ``gate_capture +style=1`` fails (642 entries

@@ -82,8 +82,9 @@ and slack with no cell changed. Open or met with a weakness:
   figure (run record r33).
 - Clock gating (design review R27 to R30): two enables are deeper than the
   plan's rule and meet timing with +0.35 ns; two functional gates held open
-  are seen only by unit benches. `make review`, `make eco2-review` and
-  `make gates` fail on their listed misses.
+  are seen only by unit benches. `make review` (release 2.1's sources),
+  `make review-rtl` (release 2.0's) and `make gates` fail on their listed
+  misses; R31's capture miss is left only on release 2.0's sources.
 - A surviving mutant of the status hold-off, seen only by the periphery unit
   bench.
 - The capture test sees 82 of the 234 gates load; the rest are seen holding
@@ -103,7 +104,7 @@ and slack with no cell changed. Open or met with a weakness:
 | `make handoff`, `make check-views` | the hand-off views of a sign-off run and their check (integration notes) |
 | `make function` | lock, design, testbench, coverage and mutants by the sign-off command |
 | `make unit`, `make unit-mutants` | unit benches of the periphery, core and solver, and their own mutants |
-| `make gates`, `make review`, `make eco2-review` | every clock gate held open against the testbench, and the review benches of the clock gating on release 2.0's and on the patched sources |
+| `make gates`, `make review`, `make review-rtl` | every clock gate held open against the testbench, and the review benches of the clock gating on release 2.1's patched sources and on release 2.0's in `rtl/` |
 | `make gate-capture NETLIST=...` | one capture edge through the clock gates after scan loads, on a routed netlist |
 | `make power-breakdown SIGNOFF_RUN=...`, `make bank-loads` | power by group, unit and bank of a sign-off run, and the loads of each register bank |
 | `make clock-branches` | insertion delay and skew of each clock branch of the routed design |
