@@ -32,7 +32,10 @@ own steps all passed:
 - the routed floorplan, scan and slice checks (``check_floorplan routed``,
   ``check_scan``, ``check_slices``), the slice check with every lane
   register in its column;
-- the ``scan_en`` report, as in r31 and r33;
+- the ``scan_en`` report, the same as in r31 and r33; its tables, the load,
+  capacitance and driver slew of each of the 2,358 ``scan_en`` nets and the
+  delay from the pin to each of the 234 test pins, are committed as
+  ``r34_scan_en_nets.tsv`` and ``r34_scan_en_pins.tsv``;
 - the scan flush, 8 of 8 chains;
 - the capture test, 234 gates seen holding with their enable low and 82
   seen loading with it high, no violation, 45 s;
