@@ -360,7 +360,9 @@ expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
        copy it passes (``make eco2-review``), with the fault seen in 32 of
        200 patterns. ``tb_test_mode_gates +pin=scan_en`` on the copy finds the
        234 test pins on ``scan_en``, every gate open in shift and following
-       its enable in capture
+       its enable in capture. On the ECO's routed netlist, ``make
+       gate-capture`` sees all 234 gates hold with their enable low after
+       scan loads (run r34); on release 2.0's it sees none
    * - R32
      - the plan's gate table accounts for 226 gates, while the RTL has 234:
        the seven gates of the field controller's banks (field parameters,
