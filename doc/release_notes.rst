@@ -57,7 +57,7 @@ Exit criteria
    * - E1, sign-off passes at every target, nothing pending
      - SIGNOFF PASS with the release bars, 30 checks, with the
        approximation row in ``signoff/pending``; the extra DRC rules on the
-       ECO's GDS: run r32, not ended when this entry was written
+       ECO's GDS passed, 862 rules, no marker
      - r34, r32
    * - E2, the sustained run meets the cycle bound at the lanes built
      - 23,531 cycles against 24,000 at four lanes
@@ -120,7 +120,7 @@ Figures against release 2.0
      - 23,531
    * - extra DRC rules on the GDS
      - not run
-     - r32, not ended when this entry was written
+     - 862 rules, no marker (r32)
      -
 
 The setup bound is release 2.0's figure as r29 recorded it; the release's

@@ -85,7 +85,7 @@ Before and after
      - 3 of 3 items
    * - DRC with the extra rules
      - not run on this layout (r23 on release 1.1's)
-     - run r32
+     - 862 rules, no marker (r32)
    * - routed netlist against the RTL, the project's proof
      - 2,497 of 2,497
      - 2,497 of 2,497

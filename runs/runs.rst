@@ -386,6 +386,18 @@ ECO layout.
      - 111,336
      - 51.99
      - ``r31_eco2_layout.rst``
+   * - r32
+     - the kit's extra DRC rules on release 2.1's GDS (r31), by the
+       sign-off command: 862 rules, no marker, 3 h 37 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r32_eco2_drc_extra.rst``
    * - r33
      - sign-off of release 2.1 with ``--record`` from a clean checkout:
        28 passed, ``goals`` failed on the rounded setup bound; the

@@ -47,7 +47,7 @@ of the layout or the sign-off. The runs table and the run records are in
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's | 19 of 19 items; `scan_en` tree at most 8 loads a net | r34 |
 | static IR drop | 3% per rail | 0.048% (0.570 mV), worst rail | r34 |
 | DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r34 |
-| DRC with the kit's extra rules, on the GDS handed over | clean | run r32, not ended when this table was written | r32 |
+| DRC with the kit's extra rules, on the GDS handed over | clean | 862 rules, no marker (3 h 37 min) | r32 |
 | equivalence, crossings, structure, gate simulation, RTL check | pass, against the patched RTL | all pass | r34 |
 | routed netlist against the patched RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r34 |
 | scan shift through every chain | every chain flushes | 8 of 8 chains | r34 |
@@ -66,7 +66,8 @@ of the layout or the sign-off. The runs table and the run records are in
 The sign-off command gives SIGNOFF PASS on release 2.1 with the release
 bars, and every goal of the release is met: the clock gates' test pins are
 on `scan_en`, so scan capture tests the enable logic, at release 2.0's power
-and slack with no cell changed. Open or met with a weakness:
+and slack with no cell changed. The GDS handed over passed the kit's extra
+DRC rules too (r32). Open or met with a weakness:
 
 - Approximation against exact zero forcing: 6 of the 29 cases miss the
   -30 dB limit (specification, "Approximation error"). The row stays in
@@ -91,6 +92,8 @@ and slack with no cell changed. Open or met with a weakness:
   only.
 - Metal density is left to the chip's fill; the scan flush and the capture
   test are zero-delay simulations; the reset check drives idle inputs only.
+- Release 2.0's own layout, which is not handed over, has not seen the
+  extra DRC rules.
 
 ## Use
 
