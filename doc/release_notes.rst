@@ -8,10 +8,14 @@ The run records are in ``runs/`` under the names of their runs.
 Release 2.1
 -----------
 
-Release 2.1 is a metal-only ECO of release 2.0's routed layout, signed off
-on its own configuration (``signoff/hatchetfish_jd_eco2.toml``) by runs r33
-(``--record``) and r34 (the release run at commit ``bfb99b8``), with the
-kit's extra DRC rules on its GDS in r32. It puts the test pin of every clock
+Release 2.1 is the head of the main line that records its runs: a
+metal-only ECO of release 2.0's routed layout, signed off on its own
+configuration (``signoff/hatchetfish_jd_eco2.toml``) by runs r33
+(``--record`` at commit ``9802d13``) and r34 (the release run at commit
+``bfb99b8``), with the kit's extra DRC rules on its GDS in r32. The commits
+after ``bfb99b8`` add records, documents, a picture and test targets, none of
+them an input of the layout or the sign-off. ``.ci/run`` took 9 min 14 s
+from a clean clone with an empty HOME at commit ``a9898d0``. It puts the test pin of every clock
 gate on ``scan_en``, so the gates are open while the chains shift and follow
 their enables in capture, and scan patterns can test the enable logic
 (design review R31). The GDS that is handed over is the ECO's,
