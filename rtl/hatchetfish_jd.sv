@@ -102,9 +102,10 @@ module hatchetfish_jd #(
 
   logic        unused_scan;
 
-  // the flow stitches the scan chains
+  // the flow stitches the scan chains; scan_en also opens every clock gate
+  // while the chains shift, and the gates follow their enables in capture
   assign scan_out = '0;
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
   // resets
   jd_reset_sync u_ctrl_reset (
@@ -204,7 +205,7 @@ module hatchetfish_jd #(
   ) u_core (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .field_ready      (field_ready),
     .field_take       (field_take),
     .field_release    (field_release),
@@ -256,7 +257,7 @@ module hatchetfish_jd #(
   // memories
   jd_sram_256x48 u_data0 (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (data0_en),
     .we       (data0_we),
     .addr     (data0_addr),
@@ -267,7 +268,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x48 u_data1 (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (data1_en),
     .we       (data1_we),
     .addr     (data1_addr),
@@ -278,7 +279,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x48 u_response (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (response_en),
     .we       (response_we),
     .addr     (response_addr),
@@ -289,7 +290,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x48 u_residual (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (residual_en),
     .we       (residual_we),
     .addr     (residual_addr),
@@ -300,7 +301,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x64 u_factor0 (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (factor0_en),
     .we       (factor0_we),
     .addr     (factor0_addr),
@@ -311,7 +312,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x64 u_factor1 (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (factor1_en),
     .we       (factor1_we),
     .addr     (factor1_addr),
@@ -322,7 +323,7 @@ module hatchetfish_jd #(
 
   jd_sram_256x64 u_symbol (
     .clk      (clk),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .en       (symbol_en),
     .we       (symbol_we),
     .addr     (symbol_addr),

@@ -1,7 +1,7 @@
 module jd_builder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [4:0]  code_count,
   input  logic [15:0] cells,
@@ -200,7 +200,7 @@ module jd_builder (
   jd_clock_gate u_tap_gate (
     .clk       (clk),
     .enable    (tap_arrival),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (tap_clk)
   );
 

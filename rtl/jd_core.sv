@@ -3,7 +3,7 @@ module jd_core #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        field_ready,
   output logic        field_take,
@@ -142,7 +142,7 @@ module jd_core #(
   jd_field_ctrl u_field_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .field_ready       (field_ready),
     .field_take        (field_take),
     .field_release     (field_release),
@@ -190,35 +190,35 @@ module jd_core #(
   jd_clock_gate u_builder_gate (
     .clk       (clk),
     .enable    (builder_start || builder_busy),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (builder_clk)
   );
 
   jd_clock_gate u_decision_gate (
     .clk       (clk),
     .enable    (decision_start || decision_busy),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (decision_clk)
   );
 
   jd_clock_gate u_cancel_gate (
     .clk       (clk),
     .enable    (cancel_start || cancel_busy),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (cancel_clk)
   );
 
   jd_clock_gate u_lanes_gate (
     .clk       (clk),
     .enable    (lanes_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (lanes_clk)
   );
 
   jd_builder u_builder (
     .clk            (builder_clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .start          (builder_start),
     .code_count     (code_count),
     .cells          (cells),
@@ -277,7 +277,7 @@ module jd_core #(
   jd_out_engine u_out_engine (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .start          (out_start),
     .send_codes     (out_send),
     .zero_codes     (out_zero),
@@ -300,7 +300,7 @@ module jd_core #(
   ) u_solver (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .cmd_start    (solver_start),
     .cmd_op       (solver_op),
     .cmd_pass     (solver_pass),

@@ -1,7 +1,7 @@
 module jd_field_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        field_ready,
   output logic        field_take,
   output logic        field_release,
@@ -276,7 +276,7 @@ module jd_field_ctrl (
   jd_clock_gate u_config_gate (
     .clk       (clk),
     .enable    (field_start),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (config_clk)
   );
 
@@ -293,7 +293,7 @@ module jd_field_ctrl (
   jd_clock_gate u_header_gate (
     .clk       (clk),
     .enable    (state == HEADER && header_step == 3'd5),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (header_clk)
   );
 
@@ -311,7 +311,7 @@ module jd_field_ctrl (
   jd_clock_gate u_excluded_first_gate (
     .clk       (clk),
     .enable    (field_start || (state == FACTOR_FIRST && solver_done)),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (excluded_first_clk)
   );
 
@@ -326,7 +326,7 @@ module jd_field_ctrl (
   jd_clock_gate u_excluded_second_gate (
     .clk       (clk),
     .enable    (field_start || (state == CANCEL && solver_done)),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (excluded_second_clk)
   );
 
@@ -342,7 +342,7 @@ module jd_field_ctrl (
   jd_clock_gate u_output_gate (
     .clk       (clk),
     .enable    (output_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (output_clk)
   );
 
@@ -384,7 +384,7 @@ module jd_field_ctrl (
   jd_clock_gate u_list_gate (
     .clk       (clk),
     .enable    (list_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (list_clk)
   );
 
@@ -427,7 +427,7 @@ module jd_field_ctrl (
   jd_clock_gate u_count_gate (
     .clk       (clk),
     .enable    (field_release),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (count_clk)
   );
 

@@ -2,7 +2,7 @@ module jd_lane #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [31:0] x_matrix,
   input  logic [31:0] x_broadcast,
   input  logic [31:0] x_broadcast_odd,
@@ -82,7 +82,7 @@ module jd_lane #(
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    ((e % 2 == 1 ? write_high : write_low) && write_pair == 4'(e / 2)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 
@@ -116,7 +116,7 @@ module jd_lane #(
   jd_clock_gate u_operand_gate (
     .clk       (clk),
     .enable    (operand_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (operand_clk)
   );
 
@@ -146,7 +146,7 @@ module jd_lane #(
   jd_clock_gate u_product_gate (
     .clk       (clk),
     .enable    (product_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (product_clk)
   );
 
@@ -171,7 +171,7 @@ module jd_lane #(
   jd_clock_gate u_term_gate (
     .clk       (clk),
     .enable    (term_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (term_clk)
   );
 
@@ -194,7 +194,7 @@ module jd_lane #(
     jd_clock_gate u_acc_gate (
       .clk       (clk),
       .enable    ((acc_enable || acc_first) && acc_select == 1'(k)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (acc_clk)
     );
 
@@ -211,7 +211,7 @@ module jd_lane #(
   jd_clock_gate u_result_gate (
     .clk       (clk),
     .enable    (acc_finish),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (result_clk)
   );
 

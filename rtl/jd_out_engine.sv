@@ -1,7 +1,7 @@
 module jd_out_engine (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] send_codes,
   input  logic [15:0] zero_codes,
@@ -163,7 +163,7 @@ module jd_out_engine (
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    (queue_load[e]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 

@@ -1,7 +1,7 @@
 module jd_pivot (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        pivot_valid,
   input  logic [15:0] pivot,
   input  logic [4:0]  pivot_index,
@@ -53,7 +53,7 @@ module jd_pivot (
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    (recip_valid && recip_index == 5'(e)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 

@@ -3,7 +3,7 @@ module jd_solver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cmd_start,
   input  logic [1:0]  cmd_op,
   input  logic        cmd_pass,
@@ -136,7 +136,7 @@ module jd_solver #(
   ) u_sequencer (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .test_mode             (test_mode),
+    .scan_en               (scan_en),
     .start                 (cmd_start),
     .start_op              (cmd_op),
     .start_pass            (cmd_pass),
@@ -345,7 +345,7 @@ module jd_solver #(
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    (issue && op_control.finish && queue_write == QUEUE_BITS'(e)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 
@@ -429,7 +429,7 @@ module jd_solver #(
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    (control[3].init_aux && aux_write == 1'(e)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 
@@ -447,7 +447,7 @@ module jd_solver #(
     jd_clock_gate u_gate (
       .clk       (clk),
       .enable    (control[3].init_push && init_write == INIT_BITS'(e)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (entry_clk)
     );
 
@@ -536,7 +536,7 @@ module jd_solver #(
       .INDEX (l)
     ) u_lane (
       .clk             (lanes_clk),
-      .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .x_matrix        (l < 4 ? matrix[l % 4] : 32'd0),
       .x_broadcast     (broadcast),
       .x_broadcast_odd (broadcast_odd),
@@ -888,7 +888,7 @@ module jd_solver #(
   jd_pivot u_pivot (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .pivot_valid    (stage9_valid && stage9_pivot),
     .pivot          (stage9_i),
     .pivot_index    (stage9_index),

@@ -3,7 +3,7 @@ module jd_solver_sequencer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [1:0]       start_op,
   input  logic             start_pass,
@@ -161,7 +161,7 @@ module jd_solver_sequencer #(
   jd_clock_gate u_command_gate (
     .clk       (clk),
     .enable    (start),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (command_clk)
   );
 

@@ -1,6 +1,6 @@
 module jd_sram_256x48 (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -29,7 +29,7 @@ module jd_sram_256x48 (
   jd_clock_gate u_request_gate (
     .clk       (clk),
     .enable    (en),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (request_clk)
   );
 
@@ -64,7 +64,7 @@ module jd_sram_256x48 (
   jd_clock_gate u_rdata_gate (
     .clk       (clk),
     .enable    (read_q),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (rdata_clk)
   );
 
