@@ -182,5 +182,9 @@ foreach net {VDD VSS} {
 source flow/slices.tcl
 slices::place $halo
 
+# spare cell groups, fixed before placement
+source flow/spares.tcl
+spares::place $out/spares.tsv
+
 write_db $out/floorplan.odb
 write_def $out/floorplan.def
