@@ -25,6 +25,7 @@ BUILD ?= build/flow
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+SCAN_EN_DIR = $(BUILD)/scan_en
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 ECO_DIR = $(BUILD)/eco
@@ -38,10 +39,9 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
-.PHONY: ci test function model layout unit unit-mutants review review-rtl gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
-        cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given power-breakdown bank-loads clock-branches eco2-src eco2-synth eco2-review eco2-layout eco2-gds eco2-drc-extra \
-        eco2-equivalence eco2-routed-checks eco2-scan-en eco2-signoff eco2-handoff clean FORCE
+.PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
+        scan-en cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
+        equivalence-given scan-en-report power-breakdown bank-loads clock-branches clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -71,14 +71,9 @@ unit:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/run_solver_tests.py --lanes 4 5 6 --cases 4
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/solver/solver_model_check.py
 
-# review benches of the clock gating on the sources of the release handed
-# over, release 2.1's patched copy (make eco2-review); two of their checks
-# are listed misses (design review R27 to R29), so the target fails
-review: eco2-review
-
-# the same benches on rtl/, release 2.0's sources, with every gate's test pin
-# expected on test_mode; R31's capture style is a third listed miss there
-review-rtl:
+# review benches of the clock gating; two of their checks are listed misses
+# (design review R27 to R29), so the target fails
+review:
 	bash tests/review/run.sh
 
 # every clock gate held open in turn against the top-level testbench; two
@@ -121,7 +116,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 
 # floorplan, power grid, scan flip-flops and lane columns
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/slices.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/slices.tcl flow/spares.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
@@ -141,15 +136,28 @@ $(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
 	    || { tail -20 $(PLACE_DIR)/log.txt; exit 1; }
 	head -3 $(PLACE_DIR)/timing.txt
 
+# the scan_en network: a spine from the pin and a tree for each column
+scan-en: $(SCAN_EN_DIR)/scan_en.odb
+
+$(STAMP_DIR)/scan_en: $(PLACE_DIR)/placed.odb FORCE
+	$(call stamp,$(PLACE_DIR)/placed.odb flow/scan_en.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+
+$(SCAN_EN_DIR)/scan_en.odb: $(STAMP_DIR)/scan_en
+	rm -rf $(SCAN_EN_DIR) && mkdir -p $(SCAN_EN_DIR)
+	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb STAGE_DIR=$(SCAN_EN_DIR) \
+	    $(pnr_run) flow/scan_en.tcl > $(SCAN_EN_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(SCAN_EN_DIR)/log.txt; exit 1; }
+	cat $(SCAN_EN_DIR)/scan_en.txt
+
 # clock trees, then repair with propagated clocks
 cts: $(CTS_DIR)/cts.odb
 
-$(STAMP_DIR)/cts: $(PLACE_DIR)/placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/placed.odb flow/cts.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+$(STAMP_DIR)/cts: $(SCAN_EN_DIR)/scan_en.odb FORCE
+	$(call stamp,$(SCAN_EN_DIR)/scan_en.odb flow/cts.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
 
 $(CTS_DIR)/cts.odb: $(STAMP_DIR)/cts
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
-	env $(LAYOUT_ENV) DATABASE=$(PLACE_DIR)/placed.odb STAGE_DIR=$(CTS_DIR) \
+	env $(LAYOUT_ENV) DATABASE=$(SCAN_EN_DIR)/scan_en.odb STAGE_DIR=$(CTS_DIR) \
 	    $(pnr_run) flow/cts.tcl > $(CTS_DIR)/log.txt 2>&1 \
 	    || { tail -20 $(CTS_DIR)/log.txt; exit 1; }
 	head -3 $(CTS_DIR)/timing.txt
@@ -264,14 +272,16 @@ reset-x:
 	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(NETLIST)
 
 # everything from the RTL to GDS, the sign-off command and the project's own
-# equivalence, layout and simulation checks; every part runs, and any failure
+# equivalence, layout, scan_en and simulation checks; every part runs, and any failure
 # fails the target
 signoff: $(ECO_DIR)/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(MAKE) --no-print-directory scan-en-report || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory gate-capture || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	exit $$status
 
@@ -389,6 +399,17 @@ clock-branches:
 	    || { tail -20 $(CLOCK_STAGE)/clock_branches.log; exit 1; }
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/clock_summary.py $(CLOCK_STAGE)/clock_branches.tsv
 
+# loads, capacitance and slew of every scan_en net, the delay from the pin to
+# each scan enable and test pin at the slow corner, and the worst setup and
+# hold slack from scan_en in shift mode, on the extracted ECO stage
+SCAN_EN_REPORT = $(BUILD)/scan_en_report/scan_en.txt
+
+scan-en-report: $(ECO_DIR)/eco.odb
+	mkdir -p $(dir $(SCAN_EN_REPORT))
+	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb PARASITICS=$(ECO_DIR)/parasitics REPORT=$(SCAN_EN_REPORT) \
+	    $(pnr_run) scripts/scan_en_report.tcl > $(dir $(SCAN_EN_REPORT))/log.txt 2>&1 \
+	    || { tail -20 $(dir $(SCAN_EN_REPORT))/log.txt; exit 1; }
+
 # power of a sign-off run by group, unit and register bank:
 # make power-breakdown SIGNOFF_RUN=FOLDER, a sign-off output folder
 POWER_TABLES ?= $(BUILD)/power/breakdown.rst
@@ -405,155 +426,6 @@ BANK_TABLES ?= $(BANK_DIR)/bank_loads.rst
 bank-loads:
 	SIM_BANKS='$(SIM_BANKS)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/bank_loads.py --build $(BANK_DIR) --out $(BANK_TABLES)
 
-# release 2.1: a metal-only ECO on release 2.0's routed database that moves
-# every clock gate's test pin from test_mode to scan_en; rtl/ and tb/ stay
-# those of release 2.0, and the patches in eco/ apply to a copy
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SRC = $(ECO2_DIR)/src
-ECO2_SYNTH = $(ECO2_DIR)/synth
-ECO2_LAYOUT = $(ECO2_DIR)/layout
-ECO2_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO2_TOUCHED = $(sort $(foreach patch,$(ECO2_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
-
-eco2-src: $(ECO2_SRC)/design.json
-eco2-synth: $(ECO2_SYNTH)/$(TOP).v
-
-# the review benches on the patched copy, with every gate's test pin expected
-# on scan_en; two checks stay listed misses, the enable depth and the held-open
-# SRAM read-data gate (design review R27 to R29), so the target fails
-eco2-review: $(ECO2_SRC)/design.json
-	bash tests/review/run.sh --gate-pin scan_en --out $(ECO2_DIR)/review $(ECO2_SRC)
-
-# patched copy of the sources, with a design.json that points into it; files
-# outside rtl/ and tb/ that a patch changes come too
-$(STAMP_DIR)/eco2-src: FORCE
-	$(call stamp,$(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO2_TOUCHED)) $(ECO2_PATCHES) scripts/eco_design.py,$(ECO2_PATCHES))
-
-$(ECO2_SRC)/design.json: $(STAMP_DIR)/eco2-src
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl tb design.json $(ECO2_SRC)/
-	for file in $(filter-out rtl/% tb/% design.json,$(ECO2_TOUCHED)); do \
-	    if [ -f $$file ]; then cp --parents $$file $(ECO2_SRC)/ || exit 1; fi; \
-	done
-	for patch in $(ECO2_PATCHES); do \
-	    echo "applying $$patch"; patch --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -p1 < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO2_SRC)
-
-# synthesis of the patched RTL with the release's script and settings; the
-# sign-off's equivalence and the flow's proof take it as the reference
-ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)
-
-$(STAMP_DIR)/eco2-synth: $(ECO2_SRC)/design.json FORCE
-	$(call stamp,$(ECO2_SRC)/design.json $(ECO2_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO2_RTL)))
-
-$(ECO2_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO2_SYNTH)
-$(ECO2_SYNTH)/$(TOP).v: RTL_FILES = $(ECO2_RTL)
-$(ECO2_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco2-synth
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
-	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(synth_run)
-
-# the ECO on a copy of the release's routed database (ECO_BASE, by default
-# the one of this build, so a clean checkout builds it first): the plan of
-# moved pins, the DEF with those pins rewired, the router on the rewired nets
-# with every other net held, and the rerouted wiring spliced back; the
-# release's DEF, netlist and parasitics lie beside its database
-ECO_BASE ?= $(ECO_DIR)/eco.odb
-ECO_BASE_DIR = $(patsubst %/,%,$(dir $(ECO_BASE)))
-
-eco2-layout: $(ECO2_LAYOUT)/eco2.odb
-eco2-gds: $(ECO2_LAYOUT)/$(TOP).gds
-
-$(STAMP_DIR)/eco2-layout: $(ECO_BASE) FORCE
-	$(call stamp,$(ECO_BASE) $(ECO_BASE_DIR)/$(TOP).def flow/eco_scan_en.tcl flow/eco_route.tcl flow/eco_database.tcl \
-	    scripts/eco_def.py $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
-
-$(ECO2_LAYOUT)/eco2.odb: $(STAMP_DIR)/eco2-layout
-	rm -rf $(ECO2_LAYOUT) && mkdir -p $(ECO2_LAYOUT)
-	env $(LAYOUT_ENV) DATABASE=$(ECO_BASE) STAGE_DIR=$(ECO2_LAYOUT) \
-	    $(pnr_run) flow/eco_scan_en.tcl > $(ECO2_LAYOUT)/plan.log 2>&1 \
-	    || { tail -20 $(ECO2_LAYOUT)/plan.log; exit 1; }
-	tail -3 $(ECO2_LAYOUT)/plan.log
-	python3 scripts/eco_def.py patch --base $(ECO_BASE_DIR)/$(TOP).def --plan $(ECO2_LAYOUT)/plan.tsv \
-	    --kept $(ECO2_LAYOUT)/kept_pins.tsv --out $(ECO2_LAYOUT)/patched.def --targets $(ECO2_LAYOUT)/rerouted.txt \
-	    --report $(ECO2_LAYOUT)/nets.txt
-	env $(LAYOUT_ENV) PATCHED_DEF=$(ECO2_LAYOUT)/patched.def TARGETS=$(ECO2_LAYOUT)/rerouted.txt STAGE_DIR=$(ECO2_LAYOUT) \
-	    $(pnr_run) flow/eco_route.tcl > $(ECO2_LAYOUT)/route.log 2>&1 \
-	    || { tail -20 $(ECO2_LAYOUT)/route.log; exit 1; }
-	@test ! -s $(ECO2_LAYOUT)/drc.rpt || { echo "eco2: the router left violations (see $(ECO2_LAYOUT)/drc.rpt)"; exit 1; }
-	python3 scripts/eco_def.py splice --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/rerouted.def \
-	    --targets $(ECO2_LAYOUT)/rerouted.txt --out $(ECO2_LAYOUT)/spliced.def
-	env $(LAYOUT_ENV) SPLICED_DEF=$(ECO2_LAYOUT)/spliced.def STAGE_DIR=$(ECO2_LAYOUT) \
-	    $(pnr_run) flow/eco_database.tcl > $(ECO2_LAYOUT)/log.txt 2>&1 \
-	    || { tail -20 $(ECO2_LAYOUT)/log.txt; exit 1; }
-	rm $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/rerouted.def $(ECO2_LAYOUT)/spliced.def
-	$(call routed_timing,$(ECO2_LAYOUT),eco2.odb)
-
-$(ECO2_LAYOUT)/$(TOP).gds: $(ECO2_LAYOUT)/eco2.odb scripts/stream_gds.py
-	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO2_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
-	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
-
-
-# the ECO's routed netlist against the patched RTL, as equivalence-routed
-# proves the release's; a make of its own takes the ECO's synthesis folder
-# and sources, so that they reach no other target
-# the routed netlist comes from the release's synthesis, so the proof is
-# guided by the release's synthesis stages with the same rewire; the stages
-# of the patched RTL's own synthesis left 1,120 points undecided (run r33)
-ECO2_EQUIV_DIR = $(ECO2_DIR)/equivalence_routed
-ECO2_STAGES = $(ECO2_DIR)/stages
-ECO_BASE_SYNTH ?= $(patsubst %/,%,$(dir $(ECO_BASE_DIR)))/synth
-
-eco2-equivalence: $(ECO2_LAYOUT)/eco2.odb $(ECO2_SYNTH)/$(TOP).v
-	$(call eco2_stages,$(ECO_BASE_SYNTH)/stages,$(ECO2_STAGES))
-	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO2_SYNTH) RTL_FILES="$(ECO2_RTL)" \
-	    EQUIV_STAGES=$(ECO2_STAGES) PROOF_NETLIST=$(ECO2_LAYOUT)/$(TOP).v PROOF_DIR=$(ECO2_EQUIV_DIR)
-
-eco2-routed-checks: $(ECO2_LAYOUT)/eco2.odb
-	$(call routed_checks,$(ECO2_LAYOUT)/eco2.odb,$(ECO2_LAYOUT)/$(TOP).def,$(ECO2_DIR)/checks)
-
-# loads, capacitance and slew of every scan_en net, and the delay from the pin
-# to each clock gate's test pin, on the extracted layout at the slow corner
-ECO2_SCAN_EN = $(ECO2_DIR)/scan_en.txt
-
-eco2-scan-en: $(ECO2_LAYOUT)/eco2.odb
-	env $(LAYOUT_ENV) DATABASE=$(ECO2_LAYOUT)/eco2.odb PARASITICS=$(ECO2_LAYOUT)/parasitics REPORT=$(ECO2_SCAN_EN) \
-	    $(pnr_run) scripts/scan_en_report.tcl > $(ECO2_DIR)/scan_en.log 2>&1 \
-	    || { tail -20 $(ECO2_DIR)/scan_en.log; exit 1; }
-	cat $(ECO2_SCAN_EN)
-
-# the sign-off command on the ECO's configuration, the routed checks, the
-# project's proof against the patched RTL, the scan_en report, and the scan
-# flush, capture test and reset check on the ECO's netlist; every part runs,
-# and any failure fails the target
-eco2-signoff: $(ECO2_LAYOUT)/$(TOP).gds $(ECO2_SRC)/design.json $(ECO2_SYNTH)/$(TOP).v
-	status=0; \
-	signoff run signoff/$(TOP)_eco2.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO2_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco2-routed-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-scan-en || status=1; \
-	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO2_LAYOUT)/$(TOP).v \
-	    --build $(ECO2_DIR)/scan_flush || status=1; \
-	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/gate_capture.py $(ECO2_LAYOUT)/$(TOP).v \
-	    --build $(ECO2_DIR)/gate_capture || status=1; \
-	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO2_LAYOUT)/$(TOP).v \
-	    --rtl-root $(ECO2_SRC) --build $(ECO2_DIR)/reset_x || status=1; \
-	exit $$status
-
-# hand-off views of the ECO'd block, after make eco2-signoff, read back
-# against the patched RTL and the ECO's configuration
-eco2-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco2 HANDOFF_SOURCE=$(ECO2_LAYOUT) \
-	    SIGNOFF_RUN=build/signoff/$(TOP)_eco2 \
-	    CHECK_VIEWS_ARGS="--config signoff/$(TOP)_eco2.toml --rtl $(ECO2_SRC)/rtl/$(TOP).sv"
-
-# the kit's extra DRC rules on the ECO's GDS, as drc-extra does on the release's
-eco2-drc-extra: $(ECO2_LAYOUT)/$(TOP).gds $(ECO2_SRC)/design.json
-	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP)_eco2.toml; } > $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml
-	signoff run $(ECO2_DIR)/$(TOP)_eco2_extra_drc.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO2_DIR) --only drc \
-	    -j $(SIGNOFF_CORES) --out $(ECO2_DIR)/drc_extra
-
 picture: runs/placed.png runs/routed.png
 
 # the routed design with its Metal2 and Metal3 wiring, without the supply grid
@@ -561,14 +433,6 @@ runs/routed.png: $(ECO_DIR)/eco.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/$(TOP).def PICTURE=$@ HIDE="Metal1 Metal4 Metal5 TopMetal1 TopMetal2" \
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
-
-# the nets that release 2.1's ECO rewired, over the cell rows of the register
-# block and the west end of the lanes, where they lie
-runs/eco2_nets.png: $(ECO2_LAYOUT)/eco2.odb flow/picture_eco.tcl
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO2_LAYOUT)/$(TOP).def PICTURE=$@ \
-	    NETS="$$(cut -f1 $(ECO2_LAYOUT)/nets.txt)" AREA="40 580 560 810" \
-	    openroad -gui flow/picture_eco.tcl > $(ECO2_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(ECO2_DIR)/picture.log; exit 1; }
 
 runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \

@@ -16,9 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# every flip-flop takes its scan input while shifting
-set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizers and holds every clock gate open
+# scan_en is timed: high, every flip-flop takes its scan input and every
+# clock gate is open; low for a capture edge, the functional paths are timed
+# at the tester's period too
+# test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -41,8 +42,11 @@ set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 8.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
-# control clock ports and chain 7
+# control clock ports and chain 7; scan_en reaches both domains and has the
+# same budget against ctrl_clk
 set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 8.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
 set control_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]
 set control_outputs [get_ports {reg_ack reg_rdata[*] done_irq scan_out[7]}]
 set_input_delay {*}$outside -max 8.0 $control_inputs
@@ -57,8 +61,9 @@ set_max_delay 7.30 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # chains never cross between the clocks, but the functional crossings stay in
-# the netlist, so they are bounded as in functional mode without hold checks
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+# the netlist, so those between registers are bounded as in functional mode
+# without hold checks; scan_en, timed against each clock, is no crossing
+set_max_delay 7.30 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ctrl_clk]
+set_max_delay 7.30 -ignore_clock_latency -from [all_registers -clock ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]

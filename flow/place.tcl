@@ -14,9 +14,10 @@ global_placement -timing_driven -density $density
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
-# chains by location, then the scan_en tree
+# chains by location; scan_en gets its network in a stage of its own, which
+# also takes out any buffers that repairs put on it before
 scan::stitch
-scan::buffer_tree scan_en
+set_dont_touch [get_nets scan_en]
 
 # clock gates at their registers, fixed before the second placement
 clock_gates::place $out/clock_gates.txt

@@ -12,8 +12,6 @@ namespace eval scan {
         ctrl_clk {7}
     }
 
-    variable fanout 8
-    variable tree_buffer sg13g2_buf_4
 }
 
 proc scan::block {} {
@@ -242,61 +240,5 @@ proc scan::remove_dangling {net} {
         foreach input $inputs {
             remove_dangling $input
         }
-    }
-}
-
-# repair leaves scan_en alone because the timer holds it constant, so its
-# tree is built here, level by level, from clusters of nearby loads
-proc scan::buffer_tree {net_name} {
-    variable fanout
-    variable tree_buffer
-    set net [[block] findNet $net_name]
-    set master [[ord::get_db] findMaster $tree_buffer]
-    set level 0
-    while {1} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] ok x y
-                if {!$ok} {
-                    lassign [[$iterm getInst] getLocation] x y
-                }
-                lappend loads [list $iterm $x $y]
-            }
-        }
-        if {[llength $loads] <= $fanout} {
-            break
-        }
-
-        set clusters [expr {([llength $loads] + $fanout - 1) / $fanout}]
-        set columns [expr {int(ceil(sqrt($clusters)))}]
-        set loads [lsort -integer -index 1 $loads]
-        set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
-        set index 0
-        for {set column 0} {$column < $columns} {incr column} {
-            set strip [lsort -integer -index 2 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-            for {set first 0} {$first < [llength $strip]} {incr first $fanout} {
-                set group [lrange $strip $first [expr {$first + $fanout - 1}]]
-                set sum_x 0
-                set sum_y 0
-                foreach entry $group {
-                    incr sum_x [lindex $entry 1]
-                    incr sum_y [lindex $entry 2]
-                }
-                set buffer [odb::dbInst_create [block] $master "${net_name}_tree_${level}_$index"]
-                set branch [odb::dbNet_create [block] "${net_name}_branch_${level}_$index"]
-                foreach entry $group {
-                    [lindex $entry 0] disconnect
-                    [lindex $entry 0] connect $branch
-                }
-                [$buffer findITerm X] connect $branch
-                [$buffer findITerm A] connect $net
-                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-                $buffer setPlacementStatus PLACED
-                incr index
-            }
-        }
-        puts "scan: $net_name level $level has $index buffers"
-        incr level
     }
 }

@@ -7,19 +7,22 @@ set out $env(REPORT)
 set block [ord::get_db_block]
 set max_fanout 8
 
-# scan_en as capture sees it: not held, and timed from the pin at the slow corner
-set_scene shift_slow
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
-
 proc text_of {command} {
     sta::redirect_string_begin
     eval $command
     return [sta::redirect_string_end]
 }
 
+proc fail {text} {
+    puts "FAIL scan_en report: $text"
+    exit 1
+}
+
+set_scene shift_slow
+
 # every net behind the port through buffers and inverters
 set nets {}
+set buffers 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -28,6 +31,7 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+        incr buffers
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend pending [$output getNet]
@@ -58,8 +62,7 @@ foreach net $nets {
     set report [text_of [list report_net -digits 4 $name]]
     if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $report -> capacitance] ||
         ![regexp {Number of loads: ([0-9]+)} $report -> loads]} {
-        puts "FAIL scan_en report: report_net of $name not read"
-        exit 1
+        fail "report_net of $name not read"
     }
     puts $table [format "%s\t%s\t%s\t%d\t%.4f\t%.3f" $name $driver $cell $loads $capacitance $slew]
     if {$loads > [lindex $worst_loads 0]} { set worst_loads [list $loads $name] }
@@ -69,36 +72,72 @@ foreach net $nets {
 }
 close $table
 
-# delay from the pin to each clock gate's test pin
-set pins [get_pins *u_cell/SCE]
-set paths [find_timing_paths -from [get_ports scan_en] -to $pins -group_path_count [llength $pins] \
-    -endpoint_path_count 1 -path_delay max]
+# loads: the scan flip-flops' enables and the clock gates' test pins
+set enables {}
+set tests {}
+foreach pin [get_pins -hierarchical */SCE] {
+    set cell [get_property [get_property $pin cell] ref_name]
+    if {$cell eq "sg13g2_slgcp_1"} {
+        lappend tests $pin
+    } elseif {[string match sg13g2_sdf* $cell]} {
+        lappend enables $pin
+    }
+}
+if {![llength $enables] || ![llength $tests]} {
+    fail "no scan enable or no test pin found"
+}
+
+# delay from the pin to each load at the slow corner, and the slack of
+# shift mode at both corners
 set table [open $out.pins.tsv w]
-puts $table "pin\tarrival_ns"
-set latest {0 {}}
-set earliest {}
-foreach path $paths {
-    set pin [get_full_name [get_property $path endpoint]]
-    set arrival [get_property $path arrival]
-    puts $table [format "%s\t%.3f" $pin $arrival]
-    if {$arrival > [lindex $latest 0]} { set latest [list $arrival $pin] }
-    if {$earliest eq {} || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $pin] }
+puts $table "pin\tkind\tdelay_ns\tsetup_slack_ns"
+set summary {}
+foreach {kind pins} [list "scan enable" $enables "test pin" $tests] {
+    set paths [find_timing_paths -from [get_ports scan_en] -to $pins -group_path_count [llength $pins] \
+        -endpoint_path_count 1 -path_delay max -unique_paths_to_endpoint]
+    if {[llength $paths] != [llength $pins]} {
+        fail "[llength $paths] of [llength $pins] ${kind}s reached from scan_en"
+    }
+    set nearest {}
+    set farthest {}
+    foreach path $paths {
+        set pin [get_full_name [get_property $path endpoint]]
+        set points [get_property $path points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        puts $table [format "%s\t%s\t%.3f\t%.3f" $pin $kind $delay [get_property $path slack]]
+        if {$nearest eq {} || $delay < [lindex $nearest 0]} { set nearest [list $delay $pin] }
+        if {$farthest eq {} || $delay > [lindex $farthest 0]} { set farthest [list $delay $pin] }
+    }
+    lappend summary [format "delay to a %s: %.3f ns (%s) to %.3f ns (%s), %d pins" $kind \
+        {*}$nearest {*}$farthest [llength $pins]]
 }
 close $table
 
-set summary [open $out w]
-puts $summary "scan_en tree: [llength $nets] nets, $over above $max_fanout loads"
-puts $summary [format "most loads: %d on %s" {*}$worst_loads]
-puts $summary [format "largest load: %.4f pF on %s" {*}$worst_capacitance]
-puts $summary [format "slowest slew: %.3f ns at the driver of %s" {*}$worst_slew]
-puts $summary "clock gate test pins reached from scan_en: [llength $paths] of [llength $pins]"
-if {[llength $paths]} {
-    puts $summary [format "delay from scan_en to a test pin: %.3f to %.3f ns, the latest at %s" \
-        [lindex $earliest 0] {*}$latest]
+foreach scene {shift_slow shift_fast} {
+    set_scene $scene
+    foreach {check kind} {max setup min hold} {
+        set path [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1]
+        if {![llength $path]} {
+            fail "no $kind path from scan_en at $scene"
+        }
+        set slack [get_property $path slack]
+        lappend summary [format "worst %s slack from scan_en at %s: %.3f ns at %s" $kind $scene $slack \
+            [get_full_name [get_property $path endpoint]]]
+        dict set worst $kind,$scene $slack
+    }
 }
-close $summary
+
+set file [open $out w]
+puts $file "scan_en network: [llength $nets] nets, $buffers buffers, $over above $max_fanout loads"
+puts $file [format "most loads: %d on %s" {*}$worst_loads]
+puts $file [format "largest load: %.4f pF on %s" {*}$worst_capacitance]
+puts $file [format "slowest slew: %.3f ns at the driver of %s" {*}$worst_slew]
+foreach line $summary {
+    puts $file $line
+}
+close $file
 puts [read [open $out]]
-if {$over || [llength $paths] != [llength $pins] || ![llength $pins]} {
+if {$over || [tcl::mathfunc::min {*}[dict values $worst]] < 0} {
     puts "FAIL scan_en report"
     exit 1
 }
