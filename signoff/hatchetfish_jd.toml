@@ -35,7 +35,7 @@ reason = "scan chains are stitched after the first global placement"
 
 [[retimed]]
 registers = ["u_core.u_builder.*"]
-reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis names them alike but changes the layout's input, so the entry stays until the next layout; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
+reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis would name them alike, which was not tried for release 3.0; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
 
 [[allow]]
 what = "unread_input"
@@ -64,33 +64,36 @@ scheme = "qualified"
 from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
 
-# goals of release 2.0 beside the locked limits
+# goals of release 3.0 beside the locked limits
 
-# power on the sustained workload 15% below release 1.2's 106.38 mW (r26)
+# power on the sustained workload: release 2.1's 63.68 mW (r34), with room
+# for the spare cells' leakage and a new placement
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 64.0
 
-# no more cells than release 1.2's RTL synthesized with the same settings
-# (110,605 by the size check, r27)
+# no more cells than release 2.0's RTL synthesized with the same settings
+# (93,474, r29)
 [[goal]]
 figure = "synth_cells"
-max = 110605
+max = 93474
 
-# the worst field of release 1.2 (bench_field_cycles, r26)
+# the worst field of releases 1.2 to 2.1 (bench_field_cycles, r26 and r34)
 [[goal]]
 figure = "bench_field_cycles"
 min = 23531
 max = 23531
 
-# no margin given away against release 1.2 (r26)
+# no setup margin given away against release 2.1 (0.17095 ns, r34), in
+# either mode
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.054
+min = 0.17095
 
+# hold met after the uncertainty that the limits give, in either mode
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.030
+min = 0.0
 
 # the kit's extra DRC rules are left out, as at a release of this size; they
 # run once on the closed layout by a sign-off run of its own (runs/)
