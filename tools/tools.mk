@@ -21,15 +21,6 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 # synthesis stages that guide the checker from the RTL to the netlist
 EQUIV_STAGES = $(SYNTH_DIR)/stages
 
-# the stages of a release's synthesis, rewired as release 2.1's ECO rewires
-# the clock gates' test pins: $(1) the release's stages, $(2) the copy; the
-# checker accepts only what it proves, so the stages stay a guide
-define eco2_stages
-	rm -rf $(2) && cp -r $(1) $(2)
-	sed -i 's/\.SCE(test_mode)/.SCE(scan_en)/g' $(2)/*.v
-	test "$$(grep -c '\.SCE(scan_en)' $(2)/mapped.v)" -gt 0
-endef
-
 # equivalence of a netlist with the RTL, with scan_en held at 0 and the scan
 # outputs taken off both sides: $(1) is the netlist, $(2) the output folder,
 # $(3) the job templates, read one after the other
