@@ -491,6 +491,71 @@ Each ended with ``gate capture: failed``, exit status 1 from the script and
 
 The ECO's own routed netlist passed the same check in r33.
 
+Solved states
+~~~~~~~~~~~~~
+
+The capture test now loads states solved on the netlist's own logic after
+its 32 random ones (``scripts/capture_states.py``). The cell functions are
+read from the kit's typical Liberty, and Z3 finds register values that set
+high the enable of a gate and those of the gates above it, with the
+capture's inputs as the testbench holds them. Up to eight registers of the
+gate whose D the netlist computes from the scan state are added, and one of
+them must have D unlike Q. Gates whose conditions agree share a state, and
+the registers outside their cones take random values. Every gate is still
+judged on what the simulation samples. A gate that clocks only other gates
+(``u_core.u_lanes_gate``) loads when one of its children loads. The run
+fails unless each gate is seen holding with its enable low and loading with
+its enable high, and names each gate short of either with its reason, such
+as an enable that no scan state sets high. A gate solved open that the
+simulation finds closed fails the run too. A flip-flop outside the chains
+fails it unless it is a spare cell, named ``spare_*`` with its inputs tied
+and its outputs driving only other spares.
+
+On release 2.1's routed netlist the run passed with 38 solved states
+opening 233 gates, found in 12 s: ``gates with enable low that held: 234 of
+234 (14440 gate-states)``, ``gates with enable high that loaded: 234 of 234
+(1673 gate-states)`` and ``violations: gates 0, gate-states 0``, in 77 s
+with 49 s in the simulator. 146 gates were seen loading in solved states
+only. No gate is left that no scan state opens. A copy with seven spare
+cells added (three ``sg13g2_dfrbp_1`` with the clock tied low, a scan
+flip-flop, a clock gate, a NAND gate and a tie cell) passed with the same
+counts in 70 s.
+
+The read-data gates of the seven memories load the macros' outputs, which
+the solver does not see, so only their enables are solved. They were seen
+loading because the memories return known data after the reads that the
+random request registers make while the chains shift. The spoiled netlists
+below were made by a scratch script in the build folder, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bad input
+     - output
+   * - release 2.0's routed netlist, whose gates take their test pin from
+       ``test_mode``
+     - ``violation \u_core.u_builder.u_tap_gate.u_cell: 56 of 70 states,
+       state 0: GATE 0, SCE 1, closed, 192 of 384 registers changed``, and
+       such a line for each of the 234 gates; ``gates with enable low that
+       held: 0 of 234 (0 gate-states)``; ``violations: gates 234,
+       gate-states 14585``; 109 s
+   * - release 2.1's routed netlist with the GATE pin of lane 0's entry 10
+       write gate tied to 0, on which the test with random states alone
+       passed (82 of 234 gates seen loading)
+     - ``missed \u_core.u_solver.g_lane[0].u_lane.g_entry[10].u_gate.u_cell:
+       no scan state sets its enable high with those of the gates above
+       it``; ``gates with enable high that loaded: 233 of 234``; 69 s
+   * - the copy with spare cells, and a ``sg13g2_dfrbp_1`` named
+       ``extra_dff_0`` on ``clk``
+     - ``sg13g2_dfrbp_1 extra_dff_0 is on no chain, in no gate tree and not
+       a spare``; 10 s, before the simulation
+   * - the copy with spare cells, with the Q of a spare flip-flop driving an
+       inverter outside the spares
+     - ``spare spare_dff_2 drives spare_q2 from pin Q``; 9 s
+
+Each ended with ``gate capture: failed`` and exit status 2 from make.
+
 Checks of release 2.1's ECO
 ---------------------------
 

@@ -10,6 +10,7 @@ import time
 from collections import Counter
 from pathlib import Path
 
+from capture_states import LIBERTY, Logic, LogicError, read_liberty, search
 from scan_flush import CHAINS, CLOCK_GATE, FLIP_FLOP, Netlist, TraceError, Tracer, drop_cells, model_files
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -21,6 +22,15 @@ LABELS = ("before", "clk", "ctrl_clk")
 # each domain is sampled before and after its own capture edge
 BEFORE = {"clk": "before", "ctrl_clk": "clk"}
 AFTER = {"clk": "clk", "ctrl_clk": "ctrl_clk"}
+
+# inputs as the bench holds them in capture; the other data inputs are 0
+CAPTURE_PORTS = {"rst_n": 1, "ctrl_rst_n": 1, "test_mode": 1, "scan_en": 0}
+FREE_PORTS = ("clk", "ctrl_clk", "scan_in")
+SPARE = "spare_"
+
+
+def is_spare(instance):
+    return instance.name.lstrip("\\").startswith(SPARE)
 
 
 def reference(instance, pin):
@@ -72,7 +82,7 @@ def trace(netlist, tracer):
 
     gates = {}
     for instance in netlist.instances:
-        if CLOCK_GATE.match(instance.master):
+        if CLOCK_GATE.match(instance.master) and not is_spare(instance):
             gates[instance.name] = Gate(instance, len(gates))
     if not gates:
         raise TraceError("no clock gate in the netlist")
@@ -107,27 +117,79 @@ def trace(netlist, tracer):
     return chains, flips, gates, registers
 
 
+# cells on no chain and in no gate tree
+
+def check_strays(netlist, tracer, functions, chains, gates):
+    """spare cells, which may drive only other spares and have tied inputs,
+    and any other register outside the chains, which fails the run"""
+    read = {bit for _, bit in netlist.assigns}
+    for name, direction in netlist.ports.items():
+        if direction != "input":
+            read.update(tracer.expand(name))
+    for instance in netlist.instances:
+        directions = tracer.models.get(instance.master, ({},))[0]
+        for pin, bits in instance.pins.items():
+            if directions.get(pin) != "output" and not is_spare(instance):
+                read.update(bits)
+
+    chained = {flop.name for flops, _, _ in chains.values() for flop in flops}
+    spares, problems = [], []
+    for instance in netlist.instances:
+        sequential = FLIP_FLOP.match(instance.master) or functions.get(instance.master, ({}, False))[1]
+        if is_spare(instance):
+            spares.append(instance)
+            directions = tracer.models.get(instance.master, ({},))[0]
+            for pin, bits in instance.pins.items():
+                for bit in bits:
+                    if directions.get(pin) == "output" and bit in read:
+                        problems.append(f"spare {instance.name} drives {bit} from pin {pin}")
+                    if directions.get(pin) != "output":
+                        driver, _ = tracer.source(bit)
+                        tied = driver[0] == "constant" or (
+                            driver[0] == "cell" and functions.get(driver[1].master, ({}, False))[0]
+                            .get(driver[2], ("",))[0] == "const")
+                        if not tied:
+                            problems.append(f"spare {instance.name} pin {pin} is not tied, it comes from "
+                                            f"{tracer.describe(driver)}")
+        elif sequential and instance.name not in chained and instance.name not in gates:
+            problems.append(f"{instance.master} {instance.name} is on no chain, in no gate tree and not a spare")
+    return spares, problems
+
+
+# inputs in capture
+
+def capture_ports(netlist, tracer):
+    values = {}
+    for name, direction in netlist.ports.items():
+        if direction == "input" and name not in FREE_PORTS:
+            for bit in tracer.expand(name):
+                values[bit] = CAPTURE_PORTS.get(name, 0)
+    return values
+
+
 # bench set-up
 
-def write_setup(path, chains, flips, gates, registers, seed, states):
+def write_setup(path, chains, flips, gates, registers, states):
     edges = {domain: max((len(flops) for flops, _, chain_domain in chains.values() if chain_domain == domain), default=0)
              for domain in BEFORE}
     cycles = max(edges.values())
-    generator = random.Random(seed)
-    patterns = [[generator.getrandbits(cycles) for _ in range(CHAINS)] for _ in range(states)]
 
-    expected = []
-    for state in range(states):
-        bits = []
-        for index in range(CHAINS):
-            flops, _, domain = chains[index]
-            for position, flop in enumerate(flops):
-                bit = (patterns[state][index] >> (edges[domain] - 1 - position)) & 1
-                bits.append(str(bit ^ flips[flop.name]))
-        expected.append("".join(bits))
+    # the bit shifted in at edge k of a domain ends E - 1 - k places from the input
+    places = []
+    for chain in range(CHAINS):
+        flops, _, domain = chains[chain]
+        for position, flop in enumerate(flops):
+            places.append((chain, edges[domain] - 1 - position, flips[flop.name]))
+    patterns = []
+    for bits in states:
+        pattern = [0] * CHAINS
+        for bit, (chain, place, flip) in zip(bits, places):
+            pattern[chain] |= (bit ^ flip) << place
+        patterns.append(pattern)
+    expected = ["".join(str(bit) for bit in bits) for bits in states]
 
     lines = [
-        f"localparam int STATES = {states};",
+        f"localparam int STATES = {len(states)};",
         f"localparam int CHAINS = {CHAINS};",
         f"localparam int SHIFT_CYCLES = {cycles};",
         f"localparam int CLK_EDGES = {edges['clk']};",
@@ -226,7 +288,25 @@ def judge(gates, registers, samples):
             verdict = "not told apart"
         else:
             verdict = {"closed": "held", "open": "loaded", "behind a closed gate": "held behind a closed gate"}[kind]
-        rows.append((gate, enable, kind, checked, apart, wrong, unknown, verdict))
+        rows.append([gate, enable, kind, checked, apart, wrong, unknown, verdict])
+
+    # a gate that clocks only other gates loads through an open child that loads
+    verdicts = {row[0].instance.name: row for row in rows}
+
+    def through_children(row):
+        gate = row[0]
+        if row[7] != "open, gates only":
+            return row[7] == "loaded"
+        loaded = [verdicts[child.instance.name] for child in gate.children
+                  if through_children(verdicts[child.instance.name])]
+        if loaded:
+            row[3] = [index for child in loaded for index in child[3]]
+            row[4] = sum(child[4] for child in loaded)
+            row[7] = "loaded"
+        return bool(loaded)
+
+    for row in rows:
+        through_children(row)
 
     ungated = [index for index, (_, _, gate) in enumerate(registers) if gate is None]
     return outcomes, rows, ungated
@@ -236,9 +316,10 @@ def main():
     parser = argparse.ArgumentParser(description="capture through the clock gates of a gate-level netlist")
     parser.add_argument("netlist")
     parser.add_argument("--build", default=str(ROOT / "build" / "gate_capture"))
-    parser.add_argument("--seed", type=int, default=1, help="seed of the scan states")
-    parser.add_argument("--states", type=int, default=32, help="scan states loaded and captured one after the other")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random states and of the solved states' fill")
+    parser.add_argument("--states", type=int, default=32, help="random scan states, loaded ahead of the solved ones")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for the simulation")
+    parser.add_argument("--solver-timeout", type=int, default=20, help="seconds allowed for one query to z3")
     args = parser.parse_args()
     if args.states < 1:
         parser.error("--states must be at least 1")
@@ -260,10 +341,13 @@ def main():
     # chains, gates and the registers behind them
     try:
         netlist = Netlist(args.netlist)
-        models, files, dropped = model_files(netlist, Path(kit_root) / "ihp-sg13g2")
+        kit = Path(kit_root) / "ihp-sg13g2"
+        models, files, dropped = model_files(netlist, kit)
         tracer = Tracer(netlist, models)
         chains, flips, gates, registers = trace(netlist, tracer)
-    except (OSError, TraceError) as error:
+        functions = read_liberty(kit / LIBERTY)
+        spares, strays = check_strays(netlist, tracer, functions, chains, gates)
+    except (OSError, TraceError, LogicError) as error:
         print(f"gate capture: {error}")
         print("gate capture: failed")
         return 1
@@ -271,19 +355,49 @@ def main():
     flops = [instance for instance in netlist.instances if FLIP_FLOP.match(instance.master)]
     lengths = ", ".join(str(len(chain[0])) for chain in chains.values())
     gated = sum(1 for _, _, gate in registers if gate)
+    spare_flops = sum(1 for instance in spares if FLIP_FLOP.match(instance.master))
+    spare_gates = sum(1 for instance in spares if CLOCK_GATE.match(instance.master))
     print(f"flip-flops: {len(flops)}, on chains: {len(registers)} (lengths {lengths}), behind a clock gate: {gated}, "
-          f"on no chain and not checked: {len(flops) - len(registers)}")
+          f"spares: {spare_flops}")
     test_pins = Counter(gate.test_pin for gate in gates.values())
-    print(f"clock gates: {len(gates)}, {sum(1 for gate in gates.values() if gate.parent)} behind another gate; "
-          f"test pins from " + ", ".join(f"{source} ({count})" for source, count in test_pins.most_common()))
+    print(f"clock gates: {len(gates)}, {sum(1 for gate in gates.values() if gate.parent)} behind another gate, "
+          f"spares: {spare_gates}; test pins from "
+          + ", ".join(f"{source} ({count})" for source, count in test_pins.most_common()))
+    print(f"spare cells, by name: {len(spares)}")
+    if strays:
+        for problem in strays[:10]:
+            print(f"  {problem}")
+        print(f"gate capture: failed, cells outside the chains and gate trees: {len(strays)} "
+              f"({time.monotonic() - started:.0f} s)")
+        return 1
+
+    # states that open the gates, solved on the netlist's own logic
+    solver_start = time.monotonic()
+    try:
+        logic = Logic(tracer, functions, registers, capture_ports(netlist, tracer))
+        solved, misses, notes = search(logic, tracer, list(gates.values()), len(registers), args.seed,
+                                       timeout_ms=args.solver_timeout * 1000)
+    except (TraceError, LogicError) as error:
+        print(f"gate capture: {error}")
+        print("gate capture: failed")
+        return 1
+    generator = random.Random(args.seed)
+    states = [[generator.getrandbits(1) for _ in registers] for _ in range(args.states)]
+    targets = [[] for _ in states]
+    for bits, opened in solved:
+        states.append(bits)
+        targets.append(opened)
+    print(f"scan states: {args.states} random, {len(solved)} solved to open {sum(len(opened) for _, opened in solved)} "
+          f"gates ({time.monotonic() - solver_start:.0f} s); gates that no solved state opens: {len(misses)}")
+    for name, note in notes.items():
+        print(f"  {name}: {note}")
 
     simulated = Path(args.netlist).resolve()
     if dropped:
         simulated = build / "netlist_simulated.v"
         drop_cells(netlist, dropped, simulated)
         print(f"cells without a model or pins, left out of the simulation: {len(dropped)}")
-    expected, edges = write_setup(build / "gate_capture_setup.svh", chains, flips, gates, registers,
-                                  args.seed, args.states)
+    expected, edges = write_setup(build / "gate_capture_setup.svh", chains, flips, gates, registers, states)
 
     # simulate
     simulation_start = time.monotonic()
@@ -302,18 +416,18 @@ def main():
         problems.append(f"{len(errors)} error lines, the first: {errors[0]}")
     if "CAPTURE DONE" not in output:
         problems.append("the bench did not reach its end")
-    samples = [{label: {} for label in LABELS} for _ in range(args.states)]
+    samples = [{label: {} for label in LABELS} for _ in states]
     for state, label, kind, bits in SAMPLE.findall(output):
-        if int(state) < args.states and label in LABELS:
+        if int(state) < len(states) and label in LABELS:
             samples[int(state)][label][kind] = bits
     widths = (("Q", len(registers)), ("D", len(registers)), ("GATE", len(gates)), ("SCE", len(gates)))
-    short = [(state, label, kind) for state in range(args.states) for label in LABELS for kind, width in widths
+    short = [(state, label, kind) for state in range(len(states)) for label in LABELS for kind, width in widths
              if len(samples[state][label].get(kind, "")) != width]
     if short:
         state, label, kind = short[0]
         problems.append(f"{len(short)} samples missing or of the wrong width, the first {label} {kind} of state {state}")
     print(f"simulator exit {'none' if status is None else status}, log {log}, "
-          f"scan states {args.states} of {max(edges.values())} shift cycles each, {simulation_time:.0f} s")
+          f"scan states {len(states)} of {max(edges.values())} shift cycles each, {simulation_time:.0f} s")
     if problems:
         for problem in problems:
             print(f"  {problem}")
@@ -326,9 +440,10 @@ def main():
     # each state: scan load, then capture
     seen = {gate.instance.name: Counter() for gate in gates.values()}
     violations = {}
+    shut = []
     load_faults = ungated_faults = 0
     table = ["state\tgate\tdomain\tparent\tGATE\tSCE\texpected\tregisters\tD unlike Q\tunknown\twrong\tverdict"]
-    for state in range(args.states):
+    for state in range(len(states)):
         loaded = samples[state]["before"]["Q"].lower()
         differ = [index for index in range(len(registers)) if loaded[index] != expected[state][index]]
         load_faults += len(differ)
@@ -343,6 +458,14 @@ def main():
         for index in ungated_wrong[:3]:
             print(f"  state {state}: ungated {registers[index][0].name}: {outcomes[index]['text']}")
 
+        # the solver's gates must be open in the simulation too
+        enables = {row[0].instance.name: row[1] for row in rows}
+        for gate in targets[state]:
+            closed = [step.instance.name for step in gate.path() if enables[step.instance.name] != "1"]
+            if closed:
+                shut.append(f"state {state}: {gate.instance.name} was solved open, but the enable of "
+                            f"{closed[0]} is {enables[closed[0]]}")
+
         verdicts = Counter()
         for gate, enable, kind, checked, apart, wrong, unknown, verdict in rows:
             sce = samples[state][BEFORE[gate.domain]]["SCE"][gate.index]
@@ -356,30 +479,50 @@ def main():
                 violations.setdefault(gate.instance.name, []).append(
                     f"state {state}: GATE {enable}, SCE {sce}, {kind}, {len(wrong)} of {len(checked)} registers "
                     f"{action}, such as {registers[wrong[0]][0].name} ({outcomes[wrong[0]]['text']})")
-        print(f"state {state}: scan load {len(differ)} of {len(registers)} differ; ungated {len(ungated_wrong)} of "
-              f"{len(ungated)} did not load D ({ungated_apart} with D unlike Q); gates held {verdicts['held']}, "
-              f"loaded {verdicts['loaded']}, held behind a closed gate {verdicts['held behind a closed gate']}, "
-              f"open with gates only {verdicts['open, gates only']}, not told apart {verdicts['not told apart']}, "
-              f"enable unknown {verdicts['enable unknown']}, violations {verdicts['violation']}")
+        origin = f"solved for {len(targets[state])} gates" if state >= args.states else "random"
+        print(f"state {state} ({origin}): scan load {len(differ)} of {len(registers)} differ; ungated "
+              f"{len(ungated_wrong)} of {len(ungated)} did not load D ({ungated_apart} with D unlike Q); gates held "
+              f"{verdicts['held']}, loaded {verdicts['loaded']}, held behind a closed gate "
+              f"{verdicts['held behind a closed gate']}, open with gates only {verdicts['open, gates only']}, "
+              f"not told apart {verdicts['not told apart']}, enable unknown {verdicts['enable unknown']}, "
+              f"violations {verdicts['violation']}")
     (build / "gates.tsv").write_text("\n".join(table) + "\n")
 
     # every gate over all states
     for name, lines in violations.items():
-        print(f"  violation {name}: {len(lines)} of {args.states} states, {lines[0]}")
+        print(f"  violation {name}: {len(lines)} of {len(states)} states, {lines[0]}")
     held = [name for name, counts in seen.items() if counts["held"]]
     opened = [name for name, counts in seen.items() if counts["loaded"]]
     both = [name for name in held if seen[name]["loaded"]]
     behind = [name for name, counts in seen.items() if counts["held behind a closed gate"]]
-    unchecked = [name for name, counts in seen.items()
-                 if not any(counts[verdict] for verdict in ("held", "loaded", "held behind a closed gate", "violation"))]
     print(f"gates with enable low that held: {len(held)} of {len(gates)} "
           f"({sum(counts['held'] for counts in seen.values())} gate-states)")
     print(f"gates with enable high that loaded: {len(opened)} of {len(gates)} "
           f"({sum(counts['loaded'] for counts in seen.values())} gate-states)")
-    print(f"gates seen both holding and loading: {len(both)}; held behind a closed gate: {len(behind)}")
-    print(f"gates checked in no state: {len(unchecked)}")
-    for name in unchecked:
-        print(f"  not checked {name}: " + ", ".join(f"{verdict} {count}" for verdict, count in seen[name].items()))
+    print(f"gates seen both holding and loading: {len(both)} of {len(gates)}; held behind a closed gate: {len(behind)}")
+
+    # gates short of either, with the reason
+    def counts_of(name):
+        return ", ".join(f"{verdict} {count}" for verdict, count in sorted(seen[name].items())) or "no state"
+
+    missed = {}
+    for name in seen:
+        if name not in held:
+            missed.setdefault(name, []).append(f"never seen holding ({counts_of(name)})")
+        if name not in opened:
+            if name in misses:
+                reason = misses[name]
+            elif seen[name]["not told apart"]:
+                reason = (f"open in {seen[name]['not told apart']} states, but no register of it had a known D "
+                          f"unlike Q")
+            else:
+                reason = f"never seen loading ({counts_of(name)})"
+            missed.setdefault(name, []).append(reason)
+    print(f"gates not seen both holding and loading: {len(missed)}")
+    for name, reasons in missed.items():
+        print(f"  missed {name}: {'; '.join(reasons)}")
+    for line in shut[:10]:
+        print(f"  {line}")
     print(f"violations: gates {len(violations)}, gate-states {sum(len(lines) for lines in violations.values())}")
 
     failures = []
@@ -389,10 +532,10 @@ def main():
         failures.append(f"gates with a violation: {len(violations)}")
     if ungated_faults:
         failures.append(f"{ungated_faults} ungated flip-flop captures that did not load D")
-    if not held:
-        failures.append("no gate with enable low was seen to hold")
-    if not opened:
-        failures.append("no gate with enable high was seen to load")
+    if missed:
+        failures.append(f"gates not seen both holding and loading: {len(missed)}")
+    if shut:
+        failures.append(f"solved gates closed in the simulation: {len(shut)}")
     elapsed = time.monotonic() - started
     if failures:
         print(f"gate capture: failed, {'; '.join(failures)} ({elapsed:.0f} s)")
