@@ -30,7 +30,10 @@ namespace eval spares {
     variable control_window {480 10 1960 580}
     # how far a cell may land from its grid point, in rows (and four times
     # as far along them)
-    variable row_reach 20
+    variable row_reach 40
+    # free sites kept beside each lane column, in um: the twelve sites that
+    # the column pitch leaves for the multiplexers around it
+    variable column_gap 5.76
 }
 
 proc spares::block {} {
@@ -109,13 +112,17 @@ proc spares::targets {} {
 
 # occupied stretches of each row, from fixed cells and placement blockages
 proc spares::occupied {} {
+    variable column_gap
+    set gap [dbu $column_gap]
     set taken {}
     foreach inst [[block] getInsts] {
         if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
         }
         set b [$inst getBBox]
-        dict lappend taken [$b yMin] [list [$b xMin] [$b xMax]]
+        # the free sites beside a lane column are for its multiplexers
+        set margin [expr {[string match {u_core.u_solver.g_lane*} [$inst getName]] ? $gap : 0}]
+        dict lappend taken [$b yMin] [list [expr {[$b xMin] - $margin}] [expr {[$b xMax] + $margin}]]
     }
     foreach blockage [[block] getBlockages] {
         set b [$blockage getBBox]

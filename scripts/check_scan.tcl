@@ -80,11 +80,31 @@ foreach clock [all_clocks] {
         dict lappend domain [[$block findInst [get_full_name $cell]] getName] $name
     }
 }
-set flops {}
-foreach cell [all_registers -edge_triggered -cells] {
-    lappend flops [$block findInst [get_full_name $cell]]
+# spare flip-flops: clock tied low, in no chain until a metal fix uses them
+proc is_spare {inst} {
+    set clock [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            return 1
+        }
+    }
+    return 0
 }
-result [expr {[llength $flops] > 0}] "flip-flops found: [llength $flops]"
+set flops {}
+set spares {}
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[is_spare $inst]} {
+        lappend spares $inst
+        puts $report "  [$inst getName] is a spare flip-flop, clock tied low: on no chain"
+    } else {
+        lappend flops $inst
+    }
+}
+result [expr {[llength $flops] > 0}] "flip-flops found: [llength $flops], and [llength $spares] spare flip-flops left out"
 
 set plain 0
 foreach inst $flops {

@@ -76,7 +76,7 @@ close $table
 set enables {}
 set tests {}
 foreach pin [get_pins -hierarchical */SCE] {
-    set cell [get_property [get_property $pin cell] ref_name]
+    set cell [get_property [get_property $pin instance] ref_name]
     if {$cell eq "sg13g2_slgcp_1"} {
         lappend tests $pin
     } elseif {[string match sg13g2_sdf* $cell]} {
@@ -94,7 +94,7 @@ puts $table "pin\tkind\tdelay_ns\tsetup_slack_ns"
 set summary {}
 foreach {kind pins} [list "scan enable" $enables "test pin" $tests] {
     set paths [find_timing_paths -from [get_ports scan_en] -to $pins -group_path_count [llength $pins] \
-        -endpoint_path_count 1 -path_delay max -unique_paths_to_endpoint]
+        -endpoint_path_count 1 -path_delay max -unique_paths_to_endpoint -scenes shift_slow]
     if {[llength $paths] != [llength $pins]} {
         fail "[llength $paths] of [llength $pins] ${kind}s reached from scan_en"
     }
@@ -116,10 +116,11 @@ close $table
 foreach scene {shift_slow shift_fast} {
     set_scene $scene
     foreach {check kind} {max setup min hold} {
-        set path [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1]
-        if {![llength $path]} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1 -scenes $scene]
+        if {![llength $paths]} {
             fail "no $kind path from scan_en at $scene"
         }
+        set path [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
         set slack [get_property $path slack]
         lappend summary [format "worst %s slack from scan_en at %s: %.3f ns at %s" $kind $scene $slack \
             [get_full_name [get_property $path endpoint]]]
