@@ -242,7 +242,7 @@ def monitor(counters, gates, path):
     for index, gate in enumerate(gates):
         cell = f"{DUT}.{gate}"
         lines.append(f'  jd_gate_counter #(.NAME("{gate}")) gate_{index} (.clk({cell}.CLK), .enable({cell}.GATE), '
-                     f".test_mode({cell}.SCE), .gclk({cell}.GCLK));")
+                     f".scan_en({cell}.SCE), .gclk({cell}.GCLK));")
     lines += ["", "endmodule", "", f"bind {BENCH_TOP} jd_bank_monitor bank_monitor ();", ""]
     path.write_text("\n".join(lines))
 

@@ -34,7 +34,7 @@ module jd_gate_counter #(
 ) (
   input logic clk,
   input logic enable,
-  input logic test_mode,
+  input logic scan_en,
   input logic gclk
 );
 
@@ -43,7 +43,7 @@ module jd_gate_counter #(
   longint unsigned pulses = 0;
 
   always @(posedge clk) begin
-    if ((enable | test_mode) === 1'b1) enabled++;
+    if ((enable | scan_en) === 1'b1) enabled++;
     edges++;
   end
 

@@ -16,7 +16,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="hatchetfish_jd")
     parser.add_argument("--limit", type=int, default=6, help="levels allowed for a compare and an AND")
-    parser.add_argument("--pin", default="test_mode", help="port that every gate's test pin must come from")
+    parser.add_argument("--pin", default="scan_en", help="port that every gate's test pin must come from")
     args = parser.parse_args()
 
     module = json.load(open(args.netlist))["modules"][args.top]

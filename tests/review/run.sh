@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
 # review benches of the clock gating; exits non-zero on any failure, listed misses included
-# usage: run.sh [--gate-pin test_mode|scan_en] [--out DIR] [SOURCE_ROOT]
+# usage: run.sh [--gate-pin scan_en|test_mode] [--out DIR] [SOURCE_ROOT]
 set -u
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: $0 [--gate-pin test_mode|scan_en] [--out DIR] [SOURCE_ROOT]"
+  echo "usage: $0 [--gate-pin scan_en|test_mode] [--out DIR] [SOURCE_ROOT]"
   exit 2
 }
 
-# the port that the release puts on every gate's test pin, the output folder and the sources
-pin=test_mode
+# the port on every gate's test pin (test_mode for release 2.0's sources), the output folder and the sources
+pin=scan_en
 out=build/review
 while [ $# -gt 0 ]; do
   case $1 in

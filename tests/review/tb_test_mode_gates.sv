@@ -77,7 +77,7 @@ endmodule
 
 bind sg13g2_slgcp_1 review_gate_probe u_probe (.CLK(CLK), .SCE(SCE), .GATE(GATE), .GCLK(GCLK));
 
-// +pin=test_mode (release 2.0) or +pin=scan_en: the port that every gate's test pin follows
+// +pin=scan_en or +pin=test_mode (release 2.0): the port that every gate's test pin follows
 module tb_test_mode_gates;
 
   logic        clk = 1'b0;
@@ -96,7 +96,7 @@ module tb_test_mode_gates;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        done_irq;
-  string       pin = "test_mode";
+  string       pin = "scan_en";
 
   always #10 clk = ~clk;
   always #10 ctrl_clk = ~ctrl_clk;

@@ -1,7 +1,7 @@
 module jd_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
@@ -9,7 +9,7 @@ module jd_clock_gate (
 
   always_latch begin
     if (!clk) begin
-      latched = enable || test_mode;
+      latched = enable || scan_en;
     end
   end
 

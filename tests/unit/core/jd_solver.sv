@@ -5,7 +5,7 @@ module jd_solver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cmd_start,
   input  logic [1:0]  cmd_op,
   input  logic        cmd_pass,

@@ -29,7 +29,7 @@ module tb_builder;
   jd_builder dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (1'b0),
+    .scan_en        (1'b0),
     .start          (start),
     .code_count     (code_count),
     .cells          (cells),

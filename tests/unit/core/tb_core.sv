@@ -67,7 +67,7 @@ module tb_core;
 
   always #5 clk = !clk;
 
-  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
 
   jd_core #(.LANES(4)) dut (.*);
 
@@ -274,7 +274,7 @@ module tb_core;
     string dir;
     void'($value$plusargs("stall=%d", stall));
     void'($value$plusargs("reset_at=%d", reset_at));
-    test_mode = $test$plusargs("test_mode");
+    scan_en = $test$plusargs("scan_en");
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);

@@ -6,7 +6,7 @@ module jd_core #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        field_ready,
   output logic        field_take,
@@ -76,7 +76,7 @@ module jd_core #(
   logic [15:0] fields;
   logic        unused_inputs;
 
-  assign unused_inputs = ^{test_mode, response_rdata, residual_rdata, factor0_rdata, factor1_rdata,
+  assign unused_inputs = ^{scan_en, response_rdata, residual_rdata, factor0_rdata, factor1_rdata,
                            symbol_rdata, 8'(LANES)};
 
   assign {response_en, response_we, response_addr, response_wdata, response_wmask} = '0;

@@ -38,9 +38,9 @@ module tb_jd_input;
     .data1_rdata(data1_rdata)
   );
 
-  jd_sram_256x48 u_data0 (.clk(clk), .test_mode(1'b0), .en(data0_en), .we(data0_we), .addr(data0_addr),
+  jd_sram_256x48 u_data0 (.clk(clk), .scan_en(1'b0), .en(data0_en), .we(data0_we), .addr(data0_addr),
                           .wdata(data0_wdata), .wmask('1), .rdata(data0_rdata));
-  jd_sram_256x48 u_data1 (.clk(clk), .test_mode(1'b0), .en(data1_en), .we(data1_we), .addr(data1_addr),
+  jd_sram_256x48 u_data1 (.clk(clk), .scan_en(1'b0), .en(data1_en), .we(data1_we), .addr(data1_addr),
                           .wdata(data1_wdata), .wmask('1), .rdata(data1_rdata));
 
   // test data

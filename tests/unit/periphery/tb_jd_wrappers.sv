@@ -13,6 +13,7 @@ module tb_jd_wrappers;
 
   logic        rst_n_in = 1'b0;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n_out;
   logic [3:0]  sync_d = '0;
   logic [3:0]  sync_q;
@@ -21,13 +22,13 @@ module tb_jd_wrappers;
 
   always #3.65 clk = ~clk;
 
-  jd_sram_256x48 u_sram48 (.clk(clk), .test_mode(test_mode), .en(en), .we(we), .addr(addr), .wdata(wdata[47:0]),
+  jd_sram_256x48 u_sram48 (.clk(clk), .scan_en(scan_en), .en(en), .we(we), .addr(addr), .wdata(wdata[47:0]),
                            .wmask(wmask[47:0]), .rdata(rdata48));
-  jd_sram_256x64 u_sram64 (.clk(clk), .test_mode(test_mode), .en(en), .we(we), .addr(addr), .wdata(wdata),
+  jd_sram_256x64 u_sram64 (.clk(clk), .scan_en(scan_en), .en(en), .we(we), .addr(addr), .wdata(wdata),
                            .wmask(wmask), .rdata(rdata64));
   jd_reset_sync u_reset (.clk(clk), .rst_n_in(rst_n_in), .test_mode(test_mode), .rst_n_out(rst_n_out));
   jd_sync #(.WIDTH(4)) u_sync (.clk(clk), .rst_n(rst_n_out), .d(sync_d), .q(sync_q));
-  jd_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_mode(test_mode), .gclk(gclk));
+  jd_clock_gate u_gate (.clk(clk), .enable(gate_enable), .scan_en(scan_en), .gclk(gclk));
 
   int errors = 0;
   logic [63:0] model [256];
@@ -85,15 +86,15 @@ module tb_jd_wrappers;
   int gclk_edges = 0;
   always @(posedge gclk) gclk_edges++;
 
-  task automatic count_gated(input bit enable, input bit test, input int expected);
+  task automatic count_gated(input bit enable, input bit scan, input int expected);
     gate_enable <= enable;
-    test_mode <= test;
+    scan_en <= scan;
     @(posedge clk);
     #1 gclk_edges = 0;
     repeat (10) @(posedge clk);
     #1;
     if (gclk_edges != expected) begin
-      $error("gated clock: %0d edges with enable %b test %b, expected %0d", gclk_edges, enable, test, expected);
+      $error("gated clock: %0d edges with enable %b scan_en %b, expected %0d", gclk_edges, enable, scan, expected);
       errors++;
     end
   endtask
@@ -125,7 +126,7 @@ module tb_jd_wrappers;
     en <= 1'b0;
     repeat (3) @(negedge clk);
 
-    // a last read leaves the macros' outputs valid for the test mode checks below
+    // a last read leaves the macros' outputs valid for the scan_en checks below
     idle_checks = 0;
     en <= 1'b1;
     we <= 1'b0;
@@ -196,7 +197,7 @@ module tb_jd_wrappers;
     count_gated(1'b1, 1'b0, 10);
     count_gated(1'b0, 1'b1, 10);
     count_gated(1'b0, 1'b0, 0);
-    test_mode <= 1'b0;
+    scan_en <= 1'b0;
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -47,7 +47,7 @@ module tb_jd_solver;
   jd_clock_gate u_lanes_gate (
     .clk       (clk),
     .enable    (lanes_enable),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .gclk      (lanes_clk)
   );
 
@@ -56,7 +56,7 @@ module tb_jd_solver;
   ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
+    .scan_en      (1'b0),
     .cmd_start    (cmd_start),
     .cmd_op       (cmd_op),
     .cmd_pass     (cmd_pass),
