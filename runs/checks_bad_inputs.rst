@@ -593,3 +593,42 @@ Checks of release 2.1's ECO
        changed without a write, fault seen in no pattern) and the top-level
        testbench with fields in test mode stops at its watchdog; on the
        patched copy ``gate_capture +style=1 +settle=100 +lag=101`` fails
+
+Checks of release 3.0
+---------------------
+
+The spoiled inputs below were made in the build folder by scratch scripts
+that are not kept: a copy of the routed netlist of r36 with one line
+changed, and copies of the placed and routed databases of r36 in which
+``spare_0_dff_0`` had its clock pin taken off its tie net (its and the
+net's ``dont_touch`` cleared first). Each check passed on the unspoiled
+input of r36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check and bad input
+     - output
+   * - ``make scan-flush`` on the routed netlist with the D pin of
+       ``spare_0_dff_0`` on ``scan_en`` instead of its tie net
+     - ``of which 106 spares and 1 others that reach no scan input``,
+       ``reaches no scan input: spare_0_dff_0``, ``scan flush: 1
+       flip-flops reach no scan input, so the run fails``; exit status 2
+       from make. On r36's netlist: 107 spares named one by one, ``scan
+       flush: 8 passed, 0 failed``
+   * - the placement stage's timed check (``flow/timed.tcl``) on the placed
+       database with the spare's clock left open
+     - ``timed: 106 spare flip-flops unclocked, as tied`` and ``place: 1
+       untimed endpoints or constraint faults, such as
+       spare_0_dff_0/CLK``
+   * - ``scripts/check_scan.tcl`` on the routed database with the spare's
+       clock left open
+     - ``FAILED spare_0_dff_0 has clocks none``, ``FAILED flip-flops without
+       a scan input: 1``, ``FAILED flip-flops on no chain: 1``, ``FAIL
+       check_scan: 3 failed``
+   * - ``scripts/scan_en_report.tcl`` (``make scan-en-report``) on release
+       2.0's routed database and parasitics, whose gates take their test
+       pin from ``test_mode``
+     - ``FAIL scan_en report: 0 of 234 test pins reached from scan_en``,
+       exit status 1

@@ -33,6 +33,7 @@ INVERTER = re.compile(r"sg13g2_inv_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+$")
 
 FLIP_FLOP = re.compile(r"sg13g2_s?df\w*$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
 
 class TraceError(Exception):
@@ -494,6 +495,26 @@ def drop_cells(netlist, dropped, path):
     path.write_text("".join(pieces))
 
 
+# a spare flip-flop: named as the layout names spares, with every input on a
+# tie cell or a constant, so that it holds no state that a chain should see
+def spare_flop(tracer, flop):
+    if not flop.name.lstrip("\\").startswith("spare_"):
+        return False
+    for pin, bits in flop.pins.items():
+        if pin in ("Q", "Q_N"):
+            continue
+        for bit in bits:
+            try:
+                driver, _ = tracer.source(bit)
+            except TraceError:
+                return False
+            if driver[0] == "constant":
+                continue
+            if driver[0] != "cell" or not TIE.match(driver[1].master):
+                return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of every chain of a gate-level netlist")
     parser.add_argument("netlist")
@@ -547,14 +568,19 @@ def main():
     registers = [instance for instance in netlist.instances if FLIP_FLOP.match(instance.master)]
     unchained = [instance for instance in registers if instance.name not in claimed]
     orphans = []
+    spares = []
     for flop in unchained:
         index = tracer.branch_of(flop, claimed)
-        if index is None:
+        if index is None and spare_flop(tracer, flop):
+            spares.append(flop.name)
+        elif index is None:
             orphans.append(flop.name)
         elif index not in problems:
             problems[index] = f"{flop.name} hangs off the chain"
     print(f"flip-flops: {len(registers)}, on chains: {len(registers) - len(unchained)}, "
-          f"on no chain: {len(unchained)}, of which {len(orphans)} reach no scan input")
+          f"on no chain: {len(unchained)}, of which {len(spares)} spares and {len(orphans)} others that reach no scan input")
+    for name in spares:
+        print(f"  spare, every input tied, on no chain: {name}")
     for name in orphans[:10]:
         print(f"  reaches no scan input: {name}")
 
