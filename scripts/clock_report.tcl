@@ -23,6 +23,8 @@ proc arrival {iterm} {
 }
 
 proc branch_row {clock branch parent sinks} {
+    # an antenna diode on a clock net is no sink
+    set sinks [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $iterm}}]
     set times [lmap iterm $sinks {arrival $iterm}]
     if {![llength $times]} {
         return [format "%s\t%s\t%s\t0\t-\t-\t-\t-" $clock $branch $parent]
