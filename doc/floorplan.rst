@@ -196,8 +196,8 @@ block. Sink clusters hold at most 8 loads, because the kit's fanout limit of
 8 binds clock nets too.
 
 The 234 clock gates of the specification (section "Clock gating") stay in
-the tree with ``test_mode`` on their test enable. Release 2.1's ECO puts
-that pin on ``scan_en`` in the routed layout (integration notes, "Scan"). The lane gates are
+the tree with ``scan_en`` on their test pin (from release 3.0 in the RTL;
+release 2.1 rewired it by a metal ECO). The lane gates are
 cascaded behind the lane array's unit gate. The tree builder buffers each
 gated net as a branch of its own and balances it against the ungated
 registers and the trunk, so no delay is added by hand. The table gives the
@@ -386,9 +386,145 @@ Both ends of every chain therefore lie near the west edge, where the scan
 ports are. A chain never ends on the first stage of a synchronizer: such a
 flip-flop is moved ahead of the last one. ``scan_out`` is tied low in the
 RTL, and the tie is replaced by the last flip-flop of each chain.
-``scan_en`` gets a buffer tree of ``sg13g2_buf_4`` with at most eight loads
-on each net, built by clusters of nearby loads. The design is then placed
-again with the chains in.
+The design is then placed again with the chains in. ``scan_en`` gets its
+network after placement, in a stage of its own (section "Scan enable");
+until then it is one net, and the buffers that repairs put on it are taken
+out by that stage.
+
+Scan enable
+-----------
+
+``scan_en`` enters on the west edge and reaches every scan flip-flop's
+enable and every clock gate's test pin: 14,072 and 234 pins in release 3.0
+(run r36). In ``shift`` it is timed against both clocks with the budget of
+8.0 ns after the clock edge at 50 MHz, which leaves about 11.5 ns for the
+network after the uncertainty and the flip-flops' setup. Its hold is
+checked from the same edge with no delay outside the block, so the nearest
+pin needs some delay inside, while the fastest clock branch arrives up to
+0.1 ns before the mean (section "Clock trees").
+
+The loads lie all along the die's long axis: the west end holds the
+register block and the input and output logic, the middle the solver's
+control, and the east half the lanes under the SRAM rows. Counted in
+columns of 360 um, as placed in r36, they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column (from the west)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - loads
+     - 337
+     - 1,023
+     - 1,543
+     - 1,364
+     - 1,194
+     - 907
+     - 577
+     - 1,412
+     - 1,631
+     - 1,636
+     - 1,559
+     - 1,123
+
+No column has a few loads far from the rest, so a balanced H-tree would
+buy nothing: ``scan_en`` is data and only its latest and earliest arrivals
+count. The network is therefore a spine along the long axis, at the mean
+height of the loads, with a branch for each column:
+
+- one ``sg13g2_buf_16`` repeater on the spine at the middle of each column,
+  twelve in all, each driving the next and the column's root;
+- a root ``sg13g2_buf_8`` beside it, driving at most eight nodes;
+- below the root, levels of ``sg13g2_buf_4``, each at the centroid of at
+  most eight nodes of the level below, grouped in strips across the column
+  and then up it. The kit's fanout limit of 8 sets the group size, so a
+  column of 513 to 4,096 loads takes four levels, the root among them, and
+  the west column three.
+
+From the kit's slow tables at these loads a spine stage (360 um of wire and
+two inputs) costs about 0.15 ns and a tree level about 0.2 ns, so the
+farthest pin was expected at about 12 x 0.15 + 4 x 0.2 = 2.6 ns from the
+pin, and the nearest, in the west column, at about 0.75 ns. The wire from
+the pin to the first repeater, driven by the port's ``sg13g2_buf_4``
+driver, and the longer nets of the sparse columns make up the rest of the
+measured figures below.
+
+``flow/scan_en.tcl`` builds it after placement (``make scan-en``). It finds
+the loads by following ``scan_en`` from its port through any buffers and
+inverters, removes those, stops on any load that is neither a scan enable
+nor a test pin or that sees ``scan_en`` inverted, builds the spine and the
+trees, legalizes them and marks the network ``dont_touch``, so later
+repairs keep it as built. It writes the loads and levels of each column.
+
+On the extracted layout of r36 (``make scan-en-report``,
+``scripts/scan_en_report.tcl``) the network has 2,083 buffers (12 spine,
+12 root and 2,059 tree buffers) on 2,084 nets, none with more than eight
+loads. The delay from the pin at the slow corner is 0.694 to 3.124 ns to a
+scan enable and 0.805 to 3.122 ns to a test pin, the farthest being those
+of lane 3's register file; the slowest slew is 0.418 ns and the largest
+net 0.257 pF, both on a level of the sparsest column. In ``shift`` the
+worst setup slack from ``scan_en`` is 6.642 ns at the slow corner, at the
+test pin of the lane array's gate, whose clock pin is reached 1.8 ns before
+the registers, and the worst hold slack 0.135 ns at the fast corner. In
+release 2.1 ``scan_en`` reached the gates through the former ``test_mode``
+buffer chains in up to 15.517 ns, with slews up to 2.103 ns (r33).
+
+Spare cells
+-----------
+
+Spare cells stand in groups for metal-only fixes. A group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, an
+``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an
+``sg13g2_buf_2``, a resettable flip-flop ``sg13g2_dfrbp_1`` and the
+``sg13g2_tiehi`` and ``sg13g2_tielo`` that hold their inputs: 13 cells,
+enough for a changed condition, a select or a one-bit register. Every input
+is held low by the group's ``tielo``, but the flip-flop's ``RESET_B``,
+which its ``tiehi`` holds high; the flip-flop's clock is tied low, so it is
+no sink of any tree. Outputs are open. Instances are named
+``spare_<group>_<role>`` (``nand2_0``, ``dff_0``, ``tielo`` and so on) and
+the tie nets ``spare_<group>_lo`` and ``_hi``.
+
+``flow/spares.tcl`` places them in the floorplan step, after the lane
+columns and before the first global placement, fixed and ``dont_touch``.
+Grid points are laid over the core at a pitch of 160 x 126 um over the
+lane array (the box of its fixed registers) and over the solver's control
+(x 480 to 1,960 um, y 10 to 580 um, where the sequencer, the pivot and the
+queues were placed in releases 2.0 and 2.1), where functional fixes are
+likeliest, and at 300 x 280 um elsewhere. No group goes over an SRAM or its
+halo. Each cell, the widest first, takes the free sites nearest its grid
+point in the rows within 40 rows, found by query of the rows, the fixed
+cells and the blockages; the twelve free sites beside each lane column are
+kept for its multiplexers. In r36 this gave 107 groups, 85 dense and 22
+sparse, 1,391 cells, with the cells of a group 22 um from its grid point
+on average and 78 um at most. ``runs/r36_spares.tsv``, which the script
+writes, lists every group with its region and grid point.
+
+In the first layout of release 3.0 (r35) the groups could take the free
+sites beside the lane columns, 340 spare cells did, and the lanes' logic
+drew 0.39 mW more than in release 2.0; kept out of those sites (r36), the
+block draws 63.26 mW on the sustained workload.
+
+A later metal-only fix uses a group by cutting the spare's inputs from the
+tie nets, wiring them and its output into the changed logic, and routing
+those nets with the rest held, as release 2.1's ECO did. Its sign-off
+configuration freezes the base layers and placement as release 2.1's did
+(``[frozen]`` with ``keep = ["base_layers", "placement", ...]`` and the
+routing layers that it must not change), with ``except`` naming the
+group's instances that change connection (for example
+``["spare_12_nand2_0", "spare_12_tielo"]``) and a reason. A spare
+flip-flop's clock pin must join a leaf net of the clock tree and be timed
+for hold like any register.
 
 Routing layers
 --------------
@@ -415,9 +551,11 @@ Checks
        TopMetal1 only; routing layers up to TopMetal1; no supply shape above
        TopMetal1
    * - ``check_scan.tcl``
-     - every flip-flop a scan flip-flop on exactly one chain; each chain
-       from ``scan_in`` to ``scan_out`` in one clock domain, not ending on
-       a first synchronizer stage; every scan enable from ``scan_en``
+     - every flip-flop a scan flip-flop on exactly one chain, but spare
+       flip-flops (named ``spare_*`` with the clock on a ``tielo``), which
+       it lists by name; each chain from ``scan_in`` to ``scan_out`` in one
+       clock domain, not ending on a first synchronizer stage; every scan
+       enable from ``scan_en``
    * - ``check_slices.tcl``
      - every pattern of the slice table matches; every lane register in its
        column and each column in bit order; the same columns and registers
