@@ -383,7 +383,12 @@ fields are processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0
 inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within
 one clock domain.
 
+``scan_en`` has the same budget as the other scan inputs in shift, against
+either clock, and is timed to every flip-flop and clock gate (integration
+notes, "Scan").
+
 Release 2.0 drives the test pins of the clock gates from ``test_mode``, which
 holds every gate open in capture too. In release 2.0 fields are not processed
 exactly while ``test_mode`` is 1, because the response builder's tap
-register then shifts in every cycle.
+register then shifts in every cycle. Releases 2.1 and 3.0 have the test pins
+on ``scan_en``.

@@ -1470,17 +1470,17 @@ any other. In capture each gate follows its enable. A bank whose enable is
 low keeps its value, and the enable decodes (about 300 gates and the enable
 pins of the 234 clock gates) can be tested by scan patterns like the rest of
 the logic. ``scan_en`` reaches the test pins of all 234 gates through its
-buffer tree, and a latch takes its test pin until the rising edge of its
-clock. ``scan_en`` must therefore settle at every gate before the capture
-edge (integration notes, "Scan").
+network (floorplan document, "Scan enable"), and a latch takes its test pin
+until the rising edge of its clock. ``scan_en`` must therefore settle at
+every gate before the capture edge; the ``shift`` mode times it there, as
+at every scan enable (integration notes, "Scan").
 
-Release 2.1 is a metal-only ECO of release 2.0's routed layout, and no cell
-is added, removed, resized or moved. The buffers that led ``test_mode`` to the
-gates take ``scan_en`` instead, and the two reset synchronizers keep
-``test_mode`` (integration notes, "Scan"). Release 2.0's layout,
-which ``make signoff`` rebuilds, keeps ``test_mode`` on the test pins. Its
-gates stay open in capture too, so every gated bank loads on each capture
-edge and the enable decodes can't be tested by scan patterns.
+From release 3.0 the RTL puts ``scan_en`` on every gate's test pin, and the
+two reset synchronizers keep ``test_mode``. Release 2.1 made the same
+change as a metal-only ECO of release 2.0's routed layout. Release 2.0
+kept ``test_mode`` on the test pins, so its gates stayed open in capture
+too, every gated bank loaded on each capture edge and the enable decodes
+could not be tested by scan patterns.
 
 The gates' latches hold no state that outlives a cycle, and they take no
 reset. During a reset of the core domain the control pipeline and the output
