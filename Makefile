@@ -426,13 +426,21 @@ BANK_TABLES ?= $(BANK_DIR)/bank_loads.rst
 bank-loads:
 	SIM_BANKS='$(SIM_BANKS)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/bank_loads.py --build $(BANK_DIR) --out $(BANK_TABLES)
 
-picture: runs/placed.png runs/routed.png
+picture: runs/placed.png runs/routed.png runs/scan_en_spares.png
 
 # the routed design with its Metal2 and Metal3 wiring, without the supply grid
 runs/routed.png: $(ECO_DIR)/eco.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/$(TOP).def PICTURE=$@ HIDE="Metal1 Metal4 Metal5 TopMetal1 TopMetal2" \
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture_routed.log; exit 1; }
+
+# the scan_en network (spine and column roots, then the column trees) and the
+# spare groups over the cells; the picture takes a full path
+runs/scan_en_spares.png: $(ECO_DIR)/eco.odb flow/picture_scan_en.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/$(TOP).def PICTURE=$(abspath $@) \
+	    openroad -gui flow/picture_scan_en.tcl > $(BUILD)/picture_scan_en.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture_scan_en.log; exit 1; }
+	test -f $@
 
 runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \
