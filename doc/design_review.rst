@@ -266,14 +266,14 @@ and ``tests/review/run.sh`` that runs them are named below. A run named
 which holds each gate open in turn against the top-level testbench.
 
 Release 2.1 moves every gate's test pin from ``test_mode`` to ``scan_en``
-(R31). The ECO was worked through on its patched copy of the sources for
+(R31). Its ECO was worked through on a patched copy of the sources for
 shift, capture, a fall of ``scan_en`` with the clocks stopped, functional
-mode and a reset of either domain alone in test mode (R33 to R35).
-``make review`` (or ``make eco2-review``) runs the review benches on the
-patched copy, the sources of the release handed over, with every test pin
-expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
-``rtl/``, release 2.0's sources, with every test pin expected on
-``test_mode``.
+mode and a reset of either domain alone in test mode (R33 to R35). Those
+runs were made at release 2.1's commit, where ``make eco2-review`` ran the
+review benches on the patched copy and ``make review-rtl`` on release 2.0's
+sources. Release 3.0 carries the change in ``rtl/``, and ``make review``
+runs ``tests/review/run.sh`` on ``rtl/`` with every test pin expected on
+``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -349,20 +349,23 @@ expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
      - minor
      - release 2.1 drives every gate's test pin from ``scan_en``, so the
        gates are open while the chains shift and follow their enables in
-       capture. The ECO is the patch ``eco/scan_en_gates.patch``, which
-       ``make eco2-src`` applies to a copy of ``rtl/`` and ``tb/``. The
-       sources of release 2.0 keep the test pins on ``test_mode``, which in
-       release 2.1 keeps only the reset synchronizer bypass (R34)
+       capture. In release 2.1 the change was the patch
+       ``eco/scan_en_gates.patch``, which ``make eco2-src`` applied to a copy
+       of ``rtl/`` and ``tb/`` at release 2.1's commit. Release 3.0 has it in
+       ``rtl/``, where ``test_mode`` keeps only the reset synchronizer
+       bypass (R34)
      - ``tb_gate_capture +style=1`` takes the test pins of lane 0's
-       register-file gates from the block. On release 2.0's sources it
-       fails, a listed miss of ``make review-rtl``, with 642 entries changed
-       without a write in 200 patterns and the fault seen in none. On the
-       copy it passes (``make eco2-review``), with the fault seen in 32 of
-       200 patterns. ``tb_test_mode_gates +pin=scan_en`` on the copy finds the
-       234 test pins on ``scan_en``, every gate open in shift and following
-       its enable in capture. On the ECO's routed netlist, ``make
-       gate-capture`` sees all 234 gates hold with their enable low after
-       scan loads (run r34); on release 2.0's it sees none
+       register-file gates from the block. At release 2.1's commit it
+       failed on release 2.0's sources (``make review-rtl``, a listed miss),
+       with 642 entries changed without a write in 200 patterns and the
+       fault seen in none, and passed on the copy (``make eco2-review``),
+       with the fault seen in 32 of 200 patterns. On ``rtl/`` of release
+       3.0 it passes in ``make review`` with the fault seen in 32 of 200
+       patterns, and ``tb_test_mode_gates +pin=scan_en`` finds the 234 test
+       pins on ``scan_en``, every gate open in shift and following its
+       enable in capture. On the ECO's routed netlist, ``make gate-capture``
+       saw all 234 gates hold with their enable low after scan loads (run
+       r34), and on release 2.0's none
    * - R32
      - the plan's gate table accounts for 226 gates, while the RTL has 234:
        the seven gates of the field controller's banks (field parameters,
@@ -384,20 +387,26 @@ expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
        back the first unload edge. With ``scan_en`` at the gates 1 ns after
        the capture edge, 642 entries changed without a write and 36 writes
        were missed in 200 patterns, and the control bits came out shifted
-       in 86. Neither timing mode checks this, because both hold
-       ``scan_en`` constant, and the gates' clock pins sit at the roots of
-       their branches, ahead of the flip-flops
+       in 86. Neither timing mode of release 2.1 checks this, because both
+       hold ``scan_en`` constant, and the gates' clock pins sit at the roots
+       of their branches, ahead of the flip-flops
      - moderate
-     - open. The integration notes ("Scan") require ``scan_en`` to settle
-       at every clock gate before the next rising edge, on its fall before
-       capture and on its rise before unload, and give the delay from the
-       pin to the farthest test pin on the extracted ECO layout, 15.517 ns
-       at the slow corner (``make eco2-scan-en``, run r33). A timed check
-       of ``scan_en`` against the gates' clock pins with the shift clocks
-       would close it, and was not written
-     - ``tb_gate_capture +style=1 +settle=100`` (clocks stopped low for
-       100 ns) passes with ``+lag=99`` and fails with ``+lag=101``, the
-       delay of ``scan_en`` at the gates (``make eco2-review``)
+     - the timed ``scan_en`` of shift mode (release 3.0). The ``shift``
+       constraints no longer hold ``scan_en`` and give it the shift budget
+       of 8.0 ns against both clocks, and the cell's setup on SCE against
+       the rising clock edge is the latch's condition, so a late
+       ``scan_en`` is a setup miss at the test pin, on its fall before
+       capture and on its rise before unload alike (R36). Release 2.1 left
+       this open, with the integration notes ("Scan") requiring the settle
+       and giving 15.517 ns from the pin to the farthest test pin
+       (``make eco2-scan-en`` at release 2.1's commit, run r33)
+     - the ``scan_en`` report of r36 (``make scan-en-report``): 0.805 ns
+       to 3.122 ns from the pin to the test pins at the slow corner, worst
+       setup slack from ``scan_en`` 6.642 ns at a test pin; the sign-off
+       slack check of r38, the record run. ``tb_gate_capture +style=1
+       +settle=100`` (clocks stopped low for 100 ns) passes with ``+lag=99``
+       and fails with ``+lag=101`` in ``make review`` on ``rtl/``, as it
+       did at release 2.1's commit (``make eco2-review``)
    * - R34
      - ``test_mode`` keeps two loads, the reset synchronizer bypass of each
        domain. In capture it passes each reset from its pin straight to the
@@ -416,7 +425,8 @@ expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
        paths to one core period without a hold check
      - ``bench test_mode +fields=1`` on the copy: 5 fields and 330 symbols
        exact across a control reset alone and a core reset alone during a
-       field (``make eco2-review``). With ``tb_test_mode_gates
+       field (``make eco2-review`` at release 2.1's commit; on ``rtl/`` of
+       release 3.0 see R37). With ``tb_test_mode_gates
        +pin=scan_en``, no gate opens in the 100 cycles after a core or a
        control reset alone in capture, counted now from the first edge
        after the release (the bench counted from the second before)
@@ -437,7 +447,240 @@ expected on ``scan_en``, and ``make review-rtl`` runs the same benches on
        processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0. The
        comments of the constraints and of the testbench stay those of
        release 2.0: the constraints are inputs of both layouts, so a change
-       would rebuild release 2.0's, and the testbench is the locked copy
+       would rebuild release 2.0's, and the testbench is the locked copy.
+       In release 3.0 the ``shift`` constraints describe the timed
+       ``scan_en``, and the testbench's comment on ``+fields`` still says
+       that fields come out wrong
      - ``bench test_mode +fields=1`` in ``run.sh``, expected to fail with
-       the test pins on ``test_mode`` (``make review-rtl``) and to pass with
-       them on ``scan_en`` (``make eco2-review``)
+       the test pins on ``test_mode`` and to pass with them on ``scan_en``.
+       The runs were made with ``make review-rtl`` and ``make eco2-review``
+       at release 2.1's commit; ``make review`` on ``rtl/`` of release 3.0
+       passes it (R37)
+
+Scan enable network and spare cells
+-----------------------------------
+
+Release 3.0 builds the ``scan_en`` network in a layout stage of its own,
+times ``scan_en`` in shift mode instead of holding it, and places 107 spare
+cell groups before global placement. Both were worked through on ``rtl/``
+and on the routed layout of run r36, from its netlist, DEF, extracted
+parasitics and ``scan_en`` report. The sign-off runs read were structure,
+electrical, slack, power and clocks on r35, the first layout of the
+release, and slack, power, sdc, constrained, exceptions, crossings, corners
+and parasitics on r36. The sign-off's equiv, rtl, gatesim, structure,
+electrical and placement checks had not run on r36, so the rows reason
+from their documentation there. Bench runs are those of ``make review`` on
+``rtl/``, and of its ``tb_gate_capture`` build with the plusargs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R36
+     - shift to capture and back through the farthest clock gate,
+       ``u_core.u_solver.g_lane[3].u_lane.g_entry[25].u_gate``, which
+       ``scan_en`` reaches through the twelve spine repeaters, the root of
+       column 11 and three tree levels, 3.122 ns after the pin at the slow
+       corner. The tester changes ``scan_en`` at most 8.0 ns after a clock
+       edge, and the gate's latch closes at the next rising edge. Found
+       sound: the path is timed, with 7.586 ns of setup slack at that test
+       pin, so ``scan_en`` may take up to 10.708 ns from the pin. The worst
+       test pin is that of ``u_core.u_lanes_gate``, with 6.642 ns, whose
+       clock arrives about 1.1 ns earlier. With the tester's timing
+       (``scan_en`` 12 ns ahead of the next rising edge, on its fall before
+       capture and on its rise before unload) the bench passes with lags
+       of 0, 3.124, 10.708 and 11.9 ns and fails with 12.1 ns, where 642
+       entries changed without a write, 36 writes were missed and the
+       control bits came out shifted in 86 of 200 patterns. The bench's
+       cell has no setup time and its clock no insertion delay, so it fails
+       only past 12 ns, 1.3 ns beyond the timed limit
+     - moderate, found sound
+     - none needed. The timed ``scan_en`` of shift mode closes R33
+     - ``scan_en`` report of r36 (``make scan-en-report``); sign-off slack
+       check on r36 (shift setup worst 6.009 ns, on a register path) and
+       on r38; ``tb_gate_capture +style=1 +settle=12`` with ``+lag=0``,
+       ``3.124``, ``10.708`` and ``11.9`` (pass) and ``+lag=12.1`` (fails)
+   * - R37
+     - a core reset alone and a control reset alone with ``test_mode`` at 1
+       on ``rtl/`` of release 3.0 (R34's case). ``test_mode`` has two
+       loads, the bypass multiplexers of the two reset synchronizers, and
+       every test pin is on ``scan_en``. Found sound, as in R34. The spare
+       flip-flops have ``RESET_B`` tied high and no clock, so neither reset
+       reaches them
+     - minor, found sound
+     - none needed. R34's rule for the tester stands
+     - ``bench test_mode +fields=1`` in ``make review``: 5 fields and 330
+       symbols exact, 53 register accesses. ``tb_test_mode_gates
+       +pin=scan_en``: of 234 gates none opens after a core or a control
+       reset alone, in capture or in functional mode
+   * - R38
+     - a spare flip-flop or gate as the sign-off checks see it. The
+       structure check (r35) has no finding, the spares' outputs carrying
+       no net. The electrical check (r35) gives a worst fanout of 8, so the
+       low tie nets with 21 loads each are not counted, tie outputs being
+       constant. To the slack, constrained and crossings checks (r36) a
+       clock pin held by a tie is neither a register clock pin without a
+       clock nor one that can switch, no register is "clocked in no mode",
+       and the tied ``D`` is no endpoint, so the 107 spare flip-flops pass
+       unseen. A functional flip-flop whose clock were tied by mistake
+       would pass these three the same way. The spares add leakage alone
+       to the power of r36 (63.264 mW). The placement check has not run on
+       r36, where the spares are placed FIRM and the ``scan_en`` stage's
+       placement check passed. Equiv and rtl have not run on r36. By their
+       documentation they compare the outputs and the matched registers'
+       next states, and the spare flip-flops drive nothing, so they lie in
+       no compared cone. Gatesim has not run on r36 either. There a spare
+       flip-flop starts random, is never clocked and drives nothing
+     - minor
+     - none needed for unused spares. A stuck clock on a functional
+       flip-flop is left to the equivalence proof, the gate-level
+       simulation and the project's checks of R39
+     - sign-off runs on r35 (structure, electrical) and r36 (slack, power,
+       constrained, crossings); the project's equivalence proof on r36's
+       routed netlist (``make equivalence-given``): equivalent, 2,497
+       compare points proved and none one-sided, 41 s
+   * - R39
+     - a spare flip-flop as the project's checks see it. ``flow/timed.tcl``
+       and ``scripts/check_scan.tcl`` take a flip-flop as a spare only if
+       it is named ``spare_`` and its clock comes from a tie cell, and
+       leave out 107 on r36. ``scripts/gate_capture.py`` takes spares by
+       name and fails a spare whose input is not tied or whose output is
+       read; it passed on r36 with 107 spare flip-flops and 1,391 spare
+       cells. ``scripts/scan_flush.py`` does not know spares: it counts
+       the 107 as flip-flops that reach no scan input and fails, so ``make
+       scan-flush`` and with it ``make signoff`` fail on release 3.0's
+       layout. Its last line still reads "8 passed, 0 failed" while it
+       exits with 1
+     - moderate
+     - fixed in release 3.0: the scan flush leaves out a flip-flop named
+       ``spare_`` whose every input comes from a tie cell or a constant,
+       names each, and still fails on any other flip-flop off the chains.
+       Its last line counts the chains only, and the run's verdict is its
+       exit status
+     - ``make scan-flush`` on r36's routed netlist, before the fix: 8
+       chains flushed without a mismatch, then "107 flip-flops reach no
+       scan input, so the run fails", exit 1, 14 s; after it: 107 spares
+       named, 8 of 8 chains, exit 0, and on a copy with a spare's ``D`` on
+       ``scan_en``: "1 flip-flops reach no scan input", exit 2 from make
+       (record "Checks on bad inputs", release 3.0); the scan flush of
+       ``make signoff`` in r38
+   * - R40
+     - a later metal-only ECO that uses a spare group. The sign-off's
+       ``[frozen]`` table must start from the released DEF and keep
+       ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order`` and
+       ``outline``, with ``layers`` naming every layer that the ECO leaves
+       as drawn. ``logic``, and ``clock_tree`` if a flip-flop is used, need
+       ``except`` with the used group's instance names (``spare_0_*``) and a
+       reason. Release 2.1's ECO (its ``flow/eco_route.tcl`` and
+       ``scripts/eco_def.py``) moves pins between existing nets, trims a net
+       that loses a pin from that pin up to Metal3, strips every net that
+       gains one, and routes those on Metal1 to Metal3 with every other net
+       held as special wires. It cannot make a new net, so a spare's output
+       needs one added first. A dry run on a copy of r36 moved
+       ``spare_0_dff_0``'s ``D`` and ``CLK`` off the low tie net, onto the
+       ``Q`` net of ``u_core.u_solver.g_lane[3].u_lane.result_i[13]`` and
+       onto that register's leaf clock net 18.7 um away. The router left no
+       violation and no antenna, the tie net kept its Metal4 wire, and the
+       slack of the two modes stayed that of r36. The new register has
+       0.218 ns of hold slack and 6.040 ns of setup slack, and the joined
+       net's wire grew from 0.0467 pF to 0.0580 pF, taking its worst path
+       from 1.195 ns to 1.091 ns. The traps seen: the joined data net had
+       14 wiring statements on Metal4 and 9 on Metal5, which the reroute
+       removed, so a table that keeps the layers from Via3 up would fail
+       there. The nearest clock net was a gated branch
+       (``u_result_gate``), and a flip-flop must take the branch of its own
+       enable. The scan check
+       fails the used spare (no scan input, on no chain), and so does the
+       capture test (its ``D`` and ``CLK`` not tied). Besides, 560 of r36's
+       4,243 clock nets already carry the eight loads of the fanout limit,
+       and the only delay a group offers for hold is one ``sg13g2_buf_2``.
+       A register with a reset needs its ``RESET_B`` moved to the domain's
+       reset net, and the used spares and tie nets must leave dont_touch.
+       The
+       nearest spare flip-flop lies at a median of 93 um from a flip-flop
+       of r36, 204 um for 90 % of them and at most 418 um
+       (``u_symbol.wdata_q[37]``), and a group's cells lie up to 78.2 um
+       from its grid point
+     - minor
+     - open, for the plan of such an ECO: the used spares are named in
+       ``except`` and in the scan, capture and flush checks, a flip-flop
+       joins the clock branch of its enable below the fanout limit and with
+       hold met, ``layers`` leaves out every layer of a stripped net, and
+       the ECO scripts of release 2.1 gain new nets
+     - dry run on a copy of r36, with release 2.1's ECO scripts from commit
+       ``9361d86``, the flow's extraction and timing, the scan check and the
+       capture test; the sign-off's frozen check was not run, as two other
+       sign-off runs were in progress. Tie nets, clock net loads and
+       distances counted from r36's DEF
+   * - R41
+     - ``scan_en`` hold at the nearest scan enables, and the network kept
+       as built. The tester may change ``scan_en`` at the clock edge
+       (minimum input delay 0), and the worst hold slack is 0.135 ns at
+       the fast corner, at ``u_core.u_decision.compare_step[2]``. The
+       network is dont_touch, so no later hold repair can add delay there.
+       The 2,083 buffers of the stage are the 2,083 that r36's report
+       finds, so no later step added or removed one. The 177 scan enables
+       of ``ctrl_clk`` hang on the same tree and are timed against
+       ``ctrl_clk`` as well. At every scan enable the hold false paths
+       between the two clocks cut only the check against the other clock.
+       Found sound on r36
+     - minor, found sound
+     - none needed. A layout whose hold at a scan enable goes negative
+       must be fixed in the ``scan_en`` stage itself
+     - ``scan_en`` report of r36; input delays of ``scan_en`` against both
+       clocks in the sign-off's timing of r36 (shift, slow corner)
+   * - R42
+     - slew and load of the tree. The slowest slew is 0.418 ns at the slow
+       corner, at ``scan_en_c6_l2_0_out`` (eight loads, 0.2574 pF, level 2
+       of column 6), far inside the kit's limits for ``sg13g2_buf_4``
+       (2.5074 ns, 1.2 pF). The ``scan_en`` report fails on more than eight
+       loads and on negative slack but has no slew or capacitance limit of
+       its own, and the sign-off electrical check ran on r35, whose tree
+       had 2,079 buffers against r36's 2,083. Found sound on r36 by the
+       layout's own count of slew and capacitance misses
+     - minor, found sound
+     - none needed; the sign-off's electrical check runs on the record
+       layout in r38
+     - ``scan_en`` report of r36; timing report of r36's last layout stage
+       (no slew miss, and capacitance misses only at the 384 listed SRAM
+       pins)
+   * - R43
+     - every spare group's ``sg13g2_tielo`` holds 21 input pins (all those
+       of the gates, the multiplexer, the buffer and the flip-flop's
+       ``D`` and ``CLK``) and its ``sg13g2_tiehi`` one (``RESET_B``). The
+       low tie wires span a median of 23 um and up to 207 um
+       (``spare_9_lo``). The layout tool warned that 107 ties hold too many
+       pins or too much wire and left them, being dont_touch. A glitch on a
+       long tie net could clock a spare flip-flop, whose outputs are open,
+       so no function changes
+     - minor
+     - none needed for unused spares; an ECO meets the long tie nets as
+       R40 states
+     - tie nets counted from r36's DEF; logs of r36's placement, clock
+       tree and routing stages (the warnings); sign-off electrical check
+       on r35 (fanout worst 8)
+   * - R44
+     - release 3.0's documents still describe release 2.1's ``scan_en``.
+       The integration notes ("Scan" and the list of what the port check
+       leaves out) say that both modes hold ``scan_en`` by case analysis,
+       that the path to the gates is timed in neither, and give 15.517 ns
+       of r33. The floorplan document has no sections "Scan enable" and
+       "Spare cells", which the comments of the two new stages cite, and
+       its "Scan" section describes release 2.0's tree. The specification
+       ("Clock gating") says that ``make signoff`` rebuilds release 2.0's
+       layout with the test pins on ``test_mode``
+     - minor
+     - fixed in release 3.0: the floorplan document has the sections
+       "Scan enable" and "Spare cells" and its "Scan" section names the
+       stage; the integration notes ("Scan", "Spare cells") give the timed
+       requirement and the figures of r36, whose layout r38 rebuilt byte
+       for byte; the specification and the interface document describe the
+       test pins on ``scan_en`` in the RTL and ``scan_en`` timed in shift
+     - read against ``flow/scan_en.tcl``, ``flow/spares.tcl`` and the
+       ``shift`` constraints, before and after the documents were
+       changed
