@@ -14,8 +14,9 @@ views made of its layout, unless they name another run. Release 1.1 (run
 r24) has the same layout, and its views gave the same figures. Release 2.0
 has a new layout; its power and clock figures are those of runs r29 and r30
 and of the views of r30, as the tables name. Release 2.1 is a metal-only ECO
-of release 2.0's layout. The delay of ``scan_en`` to the clock gates (section
-Scan) is the only figure given here for release 2.1 itself.
+of release 2.0's layout. Release 3.0 is a new layout from the RTL at the
+same outline, pins and pin order; its figures are those of runs r36 to r39
+where a table or a sentence names them.
 
 Outline and pins
 ----------------
@@ -361,44 +362,108 @@ chain lie near the west edge.
      - 145
      - 177
 
-In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
-at 50 MHz from the tester. For capture ``scan_en`` falls to 0 and
-``test_mode`` stays at 1. In ``func`` both must be held at 0. ``scan_en``
-selects the scan input of every flip-flop and drives the test pin of each of
-the 234 clock gates, so every gate is open while the chains shift and follows
-its enable in capture. A bank whose enable is low then keeps its value, so
-scan patterns can test the enable logic of the gates. ``test_mode`` only
-bypasses the reset synchronizers, and the top must treat it as a static pin.
-Fields are processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0
-(see the interface document). Release 2.1 keeps the chains of release 2.0.
+In ``shift`` both clocks run at 50 MHz from the tester, ``test_mode`` is
+held at 1 and ``scan_en`` is 1 while the chains shift. For capture
+``scan_en`` falls to 0 and ``test_mode`` stays at 1. In ``func`` both must
+be held at 0. ``scan_en`` selects the scan input of every flip-flop and
+drives the test pin of each of the 234 clock gates, so every gate is open
+while the chains shift and follows its enable in capture. A bank whose
+enable is low then keeps its value, so scan patterns can test the enable
+logic of the gates. ``test_mode`` only bypasses the reset synchronizers,
+and the top must treat it as a static pin. Fields are processed exactly
+with ``test_mode`` at 1 and ``scan_en`` at 0 (see the interface document).
+Spare flip-flops (section "Spare cells") are on no chain.
 
-``scan_en`` drives a buffer tree inside the block, 2,297 nets with at most
-eight loads a net in release 2.0. Nearly every net of it is at that limit,
-so release 2.1 adds no load to most of them. Instead the ECO moves the inputs
-of the two buffers that led ``test_mode`` to all but two of the gates onto
-``scan_en`` nets, and one gate's test pin. The 61 nets below those buffers
-(the former ``test_mode`` buffer chains along the lanes) now carry
-``scan_en``, and the tree has 2,358 nets, none with more than eight loads.
-Both modes hold ``scan_en`` by case analysis, so the Liberty models have no
-arc for it and the path from it to the gates is timed in neither mode.
+``scan_en`` is not a static pin. Each gate's latch takes its test pin while
+``clk`` is low and closes at the rising edge, so a change of ``scan_en``
+must have settled at every gate's test pin, latch setup included, before
+the capture edge reaches that gate, and again before the first shift edge
+after capture. From release 3.0 the ``shift`` constraints time ``scan_en``
+as an input with the shift budget against both clocks: it must settle at
+the block's pin within 8.0 ns after a rising edge of ``clk`` or
+``ctrl_clk`` as the block's mean register arrival sees it, and hold until
+that edge, at 50 MHz; the block then meets setup and hold at every scan
+enable and every test pin, at every corner. Both transitions are timed
+alike, so a fall for capture and a rise for unload each take one tester
+cycle. The ``shift`` Liberty models carry ``scan_en``'s setup and hold arcs
+against both clocks.
 
-``scan_en`` is not a static pin for the clock gates. Each gate's latch takes
-its test pin while ``clk`` is low and closes at the rising edge, so a change
-of ``scan_en`` must have settled at every gate's test pin, latch setup
-included, before the capture edge of ``clk`` reaches that gate. The same
-holds for the first shift edge after capture, which a bank whose enable is
-low would otherwise miss. On the extracted layout of release 2.1 the delay
-from the ``scan_en`` pin to the farthest gate test pin is 15.517 ns at the
-slow corner, on the flow's extraction (run r33). The requirement is met if
-``scan_en`` settles at the block's pin ahead of the edge at the block's
-``clk`` pin by this delay and the latch setup time, because the edge reaches
-the gates later than the pin. At the tester's 50 MHz, a change of
-``scan_en`` launched at one edge therefore meets the next. Most of the delay
-lies in the former ``test_mode`` buffer chains, which lead ``scan_en`` to
-232 of the gates.
+Inside the block ``scan_en`` drives a network built for it: a spine of
+twelve repeaters along the long axis from the pin and a tree under each
+(floorplan document, "Scan enable"). On release 3.0's layout (run r36,
+which r38 rebuilt byte for byte):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - release 3.0 (r36)
+   * - buffers, nets, most loads on a net
+     - 2,083, 2,084, 8
+   * - delay from the pin to a scan enable, slow corner
+     - 0.694 to 3.124 ns
+   * - delay from the pin to a clock gate's test pin, slow corner
+     - 0.805 to 3.122 ns
+   * - slowest slew, largest net
+     - 0.418 ns, 0.257 pF
+   * - worst setup slack from ``scan_en`` in ``shift``
+     - 6.642 ns (slow corner), at the lane array gate's test pin
+   * - worst hold slack from ``scan_en`` in ``shift``
+     - 0.135 ns (fast corner)
+
+In release 2.1 ``scan_en`` reached the gates through the former
+``test_mode`` buffer chains in up to 15.517 ns with slews up to 2.103 ns,
+and neither mode timed it (r33); the tester had to keep it a whole cycle
+ahead of the edge.
 
 ``make scan-flush`` shifts a pattern through every chain of a netlist
 (``NETLIST``, by default the routed one).
+
+Spare cells
+-----------
+
+From release 3.0 the block holds 107 groups of spare cells for metal-only
+fixes, 1,391 cells in all (floorplan document, "Spare cells"). Each group
+has two NAND2, two NOR2, two inverters, an AOI21, a 2-to-1 multiplexer, an
+XOR2, a buffer, a resettable flip-flop (``sg13g2_dfrbp_1``) and a tie-high
+and a tie-low cell. Inputs are tied (the flip-flop's clock and data low,
+its reset high), outputs are open, and every spare cell is fixed and
+``dont_touch``. Instances are ``spare_<n>_<role>``; ``runs/r36_spares.tsv``
+gives each group's region and grid point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - region
+     - groups
+     - pitch
+   * - lane array and the solver's control (x 480 to 1,960 um, y 10 to
+       580 um)
+     - 85
+     - 160 x 126 um
+   * - the rest of the standard-cell area
+     - 22
+     - 300 x 280 um
+
+The spares are leakage only: their clocks and inputs are tied, so the
+workload does not switch them. The sign-off's structure and timing checks
+pass with them and name none; the layout's own checks (the timed check of
+the placement step, the scan check and the scan flush) list each spare
+flip-flop by name as on no chain with its clock tied.
+
+A later metal-only fix uses a group by cutting the inputs it needs from the
+tie nets, wiring them and the spare's output into the changed logic, and
+routing those nets with the others held. Its sign-off configuration freezes
+what must not change, as release 2.1's did: ``[frozen]`` with ``start`` at
+release 3.0's routed DEF, ``keep`` naming ``base_layers``, ``placement``,
+``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``,
+``layers`` naming the metal and via layers that the fix leaves alone, and
+``except`` naming the spare instances whose connections change, for example
+``except = ["spare_12_nand2_0", "spare_12_tielo"]``, with a reason. A spare
+flip-flop that a fix uses must have its clock joined to a leaf net of its
+domain's tree and its hold timed like any register.
 
 Channel estimator and demapper
 ------------------------------
@@ -545,9 +610,10 @@ late clock-to-output arc and an early one, which carries ``sdf_cond :
 "1'b1"``. The delay arcs leave out the block's 5% OCV derates, which the top
 applies to the block as to any cell, while the setup and hold arcs include
 them. The unread inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``) have no
-arcs, and neither have ``scan_en`` and ``test_mode``, which both modes hold
-by case analysis. The resets and, in ``func``, the scan inputs have setup
-arcs only.
+arcs, and neither has ``test_mode``, which both modes hold by case
+analysis, nor ``scan_en`` in ``func``. From release 3.0 the ``shift``
+models carry setup and hold arcs of ``scan_en`` against both clocks. The
+resets and, in ``func``, the scan inputs have setup arcs only.
 
 The written SDC files name the reference register of each port budget at
 their corner and need nothing else. The source files need the sign-off
@@ -623,5 +689,5 @@ Besides that:
 - The sign-off's SPEF at the slow and fast corners scales the nominal
   extraction, and the flow's own extraction is nominal only.
 - Crossings inside the block are checked by the sign-off, not at the top.
-- The path from ``scan_en`` to the clock gates' test pins is timed in neither
-  mode. Its delay on release 2.1 is the figure of run r33 (section Scan).
+- ``scan_en`` is timed in ``shift`` only; ``func`` holds it at 0 (section
+  Scan).

@@ -102,9 +102,9 @@ Figures against release 2.1
      - 3.896 to 15.517
      - 0.805 to 3.122
      -
-   * - ``scan_en`` slowest slew, buffers
-     - 2.103 ns, about 2,300 buffers and inverters of repair and the tree
-     - 0.418 ns, 2,083 buffers
+   * - ``scan_en`` slowest slew, nets
+     - 2.103 ns, 2,358 nets
+     - 0.418 ns, 2,084 nets, 2,083 buffers
      -
    * - spare cells
      - none
