@@ -525,36 +525,38 @@ def check_budgets(checks, label, liberty, mode, limits, clocks_report, derates, 
         if entry is None:
             continue
         related = {arc["related"] for arc in pin["arcs"]}
-        if len(related) != 1:
+        # a port that the interface gives to both clocks has a budget against each
+        if len(related) != 1 and interface.get(re.sub(r"\[.*\]", "", name)) != "both":
             faults.append(f"{name} has arcs from {sorted(related)}")
             continue
-        clock = related.pop()
-        clock_entry = first_entry(clock_entries, clock, mode, "period_ns")
-        if clock_entry is None:
-            raise ViewError(f"limits: no period for {clock} in {mode}")
-        period = clock_entry["period_ns"]
-        hold_uncertainty, setup_uncertainty = clock_entry["uncertainty_ns"]
-        least, most = entry[key]
-        early, late, _ = clocks_report["mean"][clock]
-        load = entry.get("load_ff", 0.0) / 1000.0
-        timing = port_timing(liberty, name, pin, load)
-        if pin["direction"] == "input":
-            if "setup" not in timing or "hold" not in timing:
-                faults.append(f"{name} lacks a setup or hold arc")
-                continue
-            setup_margin = period - setup_uncertainty - most - (timing["setup"] + late)
-            hold_margin = early + least - timing["hold"] - hold_uncertainty
-            rows.append((label, name, clock, "in", most, timing["setup"] + late, setup_margin, hold_margin))
-        else:
-            if "late" not in timing:
-                faults.append(f"{name} lacks a clock-to-output arc")
-                continue
-            delay = timing["late"] * derates[("late", "cell_delay")] - early
-            setup_margin = period - setup_uncertainty - most - delay
-            hold_margin = timing["early"] * derates[("early", "cell_delay")] - late + least - hold_uncertainty
-            rows.append((label, name, clock, "out", most, delay, setup_margin, hold_margin))
-        if setup_margin < 0 or hold_margin < 0:
-            faults.append(f"{name} misses its budget, setup margin {setup_margin:.3f} ns, hold margin {hold_margin:.3f} ns")
+        for clock in sorted(related):
+            pin_of_clock = dict(pin, arcs=[arc for arc in pin["arcs"] if arc["related"] == clock])
+            clock_entry = first_entry(clock_entries, clock, mode, "period_ns")
+            if clock_entry is None:
+                raise ViewError(f"limits: no period for {clock} in {mode}")
+            period = clock_entry["period_ns"]
+            hold_uncertainty, setup_uncertainty = clock_entry["uncertainty_ns"]
+            least, most = entry[key]
+            early, late, _ = clocks_report["mean"][clock]
+            load = entry.get("load_ff", 0.0) / 1000.0
+            timing = port_timing(liberty, name, pin_of_clock, load)
+            if pin["direction"] == "input":
+                if "setup" not in timing or "hold" not in timing:
+                    faults.append(f"{name} lacks a setup or hold arc")
+                    continue
+                setup_margin = period - setup_uncertainty - most - (timing["setup"] + late)
+                hold_margin = early + least - timing["hold"] - hold_uncertainty
+                rows.append((label, name, clock, "in", most, timing["setup"] + late, setup_margin, hold_margin))
+            else:
+                if "late" not in timing:
+                    faults.append(f"{name} lacks a clock-to-output arc")
+                    continue
+                delay = timing["late"] * derates[("late", "cell_delay")] - early
+                setup_margin = period - setup_uncertainty - most - delay
+                hold_margin = timing["early"] * derates[("early", "cell_delay")] - late + least - hold_uncertainty
+                rows.append((label, name, clock, "out", most, delay, setup_margin, hold_margin))
+            if setup_margin < 0 or hold_margin < 0:
+                faults.append(f"{name} against {clock} misses its budget, setup margin {setup_margin:.3f} ns, hold margin {hold_margin:.3f} ns")
     checks.item(not faults, f"{label}: port timing within the budgets, {len(faults)} faults")
     for text in faults[:20]:
         checks.note(f"    {text}")
