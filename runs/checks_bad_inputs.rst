@@ -632,3 +632,8 @@ input of r36.
        pin from ``test_mode``
      - ``FAIL scan_en report: 0 of 234 test pins reached from scan_en``,
        exit status 1
+   * - ``scripts/check_views.py`` on r39's views with a copy of the
+       interface document whose ``scan_en`` row names ``clk`` alone
+     - ``scan_en has arcs from ['clk', 'ctrl_clk'], the interface gives
+       clk`` in each ``shift`` corner, exit status 1; with the document as
+       it is, 52 of 52 items pass

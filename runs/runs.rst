@@ -19,11 +19,14 @@ in their records. An empty field was not recorded.
 The checks of ``make checks`` and ``make routed-checks``, the equivalence of
 the routed netlist, the scan flush and the reset check were shown to fail on
 bad inputs, as the record "Checks on bad inputs" lists. ``placed.png`` is the
-placed design of r12 and ``routed.png`` the routed design of r29, drawn by
+placed design of r12, drawn by
 ``make picture`` (``flow/picture.tcl``). ``eco2_nets.png`` shows the nets
 that release 2.1's ECO rewired (r31), drawn by ``make runs/eco2_nets.png``
-(``flow/picture_eco.tcl``). From r31 on, runs of release 2.1 are on its
-ECO layout.
+(``flow/picture_eco.tcl``, at release 2.1's commit). From r31 to r34,
+runs of release 2.1 are on its ECO layout. From r35 on, runs are of release
+3.0, a new layout from the RTL; ``routed.png`` is now its routed design
+(r36), and ``scan_en_spares.png`` shows its ``scan_en`` network and spare
+groups (``flow/picture_scan_en.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +427,54 @@ ECO layout.
      - 111,336
      - 51.99
      - ``r34_eco2_release.rst``
+   * - r35
+     - first layout of release 3.0, sign-off ``--only`` five checks: all
+       pass, power 64.22 mW over the goal of 64.0
+     - +0.345
+     - 0.000
+     - +0.032
+     -
+     - 0
+     -
+     -
+     -
+     - ``r35_first_layout.rst``
+   * - r36
+     - release 3.0's layout, spares kept from the lane columns' free
+       sites: power 63.26 mW; slack, sdc, constrained, exceptions,
+       crossings pass
+     - +0.223
+     - 0.000
+     - +0.050
+     - 887 tracks on 728 edges
+     - 0
+     - 
+     - 
+     - 
+     - ``r36_layout.rst``
+   * - r38
+     - sign-off of release 3.0 with ``--record`` from a clean clone:
+       SIGNOFF PASS, 28 checks; proof 2,497 of 2,497; capture test 234
+       of 234 gates hold and load
+     - +0.223
+     - 0.000
+     - +0.050
+     - 887 tracks on 728 edges
+     - 0
+     - 2,412,190
+     - 111,431
+     - 52.58
+     - ``r38_record.rst``
+   * - r39
+     - release run of release 3.0 (layout remade byte for byte):
+       SIGNOFF PASS with the release bars, 30 checks; proof 2,497 of
+       2,497; views 52 of 52
+     - +0.223
+     - 0.000
+     - +0.050
+     - 
+     - 0
+     - 2,412,190
+     - 111,431
+     - 52.58
+     - ``r39_release.rst``
