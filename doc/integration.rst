@@ -521,11 +521,24 @@ slow corner.
 Release 2.1 is a metal-only ECO of release 2.0's routed layout. It puts the
 test pin of every clock gate on the ``scan_en`` buffer tree (section Scan)
 and adds, removes, resizes or moves no cell. Its
-ports are those of release 2.0. The GDS to hand over is that of the ECO
-layout, ``build/flow/eco2/layout/hatchetfish_jd.gds``, which
-``make eco2-gds`` writes. The layout in ``build/flow/eco``, which
-``make gds`` and ``make signoff`` rebuild, is release 2.0's and keeps
-``test_mode`` on the gates' test pins.
+ports are those of release 2.0. Its GDS is made at its own commit (release
+notes).
+
+Release 3.0 is a new layout from the RTL with the same ports, pin shapes,
+pin order and outline. The GDS to hand over is
+``build/flow/eco/hatchetfish_jd.gds``, which ``make gds`` writes, and its
+views are those that ``make handoff`` builds from the release run r39.
+They passed ``make check-views`` with all 52 items. Its power on the
+sustained workload is 63.26 mW and its worst static drop 0.946 mV (0.079%)
+(run r38). At the slow corner the mean register arrival of ``clk`` from the
+pin is 3.095 ns, ``ctrl_clk`` 0.403 ns, the SRAM clock pins 2.664 to
+2.739 ns and the port registers of ``clk`` 2.246 to 3.147 ns (views of
+r39). The least margins to the port budgets are hold margins at the fast
+corner, 0.050 ns on ``scan_in`` in ``shift`` and 0.072 ns on
+``chip_data``; the least setup margin is 0.677 ns on ``chip_valid`` at the
+slow corner. ``scan_en`` meets its shift budget against ``clk`` with a
+setup margin of 6.800 ns at the slow corner and a hold margin of 0.103 ns
+at the fast corner.
 
 Keep-outs
 ---------
@@ -669,13 +682,13 @@ database of run r21.
 Not signed off or not checked
 -----------------------------
 
-The block is signed off. For release 2.0, run r29 recorded the figures from
-a clean checkout with the routed netlist proved equal to the RTL, and the
-release run r30 gave SIGNOFF PASS with the command's release bars on the
-same layout. The kit's extra DRC rules, which a release of this size leaves
-out, ran once on the layout of release 1.1 by the sign-off command and found
-no marker (run r23); they were not run on the layout of release 2.0.
-Besides that:
+The block is signed off. For release 3.0, run r38 recorded the figures
+from a clean clone with the routed netlist proved equal to the RTL, and the
+release run r39 gave SIGNOFF PASS with the command's release bars on the same
+layout. The kit's extra DRC rules, which a release of this size leaves out
+of the sign-off run, ran on release 3.0's GDS by the sign-off command in
+run r37, which had not ended when this was written. Release 2.0's own layout never saw them. Besides
+that:
 
 - Metal density was not checked. The chip's fill decides it.
 - LVS compares the SRAMs as the kit's black boxes.

@@ -5,10 +5,176 @@ Each release of ``hatchetfish_jd`` is one commit of this repository and is
 signed off by the runs that its entry names. The newest release comes first.
 The run records are in ``runs/`` under the names of their runs.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the block from its RTL, at the outline,
+pins, pin order, lane columns and scan chains of release 2.0 and with
+release 2.1's function. It is signed off by runs r38 (``--record`` at
+commit ``e988bf1``) and r39 (the release run at commit ``9f18400``), with
+the kit's extra DRC rules on its GDS in r37. The commits after ``9f18400``
+add records, documents and the mended view check (``34dc6ca``, with which
+the views of r39 were checked), none of them an input of the layout or the
+sign-off. The GDS that is handed over is ``build/flow/eco/hatchetfish_jd.gds``
+from ``make gds``. ``.ci/run`` took 9 min 7 s from a clean clone with an empty HOME at
+commit ``40a6522``.
+
+Changes
+~~~~~~~
+
+- The RTL carries release 2.1's change: every ``jd_clock_gate`` takes
+  ``scan_en`` on its test pin, and ``test_mode`` keeps only the bypass of
+  the two reset synchronizers. Release 2.1's patch, ECO scripts, targets
+  and configuration have left the main line. Synthesis gives 93,101 cells
+  (release 2.0: 93,474).
+- ``scan_en`` has a network designed for it, built in a layout stage of its
+  own (``flow/scan_en.tcl``, ``make scan-en``): a spine of twelve
+  ``sg13g2_buf_16`` repeaters along the long axis from the west pin, and
+  under each a root and a tree of at most eight loads a net for its 360 um
+  column (floorplan document, "Scan enable"). The stage takes out the
+  buffers that repairs had put on ``scan_en`` and keeps the network as
+  built.
+- The ``shift`` constraints no longer hold ``scan_en``: it is an input with
+  the shift budget (8.0 ns at 20 ns) against both clocks, timed to every
+  scan enable and test pin, and the capture paths are timed at 50 MHz too.
+  The bounds between the clocks start at registers, so ``scan_en`` is no
+  crossing. ``test_mode`` stays held at 1 in ``shift`` and at 0 in
+  ``func``. No exception names ``scan_en``. Design review R33 is closed.
+- 107 groups of spare cells (13 cells each: NAND2, NOR2 and inverters two
+  each, AOI21, MUX2, XOR2, buffer, a resettable flip-flop, tie-high and
+  tie-low), 1,391 cells, 1.25% of the placed cells, are placed and fixed
+  before global placement by ``flow/spares.tcl``, denser over the lanes
+  and the solver's control (floorplan document and integration notes,
+  "Spare cells").
+- The capture test solves register states on the netlist so that every
+  gate is seen holding and loading; the scan flush, the scan check and
+  the placement's timed check name the spare flip-flops; ``make
+  scan-en-report`` gives the ``scan_en`` figures and joins ``make
+  signoff`` with the capture test.
+- Design review R36 to R44 work the network and the spares through.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS with the release bars, 30 checks, with the
+       approximation row in ``signoff/pending``; extra DRC rules: see r37
+     - r39, r38, r37
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes
+     - r38
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order, on the routed
+       database
+     - r38
+
+Figures against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record r38 gives the whole table. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.1 (r33, r34)
+     - release 3.0 (r36, r38)
+     - goal of release 3.0
+   * - setup slack, worst (ns)
+     - 0.17095
+     - 0.22296 (``func``; ``shift`` 1.264)
+     - at least 0.17095
+   * - hold slack, worst (ns)
+     - 0.089018
+     - 0.04962 (both modes)
+     - at least 0
+   * - power on the sustained workload (mW)
+     - 63.68
+     - 63.26
+     - at most 64.0
+   * - synthesized cells
+     - 93,474 (release 2.0)
+     - 93,101
+     - at most 93,474
+   * - ``scan_en``: timed, delay to the farthest test pin, slowest slew
+     - no, 15.517 ns, 2.103 ns
+     - yes, 3.122 ns, 0.418 ns
+     -
+   * - ``scan_en`` worst setup and hold slack in ``shift`` (ns)
+     - not timed
+     - 6.642, 0.135
+     -
+   * - spare cells
+     - none
+     - 1,391 in 107 groups
+     - 1 to 2% of the placed cells
+   * - capture test, gates seen loading
+     - 82 of 234
+     - 234 of 234
+     - 234
+   * - static IR drop, worst rail
+     - 0.048%
+     - 0.079%
+     - 3%
+   * - field cycles, ``wl_1_15``
+     - 23,531
+     - 23,531
+     - 23,531
+   * - extra DRC rules on the GDS handed over
+     - 862 rules, no marker (r32)
+     - r37, not ended when this entry was written
+     - no marker
+
+Power fell by 0.42 mW, mostly in the clock tree (0.49 mW less), whose mean
+insertion at the slow corner fell from 3.258 to 3.196 ns. In the first
+layout (r35) the spare groups took the free sites beside the lane columns
+and power rose to 64.22 mW; keeping them out of those sites mended it
+(r36). Hold slack is lower than release 2.1's because this layout met hold
+after routing and the ECO stage had nothing to repair.
+
+Open
+~~~~
+
+- Approximation (design review R14), the throughput margin (2.0%) and the
+  status hold-off mutant stay as in release 2.0; the approximation row
+  stays in ``signoff/pending``.
+- Clock gating findings R27 to R30 stay; ``make review`` fails on the
+  listed misses of R27 to R29 and ``make gates`` on R30's.
+- A later metal fix with a spare group has been reasoned and tried on a
+  scratch copy (R40), not signed off; release 2.1's ECO scripts, at its
+  commit, move pins between nets and cannot create the net that a spare's
+  output needs.
+- The sign-off's slack, constrained and crossings checks would not flag a
+  functional flip-flop whose clock were tied by mistake (R38); the
+  project's timed check and scan check do, unless it is named as a spare.
+- ``make bank-loads`` stops on its enable table, which still names release
+  1.2's registers.
+- The ``[[retimed]]`` entry for the builder stays; a register list for
+  synthesis was not tried.
+- Metal density is left to the chip's fill.
+
+Rebuilding
+~~~~~~~~~~
+
+``make gds`` and ``make signoff`` build and sign off release 3.0 from this
+line, and ``make handoff SIGNOFF_RUN=build/signoff/hatchetfish_jd`` writes
+its views. Earlier releases are rebuilt from their own commits: release 2.0
+from ``715642b`` with ``make gds`` and ``make signoff``, and release 2.1
+from ``9361d86`` with ``make gds`` (release 2.0's layout, its base) and then
+``make eco2-gds``, ``make eco2-signoff`` and ``make eco2-handoff``.
+
 Release 2.1
 -----------
 
-Release 2.1 is the head of the main line that records its runs: a
+Release 2.1 is commit ``9361d86``: a
 metal-only ECO of release 2.0's routed layout, signed off on its own
 configuration (``signoff/hatchetfish_jd_eco2.toml``) by runs r33
 (``--record`` at commit ``9802d13``) and r34 (the release run at commit
@@ -151,8 +317,9 @@ Open
 Rebuilding
 ~~~~~~~~~~
 
-Both releases build from this commit. ``make gds`` and ``make signoff``
-build and sign off release 2.0's layout in ``build/flow/eco``, as before.
+Both releases build from commit ``9361d86``. There ``make gds`` and
+``make signoff`` build and sign off release 2.0's layout in
+``build/flow/eco``, as before.
 ``make eco2-gds`` then makes release 2.1 from it, ``make eco2-signoff``
 signs it off, ``make eco2-handoff`` writes its views and ``make
 eco2-drc-extra`` runs the extra DRC rules on its GDS; ``ECO_BASE`` names
@@ -161,13 +328,12 @@ another copy of release 2.0's routed database.
 Release 2.0
 -----------
 
-Release 2.0 is commit ``715642b``, the head of the main line that records
-its runs, r29 (the sign-off with ``--record`` at commit ``332cd3e``) and r30
+Release 2.0 is commit ``715642b``, signed off by r29 (the sign-off with ``--record`` at commit ``332cd3e``) and r30
 (the release run at commit ``7f8891a``); the commits between ``7f8891a`` and
 ``715642b`` add records, documents, tests and a mended view script
 (``e8d0b6f``, with which the views of r30 were built). Its layout and
-sign-off are rebuilt on the main line by ``make gds`` and ``make signoff``,
-whose inputs release 2.1 leaves unchanged. ``.ci/run`` took 9 min 15 s from a clean clone with an
+sign-off are rebuilt from that commit, or from release 2.1's, by ``make
+gds`` and ``make signoff``. ``.ci/run`` took 9 min 15 s from a clean clone with an
 empty HOME at commit ``cce0c56``. It recovers power by gating the clocks of the register
 banks, with the programmable floor of release 1.2 in the RTL, at the same
 clock, outline and throughput.
