@@ -555,8 +555,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed DEF and GDS of one layout
 folder into ``build/handoff``. Nothing that it writes is committed. The GDS
-of release 2.1 is ``build/flow/eco2/layout/hatchetfish_jd.gds`` (section
-Control software), not that of ``build/flow/eco``.
+of release 3.0 is that of ``build/flow/eco``; release 2.1's views were
+built at its own commit from its ECO layout.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,8 @@ the routed netlist, the scan flush and the reset check were shown to fail on
 bad inputs, as the record "Checks on bad inputs" lists. ``placed.png`` is the
 placed design of r12, drawn by
 ``make picture`` (``flow/picture.tcl``). ``eco2_nets.png`` shows the nets
-that release 2.1's ECO rewired (r31), drawn by ``make runs/eco2_nets.png``
-(``flow/picture_eco.tcl``, at release 2.1's commit). From r31 to r34,
+that release 2.1's ECO rewired (r31), drawn at release 2.1's commit
+by its ``make runs/eco2_nets.png`` (``flow/picture_eco.tcl``). From r31 to r34,
 runs of release 2.1 are on its ECO layout. From r35 on, runs are of release
 3.0, a new layout from the RTL; ``routed.png`` is now its routed design
 (r36), and ``scan_en_spares.png`` shows its ``scan_en`` network and spare
