@@ -87,15 +87,19 @@ part of it.
    * - figure
      - r21
      - r29 (release 2.0)
+     - r38 (release 3.0)
    * - power on the sustained workload
      - 106.0 mW
      - 63.7 mW
+     - 63.3 mW
    * - drop on the worst rail inside the block
      - 0.733 mV (0.06%), VSS
      - 0.570 mV (0.05%)
+     - 0.946 mV (0.08%), VSS
    * - drop on VDD inside the block
      - 0.459 mV (0.04%)
      -
+     - 0.482 mV (0.04%)
 
 The rest of the 3%, that is 2.94% per rail in run r21, is left for the chip
 grid and the package down to the TopMetal1 straps.
@@ -136,7 +140,7 @@ clock pin with no driving cell, midway between the early and the late
 arrival. The port registers are those that take or drive a port with a
 budget.
 
-.. list-table:: Clock insertion delay in ns, views of run r30 (release 2.0), ``func``
+.. list-table:: Clock insertion delay in ns, views of run r39 (release 3.0), ``func``
    :header-rows: 1
    :widths: 14 18 14 24 12 18
 
@@ -148,40 +152,44 @@ budget.
      - SRAMs
    * - ``clk``
      - slow
-     - 3.156
-     - 2.349 to 3.234
-     - 0.885
-     - 2.794 to 2.861
+     - 3.095
+     - 2.246 to 3.147
+     - 0.902
+     - 2.664 to 2.739
    * - ``clk``
      - typical
-     - 2.028
-     - 1.498 to 2.082
-     - 0.584
-     - 1.781 to 1.829
+     - 1.996
+     - 1.441 to 2.049
+     - 0.609
+     - 1.704 to 1.766
    * - ``clk``
      - fast
-     - 1.396
-     - 1.031 to 1.436
-     - 0.405
-     - 1.220 to 1.258
+     - 1.378
+     - 1.001 to 1.437
+     - 0.435
+     - 1.180 to 1.230
    * - ``ctrl_clk``
      - slow
-     - 0.427
-     - 0.423 to 0.432
-     - 0.009
-     -
-   * - ``ctrl_clk``
-     - typical
-     - 0.278
-     - 0.276 to 0.282
+     - 0.403
+     - 0.399 to 0.406
      - 0.006
      -
    * - ``ctrl_clk``
-     - fast
-     - 0.195
-     - 0.195 to 0.198
-     - 0.003
+     - typical
+     - 0.260
+     - 0.257 to 0.263
+     - 0.005
      -
+   * - ``ctrl_clk``
+     - fast
+     - 0.183
+     - 0.180 to 0.185
+     - 0.005
+     -
+
+In the views of run r30 (release 2.0) the mean of ``clk`` at the slow
+corner was 3.156 ns, with the port registers from 2.349 to 3.234 ns and
+the SRAMs from 2.794 to 2.861 ns, and that of ``ctrl_clk`` 0.427 ns.
 
 The port registers of ``clk`` include the clock pins of the two request
 gates that ``chip_valid`` and ``desc_valid`` reach, which are clocked about
@@ -189,10 +197,10 @@ gates that ``chip_valid`` and ``desc_valid`` reach, which are clocked about
 registers. In run r21 the mean of ``clk`` at the slow corner was 2.837 ns,
 with the port registers from 2.777 to 2.896 ns.
 
-In run r30, 265 registers or gates took or drove a budgeted port on ``clk``
+In run r39, 265 registers or gates took or drove a budgeted port on ``clk``
 and 68 on ``ctrl_clk`` (263 and 52 in r21). The sign-off reports a mean
-arrival of 3.258 ns for ``clk`` at the slow corner in run r29 (2.941 ns in
-r20). That figure includes the ``sg13g2_buf_4`` driving
+arrival of 3.196 ns for ``clk`` at the slow corner in run r38 (3.258 ns in
+r29, 2.941 ns in r20). That figure includes the ``sg13g2_buf_4`` driving
 cell that the SDC puts on the clock pin, about 0.1 ns there, and is not the
 insertion from the pin.
 
@@ -335,7 +343,8 @@ was not compared again for the release.
      - 0.163
 
 Every budgeted port met its budget at every corner in both modes in run r21
-and in the views of run r30.
+and in the views of runs r30 and r39; the margins of release 3.0 are given
+with its release paragraph below.
 
 Scan
 ----
@@ -352,7 +361,7 @@ chain lie near the west edge.
    * - chains
      - clock
      - flip-flops, r21
-     - flip-flops, r29 (release 2.0)
+     - flip-flops, r29 and r38 (releases 2.0 and 3.0)
    * - 0 to 6
      - ``clk``
      - 1,980 to 1,981 each
