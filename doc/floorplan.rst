@@ -202,7 +202,7 @@ cascaded behind the lane array's unit gate. The tree builder buffers each
 gated net as a branch of its own and balances it against the ungated
 registers and the trunk, so no delay is added by hand. The table gives the
 insertion delay of each kind of branch at the slow corner on the routed
-wires of r28 (``make clock-branches``, ``scripts/clock_report.tcl``), as the
+wires of r36 (release 3.0; r28 for release 2.0) (``make clock-branches``, ``scripts/clock_report.tcl``), as the
 earliest and latest register and the range of the branches' means, with the
 worst skew inside one branch and the arrival at the gates' clock pins.
 
@@ -219,113 +219,114 @@ worst skew inside one branch and the arrival at the gates' clock pins.
    * - ungated registers of ``clk``
      - 1
      - 1,509
-     - 3.338 to 3.526
-     - 3.438
-     - 0.188
+     - 3.289 to 3.423
+     - 3.362
+     - 0.134
      - 
    * - SRAM clock pins
      - 1
      - 7
-     - 3.041 to 3.111
-     - 3.062
-     - 0.070
+     - 2.904 to 2.982
+     - 2.936
+     - 0.078
      - 
    * - lane register file entries
      - 128
      - 4,096
-     - 3.344 to 3.468
-     - 3.345 to 3.455
-     - 0.037
-     - 2.659 to 2.860
+     - 3.278 to 3.414
+     - 3.279 to 3.403
+     - 0.052
+     - 2.679 to 2.828
    * - lane accumulators
      - 8
      - 576
-     - 3.350 to 3.431
-     - 3.364 to 3.420
-     - 0.037
-     - 2.658 to 2.758
+     - 3.339 to 3.396
+     - 3.342 to 3.386
+     - 0.036
+     - 2.616 to 2.708
    * - lane results
      - 4
      - 288
-     - 3.328 to 3.458
-     - 3.358 to 3.404
-     - 0.100
-     - 2.411 to 2.661
+     - 3.275 to 3.424
+     - 3.335 to 3.371
+     - 0.129
+     - 2.301 to 2.617
    * - lane multiplier stages
      - 12
      - 1,864
-     - 3.348 to 3.484
-     - 3.385 to 3.457
-     - 0.106
-     - 2.435 to 2.674
+     - 3.294 to 3.412
+     - 3.320 to 3.383
+     - 0.090
+     - 2.305 to 2.666
    * - reciprocal table entries
      - 32
      - 640
-     - 3.394 to 3.477
-     - 3.402 to 3.473
-     - 0.036
-     - 2.641 to 2.816
+     - 3.325 to 3.446
+     - 3.332 to 3.437
+     - 0.069
+     - 2.605 to 2.720
    * - solver queue, initial and auxiliary values
      - 18
      - 664
-     - 3.374 to 3.491
-     - 3.414 to 3.483
-     - 0.108
-     - 2.642 to 2.696
+     - 3.322 to 3.440
+     - 3.346 to 3.425
+     - 0.112
+     - 2.527 to 2.711
    * - sequencer command
      - 1
      - 149
-     - 3.411 to 3.448
-     - 3.437
-     - 0.037
-     - 2.629
+     - 3.326 to 3.372
+     - 3.356
+     - 0.047
+     - 2.595
    * - field controller banks
      - 7
      - 216
-     - 3.370 to 3.475
-     - 3.398 to 3.469
-     - 0.038
-     - 2.674 to 2.988
+     - 3.322 to 3.387
+     - 3.347 to 3.382
+     - 0.037
+     - 2.594 to 2.969
    * - output engine queue
      - 5
      - 195
-     - 3.399 to 3.495
-     - 3.428 to 3.479
-     - 0.076
-     - 2.681 to 2.684
+     - 3.353 to 3.420
+     - 3.381 to 3.408
+     - 0.050
+     - 2.606 to 2.608
    * - SRAM read data
      - 7
      - 384
-     - 3.342 to 3.516
-     - 3.389 to 3.489
-     - 0.116
-     - 2.541 to 2.791
+     - 3.303 to 3.422
+     - 3.340 to 3.390
+     - 0.097
+     - 2.436 to 2.658
    * - SRAM request registers
      - 7
      - 831
-     - 3.378 to 3.523
-     - 3.421 to 3.464
-     - 0.119
-     - 2.268 to 2.709
+     - 3.286 to 3.425
+     - 3.342 to 3.396
+     - 0.121
+     - 2.063 to 2.616
    * - unit gates of release 1.x (their own registers)
      - 5
      - 2,483
-     - 3.367 to 3.477
-     - 3.416 to 3.455
-     - 0.088
-     - 1.537 to 2.547
+     - 3.316 to 3.424
+     - 3.355 to 3.364
+     - 0.108
+     - 1.548 to 2.436
    * - ``ctrl_clk``
      - 1
      - 177
-     - 0.583 to 0.593
-     - 0.588
-     - 0.011
+     - 0.550 to 0.557
+     - 0.554
+     - 0.007
      - 
 
-Every branch mean lies within 0.11 ns of the ungated registers' mean. A
-gate's clock pin is reached 0.5 to 0.9 ns before its registers, and the
-lane array's gate 1.9 ns before, which is the part of the cycle that each
-enable path gives up. In r28 the worst setup path of ``clk`` (+0.170 ns
+Every branch mean lies within 0.09 ns of the ungated registers' mean in r36
+(0.11 ns in r28). A gate's clock pin is reached 0.4 to 1.3 ns before its
+registers, and the lane array's gate 1.8 ns before, which is the part of
+the cycle that each enable path gives up; the SRAMs are clocked 0.43 ns
+ahead of the registers. In r28 the worst setup path of ``clk`` (+0.170 ns
 at the slow corner in the flow's timing) runs from the field controller's
 state into the sequencer's command registers behind their gate. The worst
 enable of a gate, that of an entry of the solver's finish queue, has
