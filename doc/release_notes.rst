@@ -65,7 +65,8 @@ Exit criteria
      - run
    * - E1, sign-off passes at every target, nothing pending
      - SIGNOFF PASS with the release bars, 30 checks, with the
-       approximation row in ``signoff/pending``; extra DRC rules: see r37
+       approximation row in ``signoff/pending``; the extra DRC rules on
+       the GDS passed, 862 rules, no marker
      - r39, r38, r37
    * - E2, the sustained run meets the cycle bound at the lanes built
      - 23,531 cycles against 24,000 at four lanes
@@ -130,7 +131,7 @@ The run record r38 gives the whole table. In short:
      - 23,531
    * - extra DRC rules on the GDS handed over
      - 862 rules, no marker (r32)
-     - r37, not ended when this entry was written
+     - 862 rules, no marker (r37)
      - no marker
 
 Power fell by 0.42 mW, mostly in the clock tree (0.49 mW less), whose mean

@@ -452,6 +452,18 @@ groups (``flow/picture_scan_en.tcl``).
      - 
      - 
      - ``r36_layout.rst``
+   * - r37
+     - the kit's extra DRC rules on release 3.0's GDS (r36's), by the
+       sign-off command: PASS, 862 rules, no marker, 3 h 5 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r37_drc_extra.rst``
    * - r38
      - sign-off of release 3.0 with ``--record`` from a clean clone:
        SIGNOFF PASS, 28 checks; proof 2,497 of 2,497; capture test 234

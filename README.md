@@ -51,7 +51,7 @@ beside the locked limits. The runs table and the run records are in
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's | 19 of 19 items | r38 |
 | static IR drop | 3% per rail | 0.079% (0.946 mV), worst rail | r38 |
 | DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r38 |
-| DRC with the kit's extra rules, on the GDS handed over | clean | 8 of 9 parts ended with no marker; the last part (the front-end and device rules) had not ended when these figures were written | r37 |
+| DRC with the kit's extra rules, on the GDS handed over | clean | 862 rules, no marker (3 h 5 min) | r37 |
 | equivalence, crossings, structure, gate simulation, RTL check | pass | all pass | r38 |
 | routed netlist against the RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r38 |
 | scan shift through every chain | every chain flushes | 8 of 8 chains; 107 spare flip-flops named | r38 |
@@ -72,7 +72,7 @@ bars, and every goal of the release is met: the clock gates' test pins are
 on `scan_en` in the RTL, `scan_en` has a designed network that `shift`
 times at every scan enable and test pin, the block holds 107 spare groups,
 and the capture test sees every gate hold and load, at lower power and more
-setup slack than release 2.1. The run of the kit's extra DRC rules on the GDS handed over (r37) had not ended when this was written. Open or met with a weakness:
+setup slack than release 2.1. The GDS handed over passed the kit's extra DRC rules too (r37). Open or met with a weakness:
 
 - Approximation against exact zero forcing: 6 of the 29 cases miss the
   -30 dB limit (specification, "Approximation error"). The row stays in
