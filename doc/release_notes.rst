@@ -17,7 +17,7 @@ add records, documents and the mended view check (``34dc6ca``, with which
 the views of r39 were checked), none of them an input of the layout or the
 sign-off. The GDS that is handed over is ``build/flow/eco/hatchetfish_jd.gds``
 from ``make gds``. ``.ci/run`` took 9 min 7 s from a clean clone with an empty HOME at
-commit ``40a6522``.
+commit ``40a6522`` and 9 min 4 s at ``154e9da``.
 
 Changes
 ~~~~~~~

@@ -2,7 +2,7 @@ r37: the kit's extra DRC rules on release 3.0's GDS
 ===================================================
 
 r37 is ``make drc-extra SIGNOFF_CORES=4`` in the working tree at commit
-``a432a0d`` plus the spare groups' fix of ``ad13b67``, on the GDS of r36
+``ad13b67``, on the GDS of r36
 (``build/flow/eco/hatchetfish_jd.gds``, sha256 ``774a4543...``). It writes
 the configuration without its ``[decks]`` table and with ``patience = 8``,
 and runs ``signoff run ... --only drc`` on it. It started at 22:56 and
