@@ -12,6 +12,17 @@ EQUIV_BUDGET ?= 1200
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
+# core clock period in ns that the constraints read (CORE_PERIOD in
+# constraints/func.sdc): release 4.0's layout is synthesized and closed at the
+# 150 MHz grade, and the same layout signs off as the 137 MHz block, whose
+# sign-off configuration sets 7.30 itself
+CORE_PERIOD ?= 6.667
+
+# sign-off configurations: the 137 MHz block of the specification and the
+# 150 MHz grade, both on the one layout; make signoff takes SIGNOFF_CONFIG
+GRADE_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)_150.toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
 ifeq ($(origin RTL_FILES),undefined)
 ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -34,7 +45,7 @@ EQUIV_DIR = $(BUILD)/equivalence
 EQUIV_ROUTED_DIR = $(BUILD)/equivalence_routed
 STAMP_DIR = $(BUILD)/stamps
 
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) CORE_PERIOD=$(CORE_PERIOD)
 FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc $(SIGNOFF_SDC)
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
@@ -104,11 +115,12 @@ endef
 
 # synthesis
 $(STAMP_DIR)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(RTL_FILES) $(CORE_PERIOD))
 
 # the sources are copied first, so that equivalence reads what synthesis read
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
+$(SYNTH_DIR)/$(TOP).v: export CORE_PERIOD := $(CORE_PERIOD)
 $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -116,7 +128,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
 
 # floorplan, power grid, scan flip-flops and lane columns
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/slices.tcl flow/spares.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/slices.tcl flow/spares.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
@@ -127,7 +139,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan
 
 # global placement, scan chains, repair and detailed placement
 $(STAMP_DIR)/place: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/timed.tcl flow/slices.tcl flow/clock_gates.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(FLOORPLAN_DIR)/floorplan.odb flow/place.tcl flow/timed.tcl flow/slices.tcl flow/clock_gates.tcl $(FLOW_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
 	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
@@ -140,7 +152,7 @@ $(PLACE_DIR)/placed.odb: $(STAMP_DIR)/place
 scan-en: $(SCAN_EN_DIR)/scan_en.odb
 
 $(STAMP_DIR)/scan_en: $(PLACE_DIR)/placed.odb FORCE
-	$(call stamp,$(PLACE_DIR)/placed.odb flow/scan_en.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(PLACE_DIR)/placed.odb flow/scan_en.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(SCAN_EN_DIR)/scan_en.odb: $(STAMP_DIR)/scan_en
 	rm -rf $(SCAN_EN_DIR) && mkdir -p $(SCAN_EN_DIR)
@@ -153,7 +165,7 @@ $(SCAN_EN_DIR)/scan_en.odb: $(STAMP_DIR)/scan_en
 cts: $(CTS_DIR)/cts.odb
 
 $(STAMP_DIR)/cts: $(SCAN_EN_DIR)/scan_en.odb FORCE
-	$(call stamp,$(SCAN_EN_DIR)/scan_en.odb flow/cts.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(SCAN_EN_DIR)/scan_en.odb flow/cts.tcl $(TIMED_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(CTS_DIR)/cts.odb: $(STAMP_DIR)/cts
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
@@ -178,7 +190,7 @@ endef
 route: $(ROUTE_DIR)/routed.odb
 
 $(STAMP_DIR)/route: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb flow/route.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(CTS_DIR)/cts.odb flow/route.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
@@ -192,7 +204,7 @@ $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route
 eco: $(ECO_DIR)/eco.odb
 
 $(STAMP_DIR)/eco: $(ROUTE_DIR)/routed.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/routed.odb $(ROUTE_DIR)/parasitics/nominal.spef flow/eco.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS))
+	$(call stamp,$(ROUTE_DIR)/routed.odb $(ROUTE_DIR)/parasitics/nominal.spef flow/eco.tcl $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD))
 
 $(ECO_DIR)/eco.odb: $(STAMP_DIR)/eco
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -276,7 +288,7 @@ reset-x:
 # fails the target
 signoff: $(ECO_DIR)/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	$(MAKE) --no-print-directory scan-en-report || status=1; \
@@ -376,8 +388,10 @@ $(EQUIV_ROUTED_DIR)/passed: $(STAMP_DIR)/equivalence_routed
 
 # sign-off's early checks on the placed DEF
 early: $(PLACE_DIR)/placed.odb
-	@test -f signoff/$(TOP).toml || { echo "early: signoff/$(TOP).toml is missing"; exit 1; }
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/placed.def -j $(SIGNOFF_CORES)
+	@for config in $(GRADE_CONFIGS); do test -f $$config || { echo "early: $$config is missing"; exit 1; }; done
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run $$config --early $(PLACE_DIR)/placed.def -j $(SIGNOFF_CORES) || exit 1; \
+	done
 
 # cells of each unit, from a synthesis that keeps the main modules apart
 UNITS = jd_solver jd_lane jd_pivot jd_recip jd_solver_sequencer jd_builder jd_decision jd_cancel \

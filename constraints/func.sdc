@@ -1,7 +1,21 @@
 set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # core clock
-create_clock -name clk -period 7.30 [get_ports clk]
+# its period in ns comes from CORE_PERIOD, which each sign-off configuration
+# sets in its modes (7.30 for the 137 MHz block of the specification, 6.667
+# for the 150 MHz grade) and the Makefile gives the layout and the project's
+# timed steps; every bound below that is one core period follows it
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "func.sdc: CORE_PERIOD is not set"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "func.sdc: CORE_PERIOD '$core_period' is no period"
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # control clock
 create_clock -name ctrl_clk -period 16.276 [get_ports ctrl_clk]
@@ -63,23 +77,23 @@ set_output_delay {*}$outside -min 0.0 $register_outputs
 # the resets are asynchronous and reach only their synchronizers here, so they
 # are bounded to one core period and take no hold check
 set resets [get_ports {rst_n ctrl_rst_n}]
-set_max_delay 7.30 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # scan ports carry nothing while scan_en is 0 and have no budget in this mode,
 # so they are bounded like asynchronous ports and chain ends stay timed
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay 7.30 -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay 7.30 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # clk and ctrl_clk are asynchronous and every crossing goes through a
 # synchronizer or a handshake with held data, so each direction is bounded to
 # one core period, within which held data settles before the far side samples it
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
 # hold has no meaning between the unrelated edges of the two clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]

@@ -1,6 +1,17 @@
 set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # both clocks come from the tester
+# bounds of one core period below take it from CORE_PERIOD, as in func.sdc
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    error "shift.sdc: CORE_PERIOD is not set"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "shift.sdc: CORE_PERIOD '$core_period' is no period"
+}
 create_clock -name clk -period 20.0 [get_ports clk]
 create_clock -name ctrl_clk -period 20.0 [get_ports ctrl_clk]
 
@@ -57,13 +68,13 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 # with test_mode high the resets reach every flip-flop directly, and they stay
 # asynchronous, so they are bounded to one core period and take no hold check
 set resets [get_ports {rst_n ctrl_rst_n}]
-set_max_delay 7.30 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # chains never cross between the clocks, but the functional crossings stay in
 # the netlist, so those between registers are bounded as in functional mode
 # without hold checks; scan_en, timed against each clock, is no crossing
-set_max_delay 7.30 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ctrl_clk]
-set_max_delay 7.30 -ignore_clock_latency -from [all_registers -clock ctrl_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ctrl_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]

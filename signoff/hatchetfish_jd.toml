@@ -9,13 +9,17 @@ synth = "$flow/synth/hatchetfish_jd.v"
 def = "$flow/eco/hatchetfish_jd.def"
 gds = "$flow/eco/hatchetfish_jd.gds"
 
+# the 137 MHz block of the specification, on release 4.0's layout, which is
+# closed at the 150 MHz grade (signoff/hatchetfish_jd_150.toml)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "7.30" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "7.30" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -64,36 +68,42 @@ scheme = "qualified"
 from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
 
-# goals of release 3.0 beside the locked limits
+# goals of release 4.0 at 137 MHz beside the locked limits
 
-# power on the sustained workload: release 2.1's 63.68 mW (r34), with room
-# for the spare cells' leakage and a new placement
-[[goal]]
-figure = "power_mw"
-max = 64.0
-
-# no more cells than release 2.0's RTL synthesized with the same settings
-# (93,474, r29)
-[[goal]]
-figure = "synth_cells"
-max = 93474
-
-# the worst field of releases 1.2 to 2.1 (bench_field_cycles, r26 and r34)
-[[goal]]
-figure = "bench_field_cycles"
-min = 23531
-max = 23531
-
-# no setup margin given away against release 2.1 (0.17095 ns, r34), in
+# setup: no margin given away against release 3.0 (0.22296 ns, r38), in
 # either mode
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.17095
+min = 0.22296
 
 # hold met after the uncertainty that the limits give, in either mode
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# power on the sustained workload: release 3.0's 63.26 mW (r38) plus 4% for
+# the sizing that the faster layout takes
+[[goal]]
+figure = "power_mw"
+max = 65.8
+
+# release 3.0's 93,101 synthesized cells (r38) plus 5%
+[[goal]]
+figure = "synth_cells"
+max = 97756
+
+# the worst field of releases 1.2 to 3.0 (bench_field_cycles, r26 to r38):
+# the schedule does not move
+[[goal]]
+figure = "bench_field_cycles"
+min = 23531
+max = 23531
+
+# energy of the worst field in uJ: power times the field's cycles at the
+# period, recorded
+[[goal]]
+figure = "field_energy_uj"
+value = "power_mw * bench_field_cycles * period_ns * 1e-6"
 
 # the kit's extra DRC rules are left out, as at a release of this size; they
 # run once on the closed layout by a sign-off run of its own (runs/)

@@ -1,0 +1,116 @@
+include = "signoff/hatchetfish_jd.limits.toml"
+design = "design.json"
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/hatchetfish_jd.v"
+def = "$flow/eco/hatchetfish_jd.def"
+gds = "$flow/eco/hatchetfish_jd.gds"
+
+# the 150 MHz speed grade: release 4.0's layout, the one that also signs off
+# as the 137 MHz block (signoff/hatchetfish_jd.toml); the core clock and every
+# bound of one core period take 6.667 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "6.667" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_data0.u_macro/A_DOUT[*]", "u_data1.u_macro/A_DOUT[*]", "u_response.u_macro/A_DOUT[*]", "u_residual.u_macro/A_DOUT[*]", "u_symbol.u_macro/A_DOUT[*]", "u_factor0.u_macro/A_DOUT[*]", "u_factor1.u_macro/A_DOUT[*]"]
+reason = "the SRAM views give read data a capacitance limit of 6.4e-14 pF, below any wire; the SDC holds these pins to 0.064 pF, the end of the views' load tables"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[retimed]]
+registers = ["u_core.u_builder.*"]
+reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis would name them alike, which was not tried for release 3.0; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word addresses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg_send.req", "u_link.u_cfg_receive.ack", "u_link.u_status_send.req", "u_regs.u_status_receive.ack"]
+reason = "request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
+reason = "handshake data, held while the request is high and taken under the synchronized request"
+
+# goals of the 150 MHz grade beside the locked limits
+
+# the grade's core period
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# setup and hold met after the uncertainty that the limits give, in every
+# mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# power on the sustained workload: release 3.0's 63.26 mW (r38) scaled by
+# frequency to 69.26 mW, plus 4% for sizing
+[[goal]]
+figure = "power_mw"
+max = 72.0
+
+# release 3.0's 93,101 synthesized cells (r38) plus 5%
+[[goal]]
+figure = "synth_cells"
+max = 97756
+
+# the worst field of releases 1.2 to 3.0, unchanged: the grade keeps the
+# schedule
+[[goal]]
+figure = "bench_field_cycles"
+min = 23531
+max = 23531
+
+# energy of the worst field in uJ: power times the field's cycles at the
+# period, recorded
+[[goal]]
+figure = "field_energy_uj"
+value = "power_mw * bench_field_cycles * period_ns * 1e-6"
+
+# the kit's extra DRC rules are left out, as at a release of this size; they
+# run once on the closed layout by a sign-off run of its own (runs/)
+[decks]
+extra_rules = false
