@@ -320,21 +320,35 @@ drc-extra-standin: $(ECO_DIR)/$(TOP).gds
 # hand-off views of the routed block, built from the DEF and GDS in
 # HANDOFF_SOURCE; with SIGNOFF_RUN (a sign-off output folder) the netlists and
 # parasitics are those of that run, otherwise the flow writes and extracts its own
-HANDOFF ?= build/handoff
 HANDOFF_SOURCE ?= $(ECO_DIR)
 SIGNOFF_RUN ?=
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-VIEW_ENV = $(LAYOUT_ENV) DEF=$(HANDOFF_SOURCE)/$(TOP).def HANDOFF=$(HANDOFF)
+
+# views of one grade: SIGNOFF_CONFIG gives the folder and the core period,
+# which every mode of that configuration must set alike
+HANDOFF ?= build/handoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+grade_period = python3 -c 'import sys, tomllib; \
+    periods = {mode["name"]: mode.get("vars", {}).get("CORE_PERIOD") for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])}; \
+    fault = "no CORE_PERIOD in its func mode" if periods.get("func") is None else "modes disagree on CORE_PERIOD" if len(set(periods.values())) > 1 else ""; \
+    sys.exit(f"handoff: {sys.argv[1]}: {fault} {periods}") if fault else print(periods["func"])'
+
+# the period is read once, when the recipe first needs it
+HANDOFF_PERIOD = $(eval HANDOFF_PERIOD := $$(shell $$(grade_period) $$(SIGNOFF_CONFIG)))$(HANDOFF_PERIOD)
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) CORE_PERIOD=$(HANDOFF_PERIOD) \
+           DEF=$(HANDOFF_SOURCE)/$(TOP).def HANDOFF=$(HANDOFF)
 
 handoff:
 	@test -f $(HANDOFF_SOURCE)/$(TOP).def -a -f $(HANDOFF_SOURCE)/$(TOP).gds \
 	    || { echo "handoff: $(HANDOFF_SOURCE) lacks $(TOP).def or $(TOP).gds"; exit 1; }
+	@test -n "$(HANDOFF_PERIOD)" || { echo "handoff: no core period from $(SIGNOFF_CONFIG)"; exit 1; }
 	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports logs work)
 	cp $(HANDOFF_SOURCE)/$(TOP).gds $(HANDOFF)/gds/
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	echo "set CORE_PERIOD $(HANDOFF_PERIOD)" > $(HANDOFF)/sdc/core_period.sdc
 	sha256sum $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_SOURCE)/$(TOP).gds constraints/func.sdc constraints/shift.sdc \
-	    > $(HANDOFF)/sources.txt
+	    $(SIGNOFF_CONFIG) > $(HANDOFF)/sources.txt
+	echo "core period: $(HANDOFF_PERIOD) ns, CORE_PERIOD of $(SIGNOFF_CONFIG)" >> $(HANDOFF)/sources.txt
 ifeq ($(SIGNOFF_RUN),)
 	env $(VIEW_ENV) NETLISTS=1 EXTRACT=1 $(pnr_run) flow/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
@@ -361,11 +375,13 @@ endif
 	rm -r $(HANDOFF)/work
 	$(MAKE) --no-print-directory check-views
 
-# the views read back against the RTL, the floorplan and the port budgets
+# the views read back against the RTL, the floorplan and the port budgets at
+# the grade of SIGNOFF_CONFIG
 CHECK_VIEWS_ARGS ?=
 
 check-views:
-	python3 scripts/check_views.py --views $(HANDOFF) --report $(HANDOFF)/reports/check_views.txt $(CHECK_VIEWS_ARGS)
+	python3 scripts/check_views.py --views $(HANDOFF) --report $(HANDOFF)/reports/check_views.txt \
+	    --config $(SIGNOFF_CONFIG) $(CHECK_VIEWS_ARGS)
 
 # placed netlist against the RTL
 $(STAMP_DIR)/equivalence: $(PLACE_DIR)/placed.odb FORCE

@@ -288,13 +288,15 @@ Inputs are driven by an ``sg13g2_buf_4`` and outputs see 15 fF.
      - ``shift``
 
 The views check reads the Liberty models at each corner and holds every
-budgeted port to them. For an input, the setup arc plus the late mean
-arrival must not exceed the period less the setup uncertainty and the input
-budget, and the hold arc must not exceed the early mean arrival less the hold
-uncertainty. For an output, the late clock-to-output arc, derated by the
-SDC's 1.05, less the early mean arrival must not exceed the period less the
-setup uncertainty and the output budget, and the early arc, derated by 0.95,
-must exceed the late mean arrival by the hold uncertainty. The tables are
+budgeted port to them. The period of ``clk`` in ``func`` is the grade's
+``CORE_PERIOD``, or the limits' period where the configuration sets none.
+For an input, the setup arc plus the late mean arrival must not exceed the
+period less the setup uncertainty and the input budget, and the hold arc
+must not exceed the early mean arrival less the hold uncertainty. For an
+output, the late clock-to-output arc, derated by the SDC's 1.05, less the
+early mean arrival must not exceed the period less the setup uncertainty and
+the output budget, and the early arc, derated by 0.95, must exceed the late
+mean arrival by the hold uncertainty. The tables are
 read at 0.1 ns transition on data and clock pins and at the 15 fF load. No
 credit is taken for clock reconvergence. In run r15 the check gave
 ``chip_ready`` 0.18 ns less setup margin than the block's own timing at the
@@ -563,9 +565,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed DEF and GDS of one layout
-folder into ``build/handoff``. Nothing that it writes is committed. The GDS
-of release 3.0 is that of ``build/flow/eco``; release 2.1's views were
-built at its own commit from its ECO layout.
+folder at the grade of one sign-off configuration. Nothing that it writes is
+committed. The GDS of release 3.0 is that of ``build/flow/eco``; release
+2.1's views were built at its own commit from its ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -575,15 +577,19 @@ built at its own commit from its ECO layout.
      - default
      - use
    * - ``HANDOFF_SOURCE``
-     - ``build/flow/route``
-     - folder of the last layout stage, for example ``build/flow/eco``
+     - ``build/flow/eco``
+     - folder of the last layout stage
+   * - ``SIGNOFF_CONFIG``
+     - ``signoff/hatchetfish_jd.toml``
+     - sign-off configuration of the grade, such as
+       ``signoff/hatchetfish_jd_150.toml`` for the 150 MHz grade
    * - ``SIGNOFF_RUN``
      - empty
      - a sign-off output folder, such as ``build/signoff/hatchetfish_jd``,
        whose netlists and parasitics are delivered
    * - ``HANDOFF``
-     - ``build/handoff``
-     - output folder
+     - ``build/handoff/NAME``
+     - output folder, by default named after the configuration file
 
 .. list-table::
    :header-rows: 1
@@ -610,18 +616,28 @@ built at its own commit from its ECO layout.
      - the sign-off run's, or the flow's own extraction
    * - SDC
      - ``sdc/hatchetfish_jd_MODE_CORNER.sdc``, ``sdc/func.sdc``,
-       ``sdc/shift.sdc``
-     - the constraints as read at each corner, and their sources
+       ``sdc/shift.sdc``, ``sdc/core_period.sdc``
+     - the constraints as read at each corner, their sources, and the core
+       period of the grade
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` and the modes ``func`` and ``shift``. ``sources.txt``
-holds the checksums of the inputs and says where the netlists and parasitics
-came from. With ``SIGNOFF_RUN`` the target stops unless that run read the
-DEF of ``HANDOFF_SOURCE``. The sign-off's parasitics are extracted once and
-scaled to each corner. The flow's own extraction has one nominal set of
-rules, so without ``SIGNOFF_RUN`` the three SPEF files are the same nominal
-extraction and the slow and fast models carry nominal wires. The release
-views must therefore be built with ``SIGNOFF_RUN``.
+holds the checksums of the inputs, the core period and its configuration,
+and says where the netlists and parasitics came from. With ``SIGNOFF_RUN``
+the target stops unless that run read the DEF of ``HANDOFF_SOURCE``. The
+sign-off's parasitics are extracted once and scaled to each corner. The
+flow's own extraction has one nominal set of rules, so without
+``SIGNOFF_RUN`` the three SPEF files are the same nominal extraction and the
+slow and fast models carry nominal wires. The release views must therefore
+be built with ``SIGNOFF_RUN``.
+
+The core period is ``CORE_PERIOD`` of the configuration's modes, which must
+all set it to the same value, so the 137 MHz block and the 150 MHz grade get
+folders of their own from the one layout. The written SDC files carry that
+period in the ``clk`` clock of ``func`` and in every bound of one core
+period. The source files read ``CORE_PERIOD`` as a Tcl or environment
+variable, and ``sdc/core_period.sdc`` sets it for the grade, so it must be
+sourced before ``func.sdc`` or ``shift.sdc``.
 
 Each Liberty model is written in a session that has loaded one corner only.
 With several corners loaded, the fast model takes the slow clock-to-output
@@ -661,11 +677,16 @@ It fails on any of these:
   clock than the interface document gives.
 - A clock-to-output delay does not grow from the fast to the typical and the
   slow model.
+- The configuration's ``CORE_PERIOD`` is not a number, is longer than the
+  limits' ``clk`` period, differs between modes or is missing from
+  ``func`` while another mode sets it.
+- A written SDC file or ``sdc/core_period.sdc`` carries another period than
+  the grade's.
 - A budgeted port misses its budget as set out under Port budgets.
 - A file is missing or cannot be read.
 
 It writes ``reports/check_views.txt`` with the clock arrivals and the port
-margins. For run r21 the whole target took about five minutes with three
+margins, and prints the worst setup and hold margin of each mode and clock. For run r21 the whole target took about five minutes with three
 threads, and the check passed all 52 items.
 
 Slice placement

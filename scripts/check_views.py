@@ -512,7 +512,7 @@ def port_timing(liberty, name, pin, load_pf):
     return timing
 
 
-def check_budgets(checks, label, liberty, mode, limits, clocks_report, derates, interface, rows):
+def check_budgets(checks, label, liberty, mode, limits, clocks_report, derates, interface, rows, periods):
     ports = limits["timing"]["port"]
     clock_entries = limits["timing"]["clock"]
     faults = []
@@ -534,7 +534,7 @@ def check_budgets(checks, label, liberty, mode, limits, clocks_report, derates, 
             clock_entry = first_entry(clock_entries, clock, mode, "period_ns")
             if clock_entry is None:
                 raise ViewError(f"limits: no period for {clock} in {mode}")
-            period = clock_entry["period_ns"]
+            period = periods.get((clock, mode), clock_entry["period_ns"])
             hold_uncertainty, setup_uncertainty = clock_entry["uncertainty_ns"]
             least, most = entry[key]
             early, late, _ = clocks_report["mean"][clock]
@@ -560,6 +560,62 @@ def check_budgets(checks, label, liberty, mode, limits, clocks_report, derates, 
     checks.item(not faults, f"{label}: port timing within the budgets, {len(faults)} faults")
     for text in faults[:20]:
         checks.note(f"    {text}")
+
+
+def grade_period(checks, config_path, config, limits):
+    entry = first_entry(limits["timing"]["clock"], "clk", "func", "period_ns")
+    if entry is None:
+        raise ViewError("limits: no period for clk in func")
+    longest = entry["period_ns"]
+    settings = {mode["name"]: mode["vars"]["CORE_PERIOD"] for mode in config.get("mode", [])
+                if "CORE_PERIOD" in mode.get("vars", {})}
+    if not settings:
+        checks.item(True, f"clk period in func {longest} ns from the limits, {config_path} sets no CORE_PERIOD")
+        return longest
+    faults = []
+    values = {}
+    for mode, text in sorted(settings.items()):
+        try:
+            values[mode] = float(text)
+        except (TypeError, ValueError):
+            faults.append(f"{mode} sets CORE_PERIOD '{text}', not a number")
+            continue
+        if not 0 < values[mode] <= longest:
+            faults.append(f"{mode} sets CORE_PERIOD {text}, outside 0 to the limits' {longest} ns")
+    if len(set(values.values())) > 1:
+        faults.append(f"the modes disagree on CORE_PERIOD {settings}")
+    if "func" not in settings:
+        faults.append("the func mode sets no CORE_PERIOD")
+    checks.item(not faults, f"clk period in func {settings.get('func')} ns from CORE_PERIOD of {config_path}, "
+                            f"the limits allow {longest} ns at most" + "".join(f", {text}" for text in faults))
+    if faults:
+        raise ViewError(f"{config_path}: no usable CORE_PERIOD")
+    return values["func"]
+
+
+def sdc_statements(path):
+    text = open(path).read().replace("\\\n", " ")
+    return [line.split() for line in text.splitlines() if line.strip()]
+
+
+def check_written_periods(checks, views, period, limits):
+    path = os.path.join(views, "sdc", "core_period.sdc")
+    statements = sdc_statements(path)
+    given = [words[2] for words in statements if words[:2] == ["set", "CORE_PERIOD"] and len(words) == 3]
+    checks.item(len(statements) == 1 and len(given) == 1 and float(given[0]) == period,
+                f"sdc/core_period.sdc sets CORE_PERIOD {given} alone, the grade's {period} ns")
+    for mode in ("func", "shift"):
+        entry = first_entry(limits["timing"]["clock"], "clk", mode, "period_ns")
+        clock_period = period if mode == "func" else entry["period_ns"]
+        for corner in CORNERS:
+            name = f"{TOP}_{mode}_{corner}.sdc"
+            statements = sdc_statements(os.path.join(views, "sdc", name))
+            clocks = [float(words[words.index("-period") + 1]) for words in statements
+                      if words[0] == "create_clock" and words[1:3] == ["-name", "clk"]]
+            bounds = sorted({float(words[-1]) for words in statements if words[0] == "set_max_delay"})
+            checks.item(clocks == [clock_period] and bounds == [period],
+                        f"{name}: clk period {clocks}, expected [{clock_period}], "
+                        f"maximum delays {bounds}, expected [{period}]")
 
 
 def check_corner_order(checks, libraries, mode):
@@ -621,6 +677,8 @@ def main():
         if None in die:
             raise ViewError(f"{arguments.floorplan_script}: no fixed die width and height")
         outline = (float(die[0].group(1)), float(die[1].group(1)))
+        period = grade_period(checks, arguments.config, config, limits)
+        periods = {("clk", "func"): period}
         unread = {name: "the configuration lists it as an unread input"
                   for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
 
@@ -642,12 +700,13 @@ def main():
                 libraries[(mode, corner)] = liberty
                 check_liberty(checks, path, liberty, lef, corner, exempt, interface)
                 report = read_clock_report(os.path.join(arguments.views, "reports", f"clocks_{mode}_{corner}.txt"))
-                check_budgets(checks, f"{mode} {corner}", liberty, mode, limits, report, derates, interface, rows)
+                check_budgets(checks, f"{mode} {corner}", liberty, mode, limits, report, derates, interface, rows, periods)
                 if mode == "func":
                     budget_ports = {name for name in ports if first_entry(
                         limits["timing"]["port"], name, mode, "input_ns" if ports[name] == "input" else "output_ns")}
                     summaries.append((mode, corner, clock_summary(report, budget_ports)))
             check_corner_order(checks, libraries, mode)
+        check_written_periods(checks, arguments.views, period, limits)
         expected = {os.path.join(arguments.views, "lib", f"{TOP}_{mode}_{corner}.lib") for mode, corner in libraries}
         strays = sorted(set(glob.glob(os.path.join(arguments.views, "lib", "*.lib"))) - expected)
         checks.item(not strays, f"no other Liberty files {strays}")
@@ -685,9 +744,24 @@ def main():
             for (label, name, clock, direction), (budget, need, setup, hold) in worst.items():
                 report.write(f"{label:22} {name:16} {clock:9} {direction:4} {budget:6.2f} {need:7.3f} {setup:7.3f} {hold:7.3f}\n")
 
+    summary = []
+    for mode in ("func", "shift"):
+        for clock in CLOCKS:
+            mine = [row for row in rows if row[0].split()[0] == mode and row[2] == clock]
+            if not mine:
+                continue
+            setup = min(mine, key=lambda row: row[6])
+            hold = min(mine, key=lambda row: row[7])
+            summary.append(f"{mode} {clock}: worst port setup margin {setup[6]:.3f} ns ({setup[1]}, {setup[0].split()[1]}), "
+                           f"worst hold margin {hold[7]:.3f} ns ({hold[1]}, {hold[0].split()[1]})")
+    with open(arguments.report, "a") as report:
+        report.write("\n" + "\n".join(summary) + "\n")
+
     for line in checks.lines:
         if line.startswith("FAILED"):
             print(line)
+    for line in summary:
+        print(line)
     verdict = "FAIL" if checks.failed else "PASS"
     passed = sum(line.startswith("PASSED") for line in checks.lines)
     print(f"{verdict} check_views: {passed} passed, {checks.failed} failed, report in {arguments.report}")
