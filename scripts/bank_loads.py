@@ -32,11 +32,14 @@ LIBERTY = (
     "sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib",
 )
 GATE_CELL = "sg13g2_slgcp_1"
+REGISTER_FILE = "g_entry[*].word"
 CLOCK_PORTS = ("clk", "ctrl_clk")
 
 BANK_LINE = re.compile(r"^BANK (\S+) (\d+) (\d+) (\d+) (\d+)$")
 GATE_LINE = re.compile(r"^GATE (\S+) (\d+) (\d+) (\d+)$")
-LANE = re.compile(r"^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.(\w+)$")
+LANE = re.compile(r"^u_core\.u_solver\.g_lane\[(\d+)\]\.u_lane\.([\w.\[\]*]+)$")
+ENTRY = re.compile(r"^(.*)\[(\d+)\]\.(\w+)$")
+REFERENCE = re.compile(r"(?<![\w.'$])[A-Za-z_]\w*(?:\[\d+\])*(?:\.[A-Za-z_]\w*(?:\[\d+\])*)*")
 
 
 class Broken(Exception):
@@ -72,6 +75,11 @@ class Counter:
         self.clock = clock
         self.root = root
         self.enable = enable
+
+        # a register of its own in each generate entry is shown as an array
+        entry = ENTRY.match(bank) if element is None else None
+        self.group = f"{entry.group(1)}[*].{entry.group(3)}" if entry else bank
+        self.entry = int(entry.group(2)) if entry else element
 
     @property
     def name(self):
@@ -109,6 +117,22 @@ def read_rules(path):
     return rules
 
 
+# a signal that an enable names must be a net of the elaborated RTL; a trailing
+# select or struct member is taken off first and is not checked itself
+def unknown_signal(expression, names):
+    for found in REFERENCE.finditer(expression):
+        path = found.group(0)
+        if not path.startswith(DUT + "."):
+            return path
+        path = path[len(DUT) + 1:]
+        while path not in names:
+            shorter = re.sub(r"(\[\d+\]|\.\w+)$", "", path)
+            if shorter == path or "." not in shorter:
+                return found.group(0)
+            path = shorter
+    return None
+
+
 # registers of the elaborated RTL by name and clock, and the clock gates
 def registers(module, rules, minimum):
     names = module["netnames"]
@@ -127,9 +151,11 @@ def registers(module, rules, minimum):
         port_bits[module["ports"][port]["bits"][0]] = port
     gated = {}
     gates = []
+    gate_outputs = {}
     for name, cell in module["cells"].items():
         if cell["type"] == GATE_CELL:
             gated[cell["connections"]["GCLK"][0]] = cell["connections"]["CLK"][0]
+            gate_outputs[cell["connections"]["GCLK"][0]] = name
             gates.append(name)
         elif cell["type"] in ("$buf", "$pos"):
             for source, target in zip(cell["connections"]["A"], cell["connections"]["Y"]):
@@ -143,6 +169,14 @@ def registers(module, rules, minimum):
             seen.add(bit)
             bit = gated[bit]
         return port_bits[bit]
+
+    def nearest_gate(bit):
+        root(bit)
+        while bit not in port_bits:
+            if bit in gate_outputs:
+                return gate_outputs[bit]
+            bit = gated[bit]
+        return None
 
     def scope_of(name):
         return " ".join(names[name]["attributes"]["hdlname"].split()[:-1]) if name in names else None
@@ -218,7 +252,13 @@ def registers(module, rules, minimum):
                     if enable is not None:
                         raise Broken(f"{label} matches two enables")
                     enable = template.format(scope=scope, index=element, half=(element or 0) // 2)
+                    missing = unknown_signal(enable, names)
+                    if missing:
+                        raise Broken(f"enable line {number} of the table names {missing}, which the RTL lacks")
                     used.add(number)
+            gate = nearest_gate(clock)
+            if enable is None and gate is not None:
+                raise Broken(f"{label} is clocked through {gate}, but no enable line of the table matches it")
             counters.append(Counter(bank, element, width, clock_name(clock, bank), root(clock), enable))
     unused = [number for _, _, number in rules if number not in used]
     if unused:
@@ -333,8 +373,10 @@ def render(counters, local, gates, banks, pulses, cycles, source):
         f"The run has {cycles['clk']:,} edges of ``clk`` and {cycles['ctrl_clk']:,} of ``ctrl_clk``. A bank "
         "counts as changed at an edge of its own clock when its value differs from the one at the edge before, "
         "a lower bound on its loads. Enable high counts the edges at which the named enable is high, its loads. "
-        "Both are given as a share of the cycles of the bank's root clock, and for an array as the mean over "
-        "its entries.", 79), "", textwrap.fill(
+        "A bank behind a clock gate is counted at the edges of its gated clock, so its clocked edges are its "
+        "loads. Each measure is given as a share of the cycles of the "
+        "bank's root clock, and for an array or a generate loop as the mean over its entries.", 79), "",
+        textwrap.fill(
         f"{len(local)} variables declared inside clocked blocks are left out. Elaboration keeps a register for "
         "each, but every one is written before it is read in its block, so none holds a value from one cycle to "
         "the next.", 79), ""]
@@ -349,7 +391,7 @@ def render(counters, local, gates, banks, pulses, cycles, source):
 
     grouped = defaultdict(list)
     for item in counters:
-        grouped[item.bank].append(item)
+        grouped[item.group].append(item)
 
     def shares(items, field):
         base = cycles[items[0].root]
@@ -368,7 +410,7 @@ def render(counters, local, gates, banks, pulses, cycles, source):
     for leaf in sorted(lanes):
         entry = lanes[leaf]
         sample = next(iter(entry.values()))
-        size = f"{len(sample)} x {sample[0].width}" if sample[0].element is not None else f"{sample[0].width}"
+        size = f"{len(sample)} x {sample[0].width}" if sample[0].entry is not None else f"{sample[0].width}"
         lines.append([f"``{leaf}``", size, "changed"] +
                      [f"{shares(entry[lane], 2):.2f}" if lane in entry else "" for lane in range(count)])
         if sample[0].enable is not None:
@@ -380,17 +422,17 @@ def render(counters, local, gates, banks, pulses, cycles, source):
     lines = []
     for bank in sorted(others):
         items = grouped[bank]
-        size = f"{len(items)} x {items[0].width}" if items[0].element is not None else f"{items[0].width}"
+        size = f"{len(items)} x {items[0].width}" if items[0].entry is not None else f"{items[0].width}"
         enable = f"{shares(items, 3):.2f}" if items[0].enable is not None else ""
         lines.append([f"``{bank}``", size, items[0].root, f"{shares(items, 1):.2f}", f"{shares(items, 2):.2f}",
                       enable])
     out += table("Other registers (% of the root clock's cycles)",
                  ["register", "bits", "root clock", "clocked", "changed", "enable high"], lines)
 
-    files = [lanes["rf"][lane] for lane in range(count) if lane in lanes.get("rf", {})]
+    files = [lanes[REGISTER_FILE][lane] for lane in range(count) if lane in lanes.get(REGISTER_FILE, {})]
     if files and files[0][0].enable is not None:
-        entries = sorted({item.element for items in files for item in items})
-        by = [{item.element: banks[item.name][3] for item in items} for items in files]
+        entries = sorted({item.entry for items in files for item in items})
+        by = [{item.entry: banks[item.name][3] for item in items} for items in files]
         lines = [[str(entry)] + [f"{writes.get(entry, 0):,}" for writes in by] for entry in entries]
         lines.append(["total"] + [f"{sum(writes.values()):,}" for writes in by])
         out += table("Writes to each entry of the lane register file", ["entry"] +
