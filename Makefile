@@ -288,7 +288,7 @@ reset-x:
 # fails the target
 signoff: $(ECO_DIR)/$(TOP).gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
 	$(MAKE) --no-print-directory scan-en-report || status=1; \
@@ -308,7 +308,7 @@ equivalence-given:
 DRC_EXTRA_PATIENCE ?= 8
 drc-extra: $(ECO_DIR)/$(TOP).gds
 	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' signoff/$(TOP).toml; } > $(BUILD)/$(TOP)_extra_drc.toml
-	signoff run $(BUILD)/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/drc_extra
+	signoff run $(BUILD)/$(TOP)_extra_drc.toml -D flow=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/drc_extra
 
 # the same deck outside the sign-off command, as KLayout runs it itself in
 # deep mode on several threads; it stands in while the command's own run of
