@@ -69,6 +69,11 @@ scheme = "qualified"
 from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
 
+# the workload runs clk at the grade's period; the bench's other runs keep the
+# limits' 7.30 ns, which the cycle counts do not depend on
+[power]
+workload = "test=workload +period_ns=6.667"
+
 # goals of the 150 MHz grade beside the locked limits
 
 # the grade's core period
