@@ -86,6 +86,8 @@ def read_paths(path):
                 current["slack"] = float(text.split()[0])
                 section = None
             else:
+                if text.strip().endswith("clock reconvergence pessimism") and section == "capture":
+                    current["crpr"] = float(text.split()[0])
                 edge = re.match(r"^\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)$", text)
                 if edge and section == "capture":
                     current["edge"] = float(edge.group(2))
@@ -128,6 +130,8 @@ def describe(path):
     cells = [step for step in data if not is_input(step[0], data)]
     levels = len([step for step in cells if step[1] not in ("in", "out")]) - (1 if launch is not None else 0)
     total = path["arrival"] - (launch if launch is not None else 0.0)
+    if capture is not None:
+        capture += path.get("crpr", 0.0)
     return {"launch": launch, "capture": capture, "wire": wire, "levels": levels, "data": total}
 
 
@@ -158,11 +162,14 @@ def main():
 
     violated = [row for row in endpoints if row[3]]
     if args.slack_max == 0.0:
-        listed = violated
+        low = high = len(violated)
     else:
-        listed = [row for row in endpoints if row[2] < args.slack_max]
-    if abs(len(listed) - len(paths)) > len([row for row in endpoints if abs(row[2] - args.slack_max) < 1e-4]):
-        fail(f"{len(listed)} endpoints lie below {args.slack_max} ns but {len(paths)} paths were reported")
+        # the two reports round alike to 0.1 ps; an endpoint at the bound may
+        # fall on either side
+        low = len([row for row in endpoints if row[2] < args.slack_max - 1e-4])
+        high = len([row for row in endpoints if row[2] <= args.slack_max + 1e-4])
+    if not low <= len(paths) <= high:
+        fail(f"{low} to {high} endpoints lie below {args.slack_max} ns but {len(paths)} paths were reported")
 
     say(f"timed endpoints: {len(endpoints)}; missing: {len(violated)}; worst slack {min(r[2] for r in endpoints):+.3f} ns; "
         f"total negative slack {sum(r[2] for r in violated):+.3f} ns")
@@ -196,7 +203,9 @@ def main():
         classes[key].append((path, info))
     say("failing paths by class: start unit -> end unit" if args.slack_max == 0.0 else
         f"paths below {args.slack_max:+.3f} ns by class: start unit -> end unit")
-    say("  count  worst   levels(med)  wire%(med)  skew(med, capture-launch)  worst path")
+    say("  skew: capture clock arrival (early, with the derates) less launch arrival (late), plus the")
+    say("  reconvergence credit; so it holds the derates' share of the clock paths that the two do not share")
+    say("  count  worst   levels(med)  wire%(med)  skew(med)  worst path")
     for key, members in sorted(classes.items(), key=lambda item: min(p["slack"] for p, _ in item[1])):
         worst = min(members, key=lambda m: m[0]["slack"])
         levels = statistics.median(i["levels"] for _, i in members)
