@@ -527,6 +527,164 @@ group's instances that change connection (for example
 flip-flop's clock pin must join a leaf net of the clock tree and be timed
 for hold like any register.
 
+Speed grade
+-----------
+
+Release 4.0 adds a 150 MHz grade of the block: ``clk`` at 6.667 ns, with the
+schedule, SRAMs, outline, pins, slice columns, scan chains, ``scan_en``
+network, spare groups, ``ctrl_clk``, corners, derates, uncertainty and port
+budgets of release 3.0. One layout serves both grades. The constraints take
+the period from ``CORE_PERIOD`` (``constraints/func.sdc``), which each
+sign-off configuration sets, and the flow synthesizes and lays out at
+6.667 ns.
+
+Timing of release 3.0 at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r40 timed release 3.0's routed and extracted ECO stage (r36) with the
+core period at 6.667 ns (``scripts/grade_timing.tcl`` and
+``scripts/grade_timing.py``; ``runs/r40_grade_timing.txt``). In ``func`` at
+the slow corner 473 of the 28,691 endpoints of ``clk`` miss, the worst by
+0.409 ns, with a total of -57.38 ns. Nothing else misses: the reset
+recovery checks keep +0.309 ns, ``ctrl_clk`` +5.78 ns and the bounded
+crossings +5.30 ns.
+
+The misses fall into the classes below, by the units of their start and
+end. Levels are cells on the data path; the wire share is the part of the
+data path spent in wires; skew is the capture clock's arrival less the
+launch clock's, after the reconvergence credit, so that it holds the
+derates' share of the clock paths that the two do not share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - misses
+     - worst (ns)
+     - levels
+     - wire
+     - skew (ns)
+   * - solver's broadcast (``control``) into the lanes' operand, sum and
+       result registers and accumulators
+     - 157
+     - -0.409
+     - 33 to 34
+     - 1.5%
+     - -0.19
+   * - field controller's state into the lanes and into the sequencer's
+       command table
+     - 21
+     - -0.404
+     - 29 to 34
+     - 0.5 to 4.8%
+     - -0.15 to -0.19
+   * - lane arithmetic, lane to lane and lane to solver pipeline
+     - 156
+     - -0.330
+     - 31
+     - 0.6%
+     - -0.10 to -0.21
+   * - solver pipeline (stages 9 and 10) and sequencer internal
+     - 69
+     - -0.286
+     - 29 to 33
+     - 0.4 to 0.7%
+     - -0.06 to -0.13
+   * - cancellation and decision datapaths
+     - 37
+     - -0.267
+     - 32 to 38
+     - 0.5%
+     - -0.02 to -0.05
+   * - sequencer into the finish queue's clock-gate enables (design review
+       R27)
+     - 8
+     - -0.218
+     - 33
+     - 0.6%
+     - -0.83
+   * - SRAM read data into the read registers (``u_data1``,
+       ``u_residual``, ``u_response``)
+     - 18
+     - -0.177
+     - 1
+     - 0.5 to 1.1%
+     - +0.21 to +0.39
+   * - symbol and residual read registers into the decision and the lanes
+     - 6
+     - -0.098
+     - 27 to 28
+     - 0.9 to 8.9%
+     - -0.16 to -0.17
+   * - ``chip_valid`` into the request gate of ``u_data0`` (input budget
+       2.92 ns, 3.747 ns inside)
+     - 1
+     - -0.049
+     - 28
+     - 3.7%
+     -
+
+Every class but the SRAM reads is cell delay: 29 to 38 levels, of which the
+deepest stretch is the ripple carry of an adder (chains of ``a21oi`` and
+``o21ai``), and wires take under 5% of the path. Skew is small and comes
+from the derates, except at the finish queue's clock gates, whose clock pins
+sit ahead of their own branch (R27). At the SRAM reads the clock-to-output of
+5.56 ns at the slow corner and the read register's setup of 0.54 ns leave
+0.35 ns for the wire and skew, and a ``sg13g2_buf_1`` on the wire took
+0.72 ns. The tree clocks the SRAMs about 0.4 ns ahead of the ungated
+registers, but the read registers sit behind their read gates and are
+clocked only 0.07 ns after their SRAM.
+
+Plan
+~~~~
+
+Release 3.0's synthesis was run at 7.30 ns, where its estimate left
+0.14 ns to spare, and its layout repairs stop once a path meets 7.30 ns, so
+no step had tried to make these paths faster. The fixes, in the order
+planned, with the slack each was expected to give:
+
+1. Synthesis and layout at 6.667 ns, flow and RTL unchanged. Synthesis maps
+   the adders and decoders of every class for the shorter period, and
+   repair sizes and buffers the paths it now sees failing. Expected: the
+   cell-delay classes close by the 0.41 ns that they lack, for up to 5%
+   more cells; the SRAM reads close by sizing the buffer on the read wire
+   (0.72 ns for a ``buf_1`` against about 0.15 ns for a ``buf_4``); the port
+   path closes with the logic behind ``chip_valid``.
+2. If the lane classes were still short: useful skew on the lane branches,
+   a delay at the root of each lane gate's branch (insert_buffer
+   ``-load_pins`` after the tree), worth up to the 0.19 ns that the derates
+   take, bounded by the lane-to-lane class, which would lose the same.
+3. RTL, each change naming its path and keeping the schedule: a copy of the
+   solver's ``control`` word for each lane, which takes the fanout tree
+   (0.98 ns of inverters and buffers between the decode of ``control[46]``
+   and the first adder cell in r40) off the broadcast class; R27's finish-queue entry written a cycle later, which
+   moves the gate enable off the sequencer's deep decode (about 0.3 ns)
+   and has to be shown by test to leave every port, memory write and field
+   cycle count as it is.
+
+The west part of the core is nearly empty and the lane array carries the
+global route's overflow (887 tracks on 728 edges in r36). Moving logic west
+would lengthen the broadcast and the lane-to-solver paths, which the table
+shows are cell-bound and short of wire already, so the grade leaves that
+room unused and keeps release 3.0's floorplan.
+
+Result
+~~~~~~
+
+The first step closed the grade. Synthesis at 6.667 ns gave 94,874 cells
+(release 3.0: 93,108 by the same count), and the layout r41 met 6.667 ns at
+every stage: +0.014 ns after the clock tree, +0.045 ns after routing and the
+ECO stage, with no ECO change. The sign-off's slack check on r41 gave
++0.046 ns of setup and +0.049 ns of hold at 6.667 ns, and +0.679 ns of setup
+at 7.30 ns. Steps 2 and 3 were not needed, and no RTL changed.
+
+The nearest paths at 6.667 ns on r41 (``runs/r41_grade_timing.txt``, paths
+under +0.3 ns) are the same classes: the broadcast into the lanes at
++0.045 ns (87 endpoints under +0.3 ns), the finish queue's gate enables at
++0.087 ns, the sequencer at +0.117 ns, the decision at +0.131 ns; the SRAM
+reads keep +0.211 ns and ``chip_valid`` +0.248 ns. 58 endpoints lie under
++0.2 ns and 229 under +0.3 ns.
+
 Routing layers
 --------------
 
