@@ -202,7 +202,7 @@ cascaded behind the lane array's unit gate. The tree builder buffers each
 gated net as a branch of its own and balances it against the ungated
 registers and the trunk, so no delay is added by hand. The table gives the
 insertion delay of each kind of branch at the slow corner on the routed
-wires of r36 (release 3.0; r28 for release 2.0) (``make clock-branches``, ``scripts/clock_report.tcl``), as the
+wires of r41 (release 4.0, at 6.667 ns; r36 for release 3.0, r28 for release 2.0) (``make clock-branches``, ``scripts/clock_report.tcl``), as the
 earliest and latest register and the range of the branches' means, with the
 worst skew inside one branch and the arrival at the gates' clock pins.
 
@@ -219,114 +219,115 @@ worst skew inside one branch and the arrival at the gates' clock pins.
    * - ungated registers of ``clk``
      - 1
      - 1,509
-     - 3.289 to 3.423
-     - 3.362
-     - 0.134
+     - 3.305 to 3.456
+     - 3.381
+     - 0.151
      - 
    * - SRAM clock pins
      - 1
      - 7
-     - 2.904 to 2.982
-     - 2.936
-     - 0.078
+     - 2.922 to 2.976
+     - 2.951
+     - 0.054
      - 
    * - lane register file entries
      - 128
      - 4,096
-     - 3.278 to 3.414
-     - 3.279 to 3.403
-     - 0.052
-     - 2.679 to 2.828
+     - 3.215 to 3.452
+     - 3.216 to 3.445
+     - 0.034
+     - 2.696 to 2.833
    * - lane accumulators
      - 8
      - 576
-     - 3.339 to 3.396
-     - 3.342 to 3.386
-     - 0.036
-     - 2.616 to 2.708
+     - 3.295 to 3.370
+     - 3.311 to 3.354
+     - 0.054
+     - 2.539 to 2.626
    * - lane results
      - 4
      - 288
-     - 3.275 to 3.424
-     - 3.335 to 3.371
-     - 0.129
-     - 2.301 to 2.617
+     - 3.262 to 3.406
+     - 3.307 to 3.333
+     - 0.144
+     - 2.468 to 2.622
    * - lane multiplier stages
      - 12
      - 1,864
-     - 3.294 to 3.412
-     - 3.320 to 3.383
-     - 0.090
-     - 2.305 to 2.666
+     - 3.271 to 3.413
+     - 3.314 to 3.388
+     - 0.112
+     - 2.320 to 2.688
    * - reciprocal table entries
      - 32
      - 640
-     - 3.325 to 3.446
-     - 3.332 to 3.437
-     - 0.069
-     - 2.605 to 2.720
+     - 3.290 to 3.454
+     - 3.291 to 3.448
+     - 0.057
+     - 2.693 to 2.756
    * - solver queue, initial and auxiliary values
      - 18
      - 664
-     - 3.322 to 3.440
-     - 3.346 to 3.425
-     - 0.112
-     - 2.527 to 2.711
+     - 3.344 to 3.459
+     - 3.359 to 3.444
+     - 0.089
+     - 2.594 to 2.751
    * - sequencer command
      - 1
      - 149
-     - 3.326 to 3.372
-     - 3.356
-     - 0.047
-     - 2.595
+     - 3.391 to 3.412
+     - 3.404
+     - 0.021
+     - 2.602
    * - field controller banks
      - 7
      - 216
-     - 3.322 to 3.387
-     - 3.347 to 3.382
-     - 0.037
-     - 2.594 to 2.969
+     - 3.275 to 3.445
+     - 3.287 to 3.431
+     - 0.062
+     - 2.687 to 3.002
    * - output engine queue
      - 5
      - 195
-     - 3.353 to 3.420
-     - 3.381 to 3.408
-     - 0.050
-     - 2.606 to 2.608
+     - 3.358 to 3.446
+     - 3.386 to 3.443
+     - 0.066
+     - 2.531 to 2.723
    * - SRAM read data
      - 7
      - 384
-     - 3.303 to 3.422
-     - 3.340 to 3.390
-     - 0.097
-     - 2.436 to 2.658
+     - 3.291 to 3.451
+     - 3.313 to 3.391
+     - 0.092
+     - 2.496 to 2.679
    * - SRAM request registers
      - 7
      - 831
-     - 3.286 to 3.425
-     - 3.342 to 3.396
-     - 0.121
-     - 2.063 to 2.616
+     - 3.305 to 3.451
+     - 3.342 to 3.420
+     - 0.104
+     - 2.069 to 2.634
    * - unit gates of release 1.x (their own registers)
      - 5
      - 2,483
-     - 3.316 to 3.424
-     - 3.355 to 3.364
-     - 0.108
-     - 1.548 to 2.436
+     - 3.348 to 3.455
+     - 3.383 to 3.399
+     - 0.103
+     - 1.524 to 2.466
    * - ``ctrl_clk``
      - 1
      - 177
-     - 0.550 to 0.557
-     - 0.554
-     - 0.007
+     - 0.569 to 0.580
+     - 0.576
+     - 0.010
      - 
 
-Every branch mean lies within 0.09 ns of the ungated registers' mean in r36
-(0.11 ns in r28). A gate's clock pin is reached 0.4 to 1.3 ns before its
+Every branch mean lies within 0.17 ns of the ungated registers' mean in r41
+(0.09 ns in r36, 0.11 ns in r28); the lane register file entries come
+earliest, 0.165 ns ahead. A gate's clock pin is reached 0.4 to 1.3 ns before its
 registers, and the lane array's gate 1.8 ns before, which is the part of
 the cycle that each enable path gives up; the SRAMs are clocked 0.43 ns
-ahead of the registers. In r28 the worst setup path of ``clk`` (+0.170 ns
+ahead of the registers (r41, as in r36). In r28 the worst setup path of ``clk`` (+0.170 ns
 at the slow corner in the flow's timing) runs from the field controller's
 state into the sequencer's command registers behind their gate. The worst
 enable of a gate, that of an entry of the solver's finish queue, has
