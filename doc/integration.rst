@@ -116,7 +116,7 @@ Clocks
      - ``shift``
      - serves
    * - ``clk``
-     - 7.30 ns (137 MHz)
+     - 7.30 ns (137 MHz); 6.667 ns (150 MHz) in the faster grade
      - 20 ns (50 MHz)
      - everything but the register block
    * - ``ctrl_clk``
@@ -251,7 +251,8 @@ top must time it against that clock only. The block has two crossings inside
 it, both four-phase handshakes with two-flip-flop synchronizers on request
 and acknowledge and data held while the request is high: the configuration
 from ``ctrl_clk`` to ``clk`` and the field status back. Each is bounded to
-7.30 ns in the block's SDC, without clock latency and without hold checks.
+one core period in the block's SDC (7.30 ns, or 6.667 ns in the 150 MHz
+grade), without clock latency and without hold checks.
 They do not appear in the timing models. No path may be added at the top
 between a port on ``clk`` and a port on ``ctrl_clk``.
 

@@ -1,7 +1,8 @@
 Interface
 =========
 
-HATCHETFISH-JD has two clock domains. The core (``clk``, 137 MHz) takes chips
+HATCHETFISH-JD has two clock domains. The core (``clk``, 137 MHz, or 150 MHz
+in the faster grade of release 4.0) takes chips
 and descriptors from the channel estimator and sends symbols to the demapper.
 The register block (``ctrl_clk``, 61.44 MHz) serves the register port and the
 interrupt. The two clocks are asynchronous.
@@ -23,7 +24,7 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 7.30 ns
+     - core clock, 7.30 ns (6.667 ns in the 150 MHz grade)
    * - ``rst_n``
      - in
      - async

@@ -6,7 +6,9 @@ data field it solves the zero-forcing block linear equalizer for up to 16
 codes at spreading factor 16, takes hard decisions on the codes whose
 estimated SNR clears a programmed threshold, cancels those codes from the
 received field and solves the remaining codes again. It is hardened as one
-flat block, ``hatchetfish_jd``, on IHP SG13G2 with a 7.30 ns core clock. The
+flat block, ``hatchetfish_jd``, on IHP SG13G2 with a 7.30 ns core clock
+(137 MHz); from release 4.0 the same layout also serves a 150 MHz grade
+(6.667 ns) with the same function and schedule. The
 ports and registers are specified in the interface document; this document
 specifies the function, the arithmetic, the memories, the schedule, the
 clocks and the floorplan.
@@ -1297,7 +1299,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 7.30 ns
+     - 7.30 ns (6.667 ns in the 150 MHz grade)
      - everything but the register block
    * - ``ctrl_clk``
      - 16.276 ns
