@@ -684,3 +684,182 @@ from their documentation there. Bench runs are those of ``make review`` on
      - read against ``flow/scan_en.tcl``, ``flow/spares.tcl`` and the
        ``shift`` constraints, before and after the documents were
        changed
+   * - R45
+     - release 4.0's grade at 6.667 ns, each class of r40 timed again on
+       r41's extracted ECO stage. No class is open at any corner. At the
+       slow corner the worst is the solver's broadcast at +0.045 ns
+       (``control[149]`` into lane 0's ``y_odd_sum[16]``), with 58
+       endpoints under +0.2 ns and 229 under +0.3 ns, as the plan states.
+       That path stays within lane 0's columns (start at x = 2,852 um,
+       end at x = 2,865 um, 881 um of travel, mostly north to south), so
+       it is cell delay as the plan reads it. At the typical and fast
+       corners the port paths are the worst (+1.578 ns and +2.292 ns in
+       the sign-off). The SRAM reads keep +0.211 ns with a
+       ``sg13g2_buf_1`` still on the read wire of ``u_residual`` (0.429
+       ns), so they did not close by the sizing that step 1 expected. The
+       SRAM views give no minimum cycle, only a pulse width of 0.4 ns
+       (+2.93 ns of slack)
+     - minor, found sound
+     - none needed for the design; the section "Speed grade" now says
+       that the SRAM read class closed with the ``buf_1`` left in place
+     - grade timing script at ``CORE_PERIOD`` 6.667 on r41's ECO stage
+       (figures and classes as in the plan); full path of the broadcast
+       with the placed cell locations; sign-off slack check on r41 with
+       the 150 MHz configuration (slow, typical and fast corners)
+   * - R46
+     - port paths at the locked budgets on r41. All are met. The plan
+       gives ``chip_valid`` 3.747 ns inside the block, but its endpoint
+       is the request gate of ``u_data0``, whose clock pin is reached at
+       2.365 ns at the slow corner, 1.015 ns before the mean arrival at
+       the registers (3.380 ns) from which the input budget counts. The
+       path has 2.205 ns for its 1.957 ns of logic and keeps +0.248 ns.
+       Outputs keep +1.782 ns (``sym_data[16]``, the sign-off gives
+       +1.929 ns). Every path from or to the register port (68 input and
+       34 output endpoints) ends on ``ctrl_clk``, worst +5.552 ns in and
+       +7.182 ns out, so the 8.1 ns budget does not see the core period.
+       Hold at the ports at the fast corner is at least +0.077 ns
+     - minor
+     - none needed for the design; the section "Speed grade" now gives
+       the request gate's share (2.205 ns), since this path is the first
+       port path that a shorter period or a later input would break
+     - timing of r41's ECO stage in the layout tool with the flow's
+       scenes: every path from and to the stream ports and the register
+       port, setup and hold, at the slow and fast corners
+   * - R47
+     - hold at the fast corner in both modes. Both sign-off configurations
+       give the same hold on r41 (+0.049 ns fast, +0.129 ns slow, in
+       ``func`` and ``shift``), because no exception inside a clock
+       depends on the period. The worst is ``u_data1.wmask_q[34]`` into
+       the SRAM's ``A_BM[34]`` (+0.0485 ns), then chain hops between the
+       gated branches of the out engine's queue (+0.059 ns). Step 2 of the
+       plan, a delay at the root of the lane gates' branches, would take
+       its delay off the hold of every path into a delayed branch from
+       outside it. At the fast corner r41 has 63 chain hops from outside
+       the lanes into lane registers under +0.19 ns, the least +0.108 ns
+       (``u_factor1.wdata_q[57]`` into lane 3's ``g_entry[6].word[0]``),
+       and 1,390 chain hops inside the lanes under +0.19 ns, the least
+       +0.074 ns, which lose hold wherever only the capturing end sits
+       behind a delayed gate. No functional path into the lanes has less
+       than +0.19 ns. The plan bounds step 2 by the lane-to-lane class,
+       which loses nothing where both ends are delayed alike; the paths
+       that lose setup are those out of the lanes into the solver (worst
+       +0.340 ns into ``stage8_i[32]`` on r41, -0.216 ns on r40)
+     - minor
+     - none needed for r41, which did not use step 2. If step 2 is used
+       later, it must be followed by hold repair on the chain hops into
+       the lanes, and its setup bound is the lane-to-solver class
+     - sign-off slack check on r41 with both configurations (hold
+       figures); hold paths into every lane register at the fast corner
+       with their startpoints; setup paths out of the lanes at the slow
+       corner
+   * - R48
+     - power and IR drop at 150 MHz. The sign-off of r41 with the 150
+       MHz configuration as committed fails its power check, because the
+       workload runs ``clk`` at 7.30 ns while ``func`` signs off at 6.667
+       ns, yet the section "Speed grade" says that the first step closed
+       the grade on slack alone. With ``test=workload +period_ns=6.667``
+       as the power workload, the check passes at 70.61 mW (goal at most
+       72.0 mW, 13.89 mW of it in the clock tree), with 42.91 uJ for the
+       workload against 42.95 uJ at 7.30 ns, and the bench still gives
+       23,531 field cycles. The bench's clock runs at 6.668 ns because
+       its half period is rounded to the picosecond. The IR drop check
+       has run on neither configuration of r41. Scaled from r38 (0.946 mV
+       at 63.3 mW) it would be about 1.06 mV, 0.09% against the limit of
+       3%
+     - moderate
+     - fixed in release 4.0: the 150 MHz configuration's power workload
+       runs ``clk`` at 6.667 ns; the section "Speed grade" gives r41's
+       power at both grades, and the whole sign-off of each grade (r43,
+       r44) runs the IR drop check
+     - sign-off power check on r41 with the committed configuration
+       (fails on the workload's period) and with the power workload at
+       6.667 ns (70.61 mW, passes); the 137 MHz configuration's power
+       check on r41 (64.57 mW)
+   * - R49
+     - electromigration at 150 MHz, which the sign-off does not judge.
+       Clock nets are drawn at the minimum width of 0.2 um on Metal2 to
+       Metal5 (the non-default rule of the three trunk nets widens only
+       the spacing). The largest,
+       ``clknet_leaf_0_clk_trunk_10``, has 0.329 pF and 2,560 um of wire
+       behind a ``sg13g2_buf_16``. At 1.32 V and 150 MHz it draws about
+       65 uA on average in each direction, against the kit's 0.6 mA for
+       a line of 0.2 to 0.3 um and 0.4 mA for each via. The 58.8 mA of
+       the whole block (70.61 mW at 1.2 V) enters over 86 TopMetal1
+       straps of 3 um a supply, each good for 45 mA at the kit's 15 mA/um
+     - minor
+     - none needed for the grade. A single check of the clock tree's
+       average and RMS currents against the kit's limits would confirm
+       the estimate, and is worth running if the period shrinks further
+     - capacitance and length of every clock net behind a
+       ``sg13g2_buf_16`` on r41 at the fast corner (235 nets); the kit's
+       SG13G2 Process Specification, "Maximum Current Densities"
+   * - R50
+     - the crossings' bound of one core period at 6.667 ns, with
+       ``ctrl_clk`` at 16.276 ns. The receiving side of each handshake
+       takes the data at the second edge after its synchronizer's first
+       stage has caught the request, so the data has two receiving periods
+       after the request arrives (13.33 ns for the configuration into
+       ``clk``, 32.55 ns for the status into ``ctrl_clk``), and 6.667 ns
+       lies well inside both. The sender's holdoff of 16 cycles after a
+       reset is 106.7 ns at 150 MHz, against about 62 ns for a stale
+       acknowledge to fall through both synchronizers. The worst bounded
+       crossing keeps +5.392 ns
+     - minor, found sound
+     - none needed
+     - read against the handshake and synchronizer RTL; timing of every
+       crossing of r41 in both directions at the slow corner (66 endpoints
+       into ``ctrl_clk``, 34 into ``clk``)
+   * - R51
+     - scan shift at 50 MHz with the ``scan_en`` network of release 3.0.
+       ``scan_en`` keeps its 8.0 ns budget against both clocks at 20 ns
+       (worst +6.806 ns, at the enable of ``u_lanes_gate``), which does
+       not depend on the core period. But ``shift.sdc`` bounds the resets
+       and the crossings to one core period. With ``test_mode`` high the
+       reset reaches every flip-flop directly, so shift's worst setup is
+       the recovery from ``rst_n`` (5.07 ns of tree), which fell from
+       +1.954 ns at 7.30 ns to +1.321 ns at 6.667 ns, although the tester
+       holds the resets while it shifts
+     - minor
+     - the bounds stay one core period in both modes, as the constraints
+       of release 4.0 set them; the section "Speed grade" says that the
+       shift figures of resets and crossings move with the grade
+     - timing of r41's ECO stage in ``shift`` at the slow corner (worst
+       of each group); sign-off slack check of r41 with both
+       configurations (shift setup)
+   * - R52
+     - figures of the section "Speed grade" and its configuration. The
+       run record of r41's grade timing that the section names is not in
+       the repository, and neither r40 nor r41 is in the runs table. The
+       text says every class but the SRAM reads has 29 to 38 levels and
+       under 5% wire, where its own table gives 27 to 28 levels and up to
+       8.9% for the read registers into the decision and lanes. The 150
+       MHz configuration says the cycle counts do not depend on the
+       period, but field 4 of the workload takes 13,577 cycles at 6.667
+       ns against 13,576 at 7.30 ns (the worst field is 23,531 at both)
+     - minor
+     - fixed in release 4.0: r40 and r41 are in the runs table, r41's
+       grade timing report is ``runs/r41_grade_timing.txt``, the section
+       gives 27 to 38 levels and wire shares up to 8.9%, and the 150 MHz
+       configuration says that the worst field was counted at 6.667 ns
+       too
+     - grade timing script on r41 at 6.667 ns (reproduces the section's
+       figures); the workload's log in both power checks
+   * - R53
+     - the claim that the west room would not help. For the broadcast the
+       claim holds (R45). It does not hold for the field controller's
+       class, which r40 lists as cell delay. Its worst path on r41
+       (``u_field_ctrl.state[3]`` into lane 3's ``x_sum[16]``, +0.350 ns)
+       runs 3,225 um from x = 1,115 um to x = 3,935 um, and 1.218 ns of
+       it is in buffers and inverters, which the wire share counts as
+       cells. The global route's overflow of r41 is 1,212 tracks on 1,028
+       edges against r36's 887 on 728, and 855 of its 902 congested
+       places lie in the lane span east of x = 2,604 um. The west strip
+       under x = 434 um carries 4% to 11% of cell area
+     - minor
+     - none needed for the grade; the section "Speed grade" now reads the
+       field controller's class as distance, names a copy of its
+       lane-side decode beside the lanes as the fix on hand, and gives
+       r41's overflow
+     - full path of the field controller's worst lane path with the
+       placed cell locations; the global route log and congestion report
+       of r41 and r36; cell area of r41 by strips of 217 um

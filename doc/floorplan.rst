@@ -618,16 +618,22 @@ derates' share of the clock paths that the two do not share.
      - 0.9 to 8.9%
      - -0.16 to -0.17
    * - ``chip_valid`` into the request gate of ``u_data0`` (input budget
-       2.92 ns, 3.747 ns inside)
+       2.92 ns; the gate's clock pin comes 1.015 ns before the mean
+       arrival that the budget counts from, so 2.205 ns are left inside
+       on r41)
      - 1
      - -0.049
      - 28
      - 3.7%
      -
 
-Every class but the SRAM reads is cell delay: 29 to 38 levels, of which the
+Every class but the SRAM reads is cell delay: 27 to 38 levels, of which the
 deepest stretch is the ripple carry of an adder (chains of ``a21oi`` and
-``o21ai``), and wires take under 5% of the path. Skew is small and comes
+``o21ai``), and wires take at most 8.9% of the path. The field
+controller's class is the exception in kind: its paths run about 3.2 mm
+from the controller to the lanes, and the wire share does not count the
+1.2 ns of buffers and inverters on them (design review R53), so it is
+bound by distance. Skew is small and comes
 from the derates, except at the finish queue's clock gates, whose clock pins
 sit ahead of their own branch (R27). At the SRAM reads the clock-to-output of
 5.56 ns at the slow corner and the read register's setup of 0.54 ns leave
@@ -667,7 +673,10 @@ The west part of the core is nearly empty and the lane array carries the
 global route's overflow (887 tracks on 728 edges in r36). Moving logic west
 would lengthen the broadcast and the lane-to-solver paths, which the table
 shows are cell-bound and short of wire already, so the grade leaves that
-room unused and keeps release 3.0's floorplan.
+room unused and keeps release 3.0's floorplan. For the field controller's
+class the room does not help either: its paths are long because the
+controller and the lanes lie apart, and the fix on hand, should that class
+need margin, is a copy of its lane-side decode beside the lanes.
 
 Result
 ~~~~~~
@@ -675,9 +684,19 @@ Result
 The first step closed the grade. Synthesis at 6.667 ns gave 94,874 cells
 (release 3.0: 93,108 by the same count), and the layout r41 met 6.667 ns at
 every stage: +0.014 ns after the clock tree, +0.045 ns after routing and the
-ECO stage, with no ECO change. The sign-off's slack check on r41 gave
-+0.046 ns of setup and +0.049 ns of hold at 6.667 ns, and +0.679 ns of setup
-at 7.30 ns. Steps 2 and 3 were not needed, and no RTL changed.
+ECO stage, with no ECO change. The global route ended 1,212 tracks over on
+1,028 edges (r36: 887 on 728), none short, and the router left no
+violation. The sign-off's slack check on r41 gave +0.046 ns of setup and
++0.049 ns of hold at 6.667 ns, and +0.679 ns of setup at 7.30 ns; its power
+check 70.61 mW at 150 MHz (with the workload's clock at 6.667 ns) and
+64.57 mW at 137 MHz. Steps 2 and 3 were not needed, and no RTL changed.
+The SRAM read class closed without the sizing that step 1 expected: a
+``sg13g2_buf_1`` still sits on ``u_residual``'s read wire (0.43 ns on r41).
+
+The bounds of one core period follow the grade in both modes, so in
+``shift`` the recovery from ``rst_n``, which reaches every flip-flop with
+``test_mode`` high, keeps +1.954 ns at 7.30 ns and +1.321 ns at 6.667 ns
+(R51); ``scan_en`` (+6.806 ns) does not depend on the core period.
 
 The nearest paths at 6.667 ns on r41 (``runs/r41_grade_timing.txt``, paths
 under +0.3 ns) are the same classes: the broadcast into the lanes at

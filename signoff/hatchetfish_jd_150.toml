@@ -70,7 +70,9 @@ from = ["u_regs.u_cfg_send.xfer_data", "u_link.u_status_send.xfer_data"]
 reason = "handshake data, held while the request is high and taken under the synchronized request"
 
 # the workload runs clk at the grade's period; the bench's other runs keep the
-# limits' 7.30 ns, which the cycle counts do not depend on
+# limits' 7.30 ns. A field's count can move by a cycle with the ratio to
+# ctrl_clk (field 4: 13,577 at 6.667 ns, 13,576 at 7.30 ns), and the worst
+# field is 23,531 at both (r41)
 [power]
 workload = "test=workload +period_ns=6.667"
 
