@@ -50,7 +50,7 @@ FLOW_COMMON = flow/setup.tcl flow/layers.tcl flow/scan.tcl constraints/func.sdc 
 TIMED_COMMON = flow/setup.tcl flow/scenes.tcl flow/layers.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_SDC) $(PNR_HOOKS)
 ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
-.PHONY: ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
+.PHONY: grade-timing ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         scan-en cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given scan-en-report power-breakdown bank-loads clock-branches clean FORCE
 .DELETE_ON_ERROR:
@@ -439,6 +439,20 @@ scan-en-report: $(ECO_DIR)/eco.odb
 	env $(LAYOUT_ENV) DATABASE=$(ECO_DIR)/eco.odb PARASITICS=$(ECO_DIR)/parasitics REPORT=$(SCAN_EN_REPORT) \
 	    $(pnr_run) scripts/scan_en_report.tcl > $(dir $(SCAN_EN_REPORT))/log.txt 2>&1 \
 	    || { tail -20 $(dir $(SCAN_EN_REPORT))/log.txt; exit 1; }
+
+# endpoint slack histogram of func at the slow corner and the paths below
+# GRADE_SLACK_MAX (ns; default 0, the misses) grouped by unit, on the
+# extracted ECO stage at CORE_PERIOD
+GRADE_SLACK_MAX ?= 0
+GRADE_DIR = $(BUILD)/grade_timing
+
+grade-timing: $(ECO_DIR)/eco.odb
+	mkdir -p $(GRADE_DIR)
+	env $(LAYOUT_ENV) SLACK_MAX=$(GRADE_SLACK_MAX) DATABASE=$(ECO_DIR)/eco.odb PARASITICS=$(ECO_DIR)/parasitics \
+	    REPORT=$(GRADE_DIR)/grade $(pnr_run) scripts/grade_timing.tcl > $(GRADE_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(GRADE_DIR)/log.txt; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/grade_timing.py $(GRADE_DIR)/grade --slack-max $(GRADE_SLACK_MAX) \
+	    --out $(GRADE_DIR)/grade.txt
 
 # power of a sign-off run by group, unit and register bank:
 # make power-breakdown SIGNOFF_RUN=FOLDER, a sign-off output folder
