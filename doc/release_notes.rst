@@ -5,6 +5,195 @@ Each release of ``hatchetfish_jd`` is one commit of this repository and is
 signed off by the runs that its entry names. The newest release comes first.
 The run records are in ``runs/`` under the names of their runs.
 
+Release 4.0
+-----------
+
+Release 4.0 is a faster grade of the block on one layout: the layout is
+closed at 150 MHz (6.667 ns) and signs off both as the 150 MHz grade
+(``signoff/hatchetfish_jd_150.toml``) and as the 137 MHz block of the
+specification (``signoff/hatchetfish_jd.toml``). Function, schedule, SRAMs,
+outline, pins, slice columns, scan chains, ``scan_en`` network, spare
+groups, ``ctrl_clk``, corners, derates, uncertainty and port budgets are
+release 3.0's, and the RTL is unchanged. It is signed off by r43 and r44
+(``--record`` at commit ``d0e5320``, 150 and 137 MHz) and r45 and r46 (the
+release runs at commit ``333d9b7``), with the kit's extra DRC rules on its
+GDS in r42. The GDS that is handed over is
+``build/flow/eco/hatchetfish_jd.gds`` from ``make gds``, for both grades.
+
+Changes
+~~~~~~~
+
+- The constraints take the core period from ``CORE_PERIOD``, which each
+  sign-off configuration sets in its modes (7.30 or 6.667 ns); every bound
+  of one core period (resets, scan ports, crossings) follows it in both
+  modes. The Makefile synthesizes and lays out at 6.667 ns and puts the
+  period into every stage's stamp.
+- A second sign-off configuration, ``signoff/hatchetfish_jd_150.toml``, for
+  the 150 MHz grade, with its own goals and a power workload that runs
+  ``clk`` at 6.667 ns; the 137 MHz configuration gets release 4.0's goals.
+  Both include the locked limits.
+- The layout (r41) is release 3.0's flow and scripts run at 6.667 ns. The
+  plan in the floorplan document ("Speed grade") timed release 3.0 at
+  6.667 ns (r40: 473 misses, worst -0.409 ns) and planned three steps; the
+  first, synthesis and layout at the grade's period, closed it, so no RTL
+  changed and no useful skew was added by hand. Design review R45 to R53
+  work the plan through.
+- ``make handoff`` and ``make check-views`` take ``SIGNOFF_CONFIG`` and
+  write and check the views of one grade at its period; ``make early``
+  checks both configurations; ``scripts/grade_timing.tcl`` and
+  ``scripts/grade_timing.py`` give the slack histogram and path classes at
+  any period; ``scripts/compare_signoff.py`` sets sign-off runs side by
+  side.
+- ``make bank-loads`` runs again: its enable table names each gated bank's
+  clock gate in today's RTL, and it stops on an enable that names a
+  missing signal or on a gated bank that no line covers.
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - SIGNOFF PASS with the release bars at 150 MHz and at 137 MHz, with
+       the approximation row in ``signoff/pending``; the extra DRC rules
+       on the GDS: see r42
+     - r45, r46, r43, r44, r42
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes, at both grades
+     - r43, r44
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order, on the routed
+       database
+     - r43, r44
+
+Figures against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record r44 gives the whole table. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - figure
+     - release 3.0, 137 MHz (r38)
+     - release 4.0, 137 MHz (r44)
+     - release 4.0, 150 MHz (r43)
+     - goals of release 4.0 (137 / 150 MHz)
+   * - setup slack, worst, ``func`` slow (ns)
+     - 0.223
+     - 0.679
+     - 0.046
+     - at least 0.22296 / 0
+   * - setup slack, ``shift`` slow (ns)
+     - 1.264
+     - 1.954
+     - 1.321
+     - as above
+   * - hold slack, worst, fast, both modes (ns)
+     - 0.050
+     - 0.049
+     - 0.049
+     - at least 0
+   * - power on the sustained workload (mW)
+     - 63.26
+     - 64.57
+     - 70.61
+     - at most 65.8 / 72.0
+   * - of it: clock tree, registers, logic, SRAMs (mW)
+     - 11.84, 30.02, 16.30, 5.11
+     - 12.71, 29.80, 16.95, 5.11
+     - 13.89, 32.57, 18.56, 5.59
+     -
+   * - energy of the worst field (uJ)
+     - 10.87 (computed)
+     - 11.09
+     - 11.08
+     - recorded
+   * - synthesized cells
+     - 93,101
+     - 94,867
+     - 94,867
+     - at most 97,756
+   * - placed cells, utilization
+     - 111,431, 52.58%
+     - 114,573, 53.09%
+     - as at 137 MHz
+     -
+   * - func endpoints under 0 / +0.2 ns at 6.667 ns (flow's timing)
+     - 473 / 921 (r40)
+     - 0 / 58 (r41)
+     - as at 137 MHz
+     -
+   * - clock insertion, skew, port skew (ns)
+     - 3.196, 0.163, 0.086
+     - 3.206, 0.233, 0.145
+     - as at 137 MHz
+     - the sign-off's bars
+   * - static IR drop, worst rail
+     - 0.079%
+     - 0.051%
+     - 0.055%
+     - 3%
+   * - ``scan_en``: slowest slew, farthest test pin, setup and hold slack
+     - 0.418, 3.122, 6.642, 0.135 ns
+     - 0.383, 3.165, 6.806, 0.148 ns
+     - as at 137 MHz
+     -
+   * - spare cells
+     - 1,391 in 107 groups
+     - 1,391 in 107 groups
+     - as at 137 MHz
+     - 1 to 2% of the placed cells
+   * - field cycles, worst field
+     - 23,531
+     - 23,531
+     - 23,531
+     - 23,531
+   * - extra DRC rules on the GDS handed over
+     - 862 rules, no marker (r37)
+     - see r42
+     - the same GDS
+     - no marker
+
+Open
+~~~~
+
+- Approximation (design review R14), the throughput margin (2.0%) and the
+  status hold-off mutant stay as in release 2.0; the approximation row
+  stays in ``signoff/pending``.
+- Clock gating findings R27 to R30 stay; ``make review`` fails on the
+  listed misses of R27 to R29 and ``make gates`` on R30's (both run again
+  on release 4.0's RTL, which is release 3.0's).
+- The 150 MHz grade's setup margin is 0.046 ns; the nearest classes and the
+  fixes held in reserve are in the floorplan document ("Speed grade"). The
+  SRAM read of ``u_residual`` still passes through a ``sg13g2_buf_1``.
+- A later metal fix with a spare group is reasoned and dry-run only (R40);
+  the sign-off's timing checks would not flag a functional flip-flop with
+  a tied clock (R38); the ``[[retimed]]`` entry for the builder stays;
+  metal density is left to the chip's fill; electromigration is estimated
+  (R49), not analysed.
+- The Liberty models of the two grades are alike; only the SDC files of
+  the hand-off carry the period.
+
+Rebuilding
+~~~~~~~~~~
+
+``make gds`` builds release 4.0's layout from this line; ``make signoff``
+signs it off as the 137 MHz block and ``make signoff
+SIGNOFF_CONFIG=signoff/hatchetfish_jd_150.toml`` as the 150 MHz grade, and
+``make handoff SIGNOFF_CONFIG=... SIGNOFF_RUN=build/signoff/NAME`` writes the
+views of each grade. Earlier releases are rebuilt from their own commits:
+release 3.0 from ``194715b`` with ``make gds`` and ``make signoff``,
+release 2.0 from ``715642b`` with the same, and release 2.1 from
+``9361d86`` with ``make gds`` (release 2.0's layout, its base) and then
+``make eco2-gds``, ``make eco2-signoff`` and ``make eco2-handoff``.
+
 Release 3.0
 -----------
 

@@ -7,76 +7,83 @@ decisions on the codes whose estimated SNR clears a programmed threshold,
 cancels those codes from the received field and solves the remaining codes
 again. The lowest threshold for 16QAM codes is programmable (`FLOOR`), and
 the register banks are clock gated. The block is hardened flat as
-`hatchetfish_jd` on IHP SG13G2 with a 137 MHz core clock, a 61.44 MHz
+`hatchetfish_jd` on IHP SG13G2 with a 137 MHz core clock (and a 150 MHz
+grade on the same layout), a 61.44 MHz
 control clock and seven single-port SRAMs, at a fixed outline of
 4,339.20 x 1,084.86 um.
 
 ![routed layout](runs/routed.png)
 
-The routed design of release 3.0 (run r36), with the Metal2 and Metal3
+The routed design of release 4.0 (run r41), with the Metal2 and Metal3
 wiring over the fill: the data, response and residual SRAMs along the north
 edge, the symbol and factor SRAMs along the south edge, and the four lanes
-with their register columns in the middle band. The GDS handed over is
-`build/flow/eco/hatchetfish_jd.gds` from `make gds`.
+with their register columns in the middle band. The one layout signs off as
+the 137 MHz block and as the 150 MHz grade. The GDS handed over, for both,
+is `build/flow/eco/hatchetfish_jd.gds` from `make gds`.
 
 ![scan_en network and spare cells](runs/scan_en_spares.png)
 
-The `scan_en` network of release 3.0 (spine and column roots in green, the
+The `scan_en` network of release 4.0 (spine and column roots in green, the
 column trees in yellow) and its 107 spare cell groups (pink), over the
-cells (r36).
+cells (r41).
 
 ## Targets and results
 
-The figures are those of release 3.0, from its sign-off runs r38 (`make
-signoff SIGNOFF_ARGS=--record` in a clean clone of commit `e988bf1`) and
-r39 (the release run at commit `9f18400`), on the layout of r36, which both
-rebuilt byte for byte, unless a row names another run. Later commits add
-records and documents, none of them an input of the layout or the
-sign-off. The goals of release 3.0 stand in `signoff/hatchetfish_jd.toml`
-beside the locked limits. The runs table and the run records are in
-`runs/`, and the release notes (`doc/`) compare every figure with release
-2.1.
+The figures are those of release 4.0, from its sign-off runs r44 (137 MHz)
+and r43 (150 MHz) (`make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit `d0e5320`, with `SIGNOFF_CONFIG=signoff/hatchetfish_jd_150.toml` for
+the grade) and the release runs r46 and r45 at commit `333d9b7`, on the
+layout of r41, which each rebuilt byte for byte, unless a row names another
+run. Later commits add records and documents, none of them an input of the
+layout or the sign-off. The goals of release 4.0 stand in
+`signoff/hatchetfish_jd.toml` (137 MHz) and `signoff/hatchetfish_jd_150.toml`
+(150 MHz) beside the locked limits. The runs table and the run records are
+in `runs/`, and the release notes (`doc/`) compare every figure with release
+3.0.
 
-| target | specification, or goal of release 3.0 | release 3.0 | run |
-|---|---|---|---|
-| clock gates' test pins | on `scan_en` in the RTL, open in shift, following their enables in capture | 234 of 234; capture test: every gate seen holding with its enable low and loading with it high | r38 |
-| `scan_en` network | designed and built by its own stage, timed in `shift` against the 8.0 ns budget at 20 ns | 2,083 buffers, at most 8 loads a net; 0.694 to 3.124 ns to the scan enables and 0.805 to 3.122 ns to the test pins (slow); slew at most 0.418 ns; setup slack 6.642 ns, hold 0.135 ns | r36 |
-| spare cells | 1 to 2% of the placed cells, in groups for a small fix, denser over the lanes and the solver's control | 107 groups, 1,391 cells (1.25% of 111,431) | r36, r38 |
-| power on the sustained workload | goal at most 64.0 mW (release 2.1's 63.68) | 63.26 mW | r38 |
-| field cycles at 4 lanes, demapper ready | bound 12000 + 48000/LANES = 24,000; goal 23,531 unchanged | 23,531 (`wl_1_15`) | r38 |
-| setup, `func` and `shift`, three corners, 5% OCV, 0.22 ns uncertainty | 7.30 ns (`clk`), 16.276 ns (`ctrl_clk`), 20 ns in `shift`; goal release 2.1's 0.17095 ns | +0.223 ns (`func`, slow); `shift` +1.264 ns | r38 |
-| hold, three corners | goal at least 0 after uncertainty | +0.050 ns (fast, both modes) | r38 |
-| synthesized cells | goal at most 93,474 (release 2.0) | 93,101 | r38 |
-| clock trees, port skew, clock slew | the sign-off's bars | 16 of 16 items; insertion 3.196 ns, skew 0.163 ns, port skew 0.086 ns | r38 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | 19 of 19 items | r38 |
-| static IR drop | 3% per rail | 0.079% (0.946 mV), worst rail | r38 |
-| DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r38 |
-| DRC with the kit's extra rules, on the GDS handed over | clean | 862 rules, no marker (3 h 5 min) | r37 |
-| equivalence, crossings, structure, gate simulation, RTL check | pass | all pass | r38 |
-| routed netlist against the RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r38 |
-| scan shift through every chain | every chain flushes | 8 of 8 chains; 107 spare flip-flops named | r38 |
-| control outputs after reset, four states | never unknown | 6 of 6 runs | r38 |
-| slice columns | every lane register in its column, in bit order | all in place | r38 |
-| outline | fixed, 4,339.20 x 1,084.86 um | unchanged, utilization 52.58% | r38 |
-| testbench | every run passes | 12 of 12 runs | r38 |
-| mutants | 85% overall, 70% in control | 29 of 30, 20 of 20 | r38 |
-| coverage | 90% of lines and branches | 99.13% and 98.18% | r38 |
-| hand-off views | read back against the RTL and the configuration | 52 of 52 | r39 |
-| approximation against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss | `make model` |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | r39 |
+| target | specification at 137 MHz, or goal of release 4.0 | 137 MHz | run | 150 MHz grade (goal) | run |
+|---|---|---|---|---|---|
+| core period | 7.30 ns (`clk`); 16.276 ns (`ctrl_clk`), 20 ns in `shift` | 7.30 ns | r44 | 6.667 ns (at most 6.667) | r43 |
+| setup, `func` and `shift`, three corners, 5% OCV, 0.22 ns uncertainty | goal release 3.0's 0.22296 ns | +0.679 ns (`func`, slow); `shift` +1.954 ns | r44 | +0.046 ns (at least 0); `shift` +1.321 ns | r43 |
+| hold, three corners | goal at least 0 after uncertainty | +0.049 ns (fast, both modes) | r44 | +0.049 ns (at least 0) | r43 |
+| power on the sustained workload | goal at most 65.8 mW (release 3.0's 63.26 plus 4%) | 64.57 mW | r44 | 70.61 mW (at most 72.0), `clk` at 6.667 ns | r43 |
+| energy of the worst field | recorded | 11.09 uJ | r44 | 11.08 uJ | r43 |
+| field cycles at 4 lanes, demapper ready | bound 12000 + 48000/LANES = 24,000; goal 23,531 unchanged | 23,531 (`wl_1_15`) | r44 | 23,531 | r43 |
+| synthesized cells | goal at most 97,756 (release 3.0 plus 5%) | 94,867 | r44 | the same netlist | r43 |
+| static IR drop | 3% per rail | 0.051% (0.608 mV), worst rail | r44 | 0.055% (0.665 mV) | r43 |
+| clock trees, port skew, clock slew | the sign-off's bars | 16 of 16 items; insertion 3.206 ns, skew 0.233 ns, port skew 0.145 ns | r44 | 16 of 16 items | r43 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's | 19 of 19 items | r44 | 19 of 19 items | r43 |
+| clock gates' test pins | on `scan_en` in the RTL, open in shift, following their enables in capture | 234 of 234; capture test: every gate seen holding and loading | r43, r44 | | |
+| `scan_en` network | designed and built by its own stage, timed in `shift` against the 8.0 ns budget at 20 ns | 2,079 buffers, at most 8 loads a net; 0.736 to 3.158 ns to the scan enables and 0.828 to 3.165 ns to the test pins (slow); slew at most 0.383 ns; setup slack 6.806 ns, hold 0.148 ns | r43 | | |
+| spare cells | 1 to 2% of the placed cells, in groups for a small fix | 107 groups, 1,391 cells (1.21% of 114,573) | r41, r43 | | |
+| DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r44 | the same | r43 |
+| DRC with the kit's extra rules, on the GDS handed over | clean | see r42 | r42 | the same GDS | r42 |
+| equivalence, crossings, structure, gate simulation, RTL check | pass | all pass | r44 | all pass | r43 |
+| routed netlist against the RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r43 | | |
+| scan shift through every chain | every chain flushes | 8 of 8 chains; 107 spare flip-flops named | r43, r44 | | |
+| control outputs after reset, four states | never unknown | 6 of 6 runs | r43, r44 | | |
+| slice columns | every lane register in its column, in bit order | all in place | r43, r44 | | |
+| outline | fixed, 4,339.20 x 1,084.86 um | unchanged, utilization 53.09% | r44 | | |
+| testbench | every run passes | 16 of 16 items | r44 | 16 of 16 items | r43 |
+| mutants | 85% overall, 70% in control | 29 of 30, 20 of 20 | r44 | | |
+| coverage | 90% of lines and branches | 99.13% and 98.18% | r44 | | |
+| hand-off views | read back against the RTL and the configuration | see r45, r46 | | | |
+| approximation against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss | `make model` | | |
+| sign-off | SIGNOFF PASS with the release bars | see r46 | r46 | see r45 | r45 |
 
 ## Closed and open
 
-The sign-off command gives SIGNOFF PASS on release 3.0 with the release
-bars, and every goal of the release is met: the clock gates' test pins are
-on `scan_en` in the RTL, `scan_en` has a designed network that `shift`
-times at every scan enable and test pin, the block holds 107 spare groups,
-and the capture test sees every gate hold and load, at lower power and more
-setup slack than release 2.1. The GDS handed over passed the kit's extra DRC rules too (r37). Open or met with a weakness:
+The sign-off command gives SIGNOFF PASS on release 4.0 at both grades, and
+every goal of the release is met: the one layout, closed at 6.667 ns by
+synthesis and layout at the grade's period with release 3.0's RTL and
+scripts, keeps release 3.0's floorplan, scan chains, `scan_en` network and
+spare groups. Open or met with a weakness:
 
 - Approximation against exact zero forcing: 6 of the 29 cases miss the
   -30 dB limit (specification, "Approximation error"). The row stays in
   `signoff/pending`, so the exit criterion "nothing pending" does not hold.
+- The 150 MHz grade's setup margin is 0.046 ns (floorplan document, "Speed
+  grade", for the nearest paths and the fixes held in reserve).
 - Throughput margin: the worst field meets the bound by 469 cycles (2.0%),
   short of the 5% aim.
 - Clock gating (design review R27 to R30): two enables are deeper than the
@@ -89,18 +96,20 @@ setup slack than release 2.1. The GDS handed over passed the kit's extra DRC rul
 - The sign-off's timing checks would not flag a functional flip-flop whose
   clock were tied (R38); the project's timed and scan checks do.
 - A surviving mutant of the status hold-off, seen only by the periphery unit
-  bench; `make bank-loads` stops on a stale enable table.
-- Metal density is left to the chip's fill; the scan flush and the capture
-  test are zero-delay simulations; the reset check drives idle inputs only.
+  bench.
+- Metal density is left to the chip's fill; electromigration is estimated
+  (R49), not analysed; the scan flush and the capture test are zero-delay
+  simulations; the reset check drives idle inputs only.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: testbench, coverage and mutants, the model checks, and the flow through placement with its checks, equivalence and the early sign-off |
-| `make gds`, `make signoff` | the flow from the RTL to GDS, and its sign-off with the project's equivalence, routed checks, `scan_en` report, scan flush, capture test and reset check |
+| `make gds`, `make signoff` | the flow from the RTL to GDS (at `CORE_PERIOD`, 6.667 ns), and its sign-off (`SIGNOFF_CONFIG`, the 137 MHz configuration unless the 150 MHz one is given) with the project's equivalence, routed checks, `scan_en` report, scan flush, capture test and reset check |
 | `make scan-en`, `make scan-en-report` | the `scan_en` network stage, and its figures on the routed design |
-| `make handoff`, `make check-views` | the hand-off views of a sign-off run and their check (integration notes) |
+| `make handoff`, `make check-views` | the hand-off views of one grade (`SIGNOFF_CONFIG`) from a sign-off run, and their check (integration notes) |
+| `make grade-timing` | the endpoint slack histogram and the path classes of the routed design at `CORE_PERIOD` |
 | `make drc-extra` | the kit's extra DRC rules on the GDS, by the sign-off command |
 | `make function` | lock, design, testbench, coverage and mutants by the sign-off command |
 | `make unit`, `make unit-mutants` | unit benches of the periphery, core and solver, and their own mutants |
@@ -112,7 +121,7 @@ setup slack than release 2.1. The GDS handed over passed the kit's extra DRC rul
 | `make picture` | `runs/placed.png`, `runs/routed.png` and `runs/scan_en_spares.png` |
 
 `.ci/run` installs the Python packages that the model needs and runs
-`make ci`. Releases 1.2, 2.0 and 2.1 are rebuilt from their own commits, as
+`make ci`. Releases 1.2, 2.0, 2.1 and 3.0 are rebuilt from their own commits, as
 the release notes describe.
 
 ## Tools
