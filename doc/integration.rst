@@ -16,7 +16,10 @@ has a new layout; its power and clock figures are those of runs r29 and r30
 and of the views of r30, as the tables name. Release 2.1 is a metal-only ECO
 of release 2.0's layout. Release 3.0 is a new layout from the RTL at the
 same outline, pins and pin order; its figures are those of runs r36 to r39
-where a table or a sentence names them.
+where a table or a sentence names them. Release 4.0 is again a new layout
+from the same RTL, outline, pins and pin order, closed at 6.667 ns; it
+signs off as the 137 MHz block and as the 150 MHz grade, and its figures
+are those of runs r41 to r46.
 
 Outline and pins
 ----------------
@@ -82,24 +85,28 @@ part of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 16 16 16 24
 
    * - figure
      - r21
      - r29 (release 2.0)
      - r38 (release 3.0)
+     - r44, r43 (release 4.0, 137 / 150 MHz)
    * - power on the sustained workload
      - 106.0 mW
      - 63.7 mW
      - 63.3 mW
+     - 64.6 mW / 70.6 mW
    * - drop on the worst rail inside the block
      - 0.733 mV (0.06%), VSS
      - 0.570 mV (0.05%)
      - 0.946 mV (0.08%), VSS
+     - 0.608 mV (0.05%) / 0.665 mV (0.06%), VDD
    * - drop on VDD inside the block
      - 0.459 mV (0.04%)
      -
      - 0.482 mV (0.04%)
+     - 0.608 mV (0.05%) / 0.665 mV (0.06%)
 
 The rest of the 3%, that is 2.94% per rail in run r21, is left for the chip
 grid and the package down to the TopMetal1 straps.
@@ -552,6 +559,59 @@ slow corner. ``scan_en`` meets its shift budget against ``clk`` with a
 setup margin of 6.800 ns at the slow corner and a hold margin of 0.103 ns
 at the fast corner.
 
+Release 4.0 is a new layout from the same RTL, ports, pin shapes, pin order
+and outline, closed at 6.667 ns. One GDS, ``build/flow/eco/hatchetfish_jd.gds``
+from ``make gds``, serves both grades; each grade has its own views, built
+by ``make handoff SIGNOFF_CONFIG=signoff/hatchetfish_jd.toml`` (137 MHz) or
+``SIGNOFF_CONFIG=signoff/hatchetfish_jd_150.toml`` (150 MHz) from that
+grade's sign-off run, and each set passed ``make check-views`` with all 60
+items (views of r44 and r43). The Liberty models of the two grades are
+alike; the SDC files carry the grade's period, and ``sdc/core_period.sdc``
+must be read before them. Power on the sustained workload is 64.57 mW at
+137 MHz and 70.61 mW at 150 MHz, and the worst static drop 0.608 mV
+(0.051%) and 0.665 mV (0.055%), both on VDD (r44, r43). At the slow corner
+the mean register arrival of ``clk`` from the pin is 3.105 ns, ``ctrl_clk``
+0.396 ns, the SRAM clock pins 2.682 to 2.733 ns and the port registers of
+``clk`` 2.319 to 3.183 ns, at both grades.
+
+.. list-table:: Least port margins of release 4.0, views of r44 and r43 (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - margin
+     - port, corner
+     - 137 MHz
+     - 150 MHz
+   * - setup, ``func``, inputs on ``clk``
+     - ``chip_valid``, slow
+     - 0.931
+     - 0.298
+   * - setup, ``func``, outputs on ``clk``
+     - ``sym_data``, slow
+     - 2.201
+     - 1.568
+   * - hold, ``func``, on ``clk``
+     - ``chip_data``, fast
+     - 0.045
+     - 0.045
+   * - setup and hold, ``func``, register port on ``ctrl_clk``
+     - ``reg_addr`` slow, ``reg_wdata`` fast
+     - 5.587, 0.100
+     - 5.587, 0.100
+   * - hold, ``shift``
+     - ``scan_in``, fast
+     - 0.043
+     - 0.043
+   * - ``scan_en`` against ``clk``, setup (slow) and hold (fast)
+     - ``scan_en``
+     - 6.922, 0.107
+     - 6.922, 0.107
+
+Only the setup margins of ports on ``clk`` in ``func`` depend on the grade,
+each by the 0.633 ns between the periods; ``chip_valid`` is the port that a
+later input would break first, since its request gate is clocked about
+1 ns ahead of the registers (design review R46).
+
 Keep-outs
 ---------
 
@@ -713,7 +773,11 @@ database of run r21.
 Not signed off or not checked
 -----------------------------
 
-The block is signed off. For release 3.0, run r38 recorded the figures
+The block is signed off. For release 4.0, runs r43 (150 MHz) and r44
+(137 MHz) recorded the figures from a clean clone, with the routed netlist
+proved equal to the RTL, and the release runs r45 and r46 ran with the
+command's release bars on the same layout; the kit's extra DRC rules ran on
+its GDS in r42. For release 3.0, run r38 recorded the figures
 from a clean clone with the routed netlist proved equal to the RTL, and the
 release run r39 gave SIGNOFF PASS with the command's release bars on the same
 layout. The kit's extra DRC rules, which a release of this size leaves out
