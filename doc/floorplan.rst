@@ -482,6 +482,14 @@ the registers, and the worst hold slack 0.135 ns at the fast corner. In
 release 2.1 ``scan_en`` reached the gates through the former ``test_mode``
 buffer chains in up to 15.517 ns, with slews up to 2.103 ns (r33).
 
+Release 4.0's layout (r41), laid out at 6.667 ns, has the same network
+from the same stage: 2,079 buffers on 2,080 nets, at most eight loads a
+net, 0.736 to 3.158 ns to a scan enable and 0.828 to 3.165 ns to a test pin
+at the slow corner, the slowest slew 0.383 ns and the largest net
+0.236 pF; in ``shift`` the worst setup slack from ``scan_en`` is 6.806 ns
+(slow) and the worst hold slack 0.148 ns (fast) (``make scan-en-report`` in
+r43). None of these depends on the core period.
+
 Spare cells
 -----------
 
@@ -516,6 +524,9 @@ In the first layout of release 3.0 (r35) the groups could take the free
 sites beside the lane columns, 340 spare cells did, and the lanes' logic
 drew 0.39 mW more than in release 2.0; kept out of those sites (r36), the
 block draws 63.26 mW on the sustained workload.
+Release 4.0's floorplan (r41) placed the same 107 groups at the same grid
+points (its ``spares.tsv`` equals ``runs/r36_spares.tsv``), 1.21% of its
+114,573 placed cells.
 
 A later metal-only fix uses a group by cutting the spare's inputs from the
 tie nets, wiring them and its output into the changed logic, and routing
