@@ -26,7 +26,12 @@ by its ``make runs/eco2_nets.png`` (``flow/picture_eco.tcl``). From r31 to r34,
 runs of release 2.1 are on its ECO layout. From r35 on, runs are of release
 3.0, a new layout from the RTL; ``routed.png`` is now its routed design
 (r36), and ``scan_en_spares.png`` shows its ``scan_en`` network and spare
-groups (``flow/picture_scan_en.tcl``).
+groups (``flow/picture_scan_en.tcl``). From r40 on, runs are of release 4.0,
+a new layout from the same RTL closed at 6.667 ns; ``routed.png`` and
+``scan_en_spares.png`` now show its layout (r41). r40 is a timing run of
+release 3.0's layout at 6.667 ns on the flow's own extraction, not a
+sign-off. Each sign-off run of release 4.0 names its grade; WNS and hold
+are at that grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -490,3 +495,52 @@ groups (``flow/picture_scan_en.tcl``).
      - 111,431
      - 52.58
      - ``r39_release.rst``
+   * - r40
+     - timing of release 3.0's routed layout (r36) at 6.667 ns, not a
+       sign-off: 473 of 28,691 ``clk`` endpoints miss
+     - -0.409
+     - -57.380
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r40_grade_timing.rst``
+   * - r41
+     - release 4.0's layout at 6.667 ns, release 3.0's flow and RTL;
+       sign-off slack and power at both grades (150 MHz shown)
+     - +0.046
+     - 0.000
+     - +0.049
+     - 1,212 tracks on 1,028 edges
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r41_layout.rst``
+   * - r43
+     - sign-off of the 150 MHz grade with ``--record`` from a clean
+       clone: SIGNOFF PASS, 28 checks; proof 2,497 of 2,497; capture test
+       234 of 234 gates hold and load
+     - +0.046
+     - 0.000
+     - +0.049
+     - 1,212 tracks on 1,028 edges
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r43_record_150.rst``
+   * - r44
+     - sign-off of the 137 MHz block with ``--record``, same clone and
+       layout: SIGNOFF PASS, 28 checks
+     - +0.679
+     - 0.000
+     - +0.049
+     - 1,212 tracks on 1,028 edges
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r44_record_137.rst``
