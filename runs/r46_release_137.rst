@@ -55,5 +55,25 @@ Hand-off views
 
 ``make handoff SIGNOFF_CONFIG=signoff/hatchetfish_jd.toml
 SIGNOFF_RUN=build/signoff/hatchetfish_jd`` and the same with the 150 MHz
-configuration and r45's run, in the same clone, four threads each: see the
-end of this record.
+configuration and r45's run, in the same clone, four threads each (about
+two minutes each):
+
+::
+
+   hatchetfish_jd_150 (6.667 ns, from r45)
+   func clk: worst port setup margin 0.298 ns (chip_valid, slow_1p08V_125C), worst hold margin 0.045 ns (chip_data[18], fast_1p32V_m40C)
+   func ctrl_clk: worst port setup margin 5.587 ns (reg_addr[7], slow_1p08V_125C), worst hold margin 0.100 ns (reg_wdata[6], fast_1p32V_m40C)
+   shift clk: worst port setup margin 6.922 ns (scan_en, slow_1p08V_125C), worst hold margin 0.043 ns (scan_in[3], fast_1p32V_m40C)
+   shift ctrl_clk: worst port setup margin 9.411 ns (reg_addr[7], slow_1p08V_125C), worst hold margin 0.100 ns (reg_wdata[6], fast_1p32V_m40C)
+   PASS check_views: 60 passed, 0 failed
+
+   hatchetfish_jd (7.30 ns, from r46)
+   func clk: worst port setup margin 0.931 ns (chip_valid, slow_1p08V_125C), worst hold margin 0.045 ns (chip_data[18], fast_1p32V_m40C)
+   func ctrl_clk: worst port setup margin 5.587 ns (reg_addr[7], slow_1p08V_125C), worst hold margin 0.100 ns (reg_wdata[6], fast_1p32V_m40C)
+   shift clk: worst port setup margin 6.922 ns (scan_en, slow_1p08V_125C), worst hold margin 0.043 ns (scan_in[3], fast_1p32V_m40C)
+   shift ctrl_clk: worst port setup margin 9.411 ns (reg_addr[7], slow_1p08V_125C), worst hold margin 0.100 ns (reg_wdata[6], fast_1p32V_m40C)
+   PASS check_views: 60 passed, 0 failed
+
+The figures equal those of the views built from r43 and r44, which the
+integration notes give. Each grade's views carry ``sdc/core_period.sdc``
+with its period; the Liberty models of the two grades are alike.
