@@ -544,3 +544,27 @@ are at that grade's period.
      - 114,573
      - 53.09
      - ``r44_record_137.rst``
+   * - r45
+     - release run of the 150 MHz grade (layout remade byte for byte):
+       SIGNOFF PASS with the release bars, 30 checks; views 60 of 60
+     - +0.046
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r45_release_150.rst``
+   * - r46
+     - release run of the 137 MHz block: SIGNOFF PASS with the release
+       bars, 30 checks; views 60 of 60
+     - +0.679
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r46_release_137.rst``

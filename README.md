@@ -67,9 +67,9 @@ in `runs/`, and the release notes (`doc/`) compare every figure with release
 | testbench | every run passes | 16 of 16 items | r44 | 16 of 16 items | r43 |
 | mutants | 85% overall, 70% in control | 29 of 30, 20 of 20 | r44 | | |
 | coverage | 90% of lines and branches | 99.13% and 98.18% | r44 | | |
-| hand-off views | read back against the RTL and the configuration | see r45, r46 | | | |
+| hand-off views | read back against the RTL and the grade's configuration | 60 of 60 | r46 | 60 of 60 | r45 |
 | approximation against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss | `make model` | | |
-| sign-off | SIGNOFF PASS with the release bars | see r46 | r46 | see r45 | r45 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | r46 | SIGNOFF PASS, 30 checks | r45 |
 
 ## Closed and open
 
