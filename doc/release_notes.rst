@@ -61,7 +61,7 @@ Exit criteria
    * - E1, sign-off passes at every target, nothing pending
      - SIGNOFF PASS with the release bars at 150 MHz and at 137 MHz, with
        the approximation row in ``signoff/pending``; the extra DRC rules
-       on the GDS: see r42
+       on the GDS passed, 862 rules, no marker
      - r45, r46, r43, r44, r42
    * - E2, the sustained run meets the cycle bound at the lanes built
      - 23,531 cycles against 24,000 at four lanes, at both grades
@@ -157,7 +157,7 @@ The run record r44 gives the whole table. In short:
      - 23,531
    * - extra DRC rules on the GDS handed over
      - 862 rules, no marker (r37)
-     - see r42
+     - 862 rules, no marker (r42)
      - the same GDS
      - no marker
 

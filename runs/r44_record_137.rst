@@ -252,7 +252,7 @@ The layout and timing figures below are the flow's and the project's own:
      - 234 of 234; 8 of 8; 6 of 6; 2,497 of 2,497
    * - extra DRC rules on the GDS handed over
      - 862 rules, no marker (r37)
-     - see r42
+     - 862 rules, no marker (r42)
 
 Setup at 7.30 ns rose from +0.223 ns to +0.679 ns, since the layout was
 closed at 6.667 ns; at 6.667 ns it is +0.046 ns. Hold is the same at both

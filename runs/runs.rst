@@ -519,6 +519,18 @@ are at that grade's period.
      - 114,573
      - 53.09
      - ``r41_layout.rst``
+   * - r42
+     - the kit's extra DRC rules on release 4.0's GDS by the sign-off
+       command: PASS, 862 rules, no marker, 3 h 23 min
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r42_drc_extra.rst``
    * - r43
      - sign-off of the 150 MHz grade with ``--record`` from a clean
        clone: SIGNOFF PASS, 28 checks; proof 2,497 of 2,497; capture test

@@ -57,7 +57,7 @@ in `runs/`, and the release notes (`doc/`) compare every figure with release
 | `scan_en` network | designed and built by its own stage, timed in `shift` against the 8.0 ns budget at 20 ns | 2,079 buffers, at most 8 loads a net; 0.736 to 3.158 ns to the scan enables and 0.828 to 3.165 ns to the test pins (slow); slew at most 0.383 ns; setup slack 6.806 ns, hold 0.148 ns | r43 | | |
 | spare cells | 1 to 2% of the placed cells, in groups for a small fix | 107 groups, 1,391 cells (1.21% of 114,573) | r41, r43 | | |
 | DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r44 | the same | r43 |
-| DRC with the kit's extra rules, on the GDS handed over | clean | see r42 | r42 | the same GDS | r42 |
+| DRC with the kit's extra rules, on the GDS handed over | clean | 862 rules, no marker (3 h 23 min) | r42 | the same GDS | r42 |
 | equivalence, crossings, structure, gate simulation, RTL check | pass | all pass | r44 | all pass | r43 |
 | routed netlist against the RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r43 | | |
 | scan shift through every chain | every chain flushes | 8 of 8 chains; 107 spare flip-flops named | r43, r44 | | |
