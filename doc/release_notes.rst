@@ -19,6 +19,9 @@ release 3.0's, and the RTL is unchanged. It is signed off by r43 and r44
 release runs at commit ``333d9b7``), with the kit's extra DRC rules on its
 GDS in r42. The GDS that is handed over is
 ``build/flow/eco/hatchetfish_jd.gds`` from ``make gds``, for both grades.
+``.ci/run`` took 13 min 4 s from a clean clone with an empty HOME at commit
+``3265501``, which runs ``make early`` on both configurations, with other
+runs on the machine.
 
 Changes
 ~~~~~~~
