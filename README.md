@@ -77,7 +77,9 @@ The sign-off command gives SIGNOFF PASS on release 4.0 at both grades, and
 every goal of the release is met: the one layout, closed at 6.667 ns by
 synthesis and layout at the grade's period with release 3.0's RTL and
 scripts, keeps release 3.0's floorplan, scan chains, `scan_en` network and
-spare groups. Open or met with a weakness:
+spare groups. The GDS handed over passed the kit's extra DRC rules too
+(r42), and each grade's hand-off views passed their check. Open or met with
+a weakness:
 
 - Approximation against exact zero forcing: 6 of the 29 cases miss the
   -30 dB limit (specification, "Approximation error"). The row stays in
