@@ -52,7 +52,9 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 
 .PHONY: grade-timing ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         scan-en cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
-        equivalence-given scan-en-report power-breakdown bank-loads clock-branches clean FORCE
+        equivalence-given scan-en-report power-breakdown bank-loads clock-branches \
+        eco3-src eco3-synth eco3-layout eco3-gds eco3-equivalence eco3-routed-checks eco3-scan-en eco3-signoff \
+        eco3-handoff eco3-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
 # the test command of CI
@@ -469,6 +471,151 @@ BANK_TABLES ?= $(BANK_DIR)/bank_loads.rst
 
 bank-loads:
 	SIM_BANKS='$(SIM_BANKS)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/bank_loads.py --build $(BANK_DIR) --out $(BANK_TABLES)
+
+# release 4.1: revision 3 of the register block (IRQ_STATUS[1] overrun,
+# IRQ_ENABLE[1], ID revision 3) as a metal-only ECO with spare cells on
+# release 4.0's routed database; rtl/ and tb/ stay release 4.0's, the patches
+# in eco/ apply to a copy, and eco/overrun_spares.tsv gives every connection
+ECO3_DIR = $(BUILD)/eco3
+ECO3_SRC = $(ECO3_DIR)/src
+ECO3_SYNTH = $(ECO3_DIR)/synth
+ECO3_LAYOUT = $(ECO3_DIR)/layout
+ECO3_PATCHES = $(sort $(wildcard eco/overrun_*.patch))
+ECO3_TOUCHED = $(sort $(foreach patch,$(ECO3_PATCHES),$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(patch))))
+ECO3_TESTS =
+ECO3_TABLE = eco/overrun_spares.tsv
+# the layers that the ECO leaves as drawn, and the top layer of its routing
+ECO3_HELD_LAYERS = Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+ECO3_TOP_LAYER = Metal4
+ECO3_CONFIGS = signoff/$(TOP)_eco3.toml signoff/$(TOP)_eco3_150.toml
+ECO3_CONFIG ?= signoff/$(TOP)_eco3.toml
+
+# the release's routed database (by default the one of this build, so a
+# clean checkout builds release 4.0 first); its DEF, netlist and synthesis
+# lie beside it
+ECO_BASE ?= $(ECO_DIR)/eco.odb
+ECO_BASE_DIR = $(patsubst %/,%,$(dir $(ECO_BASE)))
+ECO_BASE_SYNTH ?= $(patsubst %/,%,$(dir $(ECO_BASE_DIR)))/synth
+
+eco3-src: $(ECO3_SRC)/design.json
+eco3-synth: $(ECO3_SYNTH)/$(TOP).v
+eco3-layout: $(ECO3_LAYOUT)/layout.odb
+eco3-gds: $(ECO3_LAYOUT)/$(TOP).gds
+
+# patched copy of the sources, with a design.json that points into it and
+# names the bench's new runs; files outside rtl/ and tb/ that a patch changes
+# come too
+$(STAMP_DIR)/eco3-src: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO3_TOUCHED)) $(ECO3_PATCHES) scripts/eco_design.py,$(ECO3_PATCHES) $(ECO3_TESTS))
+
+$(ECO3_SRC)/design.json: $(STAMP_DIR)/eco3-src
+	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	cp -r rtl tb design.json $(ECO3_SRC)/
+	for file in $(filter-out rtl/% tb/% design.json,$(ECO3_TOUCHED)); do \
+	    if [ -f $$file ]; then cp --parents $$file $(ECO3_SRC)/ || exit 1; fi; \
+	done
+	for patch in $(ECO3_PATCHES); do \
+	    echo "applying $$patch"; patch --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO3_SRC) -p1 < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO3_SRC) $(ECO3_TESTS)
+
+# synthesis of the patched RTL with the release's script and settings; the
+# sign-off's equivalence takes it as files.synth
+ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_SRC)/design.json)
+
+$(STAMP_DIR)/eco3-synth: $(ECO3_SRC)/design.json FORCE
+	$(call stamp,$(ECO3_SRC)/design.json $(ECO3_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO3_RTL)) $(CORE_PERIOD))
+
+$(ECO3_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO3_SYNTH)
+$(ECO3_SYNTH)/$(TOP).v: RTL_FILES = $(ECO3_RTL)
+$(ECO3_SYNTH)/$(TOP).v: export CORE_PERIOD := $(CORE_PERIOD)
+$(ECO3_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco3-synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(synth_run)
+
+# the ECO on a copy of the release's routed database: the table's
+# connections, the changed nets routed again with every other net held, their
+# wiring spliced into the patched DEF, and the stage's database, checks and
+# timing on its extracted wires
+$(STAMP_DIR)/eco3-layout: $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_BASE) $(ECO3_TABLE) flow/eco_spares.tcl flow/eco_route.tcl flow/eco_database.tcl \
+	    scripts/eco_splice.py $(ROUTED_TIMING) $(TIMED_COMMON),$(tool_versions) $(THREADS) $(CORE_PERIOD) $(ECO3_HELD_LAYERS) $(ECO3_TOP_LAYER))
+
+$(ECO3_LAYOUT)/layout.odb: $(STAMP_DIR)/eco3-layout
+	rm -rf $(ECO3_LAYOUT) && mkdir -p $(ECO3_LAYOUT)
+	env $(LAYOUT_ENV) DATABASE=$(ECO_BASE) STAGE_DIR=$(ECO3_LAYOUT) ECO_TABLE=$(ECO3_TABLE) ECO_HELD_LAYERS="$(ECO3_HELD_LAYERS)" \
+	    $(pnr_run) flow/eco_spares.tcl > $(ECO3_LAYOUT)/connect.log 2>&1 \
+	    || { tail -20 $(ECO3_LAYOUT)/connect.log; exit 1; }
+	tail -1 $(ECO3_LAYOUT)/connect.log
+	env $(LAYOUT_ENV) PATCHED_DEF=$(ECO3_LAYOUT)/patched.def TARGETS=$(ECO3_LAYOUT)/rerouted.txt STAGE_DIR=$(ECO3_LAYOUT) \
+	    ECO_TOP_LAYER=$(ECO3_TOP_LAYER) $(pnr_run) flow/eco_route.tcl > $(ECO3_LAYOUT)/route.log 2>&1 \
+	    || { tail -20 $(ECO3_LAYOUT)/route.log; exit 1; }
+	@test ! -s $(ECO3_LAYOUT)/drc.rpt || { echo "eco3: the router left violations (see $(ECO3_LAYOUT)/drc.rpt)"; exit 1; }
+	python3 scripts/eco_splice.py --patched $(ECO3_LAYOUT)/patched.def --routed $(ECO3_LAYOUT)/rerouted.def \
+	    --targets $(ECO3_LAYOUT)/rerouted.txt --out $(ECO3_LAYOUT)/spliced.def
+	env $(LAYOUT_ENV) SPLICED_DEF=$(ECO3_LAYOUT)/spliced.def TARGETS=$(ECO3_LAYOUT)/rerouted.txt STAGE_DIR=$(ECO3_LAYOUT) \
+	    $(pnr_run) flow/eco_database.tcl > $(ECO3_LAYOUT)/log.txt 2>&1 \
+	    || { tail -20 $(ECO3_LAYOUT)/log.txt; exit 1; }
+	rm $(ECO3_LAYOUT)/patched.def $(ECO3_LAYOUT)/rerouted.def $(ECO3_LAYOUT)/spliced.def
+	$(call routed_timing,$(ECO3_LAYOUT),layout.odb)
+
+$(ECO3_LAYOUT)/$(TOP).gds: $(ECO3_LAYOUT)/layout.odb scripts/stream_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO3_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
+
+# the project's proof of the ECO's routed netlist against the patched RTL,
+# guided by the release's synthesis stages, from which the routed netlist
+# comes
+ECO3_EQUIV_DIR = $(ECO3_DIR)/equivalence_routed
+ECO3_PROOF_NETLIST ?= $(ECO3_LAYOUT)/$(TOP).v
+
+eco3-equivalence: $(ECO3_SYNTH)/$(TOP).v
+	@test -f $(ECO3_PROOF_NETLIST) || { echo "eco3-equivalence: no netlist $(ECO3_PROOF_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO3_SYNTH) RTL_FILES="$(ECO3_RTL)" \
+	    EQUIV_STAGES=$(ECO_BASE_SYNTH)/stages PROOF_NETLIST=$(ECO3_PROOF_NETLIST) PROOF_DIR=$(ECO3_EQUIV_DIR)
+
+eco3-routed-checks: $(ECO3_LAYOUT)/layout.odb
+	$(call routed_checks,$(ECO3_LAYOUT)/layout.odb,$(ECO3_LAYOUT)/$(TOP).def,$(ECO3_DIR)/checks)
+
+ECO3_SCAN_EN = $(ECO3_DIR)/scan_en/scan_en.txt
+
+eco3-scan-en: $(ECO3_LAYOUT)/layout.odb
+	mkdir -p $(dir $(ECO3_SCAN_EN))
+	env $(LAYOUT_ENV) DATABASE=$(ECO3_LAYOUT)/layout.odb PARASITICS=$(ECO3_LAYOUT)/parasitics REPORT=$(ECO3_SCAN_EN) \
+	    $(pnr_run) scripts/scan_en_report.tcl > $(dir $(ECO3_SCAN_EN))/log.txt 2>&1 \
+	    || { tail -20 $(dir $(ECO3_SCAN_EN))/log.txt; exit 1; }
+
+# the sign-off command on an ECO configuration (ECO3_CONFIG, the 137 MHz
+# block by default), the project's proof against the patched RTL, the routed
+# checks, the scan_en report, and the scan flush, capture test and reset check
+# on the ECO's netlist; every part runs, and any failure fails the target
+eco3-signoff: $(ECO3_LAYOUT)/$(TOP).gds $(ECO3_SRC)/design.json $(ECO3_SYNTH)/$(TOP).v
+	status=0; \
+	signoff run $(ECO3_CONFIG) -D release=$(ECO_BASE_DIR) -D eco=$(ECO3_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco3-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco3-routed-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-scan-en || status=1; \
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO3_LAYOUT)/$(TOP).v \
+	    --build $(ECO3_DIR)/scan_flush || status=1; \
+	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/gate_capture.py $(ECO3_LAYOUT)/$(TOP).v \
+	    --build $(ECO3_DIR)/gate_capture || status=1; \
+	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO3_LAYOUT)/$(TOP).v \
+	    --rtl-root $(ECO3_SRC) --build $(ECO3_DIR)/reset_x || status=1; \
+	exit $$status
+
+# hand-off views of the ECO'd block at the grade of ECO3_CONFIG, after make
+# eco3-signoff, read back against the patched RTL
+eco3-handoff:
+	$(MAKE) --no-print-directory handoff SIGNOFF_CONFIG=$(ECO3_CONFIG) HANDOFF_SOURCE=$(ECO3_LAYOUT) \
+	    SIGNOFF_RUN=build/signoff/$(basename $(notdir $(ECO3_CONFIG))) \
+	    CHECK_VIEWS_ARGS="--rtl $(ECO3_SRC)/rtl/$(TOP).sv"
+
+# the kit's extra DRC rules on the ECO's GDS, as drc-extra does on the release's
+eco3-drc-extra: $(ECO3_LAYOUT)/$(TOP).gds $(ECO3_SRC)/design.json
+	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; sed '/^\[decks\]/,$$d' $(ECO3_CONFIG); } > $(ECO3_DIR)/$(TOP)_eco3_extra_drc.toml
+	signoff run $(ECO3_DIR)/$(TOP)_eco3_extra_drc.toml -D release=$(ECO_BASE_DIR) -D eco=$(ECO3_DIR) --only drc \
+	    -j $(SIGNOFF_CORES) --out $(ECO3_DIR)/drc_extra
 
 picture: runs/placed.png runs/routed.png runs/scan_en_spares.png
 
