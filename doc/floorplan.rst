@@ -716,6 +716,175 @@ under +0.3 ns) are the same classes: the broadcast into the lanes at
 reads keep +0.211 ns and ``chip_valid`` +0.248 ns. 58 endpoints lie under
 +0.2 ns and 229 under +0.3 ns.
 
+Metal ECO
+---------
+
+Release 4.1 gives the register block revision 3 (the specification,
+"Register block"): ``IRQ_STATUS[1]`` (overrun), ``IRQ_ENABLE[1]`` and
+``ID[15:8]`` = 3, as a metal-only change of release 4.0's routed database.
+The RTL change is ``eco/overrun_rtl.patch``; the layout change is the table
+``eco/overrun_spares.tsv``, which ``make eco3-layout`` (``flow/eco_spares.tcl``,
+``flow/eco_route.tcl``, ``scripts/eco_splice.py``, ``flow/eco_database.tcl``)
+applies to a copy of the release's ECO stage. This plan was drawn from
+release 4.0's routed netlist and DEF (r41) before the table was run.
+
+What the change needs
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 4.0's netlist the register block's decode is flat logic of the
+port bits. These nets carry what the patch needs (names as routed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - net
+     - function
+     - wired on
+   * - ``_002014_``
+     - write access: ``reg_req & ~reg_ack & reg_write``
+     - Metal1-3
+   * - ``_001913_``
+     - not word 4 (``IRQ_STATUS``)
+     - Metal1-2
+   * - ``_001915_``
+     - word 5 (``IRQ_ENABLE``)
+     - Metal1-3
+   * - ``_025447_``, ``_025446_``
+     - write to ``IRQ_ENABLE`` and its complement
+     - Metal1-3
+   * - ``_025450_``
+     - not a write of 1 to ``IRQ_STATUS[0]``
+     - Metal1-3
+   * - ``_016061_``
+     - status taken (the copy beside the status receiver; the other copy,
+       ``_001223_``, is wired on Metal5)
+     - Metal1-3
+   * - ``u_regs.irq_status``
+     - ``IRQ_STATUS[0]``
+     - Metal1-3
+   * - ``_025531_``
+     - ``done_irq``'s next value in revision 2 (status and enable of bit 0)
+     - Metal1-3
+   * - ``_001901_``
+     - not a read access
+     - Metal1-4
+   * - ``_001938_``
+     - not a read access to words 0 to 3
+     - Metal1-3
+   * - ``_001902_``
+     - ``reg_addr[3:2]`` = 0
+     - Metal1-3
+   * - ``_001937_``, ``_001954_``
+     - read data bits 1 and 8 of revision 2, the D nets of ``reg_rdata[1]``
+       and ``reg_rdata[8]``
+     - Metal1-3
+   * - ``net32468``
+     - ``reg_wdata[1]`` behind its port buffer
+     - Metal1-4
+
+The write of 1 to ``IRQ_STATUS[1]`` is rebuilt from ``_002014_``,
+``reg_wdata[1]`` and ``_001913_``, and the read of word 0 from ``_001938_``
+and ``_001902_``; no other decode is rebuilt from the port bits. The new
+logic, in terms of these nets (``ov`` and ``en1`` the new registers):
+
+- overrun next: ``take & IRQ_STATUS[0] & ~clear0 | ov & ~clear1``, with
+  ``clear1 = write & reg_wdata[1] & word 4``;
+- overrun enable next: ``write to IRQ_ENABLE ? reg_wdata[1] : en1``;
+- ``done_irq`` next: ``_025531_ | en1_next & ov_next``;
+- read data bit 1: ``_001937_ ^ (read & (word 4 & ov | word 5 & en1))``, an
+  exclusive OR because revision 2's bit 1 is 0 in words 4 and 5;
+- read data bit 8: ``_001902_ ? (read of words 0 to 3) : _001954_``, since
+  revision 2's bit 8 is 0 whenever ``reg_addr[3:2]`` = 0.
+
+This takes 5 NAND2, 6 NOR2, 4 inverters, 2 AOI21, 1 XOR2, 3 multiplexers
+(one of logic and two as scan multiplexers) and 2 flip-flops: 23 cells. Two
+groups hold 4 NAND2, 4 NOR2 and 2 multiplexers, so three groups are used.
+
+Groups and cells
+~~~~~~~~~~~~~~~~
+
+The register block lies in the north-west corner (x 10 to 306 um, y 801 to
+1,005 um), where the sparse grid has one group; the three nearest are used.
+Distances are Manhattan, from the group's grid point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 40
+
+   * - group
+     - to the ``IRQ`` registers
+     - nearest and farthest existing net joined
+     - cells used
+   * - ``spare_101``
+     - 133 um
+     - 52 um (reset ``net9463``) to 224 um (``_001937_``)
+     - flip-flop (overrun) and its scan multiplexer, 2 NAND2, 2 NOR2, 2
+       inverters, AOI21 (``done_irq``), XOR2 (read bit 1): 10
+   * - ``spare_92``
+     - 361 um
+     - 208 um (clock) to 337 um (``_025447_``)
+     - flip-flop (overrun enable) and its scan multiplexer, 2 NAND2, 2
+       NOR2, 2 inverters, AOI21: 9
+   * - ``spare_102``
+     - 433 um
+     - 281 um (``_016061_``) to 434 um (``_001902_``)
+     - NAND2, 2 NOR2 (overrun set and next), multiplexer (read bit 8): 4
+
+The groups' buffers, two further XOR2 and the third flip-flop stay spare, as
+do the other 104 groups. The table names 24 new nets (``eco3_*``) and moves
+the ``D`` pins of ``done_irq``, ``reg_rdata[1]`` and ``reg_rdata[8]`` onto
+them. The spares' inputs leave their tie nets; ``spare_101_hi`` and
+``spare_92_hi`` keep only their tie cell.
+
+Registers, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: ``spare_101_dff_0`` joins ``clknet_leaf_3_ctrl_clk``, the leaf of
+  ``irq_status`` and ``irq_enable`` (7 loads, then 8); ``spare_92_dff_0``
+  joins ``clknet_leaf_17_ctrl_clk`` (6, then 7), the nearest leaf of
+  ``ctrl_clk`` with room and with no Metal5 wire. No clock tree cell
+  changes. The new registers' branches are timed like any register's.
+- Reset: each ``RESET_B`` leaves the group's tie and joins the control
+  reset tree below the ``test_mode`` bypass multiplexer: ``net9463`` (6
+  loads, then 7) and ``net9468`` (6, then 7).
+- Scan: both join chain 7, the chain of ``ctrl_clk``, which stays in one
+  clock domain: ``u_regs.u_cfg_send.xfer_data[18]`` feeds
+  ``spare_101_mux_0``'s ``A1`` (the scan input), its flip-flop feeds
+  ``spare_92_mux_0``'s ``A1``, and that flip-flop feeds the ``SCD`` of
+  ``irq_status``, which took ``xfer_data[18]`` before. Chain 7 grows from
+  177 to 179; no chain ends on a synchronizer. The multiplexers'
+  selects join ``scan_en_c0_l1_5_out`` (4 loads, then 5) and
+  ``scan_en_c0_l0_43_out`` (5, then 6), within the eight-load rule of the
+  ``scan_en`` network; the other 50 ``scan_en`` nets with room are farther
+  or wired on Metal5.
+
+Masks
+~~~~~
+
+Every net that gains or loses a pin loses its wiring and is routed again,
+on Metal1 to Metal4, with every other net held as drawn (the method of
+release 2.1's ECO, with new nets made first): 22 existing nets, the three
+groups' low tie nets and the 24 new nets, 49 in all. ``_001901_``,
+``net32468`` and ``xfer_data[18]`` are wired on Metal4 today, so Metal4 and
+Via3 change with Metal1 to Metal3, Via1 and Via2. No changed net has wiring
+on Via4 or above, which the stage checks before it routes, so Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are held, and the sign-off
+configurations of release 4.1 keep them in ``[frozen]``. Where a first
+choice was wired on Metal5 (``_001223_``, ``clknet_leaf_18_ctrl_clk``,
+``net9460``, ``scan_en_root_0_out``), another net was taken.
+
+Timing expected
+~~~~~~~~~~~~~~~
+
+All new paths lie in ``ctrl_clk`` (16.276 ns), from the register port's
+inputs (arriving 8.1 ns after the edge) or from the register block's registers, and
+end at registers; the longest runs through about ten cells and 1.5 mm of
+wire, a few nanoseconds at the slow corner. ``done_irq`` still leaves from
+its register, so the port's output budget does not change. Hold at the new
+registers depends on their clock wires, up to about 200 um from the leaf
+buffers; the layout's own timing and the sign-off at both grades judge it.
+
 Routing layers
 --------------
 

@@ -612,6 +612,24 @@ each by the 0.633 ns between the periods; ``chip_valid`` is the port that a
 later input would break first, since its request gate is clocked about
 1 ns ahead of the registers (design review R46).
 
+Register revision 3
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 is a metal-only ECO of release 4.0 that brings the register
+block to revision 3. It adds the overrun flag ``IRQ_STATUS[1]`` and its
+enable ``IRQ_ENABLE[1]`` and leaves the port list as it is (interface
+document, "Registers"). A driver that serves both releases reads
+``ID[15:8]`` to know whether the overrun bit exists. At revision 3 it does,
+and at revision 2 bit 1 of both registers reads 0 and ignores writes. A
+write of 0x3 to ``IRQ_STATUS`` clears only bit 0 in revision 2, so the same
+clear serves both.
+
+The interrupt wiring does not change. ``done_irq`` is still one level
+output, active high and driven by a register on ``ctrl_clk``, with the
+clock and budget given in `Port budgets`_. An overrun reaches the interrupt
+controller on the same line when ``IRQ_ENABLE[1]`` is set, and the driver
+tells the cause from ``IRQ_STATUS``.
+
 Keep-outs
 ---------
 

@@ -100,7 +100,7 @@ Ports
    * - ``done_irq``
      - out
      - ``ctrl_clk``
-     - field done interrupt, active high level
+     - field done or overrun interrupt, active high level
    * - ``scan_en``
      - in
      - both
@@ -255,8 +255,9 @@ reset. A core reset does not affect the register port.
 Registers
 ~~~~~~~~~
 
-Addresses are byte addresses. Addresses not listed read as 0 and ignore
-writes. ``reg_addr[1:0]`` is ignored.
+The registers are those of revision 3, which release 4.1 builds. Addresses
+are byte addresses. Addresses not listed read as 0 and ignore writes.
+``reg_addr[1:0]`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +271,9 @@ writes. ``reg_addr[1:0]`` is ignored.
    * - 0x00
      - ``ID``
      - ro
-     - see text
-     - ``[7:0]`` ``LANES``, ``[15:8]`` revision (2), ``[31:16]`` 0x4A44
+     - constant
+     - ``[7:0]`` ``LANES``, ``[15:8]`` revision (3), ``[31:16]`` 0x4A44, so
+       0x4A440304 at four lanes
    * - 0x04
      - ``CONFIG``
      - rw
@@ -294,12 +296,14 @@ writes. ``reg_addr[1:0]`` is ignored.
      - ``IRQ_STATUS``
      - rw1c
      - 0
-     - ``[0]`` field done; writing 1 clears it
+     - ``[0]`` field done, ``[1]`` overrun; writing 1 to a bit clears it,
+       writing 0 leaves it; ``[31:2]`` read 0
    * - 0x14
      - ``IRQ_ENABLE``
      - rw
      - 0
-     - ``[0]`` field done interrupt enable
+     - ``[0]`` field done interrupt enable, ``[1]`` overrun interrupt
+       enable; ``[31:2]`` read 0 and ignore writes
 
 A QPSK code is detected when its SNR estimate reaches ``THR``, and a 16QAM
 code when it reaches the larger of ``THR`` and ``FLOOR`` (see the
@@ -308,9 +312,24 @@ specification, Decide). ``CONFIG`` reads back all 32 bits as written. With
 (release 1.1 and earlier) applies a fixed floor of 168, reads
 ``CONFIG[31:16]`` as 0 and ignores writes to it.
 
-``done_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, from a register. When a
-field status arrives from the core in the same cycle as a write of 1 to
-``IRQ_STATUS[0]``, the bit stays set.
+``done_irq`` is ``|(IRQ_STATUS[1:0] & IRQ_ENABLE[1:0])``, from a register
+that follows the flags and enables at the same edge. ``IRQ_STATUS[1]`` is
+set when a field status arrives while ``IRQ_STATUS[0]`` is still set,
+except in a cycle that writes 1 to ``IRQ_STATUS[0]``. A status that arrives
+in the cycle of a write of 1 to a flag that it sets leaves that flag set,
+so a write of 0x3 in the cycle of an arrival leaves bit 0 set and bit 1
+clear. The specification, "Register block", gives every cycle case and the
+resets. Revision 2 (up to release 4.0) reads ``ID[15:8]`` as 2, has bit 0
+of ``IRQ_STATUS`` and ``IRQ_ENABLE`` alone, and drives ``done_irq`` from
+``IRQ_STATUS[0] & IRQ_ENABLE[0]``.
+
+On ``done_irq`` the modem software reads ``LAST_CODES`` and ``LAST_FIELD``
+and then ``IRQ_STATUS``. Bit 1 set means that a later field's status has
+overwritten both registers since bit 0 was last set, so at least one
+field's status was lost. The software then clears with a write of 0x3, or
+of 0x1 when bit 1 reads clear, so that an overrun which arrives after the
+read is kept. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
+revision 2 except for ``ID`` and the readback of ``IRQ_STATUS[1]``.
 
 Field cycles count core cycles from the cycle in which the core takes the
 field (its chip beats and its descriptor block are both in) to the cycle in
@@ -335,8 +354,9 @@ Field status transfer
 When a field completes, the core sends its status (detected and excluded
 codes, field cycles and field count) to the register block over a second
 four-phase handshake. Its arrival updates ``LAST_CODES`` and ``LAST_FIELD``
-and sets ``IRQ_STATUS[0]``. The core does not complete a further field while
-a status transfer is still in progress.
+and sets ``IRQ_STATUS[0]``, and ``IRQ_STATUS[1]`` as given in `Registers`_.
+The core does not complete a further field while a status transfer is still
+in progress.
 
 Resets
 ------

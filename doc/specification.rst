@@ -9,9 +9,10 @@ received field and solves the remaining codes again. It is hardened as one
 flat block, ``hatchetfish_jd``, on IHP SG13G2 with a 7.30 ns core clock
 (137 MHz); from release 4.0 the same layout also serves a 150 MHz grade
 (6.667 ns) with the same function and schedule. The
-ports and registers are specified in the interface document; this document
-specifies the function, the arithmetic, the memories, the schedule, the
-clocks and the floorplan.
+ports and the register map are specified in the interface document; this
+document specifies the function, the arithmetic, the memories, the
+schedule, the register block's interrupt flags, the clocks and the
+floorplan.
 
 The reference model (``model/jd_model.py``) implements every formula below
 bit-exactly and is the arbiter where this text is unclear.
@@ -1288,6 +1289,74 @@ its product bound. Its groups of four rows leave lane slots empty on short
 row words and run the triangle inside each group serially, one pivot after
 the other. Solve is 17% above its recurrence bound. These two commands hold
 the remaining margin.
+
+Register block
+--------------
+
+The register block holds ``CONFIG``, the last field status and the
+interrupt flags on ``ctrl_clk``, at the addresses given in the interface
+document. This section gives the flags of revision 3 (``ID[15:8]`` reads 3),
+which release 4.1 builds as a metal-only ECO of release 4.0. The RTL on the
+main line stays at revision 2, and the change is held as the patch
+``eco/overrun_rtl.patch`` of the register block. The reference model does
+not cover the register block and is not the arbiter for this section.
+
+``IRQ_STATUS[0]`` (done) tells that a field status has arrived, and
+``IRQ_STATUS[1]`` (overrun) that a status arrived while bit 0 was still set,
+that is, that ``LAST_CODES`` and ``LAST_FIELD`` were overwritten before the
+previous field's status was cleared. Each bit has its own enable in
+``IRQ_ENABLE``. All four bits, and ``done_irq``, are registers that load at
+every edge of ``ctrl_clk``:
+
+::
+
+    arrive    = a field status is taken from the handshake in this cycle
+    clear0    = a write of IRQ_STATUS with reg_wdata[0] = 1
+    clear1    = a write of IRQ_STATUS with reg_wdata[1] = 1
+    done'     = arrive | (done & ~clear0)
+    overrun'  = (arrive & done & ~clear0) | (overrun & ~clear1)
+    enable'   = reg_wdata[1:0] on a write of IRQ_ENABLE, else enable
+    done_irq' = (done' & enable'[0]) | (overrun' & enable'[1])
+
+where a primed name is the value after the edge. Setting a flag wins over
+clearing it in the same cycle, and a write of 0 to a bit leaves it as it is.
+Because ``done_irq`` is loaded from the values that the flags and enables
+take at the same edge, after a control reset it always equals
+``|(IRQ_STATUS[1:0] & IRQ_ENABLE[1:0])`` as read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - bit 0 before
+     - in the same cycle as the arrival
+     - bit 0 after
+     - bit 1 after
+   * - 1
+     - write of 0x1
+     - 1
+     - unchanged
+   * - 1
+     - write of 0x2
+     - 1
+     - 1
+   * - 0 or 1
+     - write of 0x3
+     - 1
+     - 0
+
+A write of 1 to bit 0 that meets an arrival does not set bit 1. Bit 0 stays
+set for the new field, and the field being cleared was read before the clear
+was written, so no status was lost.
+
+``ctrl_rst_n`` clears both flags, both enables and ``done_irq``, and
+``rst_n`` alone leaves them. A status already on its way to the register block
+when the core is reset either arrives whole or not at all, as in revision 2,
+and if it arrives it counts like any other arrival.
+
+Revision 2 (up to release 4.0) has the done flag and its enable alone.
+``IRQ_STATUS[31:1]`` and ``IRQ_ENABLE[31:1]`` read 0 and ignore writes, and
+``done_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, loaded in the same way.
 
 Clocks, resets and modes
 ------------------------
