@@ -92,9 +92,13 @@ a weakness:
   plan's rule and meet timing with margin; two functional gates held open
   are seen only by unit benches. `make review` and `make gates` fail on
   their listed misses.
-- A metal fix with a spare group was reasoned and tried on a scratch copy
-  (design review R40), not signed off; release 2.1's ECO scripts, at its
-  commit, cannot create the net that a spare's output needs.
+- Release 4.1 (register revision 3, a metal-only ECO with spare groups
+  101, 92 and 102 on release 4.0's base layers; `make eco3-gds`) is built
+  and passed the kit's extra DRC rules (r47), but is not signed off: the
+  project's proof of its routed netlist is undecided, the scan and reset
+  checks do not yet follow the spare flip-flops on chain 7, and the
+  sign-off command has not run in full on `signoff/hatchetfish_jd_eco3.toml`
+  or `signoff/hatchetfish_jd_eco3_150.toml` (r47, "Open").
 - The sign-off's timing checks would not flag a functional flip-flop whose
   clock were tied (R38); the project's timed and scan checks do.
 - A surviving mutant of the status hold-off, seen only by the periphery unit
