@@ -53,7 +53,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 .PHONY: grade-timing ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         scan-en cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given scan-en-report power-breakdown bank-loads clock-branches \
-        eco3-src eco3-synth eco3-layout eco3-gds eco3-equivalence eco3-routed-checks eco3-scan-en eco3-signoff \
+        eco3-src eco3-synth eco3-layout eco3-gds eco3-equivalence eco3-routed-checks eco3-scan-en eco3-signoff eco3-scan-mutants \
         eco3-handoff eco3-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
@@ -586,6 +586,16 @@ eco3-scan-en: $(ECO3_LAYOUT)/layout.odb
 	    $(pnr_run) scripts/scan_en_report.tcl > $(dir $(ECO3_SCAN_EN))/log.txt 2>&1 \
 	    || { tail -20 $(dir $(ECO3_SCAN_EN))/log.txt; exit 1; }
 
+# the scan flush, capture test, scan check and scan_en report on mutated
+# copies of the ECO's netlist and database (a scan multiplexer's select off
+# scan_en or inverted, its inputs swapped, chain 7 cut or bypassed at the new
+# flip-flops, a new flip-flop clocked by clk, an extra load on scan_en or on a
+# multiplexer's output), on a cut chain in the simulation and on the table
+# against release 4.0's netlist; every case must fail its checks
+eco3-scan-mutants: $(ECO3_LAYOUT)/layout.odb
+	env $(LAYOUT_ENV) PNR_RUN='$(pnr_run)' SIM_NETLIST='$(SIM_NETLIST)' JOBS=2 \
+	    bash tests/scan_mux/run.sh $(ECO3_LAYOUT) $(ECO_BASE_DIR)/$(TOP).v $(ECO3_TABLE) $(ECO3_DIR)/scan_mux
+
 # the sign-off command on an ECO configuration (ECO3_CONFIG, the 137 MHz
 # block by default), the project's proof against the patched RTL, the routed
 # checks, the scan_en report, and the scan flush, capture test and reset check
@@ -599,7 +609,7 @@ eco3-signoff: $(ECO3_LAYOUT)/$(TOP).gds $(ECO3_SRC)/design.json $(ECO3_SYNTH)/$(
 	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/scan_flush.py $(ECO3_LAYOUT)/$(TOP).v \
 	    --build $(ECO3_DIR)/scan_flush || status=1; \
 	SIM_NETLIST='$(SIM_NETLIST)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/gate_capture.py $(ECO3_LAYOUT)/$(TOP).v \
-	    --build $(ECO3_DIR)/gate_capture || status=1; \
+	    --eco-table $(ECO3_TABLE) --build $(ECO3_DIR)/gate_capture || status=1; \
 	SIM_RESET='$(SIM_RESET)' PYTHONDONTWRITEBYTECODE=1 python3 scripts/reset_x.py --netlist $(ECO3_LAYOUT)/$(TOP).v \
 	    --rtl-root $(ECO3_SRC) --build $(ECO3_DIR)/reset_x || status=1; \
 	exit $$status

@@ -912,9 +912,12 @@ Checks
    * - ``check_scan.tcl``
      - every flip-flop a scan flip-flop on exactly one chain, but spare
        flip-flops (named ``spare_*`` with the clock on a ``tielo``), which
-       it lists by name; each chain from ``scan_in`` to ``scan_out`` in one
-       clock domain, not ending on a first synchronizer stage; every scan
-       enable from ``scan_en``
+       it lists by name; a plain flip-flop only behind a scan multiplexer,
+       an ``sg13g2_mux2`` that drives its ``D`` alone, with the select on
+       ``scan_en`` (not inverted), the chain on ``A1`` and the function on
+       ``A0``; each chain from ``scan_in`` to ``scan_out`` in one clock
+       domain, not ending on a first synchronizer stage; every scan enable
+       from ``scan_en``
    * - ``check_slices.tcl``
      - every pattern of the slice table matches; every lane register in its
        column and each column in bit order; the same columns and registers

@@ -434,3 +434,46 @@ def search(logic, tracer, gates, register_count, seed, tell_apart=8, timeout_ms=
         return states, misses, notes
     finally:
         solver.close()
+
+
+# scan states in which a register's clock is open and its D unlike its Q,
+# with the given input port bits free
+
+def solve_apart(logic, tracer, registers, indices, seed, free_ports=(), timeout_ms=20000):
+    solver = Solver(timeout_ms)
+    generator = random.Random(seed)
+    states, misses = [], {}
+    try:
+        for index in indices:
+            flop, _, gate = registers[index]
+            enables = [tracer.single(step.instance, "GATE") for step in gate.path()] if gate else []
+            data = tracer.single(flop, "D")
+            _, fixed, ports, unknown = logic.cone(enables + [data])
+            held = sorted(ports - set(free_ports)) + sorted(unknown)
+            if held:
+                misses[flop.name] = f"its D or clock enable depends on {', '.join(held[:3])}, which the capture does not set"
+                continue
+            terms = [define(logic, solver, net) for net in enables]
+            terms.append(f"(xor {define(logic, solver, data)} {declare(solver, index)})")
+            fixed.add(index)
+            inputs = {solver.names[("port", port)]: port for port in ports}
+            solver.send("(push 1)")
+            solver.send(f"(assert (and {' '.join(terms)} true))")
+            answer = solver.check()
+            if answer == "sat":
+                names = [f"q{register}" for register in sorted(fixed)] + sorted(inputs)
+                values = solver.values(names)
+                if len(values) != len(names):
+                    raise LogicError(f"z3 gave {len(values)} of {len(names)} values")
+                bits = [generator.getrandbits(1) for _ in registers]
+                for name in fixed:
+                    bits[name] = int(values[f"q{name}"])
+                states.append((bits, index, {port: int(values[name]) for name, port in inputs.items()}))
+            elif answer == "unsat":
+                misses[flop.name] = "no scan state gives D unlike Q with its clock open"
+            else:
+                misses[flop.name] = f"the solver did not decide whether a scan state gives D unlike Q ({answer})"
+            solver.send("(pop 1)")
+        return states, misses
+    finally:
+        solver.close()

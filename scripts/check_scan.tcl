@@ -72,6 +72,96 @@ proc source_of {net} {
     return NULL
 }
 
+# origin of a net behind buffers and inverters, and whether it arrives inverted
+proc origin_of {net} {
+    set inverted 0
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen $net]} {
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list $bterm $inverted]
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_repeater $inst]} {
+                return [list $iterm $inverted]
+            }
+            if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set input [lindex [signal_inputs $inst] 0]
+            if {$input ne ""} {
+                set next [$input getNet]
+            }
+            break
+        }
+        set net $next
+    }
+    return [list NULL $inverted]
+}
+
+proc describe {object inverted} {
+    set text [expr {$inverted ? "the inverse of " : ""}]
+    if {$object eq "NULL"} {
+        return "${text}nothing"
+    }
+    if {[string match *dbBTerm* $object]} {
+        return "${text}port [$object getName]"
+    }
+    return "${text}pin [[$object getMTerm] getName] of [[$object getInst] getName]"
+}
+
+# a plain flip-flop joins a chain behind a two-input multiplexer that drives
+# its D alone, with the select on scan_en (not inverted), the scan input on A1
+# and the function on A0
+set enable_port [$block findBTerm scan_en]
+proc scan_mux {inst} {
+    global enable_port
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return [list NULL "no D connection"]
+    }
+    set net [$data getNet]
+    set driver NULL
+    set others [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {$iterm ne $data} {
+            incr others
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getMTerm] getName] ne "X"} {
+        return [list NULL "D is driven by [describe $driver 0], not by the X pin of a multiplexer"]
+    }
+    set mux [$driver getInst]
+    if {$others} {
+        return [list NULL "[$mux getName] drives D and [expr {$others == 1 ? "another pin" : "$others other pins"}]"]
+    }
+    lassign [origin_of [[$mux findITerm S] getNet]] source inverted
+    if {$source ne $enable_port || $inverted} {
+        return [list NULL "select of [$mux getName] comes from [describe $source $inverted], not from scan_en"]
+    }
+    set scan [[$mux findITerm A1] getNet]
+    set function [[$mux findITerm A0] getNet]
+    if {$scan eq "NULL" || $function eq "NULL" || $scan eq $function} {
+        return [list NULL "[$mux getName] has no separate scan and function inputs"]
+    }
+    set source [lindex [origin_of $function] 0]
+    if {$source eq "NULL" || $source eq $enable_port ||
+        ([string match *dbITerm* $source] && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]])} {
+        return [list NULL "function input A0 of [$mux getName] comes from [describe $source 0]"]
+    }
+    return [list $mux ""]
+}
+
 # clock domains
 set domain {}
 foreach clock [all_clocks] {
@@ -107,17 +197,26 @@ foreach cell [all_registers -edge_triggered -cells] {
 result [expr {[llength $flops] > 0}] "flip-flops found: [llength $flops], and [llength $spares] spare flip-flops left out"
 
 set plain 0
+set scan_muxes {}
 foreach inst $flops {
     set name [$inst getName]
     if {[$inst findITerm SCD] eq "NULL"} {
-        incr plain
-        puts $report "  $name has no scan input"
+        lassign [scan_mux $inst] mux reason
+        if {$mux eq "NULL"} {
+            incr plain
+            puts $report "  $name has no scan input: $reason"
+        } else {
+            dict set scan_muxes [$mux getName] $inst
+            puts $report "  $name takes its scan input through [$mux getName]"
+        }
     }
     if {![dict exists $domain $name] || [llength [dict get $domain $name]] != 1} {
         result 0 "$name has clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : {none}}]"
     }
 }
 result [expr {$plain == 0}] "flip-flops without a scan input: $plain"
+puts $report "scan multiplexers in front of plain flip-flops: [dict size $scan_muxes]"
+puts "scan multiplexers in front of plain flip-flops: [dict size $scan_muxes]"
 
 # a first synchronizer stage samples another domain, an input port or a constant
 proc first_stage {inst} {
@@ -143,7 +242,6 @@ proc first_stage {inst} {
 }
 
 # scan enables
-set enable_port [$block findBTerm scan_en]
 set foreign 0
 foreach inst $flops {
     set iterm [$inst findITerm SCE]
@@ -173,7 +271,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set ended 0
     while {1} {
         set next [loads $net]
-        set scan_loads [lmap load $next { expr {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SCD" ? $load : [continue]} }]
+        set scan_loads {}
+        foreach load $next {
+            if {![string match *dbITerm* $load]} {
+                continue
+            }
+            set pin [[$load getMTerm] getName]
+            set owner [[$load getInst] getName]
+            if {$pin eq "SCD"} {
+                lappend scan_loads [$load getInst]
+            } elseif {$pin eq "A1" && [dict exists $scan_muxes $owner]} {
+                lappend scan_loads [dict get $scan_muxes $owner]
+            }
+        }
         if {$out in $next} {
             set ended 1
         }
@@ -184,7 +294,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             result 0 "chain $chain branches after [llength $members] flip-flops"
             break
         }
-        set inst [[lindex $scan_loads 0] getInst]
+        set inst [lindex $scan_loads 0]
         if {[dict exists $visited [$inst getName]]} {
             result 0 "chain $chain meets [$inst getName] a second time"
             break

@@ -10,7 +10,7 @@ import time
 from collections import Counter
 from pathlib import Path
 
-from capture_states import LIBERTY, Logic, LogicError, read_liberty, search
+from capture_states import LIBERTY, Logic, LogicError, read_liberty, search, solve_apart
 from scan_flush import CHAINS, CLOCK_GATE, FLIP_FLOP, Netlist, TraceError, Tracer, drop_cells, model_files
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -26,11 +26,32 @@ AFTER = {"clk": "clk", "ctrl_clk": "ctrl_clk"}
 # inputs as the bench holds them in capture; the other data inputs are 0
 CAPTURE_PORTS = {"rst_n": 1, "ctrl_rst_n": 1, "test_mode": 1, "scan_en": 0}
 FREE_PORTS = ("clk", "ctrl_clk", "scan_in")
+
+# the register port, most significant first as the bench packs it; idle in
+# capture but in the states solved for an ECO's flip-flops
+REGISTER_PORT = (("reg_req", 1), ("reg_write", 1), ("reg_addr", 8), ("reg_wdata", 32))
 SPARE = "spare_"
 
 
-def is_spare(instance):
-    return instance.name.lstrip("\\").startswith(SPARE)
+def is_spare(instance, used=()):
+    name = instance.name.lstrip("\\")
+    return name.startswith(SPARE) and name not in used
+
+
+# instances of an ECO's connection table: instance, pin, net, function
+def read_table(path):
+    instances = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise TraceError(f"{path}, line {number}: {len(fields)} fields, not 4")
+        if fields[0] != "instance":
+            instances.add(fields[0])
+    if not instances:
+        raise TraceError(f"{path} names no instance")
+    return instances
 
 
 def reference(instance, pin):
@@ -74,7 +95,7 @@ def trace(netlist, tracer):
     for flops, _, _ in chains.values():
         flip = False
         for position, flop in enumerate(flops):
-            driver, inverted = tracer.source(tracer.single(flop, "SCD"))
+            driver, inverted = tracer.source(tracer.scan_input(flop))
             if position > 0:
                 flip ^= driver[2] == "Q_N"
             flips[flop.name] = flip ^ inverted
@@ -119,9 +140,10 @@ def trace(netlist, tracer):
 
 # cells on no chain and in no gate tree
 
-def check_strays(netlist, tracer, functions, chains, gates):
+def check_strays(netlist, tracer, functions, chains, gates, used=()):
     """spare cells, which may drive only other spares and have tied inputs,
-    and any other register outside the chains, which fails the run"""
+    and any other register outside the chains, which fails the run; the
+    spares that an ECO's table wires count as design cells"""
     read = {bit for _, bit in netlist.assigns}
     for name, direction in netlist.ports.items():
         if direction != "input":
@@ -129,14 +151,14 @@ def check_strays(netlist, tracer, functions, chains, gates):
     for instance in netlist.instances:
         directions = tracer.models.get(instance.master, ({},))[0]
         for pin, bits in instance.pins.items():
-            if directions.get(pin) != "output" and not is_spare(instance):
+            if directions.get(pin) != "output" and not is_spare(instance, used):
                 read.update(bits)
 
     chained = {flop.name for flops, _, _ in chains.values() for flop in flops}
     spares, problems = [], []
     for instance in netlist.instances:
         sequential = FLIP_FLOP.match(instance.master) or functions.get(instance.master, ({}, False))[1]
-        if is_spare(instance):
+        if is_spare(instance, used):
             spares.append(instance)
             directions = tracer.models.get(instance.master, ({},))[0]
             for pin, bits in instance.pins.items():
@@ -169,7 +191,18 @@ def capture_ports(netlist, tracer):
 
 # bench set-up
 
-def write_setup(path, chains, flips, gates, registers, states):
+def register_port(netlist, values):
+    packed = 0
+    for name, width in REGISTER_PORT:
+        bits = [name] if width == 1 else [f"{name}[{index}]" for index in range(width - 1, -1, -1)]
+        if (netlist.widths.get(name, (0, 0))[0] + 1) != width or netlist.ports.get(name) != "input":
+            raise TraceError(f"{netlist.top} has no input {name} of {width} bits")
+        for bit in bits:
+            packed = packed << 1 | values.get(bit, 0)
+    return packed
+
+
+def write_setup(path, chains, flips, gates, registers, states, port_values):
     edges = {domain: max((len(flops) for flops, _, chain_domain in chains.values() if chain_domain == domain), default=0)
              for domain in BEFORE}
     cycles = max(edges.values())
@@ -188,6 +221,7 @@ def write_setup(path, chains, flips, gates, registers, states):
         patterns.append(pattern)
     expected = ["".join(str(bit) for bit in bits) for bits in states]
 
+    width = sum(width for _, width in REGISTER_PORT)
     lines = [
         f"localparam int STATES = {len(states)};",
         f"localparam int CHAINS = {CHAINS};",
@@ -199,6 +233,9 @@ def write_setup(path, chains, flips, gates, registers, states):
         "localparam logic [SHIFT_CYCLES-1:0] PATTERN [STATES][CHAINS] = '{",
         ",\n".join("  '{" + ",\n    ".join(f"{cycles}'h{pattern:x}" for pattern in state) + "}"
                    for state in patterns),
+        "};",
+        f"localparam logic [{width - 1}:0] REGISTER_PORT [STATES] = '{{",
+        ",\n".join(f"  {width}'h{value:x}" for value in port_values),
         "};",
         "",
         "task automatic sample(output logic [REGISTERS-1:0] q, output logic [REGISTERS-1:0] d,",
@@ -254,10 +291,12 @@ def judge(gates, registers, samples):
         else:
             expected = "x"
         known = expected in "01"
+        apart = before in "01" and data in "01" and before != data
         outcomes.append({
             "known": known,
-            "apart": before in "01" and data in "01" and before != data,
+            "apart": apart,
             "wrong": known and after != expected,
+            "loaded": apart and expected == data and after == data,
             "text": f"Q {before}, D {data}, then Q {after}",
         })
 
@@ -320,6 +359,9 @@ def main():
     parser.add_argument("--states", type=int, default=32, help="random scan states, loaded ahead of the solved ones")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for the simulation")
     parser.add_argument("--solver-timeout", type=int, default=20, help="seconds allowed for one query to z3")
+    parser.add_argument("--eco-table", metavar="TSV",
+                        help="connection table of a metal ECO: its spares count as design cells, and each spare "
+                             "flip-flop that it wires must be on a chain and seen loading a new value")
     args = parser.parse_args()
     if args.states < 1:
         parser.error("--states must be at least 1")
@@ -346,7 +388,13 @@ def main():
         tracer = Tracer(netlist, models)
         chains, flips, gates, registers = trace(netlist, tracer)
         functions = read_liberty(kit / LIBERTY)
-        spares, strays = check_strays(netlist, tracer, functions, chains, gates)
+        used = read_table(args.eco_table) if args.eco_table else set()
+        names = {instance.name.lstrip("\\"): instance for instance in netlist.instances}
+        missing = sorted(used - set(names))
+        if missing:
+            raise TraceError(f"{args.eco_table} names {len(missing)} instances that the netlist lacks, "
+                             f"such as {missing[0]}")
+        spares, strays = check_strays(netlist, tracer, functions, chains, gates, used)
     except (OSError, TraceError, LogicError) as error:
         print(f"gate capture: {error}")
         print("gate capture: failed")
@@ -364,9 +412,29 @@ def main():
           f"spares: {spare_gates}; test pins from "
           + ", ".join(f"{source} ({count})" for source, count in test_pins.most_common()))
     print(f"spare cells, by name: {len(spares)}")
+    chained = {flop.name: index for index, (flop, _, _) in enumerate(registers)}
+    new_flops = sorted((names[name] for name in used if name.startswith(SPARE) and FLIP_FLOP.match(names[name].master)),
+                       key=lambda instance: instance.name)
+    if args.eco_table:
+        print(f"spare cells wired by {args.eco_table}: {sum(name.startswith(SPARE) for name in used)}, "
+              f"of which flip-flops {len(new_flops)} ({', '.join(flop.name for flop in new_flops) or 'none'})")
+        if not new_flops:
+            strays.append(f"{args.eco_table} wires no spare flip-flop")
+        for flop in new_flops:
+            if flop.name not in chained:
+                strays.append(f"flip-flop {flop.name} of the ECO is on no chain")
+                continue
+            chain, position = next((index, flops.index(flop)) for index, (flops, _, _) in chains.items() if flop in flops)
+            gate = registers[chained[flop.name]][2]
+            behind = f"behind {gate.instance.name}" if gate else "ungated"
+            scan = "scan flip-flop" if tracer.is_scan_flop(flop) else f"behind {tracer.scan_mux(flop)[0].name}"
+            print(f"  {flop.name}: chain {chain} position {position}, {scan}, clock {registers[chained[flop.name]][1]} "
+                  f"{behind}")
     if strays:
         for problem in strays[:10]:
             print(f"  {problem}")
+        if any(problem.startswith("spare ") for problem in strays) and not args.eco_table:
+            print("  spares that a metal ECO wires are named by its table (--eco-table)")
         print(f"gate capture: failed, cells outside the chains and gate trees: {len(strays)} "
               f"({time.monotonic() - started:.0f} s)")
         return 1
@@ -392,12 +460,49 @@ def main():
     for name, note in notes.items():
         print(f"  {name}: {note}")
 
+    # a state for each new flip-flop with its clock open and D unlike Q
+    new_misses = {}
+    port_states = [{} for _ in states]
+    origins = {}
+    if new_flops:
+        solver_start = time.monotonic()
+        try:
+            free = {bit for name, _ in REGISTER_PORT for bit in tracer.expand(name)}
+            held = {bit: value for bit, value in capture_ports(netlist, tracer).items() if bit not in free}
+            apart, new_misses = solve_apart(Logic(tracer, functions, registers, held), tracer, registers,
+                                            [chained[flop.name] for flop in new_flops], args.seed, free,
+                                            timeout_ms=args.solver_timeout * 1000)
+        except (TraceError, LogicError) as error:
+            print(f"gate capture: {error}")
+            print("gate capture: failed")
+            return 1
+        for bits, index, ports in apart:
+            states.append(bits)
+            targets.append([])
+            port_states.append(ports)
+            origins[len(states) - 1] = f"solved for {registers[index][0].name}"
+        print(f"scan states solved for the ECO's flip-flops to load a new value: {len(apart)} of {len(new_flops)} "
+              f"({time.monotonic() - solver_start:.0f} s)")
+        for bits, index, ports in apart:
+            active = ", ".join(f"{name}={''.join(str(ports.get(bit, 0)) for bit in reversed(tracer.expand(name)))}"
+                               for name, _ in REGISTER_PORT)
+            print(f"  {registers[index][0].name}: register port in capture {active}")
+        for name, note in new_misses.items():
+            print(f"  {name}: {note}")
+
     simulated = Path(args.netlist).resolve()
     if dropped:
         simulated = build / "netlist_simulated.v"
         drop_cells(netlist, dropped, simulated)
         print(f"cells without a model or pins, left out of the simulation: {len(dropped)}")
-    expected, edges = write_setup(build / "gate_capture_setup.svh", chains, flips, gates, registers, states)
+    try:
+        port_values = [register_port(netlist, ports) for ports in port_states]
+    except TraceError as error:
+        print(f"gate capture: {error}")
+        print("gate capture: failed")
+        return 1
+    expected, edges = write_setup(build / "gate_capture_setup.svh", chains, flips, gates, registers, states,
+                                  port_values)
 
     # simulate
     simulation_start = time.monotonic()
@@ -439,6 +544,7 @@ def main():
 
     # each state: scan load, then capture
     seen = {gate.instance.name: Counter() for gate in gates.values()}
+    new_seen = {flop.name: Counter() for flop in new_flops}
     violations = {}
     shut = []
     load_faults = ungated_faults = 0
@@ -452,6 +558,11 @@ def main():
                   f"{expected[state][index]} was shifted in")
 
         outcomes, rows, ungated = judge(gates, registers, samples[state])
+        for flop in new_flops:
+            outcome = outcomes[chained[flop.name]]
+            new_seen[flop.name]["loaded"] += outcome["loaded"]
+            new_seen[flop.name]["wrong"] += outcome["wrong"]
+            new_seen[flop.name]["unknown"] += not outcome["known"]
         ungated_apart = sum(outcomes[index]["apart"] for index in ungated)
         ungated_wrong = [index for index in ungated if outcomes[index]["wrong"]]
         ungated_faults += len(ungated_wrong)
@@ -480,6 +591,7 @@ def main():
                     f"state {state}: GATE {enable}, SCE {sce}, {kind}, {len(wrong)} of {len(checked)} registers "
                     f"{action}, such as {registers[wrong[0]][0].name} ({outcomes[wrong[0]]['text']})")
         origin = f"solved for {len(targets[state])} gates" if state >= args.states else "random"
+        origin = origins.get(state, origin)
         print(f"state {state} ({origin}): scan load {len(differ)} of {len(registers)} differ; ungated "
               f"{len(ungated_wrong)} of {len(ungated)} did not load D ({ungated_apart} with D unlike Q); gates held "
               f"{verdicts['held']}, loaded {verdicts['loaded']}, held behind a closed gate "
@@ -524,6 +636,13 @@ def main():
     for line in shut[:10]:
         print(f"  {line}")
     print(f"violations: gates {len(violations)}, gate-states {sum(len(lines) for lines in violations.values())}")
+    unseen = []
+    for flop in new_flops:
+        counts = new_seen[flop.name]
+        print(f"ECO flip-flop {flop.name}: loaded a new value in {counts['loaded']} of {len(states)} states, "
+              f"wrong in {counts['wrong']}, unknown in {counts['unknown']}")
+        if not counts["loaded"] or counts["wrong"]:
+            unseen.append(flop.name)
 
     failures = []
     if load_faults:
@@ -536,6 +655,8 @@ def main():
         failures.append(f"gates not seen both holding and loading: {len(missed)}")
     if shut:
         failures.append(f"solved gates closed in the simulation: {len(shut)}")
+    if unseen:
+        failures.append(f"ECO flip-flops not seen loading a new value, or loading a wrong one: {len(unseen)}")
     elapsed = time.monotonic() - started
     if failures:
         print(f"gate capture: failed, {'; '.join(failures)} ({elapsed:.0f} s)")

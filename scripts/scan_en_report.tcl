@@ -20,21 +20,24 @@ proc fail {text} {
 
 set_scene shift_slow
 
-# every net behind the port through buffers and inverters
+# every net behind the port through buffers and inverters, and its polarity
 set nets {}
 set buffers 0
-set pending [list [[$block findBTerm scan_en] getNet]]
+set polarity {}
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending item]
+    lassign $item net inverted
     lappend nets $net
+    dict set polarity [$net getName] $inverted
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
         incr buffers
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+                lappend pending [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
             }
         }
     }
@@ -71,6 +74,63 @@ foreach net $nets {
     if {$loads > $max_fanout} { incr over }
 }
 close $table
+
+# the flip-flop behind a scan multiplexer: a plain one whose D is the only
+# load of the multiplexer's output
+proc scan_mux_flop {mux} {
+    set output [$mux findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} {
+        return ""
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] { expr {$iterm eq $output ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set flop [[lindex $loads 0] getInst]
+    if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![string match sg13g2_df* [[$flop getMaster] getName]] ||
+        [$flop findITerm SCD] ne "NULL"} {
+        return ""
+    }
+    return $flop
+}
+
+# loads of the network: scan enables, test pins and the selects of scan
+# multiplexers, each on a net of the port's own polarity; any other load fails
+set mux_selects {}
+set others {}
+foreach net $nets {
+    set name [$net getName]
+    set inverted [dict get $polarity $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $cell]} continue
+        set where "[$inst getName]/$pin ($cell) on $name"
+        if {$pin eq "SCE" && ([string match sg13g2_sdf* $cell] || $cell eq "sg13g2_slgcp_1")} {
+            if {$inverted} {
+                lappend others "$where, inverted"
+            }
+        } elseif {$pin eq "S" && [string match sg13g2_mux2_* $cell]} {
+            set flop [scan_mux_flop $inst]
+            if {$inverted} {
+                lappend others "$where, inverted"
+            } elseif {$flop eq ""} {
+                lappend others "$where, whose output is not the D of a plain flip-flop alone"
+            } else {
+                lappend mux_selects [list [$inst getName]/S $name [$flop getName]]
+            }
+        } else {
+            lappend others $where
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            lappend others "port [$bterm getName] on $name"
+        }
+    }
+}
 
 # loads: the scan flip-flops' enables and the clock gates' test pins
 set enables {}
@@ -111,6 +171,30 @@ foreach {kind pins} [list "scan enable" $enables "test pin" $tests] {
     lappend summary [format "delay to a %s: %.3f ns (%s) to %.3f ns (%s), %d pins" $kind \
         {*}$nearest {*}$farthest [llength $pins]]
 }
+
+# each scan multiplexer's select, timed through to its flip-flop's D
+set mux_rows {}
+foreach row $mux_selects {
+    lassign $row pin net flop
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -through [get_pins $pin] -path_delay max \
+        -group_path_count 1 -scenes shift_slow] 0]
+    if {$path eq ""} {
+        fail "no path from scan_en through $pin"
+    }
+    set points [get_property $path points]
+    set delay ""
+    foreach point $points {
+        if {[get_full_name [get_property $point pin]] eq $pin} {
+            set delay [expr {[get_property $point arrival] - [get_property [lindex $points 0] arrival]}]
+        }
+    }
+    if {$delay eq ""} {
+        fail "the path from scan_en through $pin does not name it"
+    }
+    puts $table [format "%s\t%s\t%.3f\t%.3f" $pin "scan multiplexer select" $delay [get_property $path slack]]
+    lappend mux_rows [format "  %s on %s, in front of %s: delay %.3f ns, setup slack at shift_slow %.3f ns at %s" \
+        $pin $net $flop $delay [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 close $table
 
 foreach scene {shift_slow shift_fast} {
@@ -136,9 +220,17 @@ puts $file [format "slowest slew: %.3f ns at the driver of %s" {*}$worst_slew]
 foreach line $summary {
     puts $file $line
 }
+puts $file "scan multiplexer selects on the network: [llength $mux_rows]"
+foreach line $mux_rows {
+    puts $file $line
+}
+puts $file "other loads on the network: [llength $others]"
+foreach line $others {
+    puts $file "  $line"
+}
 close $file
 puts [read [open $out]]
-if {$over || [tcl::mathfunc::min {*}[dict values $worst]] < 0} {
+if {$over || [llength $others] || [tcl::mathfunc::min {*}[dict values $worst]] < 0} {
     puts "FAIL scan_en report"
     exit 1
 }

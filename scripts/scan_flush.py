@@ -34,6 +34,8 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+$")
 
 FLIP_FLOP = re.compile(r"sg13g2_s?df\w*$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+MULTIPLEXER = re.compile(r"sg13g2_mux2_\w+$")
+SCAN_ENABLE = "scan_en"
 
 
 class TraceError(Exception):
@@ -315,6 +317,8 @@ class Tracer:
                         self.drive(bit, ("cell", instance, pin))
         self.clock_roots = {}
         self.branches = {}
+        self.muxes = {}
+        self.load_index = None
 
     def expand(self, name):
         if name not in self.netlist.widths:
@@ -373,6 +377,88 @@ class Tracer:
         pins = self.models.get(instance.master, ({},))[0]
         return all(pin in pins for pin in ("SCD", "SCE", "CLK", "Q"))
 
+    def loads(self, bit):
+        if self.load_index is None:
+            self.load_index = {}
+            for instance in self.netlist.instances:
+                directions = self.models[instance.master][0] if instance.master in self.models else {}
+                for pin, bits in instance.pins.items():
+                    if directions.get(pin) != "output":
+                        for each in bits:
+                            self.load_index.setdefault(each, []).append(("cell", instance, pin))
+            for left, right in self.netlist.assigns:
+                self.load_index.setdefault(right, []).append(("alias", left))
+            for name, direction in self.netlist.ports.items():
+                if direction != "input":
+                    for each in self.expand(name):
+                        self.load_index.setdefault(each, []).append(("port", each))
+        return self.load_index.get(bit, [])
+
+    # a plain flip-flop is on a chain only behind a two-input multiplexer that
+    # drives its D alone, with the select on scan_en (no inversion), the scan
+    # input on A1 and the function on A0
+    def scan_mux(self, flop):
+        if flop.name in self.muxes:
+            found = self.muxes[flop.name]
+            if isinstance(found, TraceError):
+                raise found
+            return found
+        try:
+            found = self.find_scan_mux(flop)
+        except TraceError as error:
+            self.muxes[flop.name] = error
+            raise
+        self.muxes[flop.name] = found
+        return found
+
+    def find_scan_mux(self, flop):
+        pins = self.models.get(flop.master, ({},))[0]
+        if not FLIP_FLOP.match(flop.master) or not all(pin in pins for pin in ("D", "CLK", "Q")):
+            raise TraceError(f"{flop.master} {flop.name} is not a flip-flop with D, CLK and Q")
+        bit = self.single(flop, "D")
+        if bit in self.conflicts:
+            raise TraceError(f"D of {flop.name} is on net {bit}, which has more than one driver")
+        driver = self.drivers.get(bit)
+        if driver is None or driver[0] != "cell" or not MULTIPLEXER.match(driver[1].master) or driver[2] != "X":
+            source = "nothing" if driver is None else self.describe(driver)
+            raise TraceError(f"D of {flop.name} is driven by {source}, not by the X pin of a multiplexer")
+        mux = driver[1]
+        others = [load for load in self.loads(bit) if load[:3] != ("cell", flop, "D")]
+        if others:
+            where = f"pin {others[0][2]} of {others[0][1].name}" if others[0][0] == "cell" else " ".join(others[0])
+            count = f"{len(others)} other pins" if len(others) > 1 else "another pin"
+            raise TraceError(f"{mux.name} drives D of {flop.name} and {count}, such as {where}")
+        select, inverted = self.source(self.single(mux, "S"))
+        if select != ("port", SCAN_ENABLE) or inverted:
+            raise TraceError(f"select of {mux.name} comes from {'the inverse of ' if inverted else ''}"
+                             f"{self.describe(select)}, not from {SCAN_ENABLE}")
+        scan, function = self.single(mux, "A1"), self.single(mux, "A0")
+        driver = self.source(function)[0]
+        if driver[0] == "constant" or driver == ("port", SCAN_ENABLE) or function == scan:
+            raise TraceError(f"function input A0 of {mux.name} is {self.describe(driver)}")
+        return mux, scan
+
+    def is_chain_flop(self, instance):
+        if self.is_scan_flop(instance):
+            return True
+        if not FLIP_FLOP.match(instance.master):
+            return False
+        try:
+            self.scan_mux(instance)
+        except TraceError:
+            return False
+        return True
+
+    def scan_input(self, flop):
+        if self.is_scan_flop(flop):
+            return self.single(flop, "SCD")
+        return self.scan_mux(flop)[1]
+
+    def scan_pin(self, flop):
+        if self.is_scan_flop(flop):
+            return f"SCD of {flop.name}"
+        return f"A1 of {self.scan_mux(flop)[0].name} in front of {flop.name}"
+
     def clock_of(self, flop):
         bit = self.single(flop, "CLK")
         if bit not in self.clock_roots:
@@ -393,13 +479,13 @@ class Tracer:
     def branch_of(self, flop, claimed):
         walked = {}
         result = None
-        while flop.name not in walked and self.is_scan_flop(flop):
+        while flop.name not in walked and self.is_chain_flop(flop):
             if flop.name in self.branches:
                 result = self.branches[flop.name]
                 break
             walked[flop.name] = True
             try:
-                driver = self.source(self.single(flop, "SCD"))[0]
+                driver = self.source(self.scan_input(flop))[0]
             except TraceError:
                 break
             if driver[0] == "port":
@@ -419,7 +505,7 @@ class Tracer:
         driver, inverted = self.source(f"scan_out[{index}]")
         flops = []
         names = set()
-        while driver[0] == "cell" and self.is_scan_flop(driver[1]) and driver[2] in ("Q", "Q_N"):
+        while driver[0] == "cell" and self.is_chain_flop(driver[1]) and driver[2] in ("Q", "Q_N"):
             flop = driver[1]
             if flop.name in names:
                 raise TraceError(f"the chain runs in a loop through {flop.name}")
@@ -428,13 +514,19 @@ class Tracer:
             names.add(flop.name)
             flops.append(flop)
             inverted ^= driver[2] == "Q_N"
-            next_driver, next_inverted = self.source(self.single(flop, "SCD"))
+            next_driver, next_inverted = self.source(self.scan_input(flop))
             driver, inverted = next_driver, inverted ^ next_inverted
         if not flops:
             raise TraceError(f"scan_out[{index}] is driven by {self.describe(driver)}, not by a scan flip-flop")
         if driver != ("port", f"scan_in[{index}]"):
-            raise TraceError(f"SCD of {flops[-1].name} is fed by {self.describe(driver)}, "
-                             f"not by scan_in[{index}] or a scan flip-flop")
+            reason = ""
+            if driver[0] == "cell" and FLIP_FLOP.match(driver[1].master) and not self.is_scan_flop(driver[1]):
+                try:
+                    self.scan_mux(driver[1])
+                except TraceError as error:
+                    reason = f" ({error})"
+            raise TraceError(f"{self.scan_pin(flops[-1])} is fed by {self.describe(driver)}, "
+                             f"not by scan_in[{index}] or a scan flip-flop{reason}")
         flops.reverse()
         domains = {self.clock_of(flop) for flop in flops}
         if len(domains) != 1:
@@ -466,23 +558,30 @@ def write_setup(path, chains, cycles, seed):
     path.write_text("\n".join(lines) + "\n")
 
 
-def break_chain(netlist, flops, how, path):
-    middle = len(flops) // 2
+def break_chain(netlist, tracer, flops, middle, how, path):
     victim = flops[middle]
     if how == "tie":
         replacement = "1'b0"
     else:
+        if middle < 2:
+            raise TraceError(f"{victim.name} is too near the start of its chain to skip two places back")
         source = netlist.text[flops[middle - 2].start:flops[middle - 2].end]
         match = re.search(r"\.Q\s*\(\s*(\\\S+\s|[^\s)]+)\s*\)", source)
         if not match:
             raise TraceError(f"no Q connection found on {flops[middle - 2].name}")
         replacement = match.group(1)
-    text = netlist.text[victim.start:victim.end]
-    cut, count = re.subn(r"\.SCD\s*\(\s*(\\\S+\s|[^\s)]+)\s*\)", lambda _: f".SCD({replacement})", text)
+    # a plain flip-flop is cut at the scan input of its multiplexer
+    if tracer.is_scan_flop(victim):
+        target, pin = victim, "SCD"
+    else:
+        target, pin = tracer.scan_mux(victim)[0], "A1"
+    text = netlist.text[target.start:target.end]
+    cut, count = re.subn(rf"\.{pin}\s*\(\s*(\\\S+\s|[^\s)]+)\s*\)", lambda _: f".{pin}({replacement})", text)
     if count != 1:
-        raise TraceError(f"no single SCD connection found on {victim.name}")
-    path.write_text(netlist.text[:victim.start] + cut + netlist.text[victim.end:])
-    return middle, victim.name, replacement.strip()
+        raise TraceError(f"no single {pin} connection found on {target.name}")
+    path.write_text(netlist.text[:target.start] + cut + netlist.text[target.end:])
+    where = pin if target is victim else f"{pin} of {target.name}"
+    return victim.name, where, replacement.strip()
 
 
 def drop_cells(netlist, dropped, path):
@@ -525,9 +624,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for the simulation")
     parser.add_argument("--break-chain", type=int, metavar="K",
                         help="simulate a copy with one scan connection of chain K cut")
+    parser.add_argument("--break-flop", metavar="NAME",
+                        help="simulate a copy with the scan input of this flip-flop cut (A1 of its multiplexer "
+                             "for a plain flip-flop)")
     parser.add_argument("--break-how", choices=("skip", "tie"), default="skip",
-                        help="skip: SCD takes the Q of the flip-flop two places back; tie: SCD tied to 0")
+                        help="skip: the scan input takes the Q of the flip-flop two places back; tie: it is tied to 0")
     args = parser.parse_args()
+    if args.break_chain is not None and args.break_flop:
+        parser.error("--break-chain and --break-flop exclude each other")
 
     started = time.monotonic()
     template = os.environ.get("SIM_NETLIST")
@@ -582,21 +686,49 @@ def main():
     for name in spares:
         print(f"  spare, every input tied, on no chain: {name}")
     for name in orphans[:10]:
-        print(f"  reaches no scan input: {name}")
+        flop = next(instance for instance in registers if instance.name == name)
+        reason = ""
+        if not tracer.is_scan_flop(flop):
+            try:
+                tracer.scan_mux(flop)
+            except TraceError as error:
+                reason = f" ({error})"
+        print(f"  reaches no scan input: {name}{reason}")
+    muxed = [(index, position, flop) for index, trace in sorted(chains.items())
+             for position, flop in enumerate(trace[0]) if not tracer.is_scan_flop(flop)]
+    print(f"scan multiplexers in front of plain flip-flops: {len(muxed)}")
+    for index, position, flop in muxed:
+        mux = tracer.scan_mux(flop)[0]
+        print(f"  {mux.name} ({mux.master}, select {tracer.single(mux, 'S')}) in front of {flop.name} ({flop.master}), "
+              f"chain {index} position {position}")
 
     # netlist as simulated
     simulated = Path(args.netlist).resolve()
+    cut = None
     if args.break_chain is not None:
         if args.break_chain not in chains or len(chains[args.break_chain][0]) < 4:
             print(f"scan flush: chain {args.break_chain} was not traced or is too short to cut")
             return 1
+        cut = (args.break_chain, len(chains[args.break_chain][0]) // 2)
         simulated = build / f"netlist_break_chain{args.break_chain}.v"
+    elif args.break_flop:
+        name = args.break_flop.lstrip("\\")
+        found = [(index, position) for index, trace in chains.items()
+                 for position, flop in enumerate(trace[0]) if flop.name.lstrip("\\") == name]
+        if not found:
+            print(f"scan flush: {args.break_flop} is on no traced chain")
+            return 1
+        cut = found[0]
+        simulated = build / f"netlist_break_{re.sub(r'[^A-Za-z0-9]+', '_', name)}.v"
+    if cut:
+        index, position = cut
         try:
-            middle, victim, replacement = break_chain(netlist, chains[args.break_chain][0], args.break_how, simulated)
+            victim, where, replacement = break_chain(netlist, tracer, chains[index][0], position, args.break_how,
+                                                     simulated)
         except TraceError as error:
             print(f"scan flush: {error}")
             return 1
-        print(f"chain {args.break_chain} cut at position {middle} ({victim}): SCD now {replacement}, "
+        print(f"chain {index} cut at position {position} ({victim}): {where} now {replacement}, "
               f"expected lengths are those of {args.netlist}")
     elif dropped:
         simulated = build / "netlist_simulated.v"

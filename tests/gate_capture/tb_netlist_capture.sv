@@ -14,6 +14,13 @@ module tb_netlist_capture;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // the register port stays idle but in the states that the script solves
+  // for an ECO's flip-flops, which capture a write or a read
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+
   logic [REGISTERS-1:0] q;
   logic [REGISTERS-1:0] d;
   logic [GATES-1:0] gate;
@@ -39,10 +46,10 @@ module tb_netlist_capture;
     .sym_valid  (),
     .sym_ready  (1'b0),
     .sym_data   (),
-    .reg_req    (1'b0),
-    .reg_write  (1'b0),
-    .reg_addr   ('0),
-    .reg_wdata  ('0),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .reg_rdata  (),
     .reg_ack    (),
     .done_irq   ()
@@ -66,6 +73,7 @@ module tb_netlist_capture;
       // load: of a domain's E edges, the bit of edge k ends E - 1 - k places
       // from the scan input; ctrl_clk rises 7 ns after clk, as in shift mode
       scan_en = 1'b1;
+      {reg_req, reg_write, reg_addr, reg_wdata} = '0;
       #(PERIOD);
       for (int k = 0; k < SHIFT_CYCLES; k++) begin
         for (int i = 0; i < CHAINS; i++)
@@ -84,6 +92,7 @@ module tb_netlist_capture;
       // capture with both clocks low: one edge of clk, then one of ctrl_clk,
       // so each domain is sampled just before its own edge
       scan_en = 1'b0;
+      {reg_req, reg_write, reg_addr, reg_wdata} = REGISTER_PORT[state];
       #(PERIOD);
       report(state, "before");
       clk = 1'b1;
