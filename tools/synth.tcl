@@ -32,8 +32,15 @@ if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
 read_rtl -arrays bits -top $env(TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-synthesize -stages $out/stages
+# a functional change is built like the release whose layout it patches, so
+# that its netlist can be proved against that layout's
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
 report_results
+report_choices > $out/choices.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 write_register_record $out/registers.tsv

@@ -9,7 +9,7 @@ tool_versions = $(shell $(SYNTH) --version | head -1) / $(shell $(PNR) -version 
 # synthesis, from tools/synth.tcl
 define synth_run
 	env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(MACROS)" TOP=$(TOP) \
-	    RTL_FILES="$(SYNTH_RTL)" SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) KEEP_UNITS="$(KEEP_UNITS)" \
+	    RTL_FILES="$(SYNTH_RTL)" SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) KEEP_UNITS="$(KEEP_UNITS)" SYNTH_LIKE="$(SYNTH_LIKE)" \
 	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
 endef
