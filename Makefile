@@ -519,15 +519,22 @@ $(ECO3_SRC)/design.json: $(STAMP_DIR)/eco3-src
 	done
 	python3 scripts/eco_design.py $(ECO3_SRC) $(ECO3_TESTS)
 
-# synthesis of the patched RTL with the release's script and settings; the
-# sign-off's equivalence takes it as files.synth
+# synthesis of the patched RTL with the release's script and settings, its
+# operators built as the release's synthesis built them, so that the routed
+# netlist of the ECO can be proved against it; the sign-off's equivalence
+# takes it as files.synth
 ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_SRC)/design.json)
+ECO3_LIKE = $(ECO_BASE_SYNTH)/choices.txt
 
-$(STAMP_DIR)/eco3-synth: $(ECO3_SRC)/design.json FORCE
-	$(call stamp,$(ECO3_SRC)/design.json $(ECO3_RTL) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO3_RTL)) $(CORE_PERIOD))
+$(STAMP_DIR)/eco3-synth: $(ECO3_SRC)/design.json $(ECO_BASE) FORCE
+	@test -f $(ECO3_LIKE) || { echo "eco3-synth: no $(ECO3_LIKE) from the release's synthesis"; exit 1; }
+	$(call stamp,$(ECO3_SRC)/design.json $(ECO3_RTL) $(ECO3_LIKE) tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC),$(tool_versions) $(notdir $(ECO3_RTL)) $(CORE_PERIOD))
 
-$(ECO3_SYNTH)/$(TOP).v: SYNTH_DIR = $(ECO3_SYNTH)
-$(ECO3_SYNTH)/$(TOP).v: RTL_FILES = $(ECO3_RTL)
+# private, so that the release's stages, which the stamp needs first, are
+# built with their own settings
+$(ECO3_SYNTH)/$(TOP).v: private SYNTH_DIR = $(ECO3_SYNTH)
+$(ECO3_SYNTH)/$(TOP).v: private RTL_FILES = $(ECO3_RTL)
+$(ECO3_SYNTH)/$(TOP).v: private SYNTH_LIKE = $(ECO3_LIKE)
 $(ECO3_SYNTH)/$(TOP).v: export CORE_PERIOD := $(CORE_PERIOD)
 $(ECO3_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco3-synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
@@ -565,15 +572,15 @@ $(ECO3_LAYOUT)/$(TOP).gds: $(ECO3_LAYOUT)/layout.odb scripts/stream_gds.py
 	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
 
 # the project's proof of the ECO's routed netlist against the patched RTL,
-# guided by the release's synthesis stages, from which the routed netlist
-# comes
+# guided by the stages of the patched RTL's synthesis, whose operators are
+# built as those of the release from which the routed netlist comes
 ECO3_EQUIV_DIR = $(ECO3_DIR)/equivalence_routed
 ECO3_PROOF_NETLIST ?= $(ECO3_LAYOUT)/$(TOP).v
 
 eco3-equivalence: $(ECO3_SYNTH)/$(TOP).v
 	@test -f $(ECO3_PROOF_NETLIST) || { echo "eco3-equivalence: no netlist $(ECO3_PROOF_NETLIST)"; exit 1; }
 	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO3_SYNTH) RTL_FILES="$(ECO3_RTL)" \
-	    EQUIV_STAGES=$(ECO_BASE_SYNTH)/stages PROOF_NETLIST=$(ECO3_PROOF_NETLIST) PROOF_DIR=$(ECO3_EQUIV_DIR)
+	    EQUIV_STAGES=$(ECO3_SYNTH)/stages PROOF_NETLIST=$(ECO3_PROOF_NETLIST) PROOF_DIR=$(ECO3_EQUIV_DIR)
 
 eco3-routed-checks: $(ECO3_LAYOUT)/layout.odb
 	$(call routed_checks,$(ECO3_LAYOUT)/layout.odb,$(ECO3_LAYOUT)/$(TOP).def,$(ECO3_DIR)/checks)
