@@ -611,7 +611,11 @@ from their documentation there. Bench runs are those of ``make review`` on
        ``except`` and in the scan, capture and flush checks, a flip-flop
        joins the clock branch of its enable below the fanout limit and with
        hold met, ``layers`` leaves out every layer of a stripped net, and
-       the ECO scripts of release 2.1 gain new nets
+       the ECO scripts of release 2.1 gain new nets. Release 4.1 is such
+       an ECO (revision 3 of the register block on release 4.0's layout,
+       R54 to R63). Its stage makes new nets, ``except`` names the two
+       used flip-flops, and the scan, capture and flush checks follow them
+       behind their scan multiplexers (R58)
      - dry run on a copy of r36, with release 2.1's ECO scripts from commit
        ``9361d86``, the flow's extraction and timing, the scan check and the
        capture test; the sign-off's frozen check was not run, as two other
@@ -863,3 +867,231 @@ from their documentation there. Bench runs are those of ``make review`` on
      - full path of the field controller's worst lane path with the
        placed cell locations; the global route log and congestion report
        of r41 and r36; cell area of r41 by strips of 217 um
+   * - R54
+     - a field status that arrives in the cycle of a write of 1 to
+       ``IRQ_STATUS[0]`` or ``IRQ_STATUS[1]``, release 4.1. On the ECO's
+       routed netlist the registers run met every order of write and
+       arrival (4 writes first, 2 in the same cycle and 2 arrivals first
+       for a clear of bit 0, and 2, 4 and 2 for each of the three other
+       kinds of clear), and a write of 0x2 that meets an arrival with bit 0
+       set leaves bit 1 set, as required. The requirement sets bit 1 on
+       every arrival while bit 0 is still set and keeps a bit that an
+       arrival sets against a write of 1 in the same cycle. The
+       specification instead sets no overrun in the cycle of a write of 1
+       to bit 0. A write of 0x1 that meets an arrival with bit 0 set leaves
+       bit 1 as it was, and a write of 0x3 clears it, where the requirement
+       has it set. The specification, the bench's model (``status_next``)
+       and the netlist agree with each other. The requirements leave the
+       cycle in which a write of 1 to bit 0 meets an arrival to the
+       specification, and its rule loses no status when the driver reads
+       ``LAST_CODES`` and ``LAST_FIELD`` before it clears, because the
+       field being cleared has then been read
+     - minor, settled by the specification
+     - none needed. The section "Register block" gives the rule with the
+       other meeting cycles. Had bit 1 to be set on every arrival while bit
+       0 is set, the overrun's set term would become ``take &
+       IRQ_STATUS[0]``, which in metal moves ``B`` of ``spare_102_nor2_0``
+       from ``eco3_status_clear`` to the group's low tie
+     - bench ``registers`` on the ECO's routed netlist with the kit's cell
+       models (51 fields, 405 register accesses, pass, counts from its
+       ``MEETING`` lines); the comparison of next states in R63
+   * - R55
+     - the clear that the interface gives for bit 1 set. The driver reads
+       ``LAST_CODES``, ``LAST_FIELD`` and then ``IRQ_STATUS``, and writes
+       0x3 when bit 1 reads set. A status that arrives after that read and
+       before the write finds both bits set, so the write clears both, and
+       the new field's status stays in ``LAST_CODES`` and ``LAST_FIELD``
+       with no bit left to show it. The interface says that the sequence
+       keeps an overrun that arrives after the read, which holds for the
+       write of 0x1 alone. The registers run shows the case as expected
+       behaviour ("clear both from 3", arrival first, ``IRQ_STATUS`` 0)
+     - moderate
+     - fixed in the interface document ("Registers"). When bit 1 reads
+       set, the driver writes 0x2 alone, notes the loss and starts again
+       from the read of ``LAST_CODES``, so that bit 0 stays set for a
+       status that arrived in between, and a write of 0x3 is never used.
+       The hardware needs no change
+     - worked from the specification's next-state equations, which the
+       netlist matches (R63); bench ``registers`` on the ECO's routed
+       netlist, whose log gives the case above
+   * - R56
+     - back-to-back fields with the interrupt masked. With both enables at
+       0 the first status sets bit 0, the second sets bit 1 and, by the
+       equations, a further one leaves both set, while ``done_irq`` stays
+       low. ``done_irq`` then follows each later write of ``IRQ_ENABLE``,
+       because its register loads from the new enables. Found sound on the
+       routed netlist
+     - minor, found sound
+     - none needed
+     - bench ``ctrl_reset`` (``IRQ_STATUS`` reads 0x3 after two fields with
+       ``IRQ_ENABLE`` at its reset value) and bench ``registers``
+       (``done_irq`` with ``IRQ_ENABLE`` written to 1, 2, 3 and 0 while
+       both bits are set), both on the ECO's routed netlist, pass
+   * - R57
+     - a reset of either domain alone, and a core reset with a status in
+       flight. ``RESET_B`` of ``spare_101_dff_0`` and ``spare_92_dff_0`` is
+       on ``net9463`` and ``net9468``, whose fan-in in the routed netlist
+       is ``ctrl_rst_n``, ``test_mode`` and ``u_ctrl_reset.stage2`` alone,
+       so ``rst_n`` cannot reach either register. Recovery keeps +5.624 ns
+       (``shift_slow``) and removal +0.463 ns (``func_fast``) there. Both
+       bits survive a core reset alone, with both set and with bit 1 alone,
+       and a control reset alone clears them. Of 12 core resets 0 to 11
+       cycles after a field's last symbol, 4 dropped the status
+       (``IRQ_STATUS`` stays 1), 4 delivered it across the reset and 4
+       ahead of it (``IRQ_STATUS`` 3). Found sound
+     - minor, found sound
+     - none needed
+     - bench ``ctrl_reset`` on the ECO's routed netlist (25 fields, 1,584
+       symbols, 169 register accesses, pass, ``FLIGHT`` line 4, 4 and 4)
+       and bench ``core_reset`` (9 fields, 824 symbols, pass); the reset
+       check on the ECO's netlist (6 of 6 passed); fan-in of the reset nets
+       read from the netlist; recovery and removal at the two registers in
+       the layout tool at ``CORE_PERIOD`` 7.30
+   * - R58
+     - shift and capture through the two new registers. Traced from
+       ``scan_out[7]`` with ``scan_en`` at 1, chain 7 runs back to
+       ``scan_in[7]`` through 179 flip-flops on ``ctrl_clk`` leaves, the
+       two spares entering through ``A1`` of their multiplexers between
+       ``u_regs.u_cfg_send.xfer_data[18]`` and ``u_regs.irq_status``. The
+       scan flush testbench with chain 7 set to 179 flip-flops on
+       ``ctrl_clk`` compared 2,319 bits with no mismatch (583 rises, 582
+       falls), and with 178 it fails with 1,167 mismatches. In capture the
+       multiplexers pass the functional next state (R63). Hold at the fast
+       corner is +0.202 ns at ``spare_92_dff_0`` in ``shift`` and +0.233 ns
+       at the ``SCD`` of ``irq_status``. But the layout's own checks do not
+       follow a spare multiplexer. The scan check stops chain 7 after 134
+       flip-flops and finds 45 on no chain (3 failed), the scan flush
+       leaves chain 7 untraced (7 passed, 1 failed, 45 flip-flops reach no
+       scan input), and the capture test fails at the same ``SCD``. The
+       integration notes ("Scan") still say that every flip-flop is a scan
+       flip-flop and that chain 7 has 177
+     - moderate
+     - fixed. The scan check, the scan flush, the capture test and the
+       ``scan_en`` report take a plain flip-flop behind an
+       ``sg13g2_mux2_1`` that drives its ``D`` alone, with ``S`` on the
+       ``scan_en`` network (not inverted), the chain on ``A1`` and the
+       function on ``A0``, and name each pair. The capture test takes the
+       ECO's table and requires each new flip-flop on a chain and seen
+       loading a new value. The integration notes give chain 7's 179
+       flip-flops
+     - chain traced from the ECO's routed netlist; the repository's scan
+       flush testbench on that netlist with chain 7 added (pass at 179,
+       fails at 178); before the fix ``scripts/check_scan.tcl``,
+       ``scripts/scan_flush.py`` and ``scripts/gate_capture.py`` failed on
+       the ECO's layout; after it the four checks pass there (r48), and
+       ``make eco3-scan-mutants`` fails each of them on ten bad inputs
+       (select off ``scan_en`` or inverted, inputs swapped, chain tied or
+       bypassed, a new flip-flop on ``clk``, extra loads)
+   * - R59
+     - an address that aliases a rebuilt decode. The table builds the clear
+       of bit 1 and the read of bit 1 from ``_001913_`` (not word 4) and
+       ``_001915_`` (word 5), and the read of ``ID[8]`` from ``_001938_``
+       and ``_001902_``. Each of these nets, and ``_002014_``,
+       ``_025446_``, ``_025447_``, ``_025450_`` and ``_001901_``, equals
+       its full decode of ``reg_addr[7:2]`` over all 64 words in release
+       4.0's routed netlist. On the ECO's netlist the next values of
+       ``reg_rdata[1]``, ``reg_rdata[8]``, the two new registers,
+       ``irq_status`` and ``done_irq`` equal the patched RTL at every word,
+       so ``ID``, ``CONFIG``, ``LAST_CODES``, ``LAST_FIELD`` and the
+       unlisted words keep their revision 2 bits apart from ``ID[8]``.
+       Found sound
+     - minor, found sound
+     - none needed
+     - truth tables of the decode nets from release 4.0's routed netlist;
+       the comparison of R63; bench ``registers`` on the ECO's routed
+       netlist (reads all six registers)
+   * - R60
+     - timing of the new paths against the register port's budget of 8.1
+       ns, at both grades, and hold. Every new path lies in ``ctrl_clk``,
+       whose timing is the same at ``CORE_PERIOD`` 7.30 and 6.667. The
+       worst is ``reg_addr[7]`` into ``done_irq`` with +2.328 ns at the
+       slow corner, against +6.062 ns on the same endpoint in release 4.0,
+       and the worst of the port goes from +5.551 ns (``reg_rdata[15]``) to
+       +2.328 ns. The loss is wire to the spare groups. Six ``_1`` drivers
+       on that path now carry 0.043 to 0.056 pF each, and ``_082468_``
+       (``sg13g2_nor3_1`` on ``_001915_``) takes 0.965 ns with a 1.102 ns
+       slew, against 0.283 ns at 0.009 pF before. The new registers keep
+       +3.225 ns (``spare_92_dff_0``) and +4.682 ns of setup. Hold at the
+       changed endpoints is at least +0.163 ns (``irq_enable``, +0.164 ns
+       in release 4.0) and +0.202 ns at a new register, and the stage's
+       worst hold stays +0.049 ns. The layout's report has no slew or
+       fanout miss. The integration notes give only release 4.0's port
+       margin (5.587 ns in its views)
+     - minor
+     - none needed for the design. The integration notes should give
+       release 4.1's register port margin, and a later change on the port
+       decode would meet this path first
+     - timing of the ECO's layout stage in the layout tool with the flow's
+       scenes and parasitics, at ``CORE_PERIOD`` 6.667 and 7.30, and of
+       release 4.0's ECO stage at 6.667 (setup and hold at every changed
+       endpoint, path with slew and load)
+   * - R61
+     - the eight-load rule of the ``scan_en`` network and of the clock
+       leaves. The multiplexer selects join ``scan_en_c0_l1_5_out`` (5
+       loads) and ``scan_en_c0_l0_43_out`` (6 loads). The first is a level
+       1 net of column 0, which also drives four level 0 buffers, so one
+       select sits a level above the scan enables. The ``scan_en`` report
+       of the ECO finds 2,080 nets and 2,079 buffers with none above 8
+       loads and passes, worst hold +0.148 ns. It counts the 14,072 ``SCE``
+       pins and the 234 test pins only, so the two selects are in none of
+       its figures. They keep +0.232 ns of hold and +7.527 ns of setup from
+       ``scan_en``. ``clknet_leaf_3_ctrl_clk`` now carries 8 loads, at the
+       limit, and ``clknet_leaf_17_ctrl_clk`` 7
+     - minor, found sound
+     - fixed with R58. The ``scan_en`` report lists each multiplexer
+       select with its delay and slack and prints their count, and fails on
+       any other load
+     - ``scripts/scan_en_report.tcl`` on the ECO's layout (pass); load
+       counts and ``scan_en`` paths to the selects in the layout tool
+   * - R62
+     - whether the ECO is metal-only at every net. The ``COMPONENTS`` of
+       the ECO's DEF equal release 4.0's byte for byte (310,337 instances),
+       and so do ``PINS``, ``SPECIALNETS``, ``BLOCKAGES``, ``VIAS`` and
+       ``NONDEFAULTRULES``. ``NETS`` gains the 24 ``eco3_`` nets and
+       changes 27, the 25 rerouted ones and ``spare_101_hi`` and
+       ``spare_92_hi``, which keep only their tie cell. The netlists differ
+       in exactly the 77 pins of the table. In the GDS the 349 cell layouts
+       are unchanged, the top cell's shapes change on Metal1 to Metal4
+       alone, and its vias only on Via1 to Via3 (264 placed, 121 removed).
+       Metal5, TopMetal1 and the layers from Via4 up are as in release 4.0,
+       so seven masks change (Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+       Metal4). Found sound
+     - minor, found sound
+     - none needed. The sign-off counts 51 rerouted nets where the plan
+       gives 49, because the two stripped tie nets count too
+     - comparison of the two DEFs by section and net; comparison of the two
+       GDS files by layer and placed via; sign-off frozen check with
+       ``signoff/hatchetfish_jd_eco3.toml`` (pass, 14 of 14 items, 0 cells
+       added, removed, resized or moved, 460 s)
+   * - R63
+     - the ECO's next-state logic against the patched RTL. Over every value
+       of their inputs, with the registers matched by function and
+       ``scan_en`` at 0, the routed netlist's next states equal the patched
+       RTL: overrun (65,536 vectors), overrun enable (4,096),
+       ``irq_status`` (8,192), ``done_irq`` (131,072), ``reg_rdata[1]``
+       (16,384) and ``reg_rdata[8]`` (4,096), none differing. With
+       ``scan_en`` at 1 the two registers take the chain. The same
+       comparison on release 4.0's netlist finds 18,415, 1,024 and 8
+       differences (overrun, overrun enable, ``reg_rdata[8]``). The
+       sign-off's rtl check passes (12,708 of 14,075 registers proved,
+       1,367 compare points in ``u_cancel`` and others on 64 random runs of
+       20,000 cycles), but its equiv check ends in error. 36 product
+       registers of lanes 1 to 3 stay undecided against ``files.synth``,
+       which is a new synthesis of the patched RTL and not the netlist that
+       the layout came from. The project's proof also ended undecided
+       (r47), while the configuration's ``[[retimed]]`` reason says that
+       ``make eco3-signoff`` proves the ECO's netlist equal to the patched
+       RTL
+     - moderate
+     - open. The patched RTL is now synthesized like release 4.0
+       (with release 4.0's operator choices, 191 of 195 operators built
+       alike), which leaves 27 registers undecided, all
+       ``product_cross_y`` of lane 1. The equiv check stays in
+       ``signoff/pending`` as a fault of the sign-off command, whose solver
+       stops at a fixed conflict limit, and the project's own proofs stand
+       in (run record r48). The ``[[retimed]]`` reason no longer claims a
+       proof
+     - comparison of the gates of the routed netlists (kit cell functions)
+       with the patched RTL's equations, made for this review; sign-off
+       with ``signoff/hatchetfish_jd_eco3.toml --only frozen,equiv,rtl`` on
+       a copy of the build (frozen and rtl pass, equiv error, 19 min)

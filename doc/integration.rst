@@ -371,15 +371,18 @@ chain lie near the west edge.
    * - chains
      - clock
      - flip-flops, r21
-     - flip-flops, r29 and r38 (releases 2.0 and 3.0)
+     - flip-flops, r29 and r38 (releases 2.0 and 3.0; release 4.0 alike in r48)
+     - flip-flops, r48 (release 4.1)
    * - 0 to 6
      - ``clk``
      - 1,980 to 1,981 each
+     - 1,985 each
      - 1,985 each
    * - 7
      - ``ctrl_clk``
      - 145
      - 177
+     - 179
 
 In ``shift`` both clocks run at 50 MHz from the tester, ``test_mode`` is
 held at 1 and ``scan_en`` is 1 while the chains shift. For capture
@@ -391,7 +394,11 @@ enable is low then keeps its value, so scan patterns can test the enable
 logic of the gates. ``test_mode`` only bypasses the reset synchronizers,
 and the top must treat it as a static pin. Fields are processed exactly
 with ``test_mode`` at 1 and ``scan_en`` at 0 (see the interface document).
-Spare flip-flops (section "Spare cells") are on no chain.
+Spare flip-flops (section "Spare cells") are on no chain. In release 4.1 the
+registers of ``IRQ_STATUS[1]`` and ``IRQ_ENABLE[1]`` are two spare flip-flops
+without a scan input. Each sits behind a spare multiplexer whose select is
+on the ``scan_en`` network and which takes the chain on ``A1``, so both
+shift on chain 7 like its scan flip-flops.
 
 ``scan_en`` is not a static pin. Each gate's latch takes its test pin while
 ``clk`` is low and closes at the rising edge, so a change of ``scan_en``
@@ -628,7 +635,11 @@ The interrupt wiring does not change. ``done_irq`` is still one level
 output, active high and driven by a register on ``ctrl_clk``, with the
 clock and budget given in `Port budgets`_. An overrun reaches the interrupt
 controller on the same line when ``IRQ_ENABLE[1]`` is set, and the driver
-tells the cause from ``IRQ_STATUS``.
+tells the cause from ``IRQ_STATUS``. The new paths reach the spare groups
+over longer wires, so the register port's worst setup margin at the slow
+corner falls to 2.328 ns (``reg_addr[7]`` into the ``done_irq`` register,
+the flow's timing of the ECO stage, design review R60), still well inside
+the port's budget, at both grades.
 
 Keep-outs
 ---------

@@ -326,9 +326,12 @@ of ``IRQ_STATUS`` and ``IRQ_ENABLE`` alone, and drives ``done_irq`` from
 On ``done_irq`` the modem software reads ``LAST_CODES`` and ``LAST_FIELD``
 and then ``IRQ_STATUS``. Bit 1 set means that a later field's status has
 overwritten both registers since bit 0 was last set, so at least one
-field's status was lost. The software then clears with a write of 0x3, or
-of 0x1 when bit 1 reads clear, so that an overrun which arrives after the
-read is kept. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
+field's status was lost. When bit 1 reads clear, the software clears with
+a write of 0x1, and an overrun that arrives after the read is kept. When bit
+1 reads set, it writes 0x2 alone, notes the loss and starts again from the
+read of ``LAST_CODES``. A write of 0x3 is never used, because a status that
+arrives between the read of ``IRQ_STATUS`` and such a write would be cleared
+with no flag left to show it. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
 revision 2 except for ``ID`` and the readback of ``IRQ_STATUS[1]``.
 
 Field cycles count core cycles from the cycle in which the core takes the
