@@ -43,7 +43,7 @@ reason = "scan chains are stitched after the first global placement"
 
 [[retimed]]
 registers = ["u_core.u_builder.*"]
-reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis would name them alike, which was not tried for release 3.0; make eco3-signoff proves the ECO's routed netlist equal to the patched RTL with the flow's own equivalence check"
+reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis would name them alike, which was not tried for release 3.0; make eco3-signoff also runs the project's own proof of the ECO's routed netlist against the patched RTL, whose verdict the run record gives"
 
 [[allow]]
 what = "unread_input"
