@@ -62,3 +62,20 @@ SIM_RESET = $(SIM) sim -f {files} --top {top} -DFUNCTIONAL -nospecify --threads 
 # over an unknown value would count as a change, and so would every register
 # computed from it
 SIM_BANKS = $(SIM) sim -f {files} --top {top} -DFUNCTIONAL -nospecify --x-initial 0 --threads 4 --build-threads 4
+
+# equivalence of a netlist with another netlist of the same RTL, with scan_en
+# held at 0 and the scan outputs taken off both: $(1) is the golden netlist,
+# $(2) the candidate, $(3) the output folder, $(4) the job templates
+define equiv_netlists_run
+	$(if $(4),,$(error equiv_netlists_run needs two netlists, an output folder and job templates))
+	rm -rf $(3) && mkdir -p $(3)/gold $(3)/net
+	python3 scripts/remove_ports.py $(1) $(3)/gold/netlist.v scan_out
+	python3 scripts/remove_ports.py $(2) $(3)/net/netlist.v scan_out
+	sed -e "s|@TOP@|$(TOP)|; s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	    $(4) > $(3)/job.yaml
+	cd "$$(realpath $(3))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_status; }
+	tail -1 $(3)/run.log
+	python3 $(EQUIV_REPORT) $(3) --netlist $(2) --macros "$(MACROS)"
+endef
+
+EQUIV_NETLISTS_JOB = tools/eqcheck_netlists.yaml tools/eqcheck_routed.yaml
