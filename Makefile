@@ -571,16 +571,21 @@ $(ECO3_LAYOUT)/$(TOP).gds: $(ECO3_LAYOUT)/layout.odb scripts/stream_gds.py
 	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def=$(ECO3_LAYOUT)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
 	    -rd macros="$(MACROS)" -r scripts/stream_gds.py
 
-# the project's proof of the ECO's routed netlist against the patched RTL,
-# guided by the stages of the patched RTL's synthesis, whose operators are
-# built as those of the release from which the routed netlist comes
+# the project's proof of the ECO's routed netlist against the patched RTL, in
+# two steps that each decide every compare point: the patched RTL against its
+# synthesis, guided by that synthesis's stages, and the routed netlist
+# against the same synthesis, which shares release 4.0's structure (each
+# power-up of the routed netlist then acts as one of the RTL)
+ECO3_EQUIV_SYNTH_DIR = $(ECO3_DIR)/equivalence_synth
 ECO3_EQUIV_DIR = $(ECO3_DIR)/equivalence_routed
 ECO3_PROOF_NETLIST ?= $(ECO3_LAYOUT)/$(TOP).v
 
+eco3-equivalence: private SYNTH_DIR = $(ECO3_SYNTH)
+eco3-equivalence: private RTL_FILES = $(ECO3_RTL)
 eco3-equivalence: $(ECO3_SYNTH)/$(TOP).v
 	@test -f $(ECO3_PROOF_NETLIST) || { echo "eco3-equivalence: no netlist $(ECO3_PROOF_NETLIST)"; exit 1; }
-	$(MAKE) --no-print-directory equivalence-given SYNTH_DIR=$(ECO3_SYNTH) RTL_FILES="$(ECO3_RTL)" \
-	    EQUIV_STAGES=$(ECO3_SYNTH)/stages PROOF_NETLIST=$(ECO3_PROOF_NETLIST) PROOF_DIR=$(ECO3_EQUIV_DIR)
+	$(call equiv_run,$(ECO3_SYNTH)/$(TOP).v,$(ECO3_EQUIV_SYNTH_DIR),$(EQUIV_JOB))
+	$(call equiv_netlists_run,$(ECO3_SYNTH)/$(TOP).v,$(ECO3_PROOF_NETLIST),$(ECO3_EQUIV_DIR),$(EQUIV_NETLISTS_JOB))
 
 eco3-routed-checks: $(ECO3_LAYOUT)/layout.odb
 	$(call routed_checks,$(ECO3_LAYOUT)/layout.odb,$(ECO3_LAYOUT)/$(TOP).def,$(ECO3_DIR)/checks)
