@@ -655,6 +655,15 @@ runs/scan_en_spares.png: $(ECO_DIR)/eco.odb flow/picture_scan_en.tcl
 	    || { tail -20 $(BUILD)/picture_scan_en.log; exit 1; }
 	test -f $@
 
+# the ECO's rerouted nets over the cells, in the window of the table's cells
+runs/eco3_nets.png: $(ECO3_LAYOUT)/layout.odb flow/picture_eco.tcl scripts/eco_area.py
+	area=$$(python3 scripts/eco_area.py $(ECO3_LAYOUT)/$(TOP).def $(ECO3_TABLE)) || exit 1; \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO3_LAYOUT)/$(TOP).def PICTURE=$(abspath $@) \
+	    NETS="$$(cat $(ECO3_LAYOUT)/rerouted.txt)" AREA="$$area" \
+	    openroad -gui flow/picture_eco.tcl > $(ECO3_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO3_DIR)/picture.log; exit 1; }
+	test -f $@
+
 runs/placed.png: $(PLACE_DIR)/placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/placed.def PICTURE=$@ \
 	    openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
