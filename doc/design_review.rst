@@ -1018,9 +1018,9 @@ from their documentation there. Bench runs are those of ``make review`` on
        fanout miss. The integration notes give only release 4.0's port
        margin (5.587 ns in its views)
      - minor
-     - none needed for the design. The integration notes should give
-       release 4.1's register port margin, and a later change on the port
-       decode would meet this path first
+     - none needed for the design. The integration notes ("Register
+       revision 3") give release 4.1's register port margin, and a later
+       change on the port decode would meet this path first
      - timing of the ECO's layout stage in the layout tool with the flow's
        scenes and parasitics, at ``CORE_PERIOD`` 6.667 and 7.30, and of
        release 4.0's ECO stage at 6.667 (setup and hold at every changed
