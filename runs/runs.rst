@@ -31,7 +31,9 @@ a new layout from the same RTL closed at 6.667 ns; ``routed.png`` and
 ``scan_en_spares.png`` now show its layout (r41). r40 is a timing run of
 release 3.0's layout at 6.667 ns on the flow's own extraction, not a
 sign-off. Each sign-off run of release 4.0 names its grade; WNS and hold
-are at that grade's period.
+are at that grade's period. From r47 on, runs are of release 4.1, the metal
+ECO of revision 3 on release 4.0's layout; ``eco3_nets.png`` shows the 49
+nets that it routed, over the cells (``make runs/eco3_nets.png``).
 
 .. list-table::
    :header-rows: 1
@@ -580,3 +582,64 @@ are at that grade's period.
      - 114,573
      - 53.09
      - ``r46_release_137.rst``
+   * - r47
+     - metal ECO of revision 3 on a rebuilt release 4.0: 77 pins
+       rewired, 24 nets made, 49 routed; extra DRC rules PASS
+     - +0.045
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r47_eco3_layout.rst``
+   * - r48
+     - proofs of the ECO's routed netlist (2,497 and 44,719 compare
+       points), scan checks and their bad inputs, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r48_eco3_checks.rst``
+   * - r49
+     - sign-off of release 4.1 at 137 MHz with ``--record`` from a
+       clean clone: SIGNOFF OPEN on the listed equivalence row, 29
+       checks pass; project proofs and scan checks pass
+     - +0.679
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r49_record_137.rst``
+   * - r50
+     - sign-off of release 4.1 at 150 MHz with ``--record``, same
+       clone: SIGNOFF OPEN on the same row, 29 checks pass
+     - +0.046
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r50_record_150.rst``
+   * - r51
+     - the kit's extra DRC rules on release 4.1's GDS: PASS, 862
+       rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r51_eco3_drc_extra.rst``

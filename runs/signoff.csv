@@ -54,3 +54,22 @@ hatchetfish_jd_eco3,setup_slack_ns,0.678772
 hatchetfish_jd_eco3,synth_cells,94710
 hatchetfish_jd_eco3,timed_endpoints,79656
 hatchetfish_jd_eco3,wire_length_um,7.43966e+06
+hatchetfish_jd_eco3_150,bench_field_cycles,23531
+hatchetfish_jd_eco3_150,bench_lanes,4
+hatchetfish_jd_eco3_150,cell_area_um2,1.87271e+06
+hatchetfish_jd_eco3_150,core_area_um2,4.5876e+06
+hatchetfish_jd_eco3_150,die_area_um2,4.70742e+06
+hatchetfish_jd_eco3_150,die_aspect,3.99978
+hatchetfish_jd_eco3_150,excepted_endpoints,21906
+hatchetfish_jd_eco3_150,exceptions,19
+hatchetfish_jd_eco3_150,field_cycles_over_bound,-469
+hatchetfish_jd_eco3_150,field_energy_uj,11.0796
+hatchetfish_jd_eco3_150,hold_slack_ns,0.048948
+hatchetfish_jd_eco3_150,max_delays_ns,6.667
+hatchetfish_jd_eco3_150,nets_rerouted_count,51
+hatchetfish_jd_eco3_150,period_ns,6.667
+hatchetfish_jd_eco3_150,power_mw,70.624
+hatchetfish_jd_eco3_150,setup_slack_ns,0.045771
+hatchetfish_jd_eco3_150,synth_cells,94710
+hatchetfish_jd_eco3_150,timed_endpoints,79656
+hatchetfish_jd_eco3_150,wire_length_um,7.43966e+06
