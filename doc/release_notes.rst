@@ -5,6 +5,216 @@ Each release of ``hatchetfish_jd`` is one commit of this repository and is
 signed off by the runs that its entry names. The newest release comes first.
 The run records are in ``runs/`` under the names of their runs.
 
+Release 4.1
+-----------
+
+Release 4.1 brings the register block to revision 3 as a metal-only ECO of
+release 4.0's routed layout. ``IRQ_STATUS[1]`` flags an overrun (a field
+status that arrives while ``IRQ_STATUS[0]`` is still set), ``IRQ_ENABLE[1]``
+enables its interrupt, and ``ID[15:8]`` reads 3 (specification, "Register
+block"; interface document, "Registers"). Two spare flip-flops hold the new
+registers, and 21 more spare cells of groups 101, 92 and 102 make their
+logic. No cell is added, removed, resized or moved, and only Metal1 to
+Metal4 and Via1 to Via3 change. The release is built from main with ``make
+eco3-gds`` on release 4.0's layout, and ``rtl/`` and ``tb/`` stay release
+4.0's. It is not signed off. The sign-off command ends OPEN at both grades
+(r49 at 137 MHz and r50 at 150 MHz, ``--record`` at commit ``cd9d2e9``),
+because its equivalence check leaves 27 registers undecided, a row of
+``signoff/pending`` whose reason starts with 'tool:'. Every other check
+passes, and the project's proofs of the routed netlist against the patched
+RTL decide every compare point (r48). No ``--release`` run was made and no
+hand-off views were written. The GDS is
+``build/flow/eco3/layout/hatchetfish_jd.gds`` from ``make eco3-gds``, for
+both grades, and the kit's extra DRC rules passed on it (r51).
+
+Changes
+~~~~~~~
+
+- ``eco/overrun_rtl.patch`` and ``eco/overrun_tb.patch`` give revision 3 of
+  ``rtl/jd_regs.sv`` and the bench's checks of it, applied to a copy by
+  ``make eco3-src``. ``eco/overrun_spares.tsv`` lists every connection of
+  the ECO, which ``flow/eco_spares.tcl``, ``flow/eco_route.tcl``,
+  ``scripts/eco_splice.py`` and ``flow/eco_database.tcl`` make on a copy of
+  release 4.0's routed database (``make eco3-layout``, r47).
+- The patched RTL is synthesized like release 4.0, so that its netlist
+  keeps release 4.0's structure where the RTL did not change, and ``make
+  eco3-equivalence`` proves the ECO's routed netlist against the patched RTL
+  through that netlist (r48).
+- The scan check, scan flush, capture test and ``scan_en`` report take a
+  plain flip-flop behind a scan multiplexer whose select is ``scan_en``, and
+  ``make eco3-scan-mutants`` shows each failing on ten bad inputs (r48).
+- ``signoff/hatchetfish_jd_eco3.toml`` and
+  ``signoff/hatchetfish_jd_eco3_150.toml`` sign off the ECO at 137 and 150
+  MHz, frozen against release 4.0's routed DEF.
+- Design review R54 to R63 work the plan through. The interface document
+  now clears a set overrun with a write of 0x2 and a second read, never
+  with 0x3 (R55).
+
+Bench changes
+~~~~~~~~~~~~~
+
+The patch keeps every check of revision 2 but these, and folds the new
+checks into the ``registers`` and ``ctrl_reset`` runs, so the bench keeps
+its 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - check
+     - revision 2
+     - revision 3
+     - reason
+   * - ``ID[31:8]``
+     - 0x4A4402
+     - 0x4A4403
+     - the revision
+   * - ``IRQ_ENABLE`` after a write of 0xFFFF_FFFE
+     - 0x0
+     - 0x2
+     - bit 1 is the overrun enable
+   * - ``IRQ_ENABLE`` after a write of 0xFFFF_FFFF
+     - 0x1
+     - 0x3
+     - the same
+   * - ``IRQ_ENABLE`` in the burst read during a field
+     - 0x1
+     - 0x3
+     - the same
+   * - ``IRQ_STATUS`` after the masked fields of ``ctrl_reset``
+     - 0x1
+     - 0x3
+     - the second field sets the overrun
+   * - fields of ``registers`` and ``ctrl_reset``
+     - as release 4.0
+     - ``registers`` filled to the bench's 64 fields, ``ctrl_reset``
+       32 more
+     - the overrun checks, without a run of their own
+
+Exit criteria
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - exit criterion
+     - figure
+     - run
+   * - E1, sign-off passes at every target, nothing pending
+     - not met: SIGNOFF OPEN at both grades on the equivalence row, 29
+       checks pass at each; the extra DRC rules passed, 862 rules, no
+       marker
+     - r49, r50, r51
+   * - E2, the sustained run meets the cycle bound at the lanes built
+     - 23,531 cycles against 24,000 at four lanes, at both grades
+     - r49, r50
+   * - E3, the floorplan check reports the slice columns as met
+     - every lane register in its column in bit order, on the ECO's routed
+       database
+     - r49, r50
+
+Figures against release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - figure
+     - release 4.0, 137 MHz (r44)
+     - release 4.1, 137 MHz (r49)
+     - release 4.0, 150 MHz (r43)
+     - release 4.1, 150 MHz (r50)
+   * - setup slack, worst, ``func`` slow (ns)
+     - 0.679
+     - 0.679
+     - 0.046
+     - 0.046
+   * - hold slack, worst, fast, both modes (ns)
+     - 0.049
+     - 0.049
+     - 0.049
+     - 0.049
+   * - power on the sustained workload (mW)
+     - 64.57
+     - 64.58
+     - 70.61
+     - 70.62
+   * - energy of the worst field (uJ)
+     - 11.09
+     - 11.09
+     - 11.08
+     - 11.08
+   * - synthesized cells
+     - 94,867
+     - 94,710
+     - 94,867
+     - 94,710
+   * - wire length (um)
+     - 7,429,347
+     - 7,439,657
+     - 7,429,347
+     - 7,439,657
+   * - static IR drop, worst rail
+     - 0.051%
+     - 0.051%
+     - 0.055%
+     - 0.055%
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 51
+     -
+     - 0, 0, 0, 0; 51
+   * - scan chain 7; spare flip-flops left
+     - 177; 107
+     - 179; 105
+     - 177; 107
+     - 179; 105
+   * - ``scan_en`` loads: scan enables, test pins, scan multiplexer selects
+     - 14,072, 234, 0
+     - 14,072, 234, 2
+     - the same
+     - the same
+   * - register port, worst setup margin (flow's timing, slow)
+     - 5.551 ns
+     - 2.328 ns
+     - 5.551 ns
+     - 2.328 ns
+   * - extra DRC rules on the GDS
+     - no marker (r42)
+     - no marker (r51)
+     - the same GDS
+     - the same GDS
+
+Seven masks change (Metal1 to Metal4, Via1 to Via3), and the spare groups
+101, 92 and 102 give the 23 cells used (design review R62).
+
+Open
+~~~~
+
+- The sign-off's equivalence check leaves 27 registers of lane 1 undecided
+  between the ECO's routed netlist and the patched RTL synthesized like
+  release 4.0, so the release is OPEN, not PASS, and cannot pass the
+  release bars. The project's second proof decides the same pair of
+  netlists in full (r48).
+- No ``--release`` run and no hand-off views of release 4.1.
+- The capture test sees ``spare_92_dff_0`` (``IRQ_ENABLE[1]``) load a new
+  value only in the one state solved for it, and the scan checks' rule
+  rejects some logically sound forms (an inverted select with swapped
+  inputs, a buffer between the multiplexer and ``D``).
+- Everything that release 4.0 leaves open stays.
+
+Rebuilding
+~~~~~~~~~~
+
+``make eco3-gds`` builds release 4.1 from this line on release 4.0's
+layout, which it builds first with ``make gds``, and ``make eco3-signoff``
+(``ECO3_CONFIG`` for the grade) runs the sign-off with the project's proofs
+and checks. Release 4.0 is rebuilt with ``make gds`` and ``make signoff`` on
+the same line, and releases 2.0 to 3.0 from their own commits, as their
+entries describe.
+
 Release 4.0
 -----------
 

@@ -93,12 +93,13 @@ a weakness:
   are seen only by unit benches. `make review` and `make gates` fail on
   their listed misses.
 - Release 4.1 (register revision 3, a metal-only ECO with spare groups
-  101, 92 and 102 on release 4.0's base layers; `make eco3-gds`) is built
-  and passed the kit's extra DRC rules (r47), but is not signed off: the
-  project's proof of its routed netlist is undecided, the scan and reset
-  checks do not yet follow the spare flip-flops on chain 7, and the
-  sign-off command has not run in full on `signoff/hatchetfish_jd_eco3.toml`
-  or `signoff/hatchetfish_jd_eco3_150.toml` (r47, "Open").
+  101, 92 and 102 on release 4.0's base layers; `make eco3-gds`) is not
+  signed off. The sign-off command ends OPEN at both grades (r49, r50)
+  because its equivalence check leaves 27 registers of lane 1 undecided, a
+  `tool:` row of `signoff/pending`. The project's two proofs of the ECO's
+  routed netlist (`make eco3-equivalence`) stand in and decide every compare
+  point (r48). No release run and no hand-off views were made. The section
+  below gives its figures.
 - The sign-off's timing checks would not flag a functional flip-flop whose
   clock were tied (R38); the project's timed and scan checks do.
 - A surviving mutant of the status hold-off, seen only by the periphery unit
@@ -106,6 +107,29 @@ a weakness:
 - Metal density is left to the chip's fill; electromigration is estimated
   (R49), not analysed; the scan flush and the capture test are zero-delay
   simulations; the reset check drives idle inputs only.
+
+## Release 4.1
+
+![release 4.1's rerouted nets](runs/eco3_nets.png)
+
+The 49 nets that release 4.1's metal ECO routed on Metal1 to Metal4, over the
+cells of the register block's corner (r47). Release 4.1 adds the overrun
+flag `IRQ_STATUS[1]` and its enable `IRQ_ENABLE[1]` (revision 3, `ID[15:8]`
+reads 3) with 23 spare cells, two of them flip-flops on scan chain 7. The
+GDS is `build/flow/eco3/layout/hatchetfish_jd.gds` from `make eco3-gds`. Its
+figures come from the record runs r49 (137 MHz) and r50 (150 MHz) at commit
+`cd9d2e9` in a clean clone, from r48 and from r51.
+
+| target | 137 MHz | run | 150 MHz | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF OPEN, 29 checks pass, equivalence row open (`tool:`) | r49 | SIGNOFF OPEN, 29 checks pass, the same row open | r50 |
+| metal only, frozen against release 4.0's DEF | 0 cells added, removed, resized or moved; Via4 and up unchanged; 51 nets rerouted | r49 | the same | r50 |
+| setup, hold (goals: release 4.0's) | +0.679 ns, +0.049 ns | r49 | +0.046 ns, +0.049 ns | r50 |
+| power (goal: release 4.0's plus 0.1 mW) | 64.58 mW | r49 | 70.62 mW | r50 |
+| routed netlist against the patched RTL, project's proofs | 2,497 of 2,497 and 44,719 of 44,719 | r48, r49 | | |
+| scan flush, capture test, reset check, scan check | 8 of 8 chains (chain 7 of 179), 234 of 234 gates and both new flip-flops loading, 6 of 6, pass | r49 | | |
+| coverage, mutants | 99.13% and 98.18%; 29 of 30, 20 of 20 | r49 | | |
+| DRC with the kit's extra rules | 862 rules, no marker | r51 | the same GDS | r51 |
 
 ## Use
 
@@ -125,6 +149,8 @@ a weakness:
 | `make clock-branches` | insertion delay and skew of each clock branch of the routed design |
 | `make model` | reference model checks and the generated cases |
 | `make picture` | `runs/placed.png`, `runs/routed.png` and `runs/scan_en_spares.png` |
+| `make eco3-gds`, `make eco3-signoff` | release 4.1's metal ECO on release 4.0's layout, and its sign-off (`ECO3_CONFIG`, the 137 MHz configuration unless the 150 MHz one is given) with the project's proofs and checks |
+| `make eco3-equivalence`, `make eco3-scan-mutants`, `make eco3-drc-extra` | release 4.1's proofs, the scan checks on bad inputs, and the kit's extra DRC rules on its GDS |
 
 `.ci/run` installs the Python packages that the model needs and runs
 `make ci`. Releases 1.2, 2.0, 2.1 and 3.0 are rebuilt from their own commits, as
