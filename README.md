@@ -34,8 +34,10 @@ and r43 (150 MHz) (`make signoff SIGNOFF_ARGS=--record` in a clean clone of
 commit `d0e5320`, with `SIGNOFF_CONFIG=signoff/hatchetfish_jd_150.toml` for
 the grade) and the release runs r46 and r45 at commit `333d9b7`, on the
 layout of r41, which each rebuilt byte for byte, unless a row names another
-run. Later commits add records and documents, none of them an input of the
-layout or the sign-off. The goals of release 4.0 stand in
+run. Later commits change no input of release 4.0's layout or sign-off: the
+synthesis script also writes its operator choices, and release 4.0's netlist
+and DEF came out the same byte for byte (r48); the scan checks also accept
+release 4.1's scan multiplexers and give release 4.0's verdicts (r48). The goals of release 4.0 stand in
 `signoff/hatchetfish_jd.toml` (137 MHz) and `signoff/hatchetfish_jd_150.toml`
 (150 MHz) beside the locked limits. The runs table and the run records are
 in `runs/`, and the release notes (`doc/`) compare every figure with release
@@ -113,7 +115,7 @@ a weakness:
 ![release 4.1's rerouted nets](runs/eco3_nets.png)
 
 The 49 nets that release 4.1's metal ECO routed on Metal1 to Metal4, over the
-cells of the register block's corner (r47). Release 4.1 adds the overrun
+cells of the register block's corner (the layout of r49). Release 4.1 adds the overrun
 flag `IRQ_STATUS[1]` and its enable `IRQ_ENABLE[1]` (revision 3, `ID[15:8]`
 reads 3) with 23 spare cells, two of them flip-flops on scan chain 7. The
 GDS is `build/flow/eco3/layout/hatchetfish_jd.gds` from `make eco3-gds`. Its
