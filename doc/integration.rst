@@ -638,8 +638,8 @@ controller on the same line when ``IRQ_ENABLE[1]`` is set, and the driver
 tells the cause from ``IRQ_STATUS``. The new paths reach the spare groups
 over longer wires, so the register port's worst setup margin at the slow
 corner falls to 2.328 ns (``reg_addr[7]`` into the ``done_irq`` register,
-the flow's timing of the ECO stage, design review R60), still well inside
-the port's budget, at both grades.
+the flow's timing of the ECO stage, design review R60), and to 2.363 ns in
+the views of both grades (r52), still well inside the port's budget.
 
 Keep-outs
 ---------

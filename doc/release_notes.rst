@@ -22,8 +22,8 @@ eco3-gds`` on release 4.0's layout, and ``rtl/`` and ``tb/`` stay release
 because its equivalence check leaves 27 registers undecided, a row of
 ``signoff/pending`` whose reason starts with 'tool:'. Every other check
 passes, and the project's proofs of the routed netlist against the patched
-RTL decide every compare point (r48). No ``--release`` run was made and no
-hand-off views were written. The GDS is
+RTL decide every compare point (r48). No ``--release`` run was made; the
+hand-off views of both grades passed their check, 60 of 60 (r52). The GDS is
 ``build/flow/eco3/layout/hatchetfish_jd.gds`` from ``make eco3-gds``, for
 both grades, and the kit's extra DRC rules passed on it (r51).
 
@@ -176,11 +176,11 @@ Figures against release 4.0
      - 14,072, 234, 2
      - the same
      - the same
-   * - register port, worst setup margin (flow's timing, slow)
-     - 5.551 ns
-     - 2.328 ns
-     - 5.551 ns
-     - 2.328 ns
+   * - register port, worst setup margin in the views (slow)
+     - 5.587 ns
+     - 2.363 ns (r52)
+     - 5.587 ns
+     - 2.363 ns (r52)
    * - extra DRC rules on the GDS
      - no marker (r42)
      - no marker (r51)
@@ -198,7 +198,8 @@ Open
   release 4.0, so the release is OPEN, not PASS, and cannot pass the
   release bars. The project's second proof decides the same pair of
   netlists in full (r48).
-- No ``--release`` run and no hand-off views of release 4.1.
+- No ``--release`` run of release 4.1. Its views (r52) are built but not
+  handed over with a release run.
 - The capture test sees ``spare_92_dff_0`` (``IRQ_ENABLE[1]``) load a new
   value only in the one state solved for it, and the scan checks' rule
   rejects some logically sound forms (an inverted select with swapped

@@ -643,3 +643,14 @@ nets that it routed, over the cells (``make runs/eco3_nets.png``).
      - 
      - 
      - ``r51_eco3_drc_extra.rst``
+   * - r52
+     - hand-off views of release 4.1 at both grades: 60 of 60 each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r52_eco3_views.rst``

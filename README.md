@@ -100,7 +100,8 @@ a weakness:
   because its equivalence check leaves 27 registers of lane 1 undecided, a
   `tool:` row of `signoff/pending`. The project's two proofs of the ECO's
   routed netlist (`make eco3-equivalence`) stand in and decide every compare
-  point (r48). No release run and no hand-off views were made. The section
+  point (r48). No release run was made; the hand-off views of both grades
+  passed their check (r52). The section
   below gives its figures.
 - The sign-off's timing checks would not flag a functional flip-flop whose
   clock were tied (R38); the project's timed and scan checks do.
@@ -132,6 +133,7 @@ figures come from the record runs r49 (137 MHz) and r50 (150 MHz) at commit
 | scan flush, capture test, reset check, scan check | 8 of 8 chains (chain 7 of 179), 234 of 234 gates and both new flip-flops loading, 6 of 6, pass | r49 | | |
 | coverage, mutants | 99.13% and 98.18%; 29 of 30, 20 of 20 | r49 | | |
 | DRC with the kit's extra rules | 862 rules, no marker | r51 | the same GDS | r51 |
+| hand-off views | 60 of 60; register port setup margin 2.363 ns | r52 | 60 of 60 | r52 |
 
 ## Use
 
