@@ -14,6 +14,55 @@ define synth_run
 	    || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
 endef
 
+# synthesis fully like a release whose layout a functional change patches: a
+# first build with the release's choices (SYNTH_LIKE), then like_choices.py
+# gives the operators whose keys moved the release's choices by position, and
+# the second build, with that file, is the netlist; it must build every
+# operator so
+define synth_like_run
+	$(if $(SYNTH_LIKE),,$(error synth_like_run needs SYNTH_LIKE))
+	rm -rf $(SYNTH_DIR)/first && mkdir -p $(SYNTH_DIR)/first
+	env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(MACROS)" TOP=$(TOP) \
+	    RTL_FILES="$(SYNTH_RTL)" SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR)/first KEEP_UNITS="$(KEEP_UNITS)" SYNTH_LIKE="$(SYNTH_LIKE)" \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/first/log.txt 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/first/log.txt; exit 1; }
+	grep -h "FLOW-063" $(SYNTH_DIR)/first/log.txt
+	python3 tools/like_choices.py $(SYNTH_LIKE) $(SYNTH_DIR)/first/choices.txt -o $(SYNTH_DIR)/like.txt --report $(SYNTH_DIR)/like_report.txt
+	env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(MACROS)" TOP=$(TOP) \
+	    RTL_FILES="$(SYNTH_RTL)" SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) KEEP_UNITS="$(KEEP_UNITS)" SYNTH_LIKE=$(SYNTH_DIR)/like.txt \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
+	grep -h "FLOW-063" $(SYNTH_DIR)/log.txt | tee $(SYNTH_DIR)/like_built.txt
+	grep -Eq "\] ([0-9]+) of \1 operators are built" $(SYNTH_DIR)/like_built.txt \
+	    || { echo "synthesis: not every operator was built as $(SYNTH_DIR)/like.txt tells"; exit 1; }
+endef
+
+# like_choices.py on bad inputs made from two choices files, $(1) of the
+# release and $(2) of a first build like it, in folder $(3): a line cut short,
+# an operator with new keys and no partner, a moved operator of another shape,
+# another cover line and none; each must fail with its message
+define like_choices_mutants
+	rm -rf $(3) && mkdir -p $(3)
+	python3 tools/like_choices.py $(1) $(2) -o $(3)/good.txt
+	python3 -c 'import sys; \
+	    old = {" ".join(l.split()[:2]) for l in open(sys.argv[1])}; lines = open(sys.argv[2]).read().splitlines(); out = sys.argv[3]; \
+	    moved = next(i for i, l in enumerate(lines) if " ".join(l.split()[:2]) not in old); \
+	    write = lambda name, rows: open(f"{out}/{name}.txt", "w").write("\n".join(rows) + "\n"); \
+	    write("cut", lines[:2] + [lines[2][:30]] + lines[3:]); \
+	    write("extra", lines[:-1] + ["0123456789abcdef 0123456789abcdef " + lines[0].split(" ", 2)[2], lines[-1]]); \
+	    w = lines[moved].split(" "); w[2] = "%x" % (int(w[2], 16) + 1); \
+	    write("shape", lines[:moved] + [" ".join(w)] + lines[moved + 1:]); \
+	    write("cover", lines[:-1] + [lines[-1] + "0"]); \
+	    write("nocover", lines[:-1])' $(1) $(2) $(3)
+	status=0; for bad in cut:not.an.operator.line extra:no.plain.pairing shape:has.shape cover:cover.lines.differ nocover:no.cover.line; do \
+	    name=$${bad%%:*}; says=$${bad#*:}; \
+	    if python3 tools/like_choices.py $(1) $(3)/$$name.txt -o $(3)/$$name.out > $(3)/$$name.log 2>&1; then \
+	        echo "like_choices: $$name passed, a miss"; status=1; \
+	    elif grep -q "$$says" $(3)/$$name.log; then echo "like_choices: $$name fails: $$(tail -1 $(3)/$$name.log)"; \
+	    else echo "like_choices: $$name fails without '$$says': $$(tail -1 $(3)/$$name.log)"; status=1; fi; \
+	done; exit $$status
+endef
+
 # layout, with the hooks that hold the layout tool's own commands
 pnr_run = $(PNR) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
