@@ -53,7 +53,7 @@ ROUTED_TIMING = flow/extract.tcl flow/report.tcl
 .PHONY: grade-timing ci test function model layout unit unit-mutants review gates unit-counts synth floorplan place checks equivalence equivalence-routed early picture \
         scan-en cts route eco gds routed-checks scan-flush gate-capture reset-x signoff drc-extra drc-extra-standin handoff check-views check-slices \
         equivalence-given scan-en-report power-breakdown bank-loads clock-branches \
-        eco3-src eco3-synth eco3-layout eco3-gds eco3-equivalence eco3-routed-checks eco3-scan-en eco3-signoff eco3-scan-mutants \
+        eco3-src eco3-synth eco3-layout eco3-gds eco3-equivalence eco3-routed-checks eco3-scan-en eco3-signoff eco3-scan-mutants eco3-synth-carried eco3-like-mutants \
         eco3-handoff eco3-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
@@ -540,6 +540,25 @@ $(ECO3_SYNTH)/$(TOP).v: $(STAMP_DIR)/eco3-synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	$(synth_run)
+
+# a second synthesis of the patched RTL for study, not taken by the sign-off:
+# the operators whose keys the patch moved also get the release's choices, so
+# that every operator is built as the release's file tells (run record r53)
+ECO3_CARRIED = $(ECO3_DIR)/synth_carried
+
+eco3-synth-carried: private SYNTH_DIR = $(ECO3_CARRIED)
+eco3-synth-carried: private RTL_FILES = $(ECO3_RTL)
+eco3-synth-carried: private SYNTH_LIKE = $(ECO3_LIKE)
+eco3-synth-carried: export CORE_PERIOD := $(CORE_PERIOD)
+eco3-synth-carried: $(ECO3_SYNTH)/$(TOP).v
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(synth_like_run)
+
+# the carrying over of the release's choices, on five bad inputs made from
+# the release's file and the first build's, each of which must fail
+eco3-like-mutants: eco3-synth-carried
+	$(call like_choices_mutants,$(ECO3_LIKE),$(ECO3_CARRIED)/first/choices.txt,$(ECO3_DIR)/like_mutants)
 
 # the ECO on a copy of the release's routed database: the table's
 # connections, the changed nets routed again with every other net held, their
