@@ -1090,8 +1090,12 @@ from their documentation there. Bench runs are those of ``make review`` on
        ``signoff/pending`` as a fault of the sign-off command, whose solver
        stops at a fixed conflict limit, and the project's own proofs stand
        in (run record r48). The ``[[retimed]]`` reason no longer claims a
-       proof
+       proof. Tried again in r53: with every operator built as release
+       4.0's choices tell, and with the time-outs four times as long, the
+       same 27 stay; synthesis still plans one 17 x 16 product anew, an
+       effect of the overrun logic alone
      - comparison of the gates of the routed netlists (kit cell functions)
        with the patched RTL's equations, made for this review; sign-off
        with ``signoff/hatchetfish_jd_eco3.toml --only frozen,equiv,rtl`` on
-       a copy of the build (frozen and rtl pass, equiv error, 19 min)
+       a copy of the build (frozen and rtl pass, equiv error, 19 min);
+       the equiv check alone three ways in r53
