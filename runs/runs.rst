@@ -33,7 +33,8 @@ release 3.0's layout at 6.667 ns on the flow's own extraction, not a
 sign-off. Each sign-off run of release 4.0 names its grade; WNS and hold
 are at that grade's period. From r47 on, runs are of release 4.1, the metal
 ECO of revision 3 on release 4.0's layout; ``eco3_nets.png`` shows the 49
-nets that it routed, over the cells (``make runs/eco3_nets.png``).
+nets that it routed, over the cells (``make runs/eco3_nets.png``). r54 and r55 are release 4.0's release
+runs again, on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -654,3 +655,40 @@ nets that it routed, over the cells (``make runs/eco3_nets.png``).
      - 
      - 
      - ``r52_eco3_views.rst``
+   * - r53
+     - the sign-off's equivalence of release 4.1 tried again: as built,
+       with every operator synthesized as release 4.0's choices tell, and
+       with time-outs four times as long; the same 27 registers undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r53_eco3_equivalence_retry.rst``
+   * - r54
+     - release run of release 4.0 at 137 MHz again: SIGNOFF PASS with the
+       release bars, 30 checks, figures as r46's
+     - +0.679
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r54_release_137_again.rst``
+   * - r55
+     - release run of release 4.0 at 150 MHz again: SIGNOFF PASS with the
+       release bars, 30 checks, figures as r45's
+     - +0.046
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r55_release_150_again.rst``
