@@ -197,7 +197,10 @@ Open
   between the ECO's routed netlist and the patched RTL synthesized like
   release 4.0, so the release is OPEN, not PASS, and cannot pass the
   release bars. The project's second proof decides the same pair of
-  netlists in full (r48).
+  netlists in full (r48). Tried again in r53, with every operator built as
+  release 4.0's choices tell and with time-outs four times as long, the
+  same 27 stay: synthesis still plans one 17 x 16 product anew, an effect
+  of the overrun logic alone.
 - No ``--release`` run of release 4.1. Its views (r52) are built but not
   handed over with a release run.
 - The capture test sees ``spare_92_dff_0`` (``IRQ_ENABLE[1]``) load a new
@@ -213,7 +216,8 @@ Rebuilding
 layout, which it builds first with ``make gds``, and ``make eco3-signoff``
 (``ECO3_CONFIG`` for the grade) runs the sign-off with the project's proofs
 and checks. Release 4.0 is rebuilt with ``make gds`` and ``make signoff`` on
-the same line, and releases 2.0 to 3.0 from their own commits, as their
+the same line (its release runs passed again at 137 and 150 MHz, r54 and
+r55, every figure as in r46 and r45), and releases 2.0 to 3.0 from their own commits, as their
 entries describe.
 
 Release 4.0

@@ -37,7 +37,10 @@ layout of r41, which each rebuilt byte for byte, unless a row names another
 run. Later commits change no input of release 4.0's layout or sign-off: the
 synthesis script also writes its operator choices, and release 4.0's netlist
 and DEF came out the same byte for byte (r48); the scan checks also accept
-release 4.1's scan multiplexers and give release 4.0's verdicts (r48). The goals of release 4.0 stand in
+release 4.1's scan multiplexers and give release 4.0's verdicts (r48).
+Both configurations passed again with the release bars at commits `789827e`
+(r54, 137 MHz) and `5b400ad` (r55, 150 MHz), every figure as in r46 and r45.
+The goals of release 4.0 stand in
 `signoff/hatchetfish_jd.toml` (137 MHz) and `signoff/hatchetfish_jd_150.toml`
 (150 MHz) beside the locked limits. The runs table and the run records are
 in `runs/`, and the release notes (`doc/`) compare every figure with release
@@ -100,7 +103,11 @@ a weakness:
   because its equivalence check leaves 27 registers of lane 1 undecided, a
   `tool:` row of `signoff/pending`. The project's two proofs of the ECO's
   routed netlist (`make eco3-equivalence`) stand in and decide every compare
-  point (r48). No release run was made; the hand-off views of both grades
+  point (r48). Tried again in r53 with the sign-off command as installed,
+  with every operator synthesized as release 4.0's choices tell (`make
+  eco3-synth-carried`) and with time-outs four times as long: the same 27
+  registers stay undecided, since synthesis still plans one 17 x 16 product
+  anew. No release run was made; the hand-off views of both grades
   passed their check (r52). The section
   below gives its figures.
 - The sign-off's timing checks would not flag a functional flip-flop whose
@@ -155,6 +162,7 @@ figures come from the record runs r49 (137 MHz) and r50 (150 MHz) at commit
 | `make picture` | `runs/placed.png`, `runs/routed.png` and `runs/scan_en_spares.png` |
 | `make eco3-gds`, `make eco3-signoff` | release 4.1's metal ECO on release 4.0's layout, and its sign-off (`ECO3_CONFIG`, the 137 MHz configuration unless the 150 MHz one is given) with the project's proofs and checks |
 | `make eco3-equivalence`, `make eco3-scan-mutants`, `make eco3-drc-extra` | release 4.1's proofs, the scan checks on bad inputs, and the kit's extra DRC rules on its GDS |
+| `make eco3-synth-carried`, `make eco3-like-mutants` | a second synthesis of the patched RTL with every operator built as release 4.0's choices tell (for study; the sign-off does not take it), and the carrying over of those choices on five bad inputs |
 
 `.ci/run` installs the Python packages that the model needs and runs
 `make ci`. Releases 1.2, 2.0, 2.1 and 3.0 are rebuilt from their own commits, as
