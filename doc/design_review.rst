@@ -907,9 +907,11 @@ from their documentation there. Bench runs are those of ``make review`` on
        behaviour ("clear both from 3", arrival first, ``IRQ_STATUS`` 0)
      - moderate
      - fixed in the interface document ("Registers"). When bit 1 reads
-       set, the driver writes 0x2 alone, notes the loss and starts again
-       from the read of ``LAST_CODES``, so that bit 0 stays set for a
-       status that arrived in between, and a write of 0x3 is never used.
+       set, the driver writes 0x2 alone and starts again from the read of
+       ``LAST_CODES``, so that bit 0 stays set for a status that arrived in
+       between, and a write of 0x3 is never used. The driver counts lost
+       fields from ``LAST_FIELD[31:16]``, since bit 1 can be set by a
+       status that arrives after the earlier one was read.
        The hardware needs no change
      - worked from the specification's next-state equations, which the
        netlist matches (R63); bench ``registers`` on the ECO's routed

@@ -237,11 +237,14 @@ they are bounded to one core period from the pin, with no hold check.
        so ``sym_data`` can stop without a last-symbol mark. The register port
        keeps working, and ``done_irq`` and the registers keep their values.
        No field starts until a configuration transfer has arrived, and the
-       field count in ``LAST_FIELD`` starts again from 0.
+       first field completed after the reset reports a count of 1 in
+       ``LAST_FIELD``.
    * - ``ctrl_rst_n``
      - ``reg_ack`` stays low and ``done_irq`` falls while the reset is
-       asserted. The registers return to their reset values. The streams
-       keep running, and the field in progress completes. The core keeps its
+       asserted. The registers return to their reset values. The field in
+       progress sends all its symbols, and no further field starts until the
+       reset has ended and that field's status has crossed, so both streams
+       stop once both buffers are full. The core keeps its
        configuration until the reset value of ``CONFIG`` has crossed, and
        fields that start after that use the reset threshold and floor. A status
        transfer that the reset cut short can set ``IRQ_STATUS[0]`` once more
@@ -366,7 +369,7 @@ chain lie near the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 12 22 30 22
 
    * - chains
      - clock
@@ -399,6 +402,15 @@ registers of ``IRQ_STATUS[1]`` and ``IRQ_ENABLE[1]`` are two spare flip-flops
 without a scan input. Each sits behind a spare multiplexer whose select is
 on the ``scan_en`` network and which takes the chain on ``A1``, so both
 shift on chain 7 like its scan flip-flops.
+
+Each capture edge pulses one clock: ``clk`` first, then ``ctrl_clk``. The
+crossings between the clocks are live paths in capture, and ``clk`` reaches
+its flip-flops about 2.7 ns after ``ctrl_clk`` reaches its own (mean
+register arrival 3.105 against 0.396 ns at the slow corner, views of r44).
+An edge on both clocks at once would let new values from ``ctrl_clk``
+flip-flops reach the first synchronizer stages and the handshake data
+registers on ``clk`` ahead of their own edge, where ATPG predicts the old
+value.
 
 ``scan_en`` is not a static pin. Each gate's latch takes its test pin while
 ``clk`` is low and closes at the rising edge, so a change of ``scan_en``
@@ -627,9 +639,10 @@ block to revision 3. It adds the overrun flag ``IRQ_STATUS[1]`` and its
 enable ``IRQ_ENABLE[1]`` and leaves the port list as it is (interface
 document, "Registers"). A driver that serves both releases reads
 ``ID[15:8]`` to know whether the overrun bit exists. At revision 3 it does,
-and at revision 2 bit 1 of both registers reads 0 and ignores writes. A
-write of 0x3 to ``IRQ_STATUS`` clears only bit 0 in revision 2, so the same
-clear serves both.
+and at revision 2 bit 1 of both registers reads 0 and ignores writes. The
+procedure of the interface document ("Registers") then always reads bit 1
+clear and clears with 0x1, so it serves both, and neither revision is ever
+written 0x3.
 
 The interrupt wiring does not change. ``done_irq`` is still one level
 output, active high and driven by a register on ``ctrl_clk``, with the

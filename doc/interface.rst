@@ -96,7 +96,7 @@ Ports
    * - ``reg_rdata[31:0]``
      - out
      - ``ctrl_clk``
-     - read data, valid while ``reg_ack`` is high
+     - read data, valid while ``reg_ack`` acknowledges a read
    * - ``done_irq``
      - out
      - ``ctrl_clk``
@@ -189,8 +189,12 @@ before, during or after its chips, also after the next field's chips have
 started, and the words are always stored with their own field.
 
 A port's ready is low while its pointer addresses no buffer, that is, while
-both buffers are claimed and both already hold that port's data. Both ports
-share the buffer's memory port. When a chip beat and a descriptor word are
+both buffers are claimed and both already hold that port's data. Otherwise
+ready is high, at the latest from the second rising edge of ``clk`` after
+the change that allows the transfer (the last symbol that frees a buffer,
+the last word that moves a pointer, or the release of the synchronized
+reset). Both ports share the buffer's memory port. When a chip beat and a
+descriptor word are
 accepted into the same buffer in the same cycle, the chip beat is written and
 the descriptor word is held for one cycle. In the next cycle the held word is
 written, ``desc_ready`` is low, and ``chip_ready`` is low if the chip pointer
@@ -198,9 +202,16 @@ still addresses that buffer. Both streams therefore progress, at one word
 per cycle together, whatever the order in which they arrive.
 
 A field starts when its 184 beats and its 50 descriptor words have been
-accepted, the previous field has sent its last symbol, and the core holds a
-valid copy of the configuration (see `Configuration transfer`_). Fields are
-processed in the order in which their buffers were claimed.
+accepted, the previous field has sent its last symbol and its status
+transfer has completed (see `Field status transfer`_), and the core holds a
+valid copy of the configuration (see `Configuration transfer`_). The core
+takes a field two cycles after the last of these conditions is met, or
+three if a chip beat and a descriptor word are accepted into one buffer in
+that cycle. Back to back, the next field is therefore taken at most 10
+cycles of ``clk`` plus 6 cycles of ``ctrl_clk`` after the cycle in which the
+previous field's last symbol is accepted, that is, within 23 cycles at
+137 MHz and 24 in the 150 MHz grade. Fields are processed in the order in
+which their buffers were claimed.
 
 Symbols
 ~~~~~~~
@@ -242,10 +253,11 @@ An access is a request/acknowledge exchange on ``ctrl_clk``. The master
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until it samples ``reg_ack`` high. The block raises ``reg_ack`` for
 exactly one cycle, in the cycle after it first sees ``reg_req`` high with
-``reg_ack`` low, and performs the access at that edge. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high and is 0 otherwise. The
-master lowers ``reg_req`` after the acknowledge or starts the next access at
-once by keeping it high, so each access takes two cycles.
+``reg_ack`` low, and performs the access at that edge. A read returns the
+value that the register held before the edge at which the access is
+performed. ``reg_rdata`` is 0 except while ``reg_ack`` acknowledges a read.
+The master lowers ``reg_req`` after the acknowledge or starts the next
+access at once by keeping it high, so each access takes two cycles.
 
 The port acknowledges every access while ``ctrl_rst_n`` is released,
 including an access that starts in the first cycle after the reset
@@ -323,15 +335,20 @@ resets. Revision 2 (up to release 4.0) reads ``ID[15:8]`` as 2, has bit 0
 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` alone, and drives ``done_irq`` from
 ``IRQ_STATUS[0] & IRQ_ENABLE[0]``.
 
-On ``done_irq`` the modem software reads ``LAST_CODES`` and ``LAST_FIELD``
-and then ``IRQ_STATUS``. Bit 1 set means that a later field's status has
-overwritten both registers since bit 0 was last set, so at least one
-field's status was lost. When bit 1 reads clear, the software clears with
-a write of 0x1, and an overrun that arrives after the read is kept. When bit
-1 reads set, it writes 0x2 alone, notes the loss and starts again from the
-read of ``LAST_CODES``. A write of 0x3 is never used, because a status that
-arrives between the read of ``IRQ_STATUS`` and such a write would be cleared
-with no flag left to show it. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
+Bit 1 set means that a field's status arrived while bit 0 was set, so
+``LAST_CODES`` and ``LAST_FIELD`` were overwritten before bit 0 was
+cleared. The earlier status may already have been read, so the software
+counts lost fields from ``LAST_FIELD[31:16]`` against the last count that it
+processed, and never from bit 1. On ``done_irq`` the modem software reads
+``LAST_CODES``, ``LAST_FIELD`` and then ``IRQ_STATUS``. It processes the
+status unless its count is the one processed last, and notes a loss only
+when the count has moved on by more than one. When bit 1 reads clear, the
+software clears with a write of 0x1, and a status that arrives after the
+read sets bit 1, whose interrupt brings the software back. When bit 1 reads
+set, it writes 0x2 alone and starts again from the read of ``LAST_CODES``.
+A write of 0x3 is never used, because a status that arrives between the
+read of ``IRQ_STATUS`` and such a write would be cleared with no flag left
+to show it. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
 revision 2 except for ``ID`` and the readback of ``IRQ_STATUS[1]``.
 
 Field cycles count core cycles from the cycle in which the core takes the
@@ -343,23 +360,28 @@ Configuration transfer
 
 The register block sends all 32 bits of ``CONFIG`` to the core as one word
 over a four-phase handshake and starts a new transfer as soon as the previous
-one completes, so the core copy follows every write within a few control
-cycles. The core takes ``THR`` and ``FLOOR`` from the same transfer and
-samples both when a field starts, so a field never uses a threshold and a
-floor from two different writes. A write during a field applies from the next
-field on, and the field in progress finishes with the values it started with.
-After a core reset, the core copy is invalid and no field starts until one
-complete transfer has arrived.
+one completes, so the core copy takes every write at most 6 cycles of
+``ctrl_clk`` plus 9 cycles of ``clk`` after the edge that performs it
+(163 ns at 137 MHz). The core takes ``THR`` and ``FLOOR`` from the same
+transfer and samples both when a field starts, so a field never uses a
+threshold and a floor from two different writes. A write during a field
+applies from the next field on, and the field in progress finishes with the
+values it started with. After a core reset, the core copy is invalid and no
+field starts until one complete transfer has arrived.
 
 Field status transfer
 ~~~~~~~~~~~~~~~~~~~~~
 
 When a field completes, the core sends its status (detected and excluded
 codes, field cycles and field count) to the register block over a second
-four-phase handshake. Its arrival updates ``LAST_CODES`` and ``LAST_FIELD``
-and sets ``IRQ_STATUS[0]``, and ``IRQ_STATUS[1]`` as given in `Registers`_.
-The core does not complete a further field while a status transfer is still
-in progress.
+four-phase handshake. The request rises two cycles of ``clk`` after the
+field's last symbol is accepted, and the status arrives at the third edge of
+``ctrl_clk`` after that, so at most 2 cycles of ``clk`` plus 3 cycles of
+``ctrl_clk`` after the last symbol. Its arrival updates ``LAST_CODES`` and
+``LAST_FIELD`` and sets ``IRQ_STATUS[0]`` (and ``IRQ_STATUS[1]`` as given
+in `Registers`_), and ``done_irq`` follows at the same edge. A status whose
+transfer meets a control reset arrives at the third edge of ``ctrl_clk``
+after the synchronized reset is released.
 
 Resets
 ------
@@ -378,17 +400,19 @@ then waits for a synchronized low acknowledge before it starts a transfer.
    * - ``rst_n`` alone
      - The field in progress and both field buffers are dropped.
        ``chip_ready``, ``desc_ready`` and ``sym_valid`` are low during reset.
-       The configuration copy (``THR`` and ``FLOOR``) becomes invalid and the
-       field count returns to 0.
+       The configuration copy (``THR`` and ``FLOOR``) becomes invalid.
        The next chip beat and the next descriptor word after the reset start a
        new field, so the channel estimator must restart both streams at a field
-       boundary. Registers in the control domain keep their values.
+       boundary. Registers in the control domain keep their values,
+       ``LAST_CODES`` and ``LAST_FIELD`` among them, and the first field
+       completed after the reset reports a count of 1.
    * - ``ctrl_rst_n`` alone
      - Registers return to their reset values (``CONFIG`` to 0x00A80040) and
-       ``done_irq`` falls. The core finishes its field; its next status
-       transfer updates the registers as usual. The core keeps its
-       configuration copy, ``THR`` and ``FLOOR``, until a transfer of the
-       reset ``CONFIG`` value arrives.
+       ``done_irq`` falls. The field in progress sends all its symbols. No
+       further field starts until the reset has ended and that field's
+       status has crossed, so both streams stop once both buffers are full.
+       The core keeps its configuration copy, ``THR`` and ``FLOOR``, until a
+       transfer of the reset ``CONFIG`` value arrives.
 
 Test ports
 ----------
@@ -398,14 +422,14 @@ both are 1 and both clocks run at 50 MHz from the tester. ``scan_en`` selects
 the scan input of every flip-flop and opens every clock gate, so every
 register shifts. In scan capture ``scan_en`` is 0 while ``test_mode`` stays
 high. Each clock gate then follows its enable, and a register bank whose
-enable is low keeps its value. ``scan_en`` must settle before the capture edge
-(see the integration notes, Scan). ``test_mode`` only bypasses the reset
-synchronizers, so a reset release reaches the flip-flops straight from the
-pin. The registers work as in functional mode while ``test_mode`` is 1, and
-fields are processed exactly with ``test_mode`` at 1 and ``scan_en`` at 0
-(design review R35). The scan chains are
-inserted by the flow between ``scan_in[i]`` and ``scan_out[i]``, each within
-one clock domain.
+enable is low keeps its value. Each capture edge pulses one clock, ``clk``
+first, and ``scan_en`` must settle before it (see the integration notes,
+Scan). ``test_mode`` only bypasses the reset synchronizers, so a reset
+release reaches the flip-flops straight from the pin. The registers work as
+in functional mode while ``test_mode`` is 1, and fields are processed
+exactly with ``test_mode`` at 1 and ``scan_en`` at 0 (design review R35).
+The scan chains are inserted by the flow between ``scan_in[i]`` and
+``scan_out[i]``, each within one clock domain.
 
 ``scan_en`` has the same budget as the other scan inputs in shift, against
 either clock, and is timed to every flip-flop and clock gate (integration

@@ -685,7 +685,8 @@ detected codes, ``e`` the number of codes excluded in the first pass and
 The reference model's ``estimate_cycles`` computes the count from these
 rules, and on all 29 cases in ``tests/cases`` it equals ``LAST_FIELD`` in
 the testbench runs workload, codes and thresholds, which keep ``sym_ready``
-high. Backpressure at the symbol port can only lengthen a field.
+high. Each cycle in which ``sym_ready`` is low lengthens a field by at most
+one cycle.
 
 Phases
 ~~~~~~
@@ -1205,7 +1206,14 @@ equal ``LAST_FIELD`` in the testbench's workload run.
 detected code leaves the largest second pass for the least cancel time.
 Other splits of 16 codes and exclusions give shorter fields. It meets the
 bound by 2.0%, short of the aim of 5% below the bound (22,800). Factor and
-solve take 17,472 of its cycles. At the other
+solve take 17,472 of its cycles.
+
+Back to back, a field is taken only after the previous field's status
+transfer has completed, at most 23 cycles after the previous field's last
+symbol at 137 MHz and 24 in the 150 MHz grade (interface document, "Field
+buffers"). In a sustained run of ``wl_1_15`` fields a field therefore starts
+at most every 23,553 cycles (23,554 in the 150 MHz grade), 447 (446) below
+the bound. At the other
 lane counts the totals are as follows.
 
 .. list-table::

@@ -53,7 +53,7 @@ in `runs/`, and the release notes (`doc/`) compare every figure with release
 | hold, three corners | goal at least 0 after uncertainty | +0.049 ns (fast, both modes) | r44 | +0.049 ns (at least 0) | r43 |
 | power on the sustained workload | goal at most 65.8 mW (release 3.0's 63.26 plus 4%) | 64.57 mW | r44 | 70.61 mW (at most 72.0), `clk` at 6.667 ns | r43 |
 | energy of the worst field | recorded | 11.09 uJ | r44 | 11.08 uJ | r43 |
-| field cycles at 4 lanes, demapper ready | bound 12000 + 48000/LANES = 24,000; goal 23,531 unchanged | 23,531 (`wl_1_15`) | r44 | 23,531 | r43 |
+| field cycles at 4 lanes, demapper ready | bound 12000 + 48000/LANES = 24,000; goal 23,531 unchanged | 23,531 (`wl_1_15`); back to back at most 23,553 with the start gap, 447 below the bound | r44 | 23,531; back to back at most 23,554 | r43 |
 | synthesized cells | goal at most 97,756 (release 3.0 plus 5%) | 94,867 | r44 | the same netlist | r43 |
 | static IR drop | 3% per rail | 0.051% (0.608 mV), worst rail | r44 | 0.055% (0.665 mV) | r43 |
 | clock trees, port skew, clock slew | the sign-off's bars | 16 of 16 items; insertion 3.206 ns, skew 0.233 ns, port skew 0.145 ns | r44 | 16 of 16 items | r43 |
@@ -92,7 +92,9 @@ a weakness:
 - The 150 MHz grade's setup margin is 0.046 ns (floorplan document, "Speed
   grade", for the nearest paths and the fixes held in reserve).
 - Throughput margin: the worst field meets the bound by 469 cycles (2.0%),
-  short of the 5% aim.
+  and back-to-back worst fields, with the start gap that the interface
+  document bounds ("Field buffers"), by at least 447 (1.9%), short of the 5%
+  aim.
 - Clock gating (design review R27 to R30): two enables are deeper than the
   plan's rule and meet timing with margin; two functional gates held open
   are seen only by unit benches. `make review` and `make gates` fail on
