@@ -71,9 +71,11 @@ set resets [get_ports {rst_n ctrl_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# chains never cross between the clocks, but the functional crossings stay in
-# the netlist, so those between registers are bounded as in functional mode
-# without hold checks; scan_en, timed against each clock, is no crossing
+# chains never cross between the clocks while they shift, but in capture the
+# functional crossings are live, so those between registers are bounded as in
+# functional mode; they take no hold check because each capture edge pulses
+# one clock, clk first and then ctrl_clk, as the capture test does; scan_en,
+# timed against each clock, is no crossing
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ctrl_clk]
 set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]

@@ -38,8 +38,8 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 [[retimed]]
-registers = ["u_core.u_builder.*"]
-reason = "synthesis joins the rows of the builder's tap arrays and read-index pipeline, so their bits carry other names than the RTL reader gives them; a register list given to synthesis would name them alike, which was not tried for release 3.0; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
+registers = ["u_core.u_builder.tap_i", "u_core.u_builder.tap_q", "u_core.u_builder.partial_i", "u_core.u_builder.partial_q"]
+reason = "synthesis numbers the rows of the builder's tap arrays and partial sums apart from the RTL reader, so the rtl check finds no partner for the first tap row and the last partial sums, and the next tap row then differs (r12, r56); a part of an array listed alone leaves the rest of it without a partner (r56), so each array is listed whole; make signoff proves the routed netlist equal to the RTL with the flow's own equivalence check"
 
 [[allow]]
 what = "unread_input"
