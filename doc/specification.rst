@@ -1209,12 +1209,12 @@ bound by 2.0%, short of the aim of 5% below the bound (22,800). Factor and
 solve take 17,472 of its cycles.
 
 Back to back, a field is taken only after the previous field's status
-transfer has completed, at most 23 cycles after the previous field's last
-symbol at 137 MHz and 24 in the 150 MHz grade (interface document, "Field
-buffers"). In a sustained run of ``wl_1_15`` fields a field therefore starts
-at most every 23,553 cycles (23,554 in the 150 MHz grade), 447 (446) below
-the bound. At the other
-lane counts the totals are as follows.
+transfer has completed, within the start gap that the interface document
+bounds ("Field buffers"). In a sustained run of ``wl_1_15`` fields a field
+therefore starts at most every 23,553 cycles (23,554 in the 150 MHz grade),
+447 (446) below the bound.
+
+At the other lane counts the totals are as follows.
 
 .. list-table::
    :header-rows: 1
