@@ -1095,7 +1095,9 @@ from their documentation there. Bench runs are those of ``make review`` on
        proof. Tried again in r53: with every operator built as release
        4.0's choices tell, and with the time-outs four times as long, the
        same 27 stay; synthesis still plans one 17 x 16 product anew, an
-       effect of the overrun logic alone
+       effect of the overrun logic alone. In r57, with only the builder's
+       tap arrays and partial sums under ``[[retimed]]``, the same 27 stay
+       and no other register is undecided
      - comparison of the gates of the routed netlists (kit cell functions)
        with the patched RTL's equations, made for this review; sign-off
        with ``signoff/hatchetfish_jd_eco3.toml --only frozen,equiv,rtl`` on

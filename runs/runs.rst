@@ -33,8 +33,12 @@ release 3.0's layout at 6.667 ns on the flow's own extraction, not a
 sign-off. Each sign-off run of release 4.0 names its grade; WNS and hold
 are at that grade's period. From r47 on, runs are of release 4.1, the metal
 ECO of revision 3 on release 4.0's layout; ``eco3_nets.png`` shows the 49
-nets that it routed, over the cells (``make runs/eco3_nets.png``). r54 and r55 are release 4.0's release
-runs again, on its layout.
+nets that it routed, over the cells (``make runs/eco3_nets.png``). r54 and
+r55 are release 4.0's release runs again, on its layout. r56 tries lists of
+the builder's registers under ``[[retimed]]`` with the ``rtl`` check on
+release 4.0's layout, r57 reruns release 4.1's ``rtl`` and ``equiv`` checks
+with the narrowed list, and r58 and r59 are release 4.0's release runs with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -692,3 +696,56 @@ runs again, on its layout.
      - 114,573
      - 53.09
      - ``r55_release_150_again.rst``
+   * - r56
+     - ``rtl`` check alone on release 4.0's layout with five lists of the
+       builder's registers under ``[[retimed]]``: the four whole arrays
+       ``tap_i``, ``tap_q``, ``partial_i`` and ``partial_q`` pass, the bits
+       without a partner alone and no list fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r56_builder_retimed.rst``
+   * - r57
+     - release 4.1's ``rtl`` and ``equiv`` checks at both grades with the
+       narrowed list: ``rtl`` passes, ``equiv`` leaves the same 27 registers
+       undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r57_eco3_rtl_equiv.rst``
+   * - r58
+     - release run of release 4.0 at 137 MHz with the narrowed
+       ``[[retimed]]`` entry: SIGNOFF PASS with the release bars, 30
+       checks, figures as r46's
+     - +0.679
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r58_release_137_retimed.rst``
+   * - r59
+     - release run of release 4.0 at 150 MHz with the narrowed
+       ``[[retimed]]`` entry: SIGNOFF PASS with the release bars, 30
+       checks, figures as r45's
+     - +0.046
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 2,435,652
+     - 114,573
+     - 53.09
+     - ``r59_release_150_retimed.rst``

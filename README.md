@@ -39,7 +39,11 @@ synthesis script also writes its operator choices, and release 4.0's netlist
 and DEF came out the same byte for byte (r48); the scan checks also accept
 release 4.1's scan multiplexers and give release 4.0's verdicts (r48).
 Both configurations passed again with the release bars at commits `789827e`
-(r54, 137 MHz) and `5b400ad` (r55, 150 MHz), every figure as in r46 and r45.
+(r54, 137 MHz) and `5b400ad` (r55, 150 MHz), and at `e16d6a7` (r58, r59),
+whose sign-off configurations list only the response builder's tap arrays
+and partial sums under `[[retimed]]` (r56), where all of the builder was
+listed before; every figure is as in r46 and r45, and make rebuilt the same
+DEF.
 The goals of release 4.0 stand in
 `signoff/hatchetfish_jd.toml` (137 MHz) and `signoff/hatchetfish_jd_150.toml`
 (150 MHz) beside the locked limits. The runs table and the run records are
@@ -64,6 +68,7 @@ in `runs/`, and the release notes (`doc/`) compare every figure with release
 | DRC (kit decks) and LVS | clean | 3 of 3 and 11 of 11 items | r44 | the same | r43 |
 | DRC with the kit's extra rules, on the GDS handed over | clean | 862 rules, no marker (3 h 23 min) | r42 | the same GDS | r42 |
 | equivalence, crossings, structure, gate simulation, RTL check | pass | all pass | r44 | all pass | r43 |
+| equivalence and RTL check, the builder compared by next state | pass | equivalence 14,072 of 14,072 registers; RTL check 12,711 of 14,073 proved, 1,362 of 44,014 points on random cycles | r58 | the same | r59 |
 | routed netlist against the RTL, the project's own proof | every compare point proved | 2,497 of 2,497 | r43 | | |
 | scan shift through every chain | every chain flushes | 8 of 8 chains; 107 spare flip-flops named | r43, r44 | | |
 | control outputs after reset, four states | never unknown | 6 of 6 runs | r43, r44 | | |
@@ -74,7 +79,7 @@ in `runs/`, and the release notes (`doc/`) compare every figure with release
 | coverage | 90% of lines and branches | 99.13% and 98.18% | r44 | | |
 | hand-off views | read back against the RTL and the grade's configuration | 60 of 60 | r46 | 60 of 60 | r45 |
 | approximation against exact zero forcing | -30 dB on the test channels | 6 of 29 cases miss | `make model` | | |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | r46 | SIGNOFF PASS, 30 checks | r45 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks | r46, r58 | SIGNOFF PASS, 30 checks | r45, r59 |
 
 ## Closed and open
 
@@ -109,7 +114,8 @@ a weakness:
   with every operator synthesized as release 4.0's choices tell (`make
   eco3-synth-carried`) and with time-outs four times as long: the same 27
   registers stay undecided, since synthesis still plans one 17 x 16 product
-  anew. No release run was made; the hand-off views of both grades
+  anew. r57 found the same 27, and no other, with the narrowed
+  `[[retimed]]` entry. No release run was made; the hand-off views of both grades
   passed their check (r52). The section
   below gives its figures.
 - The sign-off's timing checks would not flag a functional flip-flop whose
@@ -135,6 +141,7 @@ figures come from the record runs r49 (137 MHz) and r50 (150 MHz) at commit
 | target | 137 MHz | run | 150 MHz | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF OPEN, 29 checks pass, equivalence row open (`tool:`) | r49 | SIGNOFF OPEN, 29 checks pass, the same row open | r50 |
+| equivalence and RTL check, the builder compared by next state | RTL check passes, 12,714 of 14,074 proved; equivalence leaves the same 27 registers undecided | r57 | the same | r57 |
 | metal only, frozen against release 4.0's DEF | 0 cells added, removed, resized or moved; Via4 and up unchanged; 51 nets rerouted | r49 | the same | r50 |
 | setup, hold (goals: release 4.0's) | +0.679 ns, +0.049 ns | r49 | +0.046 ns, +0.049 ns | r50 |
 | power (goal: release 4.0's plus 0.1 mW) | 64.58 mW | r49 | 70.62 mW | r50 |
