@@ -189,17 +189,17 @@ before, during or after its chips, also after the next field's chips have
 started, and the words are always stored with their own field.
 
 A port's ready is low while its pointer addresses no buffer, that is, while
-both buffers are claimed and both already hold that port's data. Otherwise
-ready is high, at the latest from the second rising edge of ``clk`` after
-the change that allows the transfer (the last symbol that frees a buffer,
-the last word that moves a pointer, or the release of the synchronized
-reset). Both ports share the buffer's memory port. When a chip beat and a
-descriptor word are
-accepted into the same buffer in the same cycle, the chip beat is written and
-the descriptor word is held for one cycle. In the next cycle the held word is
-written, ``desc_ready`` is low, and ``chip_ready`` is low if the chip pointer
-still addresses that buffer. Both streams therefore progress, at one word
-per cycle together, whatever the order in which they arrive.
+both buffers are claimed and both already hold that port's data. Both
+ports share the buffer's memory port. When a chip beat and a descriptor word
+are accepted into the same buffer in the same cycle, the chip beat is
+written and the descriptor word is held for one cycle. In the next cycle the
+held word is written, ``desc_ready`` is low, and ``chip_ready`` is low if
+the chip pointer still addresses that buffer. Otherwise ready is high, at
+the latest from the second rising edge of ``clk`` after the change that
+allows the transfer (the last symbol that frees a buffer, the last word that
+moves a pointer, or the release of the synchronized reset). Both streams
+therefore progress, at one word per cycle together, whatever the order in
+which they arrive.
 
 A field starts when its 184 beats and its 50 descriptor words have been
 accepted, the previous field has sent its last symbol and its status
