@@ -37,8 +37,8 @@ nets that it routed, over the cells (``make runs/eco3_nets.png``). r54 and
 r55 are release 4.0's release runs again, on its layout. r56 tries lists of
 the builder's registers under ``[[retimed]]`` with the ``rtl`` check on
 release 4.0's layout, r57 reruns release 4.1's ``rtl`` and ``equiv`` checks
-with the narrowed list, and r58 and r59 are release 4.0's release runs with
-it.
+with the narrowed list, r58 and r59 are release 4.0's release runs with
+it, and r60 and r61 are release 4.1's sign-off runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -749,3 +749,29 @@ it.
      - 114,573
      - 53.09
      - ``r59_release_150_retimed.rst``
+   * - r60
+     - sign-off of release 4.1 at 137 MHz with the narrowed
+       ``[[retimed]]`` entry: SIGNOFF OPEN on the equivalence row alone,
+       30 checks pass
+     - +0.679
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r60_eco3_137_retimed.rst``
+   * - r61
+     - sign-off of release 4.1 at 150 MHz with the narrowed
+       ``[[retimed]]`` entry: SIGNOFF OPEN on the equivalence row alone,
+       30 checks pass
+     - +0.046
+     - 0.000
+     - +0.049
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``r61_eco3_150_retimed.rst``

@@ -114,8 +114,8 @@ a weakness:
   with every operator synthesized as release 4.0's choices tell (`make
   eco3-synth-carried`) and with time-outs four times as long: the same 27
   registers stay undecided, since synthesis still plans one 17 x 16 product
-  anew. r57 found the same 27, and no other, with the narrowed
-  `[[retimed]]` entry. No release run was made; the hand-off views of both grades
+  anew. r57, r60 and r61 found the same 27, and no other, with the
+  narrowed `[[retimed]]` entry, and every other check passed. No release run was made; the hand-off views of both grades
   passed their check (r52). The section
   below gives its figures.
 - The sign-off's timing checks would not flag a functional flip-flop whose
@@ -141,7 +141,7 @@ figures come from the record runs r49 (137 MHz) and r50 (150 MHz) at commit
 | target | 137 MHz | run | 150 MHz | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF OPEN, 29 checks pass, equivalence row open (`tool:`) | r49 | SIGNOFF OPEN, 29 checks pass, the same row open | r50 |
-| equivalence and RTL check, the builder compared by next state | RTL check passes, 12,714 of 14,074 proved; equivalence leaves the same 27 registers undecided | r57 | the same | r57 |
+| sign-off, the builder compared by next state | SIGNOFF OPEN, 30 checks pass (the record check now compares with r49's rows), the same row open; RTL check 12,714 of 14,074 proved | r57, r60 | the same, 30 checks | r57, r61 |
 | metal only, frozen against release 4.0's DEF | 0 cells added, removed, resized or moved; Via4 and up unchanged; 51 nets rerouted | r49 | the same | r50 |
 | setup, hold (goals: release 4.0's) | +0.679 ns, +0.049 ns | r49 | +0.046 ns, +0.049 ns | r50 |
 | power (goal: release 4.0's plus 0.1 mW) | 64.58 mW | r49 | 70.62 mW | r50 |
