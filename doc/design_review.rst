@@ -883,9 +883,9 @@ from their documentation there. Bench runs are those of ``make review`` on
        has it set. The specification, the bench's model (``status_next``)
        and the netlist agree with each other. The requirements leave the
        cycle in which a write of 1 to bit 0 meets an arrival to the
-       specification, and its rule loses no status when the driver reads
-       ``LAST_CODES`` and ``LAST_FIELD`` before it clears, because the
-       field being cleared has then been read
+       specification, and its rule hides no loss from the driver of the
+       interface document ("Registers"), which reads the status after the
+       clear and counts losses from ``LAST_FIELD[31:16]``
      - minor, settled by the specification
      - none needed. The section "Register block" gives the rule with the
        other meeting cycles. Had bit 1 to be set on every arrival while bit
@@ -906,13 +906,14 @@ from their documentation there. Bench runs are those of ``make review`` on
        write of 0x1 alone. The registers run shows the case as expected
        behaviour ("clear both from 3", arrival first, ``IRQ_STATUS`` 0)
      - moderate
-     - fixed in the interface document ("Registers"). When bit 1 reads
-       set, the driver writes 0x2 alone and starts again from the read of
-       ``LAST_CODES``, so that bit 0 stays set for a status that arrived in
-       between, and a write of 0x3 is never used. The driver counts lost
-       fields from ``LAST_FIELD[31:16]``, since bit 1 can be set by a
-       status that arrives after the earlier one was read.
-       The hardware needs no change
+     - fixed in the interface document ("Registers"). The driver reads
+       ``IRQ_STATUS`` and writes the value back before it reads the status,
+       then reads ``LAST_FIELD``, ``LAST_CODES`` and ``LAST_FIELD`` until
+       both counts agree. A status that arrives before the write is read
+       after it, and one that arrives at the write or after it leaves bit 0
+       set. The driver counts lost fields from ``LAST_FIELD[31:16]``, since
+       bit 1 can be set by a status that arrives after the earlier one was
+       read. The hardware needs no change
      - worked from the specification's next-state equations, which the
        netlist matches (R63); bench ``registers`` on the ECO's routed
        netlist, whose log gives the case above

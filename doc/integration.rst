@@ -245,8 +245,10 @@ they are bounded to one core period from the pin, with no hold check.
        progress sends all its symbols, and no further field starts until the
        reset has ended and that field's status has crossed, so both streams
        stop once both buffers are full. The core keeps its
-       configuration until the reset value of ``CONFIG`` has crossed, and
-       fields that start after that use the reset threshold and floor. A status
+       configuration until the first transfer after the reset has crossed,
+       and fields that start after that use the threshold and floor that it
+       carries, the reset values unless a write came first (interface
+       document, "Configuration transfer"). A status
        transfer that the reset cut short can set ``IRQ_STATUS[0]`` once more
        after the reset.
 
@@ -640,9 +642,9 @@ enable ``IRQ_ENABLE[1]`` and leaves the port list as it is (interface
 document, "Registers"). A driver that serves both releases reads
 ``ID[15:8]`` to know whether the overrun bit exists. At revision 3 it does,
 and at revision 2 bit 1 of both registers reads 0 and ignores writes. The
-procedure of the interface document ("Registers") then always reads bit 1
-clear and clears with 0x1, so it serves both, and neither revision is ever
-written 0x3.
+procedure of the interface document ("Registers") writes back to
+``IRQ_STATUS`` the value that it read there, so at revision 2 it writes
+bit 0 alone, and it serves both.
 
 The interrupt wiring does not change. ``done_irq`` is still one level
 output, active high and driven by a register on ``ctrl_clk``, with the

@@ -340,16 +340,19 @@ Bit 1 set means that a field's status arrived while bit 0 was set, so
 cleared. The earlier status may already have been read, so the software
 counts lost fields from ``LAST_FIELD[31:16]`` against the last count that it
 processed, and never from bit 1. On ``done_irq`` the modem software reads
-``LAST_CODES``, ``LAST_FIELD`` and then ``IRQ_STATUS``. It processes the
-status unless its count is the one processed last, and notes a loss only
-when the count has moved on by more than one. When bit 1 reads clear, the
-software clears with a write of 0x1, and a status that arrives after the
-read sets bit 1, whose interrupt brings the software back. When bit 1 reads
-set, it writes 0x2 alone and starts again from the read of ``LAST_CODES``.
-A write of 0x3 is never used, because a status that arrives between the
-read of ``IRQ_STATUS`` and such a write would be cleared with no flag left
-to show it. With ``IRQ_ENABLE[1]`` at 0 the ports behave as those of
-revision 2 except for ``ID`` and the readback of ``IRQ_STATUS[1]``.
+``IRQ_STATUS`` and writes the value read back to it, which clears the bits
+that read set. It then reads ``LAST_FIELD``, ``LAST_CODES`` and
+``LAST_FIELD`` again, repeating the three reads until both reads of
+``LAST_FIELD`` agree, since both registers load at the same edge. It
+processes the pair unless its count is the one processed last, and notes a
+loss only when the count has moved on by more than one. A status that
+arrives before the write is taken by the reads after it unless a later one
+overwrites it first, which the count shows as a loss. One that arrives in
+the cycle of the write or after it leaves bit 0 set, whose interrupt brings
+the software back. The count restarts at 1 after a core reset (`Resets`_),
+so the software does not rely on it across one. With ``IRQ_ENABLE[1]`` at 0
+the ports behave as those of revision 2 except for ``ID`` and the readback
+of ``IRQ_STATUS[1]``.
 
 Field cycles count core cycles from the cycle in which the core takes the
 field (its chip beats and its descriptor block are both in) to the cycle in
@@ -362,9 +365,13 @@ The register block sends all 32 bits of ``CONFIG`` to the core as one word
 over a four-phase handshake and starts a new transfer as soon as the previous
 one completes, so the core copy takes every write at most 6 cycles of
 ``ctrl_clk`` plus 9 cycles of ``clk`` after the edge that performs it
-(163 ns at 137 MHz). The core takes ``THR`` and ``FLOOR`` from the same
-transfer and samples both when a field starts, so a field never uses a
-threshold and a floor from two different writes. A write during a field
+(163 ns at 137 MHz). A write at one of the first 16 edges of ``ctrl_clk``
+after the synchronized control reset is released waits for the sender's
+hold-off (`Resets`_) and is taken at most 17 cycles of ``ctrl_clk`` plus
+3 cycles of ``clk`` after that release (299 ns at 137 MHz). The core takes
+``THR`` and ``FLOOR`` from the same transfer and samples both when a field
+starts, so a field never uses a threshold and a floor from two different
+writes. A write during a field
 applies from the next field on, and the field in progress finishes with the
 values it started with. After a core reset, the core copy is invalid and no
 field starts until one complete transfer has arrived.
@@ -411,8 +418,8 @@ then waits for a synchronized low acknowledge before it starts a transfer.
        ``done_irq`` falls. The field in progress sends all its symbols. No
        further field starts until the reset has ended and that field's
        status has crossed, so both streams stop once both buffers are full.
-       The core keeps its configuration copy, ``THR`` and ``FLOOR``, until a
-       transfer of the reset ``CONFIG`` value arrives.
+       The core keeps its configuration copy, ``THR`` and ``FLOOR``, until
+       the first transfer after the reset arrives.
 
 Test ports
 ----------

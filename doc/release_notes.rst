@@ -47,8 +47,8 @@ Changes
   ``signoff/hatchetfish_jd_eco3_150.toml`` sign off the ECO at 137 and 150
   MHz, frozen against release 4.0's routed DEF.
 - Design review R54 to R63 work the plan through. The interface document
-  now clears a set overrun with a write of 0x2 and a second read, never
-  with 0x3 (R55).
+  gives a driver procedure that clears the flags that read set before it
+  reads the status (R55).
 
 Bench changes
 ~~~~~~~~~~~~~

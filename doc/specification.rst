@@ -1354,8 +1354,9 @@ take at the same edge, after a control reset it always equals
      - 0
 
 A write of 1 to bit 0 that meets an arrival does not set bit 1. Bit 0 stays
-set for the new field, and the field being cleared was read before the clear
-was written, so no status was lost.
+set for the new field, and a status that the new one overwrote before it was
+read shows in the count of ``LAST_FIELD``, from which the software counts
+losses (interface document, "Registers").
 
 ``ctrl_rst_n`` clears both flags, both enables and ``done_irq``, and
 ``rst_n`` alone leaves them. A status already on its way to the register block
